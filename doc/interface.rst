@@ -1,0 +1,418 @@
+Muscari-FEC interface specification
+===================================
+
+This is what is seen at the ports and registers of ``muscari_fec``. It is written to verify from.
+Decoding itself is specified in the Muscari-FEC specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 130 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, low active, at least 4 ``clk`` cycles
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, low active, at least 4 ``pclk`` cycles
+   * - ``sym_valid``
+     - in
+     - 1
+     - ``clk``
+     - a symbol is offered
+   * - ``sym_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the offered symbol at this edge
+   * - ``sym_i``, ``sym_q``
+     - in
+     - 3 each
+     - ``clk``
+     - soft values, 0 = confident 0, 7 = confident 1
+   * - ``ts_data``
+     - out
+     - 8
+     - ``clk``
+     - transport-stream byte
+   * - ``ts_valid``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle strobe per byte
+   * - ``ts_start``
+     - out
+     - 1
+     - ``clk``
+     - with the first byte of a packet
+   * - ``ts_error``
+     - out
+     - 1
+     - ``clk``
+     - on every byte of a packet whose codeword was uncorrectable
+   * - ``apb_addr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB4 control
+   * - ``apb_wdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_strb``
+     - in
+     - 4
+     - ``pclk``
+     - byte strobes of a write
+   * - ``apb_prot``
+     - in
+     - 3
+     - ``pclk``
+     - ignored
+   * - ``apb_ready``
+     - out
+     - 1
+     - ``pclk``
+     - transfer completes
+   * - ``apb_rdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_slverr``
+     - out
+     - 1
+     - ``pclk``
+     - unmapped address, or a write to a read-only register
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, high level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers and forces clock gates on, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 17
+     -
+     - chains 0 to 15 on ``clk``, 16 on ``pclk``
+   * - ``scan_out``
+     - out
+     - 17
+     -
+     - chain outputs, low in functional mode
+
+Every output leaves a flop. Inputs are timed from the mean clock arrival at the registers, with 3.1 ns
+for the symbol port, 3.5 ns for the transport stream and 9 ns for APB.
+
+Symbol input
+------------
+
+A symbol transfers on a rising ``clk`` edge where ``sym_valid`` and ``sym_ready`` are both high.
+``sym_ready`` is registered. It is low while the core is in reset, after a core reset until the
+configuration has reached the core, and whenever the depuncture buffer could not take another symbol.
+At rate 1/2 the block takes a symbol every clock without a gap. At a higher rate it takes ``2n / P``
+symbols per step on average (for example 4 symbols per 7 steps at rate 7/8), one step a clock at most.
+A restart (a reset, a decoding write, a change of hypothesis) discards the symbols held in the
+depuncture buffer, and the first symbol taken after it is the start of the puncture period at the
+hypothesis' phase.
+
+Transport-stream output
+-----------------------
+
+Bytes leave one a byte period at most, each with a one-cycle ``ts_valid``. Packets are 188 bytes
+(DVB-S) or 130 bytes (DSS) with ``ts_start`` on the first byte and no gaps in the sequence of packets
+while lock holds. ``ts_error`` is high on all bytes of a packet whose codeword was uncorrectable in the
+last active pass. ``ts_valid`` stays low from a restart until the first codeword that entered after
+lock leaves the last active pass. A loss of lock, a decoding write or a reset ends the stream at a
+packet boundary or cuts the packet in flight; a cut packet never has a byte leave with ``ts_error``
+low after its last good byte, since the stream simply stops.
+
+APB
+---
+
+The slave has zero wait states: ``apb_ready`` is high in the access phase of every transfer whose setup
+phase it has seen. Read data is taken in the setup phase and held through the access phase.
+
+- While the internal APB reset is active (``presetn`` low and two ``pclk`` cycles after it rises)
+  ``apb_ready`` is low and no transfer is accepted.
+- An access phase whose setup phase was not seen (a master that started during the reset) gets
+  ``apb_ready`` low for one cycle and then completes with the address and data it presents.
+- A read of an unmapped address returns 0 with ``apb_slverr`` high. A write to an unmapped or read-only
+  address changes nothing and has ``apb_slverr`` high.
+- ``apb_strb`` selects the bytes that a write changes. A write with no strobe set changes no field,
+  but a write to CONFIG or HYPOTHESIS still restarts the core.
+- ``apb_prot`` is ignored.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - description
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D460300 plus ``NUM_PASSES`` (0x4D460303 at three passes)
+   * - 0x004
+     - CONFIG
+     - RW, restarts
+     - decoding configuration
+   * - 0x008
+     - HYPOTHESIS
+     - RW, restarts
+     - fixed hypothesis
+   * - 0x00C
+     - THRESHOLDS
+     - RW
+     - lock, loss and dwell counts
+   * - 0x010
+     - NODE_THRESHOLD
+     - RW
+     - node test threshold
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - interrupt enables
+   * - 0x018
+     - IRQ_STATUS
+     - RW1C
+     - interrupt causes
+   * - 0x01C
+     - STATUS
+     - RO
+     - lock and hypothesis
+   * - 0x020
+     - COUNTER_CLEAR
+     - WO
+     - clears every counter
+   * - 0x024
+     - CHANNEL_BIT_ERRORS
+     - RO
+     - pass-1 channel bit errors
+   * - 0x040 + 0x10 (k - 1)
+     - PASSk_CODEWORDS
+     - RO
+     - codewords decoded by pass k
+   * - 0x044 + 0x10 (k - 1)
+     - PASSk_CORRECTED
+     - RO
+     - codewords accepted with at least one byte changed
+   * - 0x048 + 0x10 (k - 1)
+     - PASSk_UNCORRECTABLE
+     - RO
+     - codewords not accepted
+   * - 0x04C + 0x10 (k - 1)
+     - PASSk_CORRECTED_BYTES
+     - RO
+     - bytes changed by accepted decodes
+
+The pass registers exist for k = 1 to ``NUM_PASSES``. Addresses of passes above ``NUM_PASSES`` are
+unmapped. Fields not listed below read 0 and ignore writes.
+
+.. list-table:: CONFIG (0x004)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - description
+   * - 0
+     - standard
+     - 0
+     - 0 DVB-S, 1 DSS
+   * - 1
+     - descramble
+     - 1
+     - DVB-S energy dispersal removed
+   * - 3:2
+     - passes
+     - ``NUM_PASSES``
+     - active passes; 0 reads back as 1 and a value above ``NUM_PASSES`` as ``NUM_PASSES``
+   * - 13:8
+     - rate_mask
+     - 0x3F
+     - bit n enables rate code n in the search
+   * - 23:16
+     - dss_sync
+     - 0x1D
+     - DSS sync byte
+
+.. list-table:: HYPOTHESIS (0x008)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - description
+   * - 0
+     - fixed
+     - 0
+     - use the fields below and do not search
+   * - 6:4
+     - rate
+     - 0
+     - rate code (0 to 5)
+   * - 10:8
+     - phase
+     - 0
+     - puncture phase
+   * - 14:12
+     - mapping
+     - 0
+     - symbol mapping
+
+.. list-table:: THRESHOLDS (0x00C)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - description
+   * - 3:0
+     - lock_count
+     - 2
+     - good superframes to lock; 0 acts and reads as 1
+   * - 7:4
+     - loss_count
+     - 3
+     - bad superframes to lose lock; 0 acts and reads as 1
+   * - 15:8
+     - hunt_dwell
+     - 64
+     - units of 1024 steps before a hypothesis is dropped
+
+.. list-table:: NODE_THRESHOLD (0x010), IRQ_ENABLE (0x014), IRQ_STATUS (0x018)
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - description
+   * - NODE_THRESHOLD
+     - 15:0
+     - 768
+     - metric growth over 256 steps above which a hypothesis is rejected
+   * - IRQ_ENABLE, IRQ_STATUS
+     - 0
+     - 0
+     - lock changed
+   * - IRQ_ENABLE, IRQ_STATUS
+     - 1
+     - 0
+     - an uncorrectable codeword in the last active pass
+
+.. list-table:: STATUS (0x01C)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 0
+     - locked
+     - node sync holds lock
+   * - 1
+     - pending
+     - a written configuration has not yet been acknowledged by the core
+   * - 6:4
+     - rate
+     - rate code of the current hypothesis
+   * - 10:8
+     - phase
+     - puncture phase
+   * - 14:12
+     - mapping
+     - symbol mapping (after a 180 degree correction)
+   * - 18:16
+     - superframe
+     - locked superframe phase
+
+Configuration and restarts
+--------------------------
+
+Every write to CONFIG or HYPOTHESIS sends the whole configuration to the core and restarts the core
+pipeline and the search, keeping the configuration. In the same cycle STATUS bits 0 and 4 to 18 go to
+0, and they stay 0 until a status snapshot taken after that restart arrives. THRESHOLDS,
+NODE_THRESHOLD and IRQ_ENABLE take effect without a restart. A configuration in flight is not
+interrupted: a second write while the first is crossing is sent once the first is acknowledged, and the
+core runs the last one written. STATUS bit 1 is high from a write until the core has acknowledged the
+last configuration.
+
+Counters and interrupts
+-----------------------
+
+The counters are 32 bits wide and wrap. They count in the core domain and reach the registers as
+snapshots, a new one every few ``pclk`` cycles, so a read returns a value at most one snapshot old. A
+core reset and a write of 1 to COUNTER_CLEAR bit 0 clear them. When an increment and a clear meet in
+one cycle the clear wins, and the increment is lost. Two snapshots read back to back never show a
+counter going down, except across a clear or a core reset.
+
+- IRQ_STATUS bit 0 sets when the locked bit of a snapshot differs from the one of the snapshot before.
+- IRQ_STATUS bit 1 sets when the uncorrectable count of the last active pass differs from the one of
+  the snapshot before.
+- ``irq`` is high while any IRQ_STATUS bit is set with its enable.
+- A write of 1 clears an IRQ_STATUS bit. When a set and a clear meet in one cycle the set wins.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - what it clears
+     - after release
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - the core: pipeline, search, counters, the core's copy of the configuration (to the defaults)
+     - the core requests the configuration; ``sym_ready`` stays low until it arrives
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the registers (to their defaults) and the APB side of the crossings
+     - the registers send the whole configuration with a restart
+   * - both
+     - both minimums
+     - everything
+     - the core runs on the defaults once the configuration has crossed
+
+A reset may start in any cycle of a transfer between the clocks. Whatever its timing, both sides hold
+one configuration once the reset and the crossing that follows it have ended: the register values.

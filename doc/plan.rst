@@ -1,0 +1,528 @@
+Muscari-FEC specification
+=========================
+
+Muscari-FEC is the forward error correction block of a DVB-S/DSS set-top demodulator. It takes soft
+QPSK symbols from the demodulator, decodes them in up to three passes of Viterbi decoding, Forney
+deinterleaving and Reed-Solomon decoding, and drives an 8-bit transport stream into the
+demultiplexer. Bytes of codewords that a pass corrected are fed back, reinterleaved and re-encoded, and
+pin the trellis of the next pass. Every pass decodes one bit per clock at 130 MHz, so the block
+sustains 130 Mbit/s against the 78.75 Mbit/s of 45 Msym/s at rate 7/8.
+
+The block is one flat level, ``muscari_fec``, in IHP SG13G2 with the kit's single-port SRAMs. The
+number of passes is the parameter ``NUM_PASSES`` (2 or 3). This document fixes everything that makes
+the RTL and the reference model (``model/``) agree bit for bit. Ports and registers are in the
+Muscari-FEC interface specification, and the review of this plan is in the Muscari-FEC design
+review.
+
+Data flow
+---------
+
+We work in trellis steps. A step is one decoded bit and a byte period is eight steps. The depuncture
+unit produces at most one step per clock, and every later unit moves in lockstep with it on the
+one-cycle strobe ``step``. Each unit therefore has a latency that is fixed in steps. Units that compute
+in clocks (traceback, Reed-Solomon) finish within their step budget at one step per clock, and because
+steps are never faster than clocks, a budget met in clocks is met in steps.
+
+Latencies are counted from the step at which a unit consumes a sample to the step at which the next
+unit consumes the result. A plain register between two step-enabled units counts one step.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances at 3 passes
+   * - depuncture, node sync, lock
+     - ``fec_sync``
+     - 1
+   * - pass (Viterbi, deinterleaver, Reed-Solomon)
+     - ``fec_pass`` with ``fec_viterbi``, ``fec_deint``, ``fec_rs``
+     - 3
+   * - feedback from pass k to k+1
+     - ``fec_feedback``
+     - 2
+   * - soft-symbol delay line
+     - ``fec_delay``
+     - 2
+   * - transport-stream output
+     - ``fec_output``
+     - 1
+   * - registers, crossings, counters
+     - ``fec_regs``, ``fec_config_cdc``, ``fec_status_cdc``, ``fec_counters``
+     - 1
+
+Soft values and symbol mapping
+------------------------------
+
+A soft value is an unsigned 3-bit number. Zero is the most confident code bit 0 and seven the most
+confident code bit 1, so negation is the bitwise complement.
+
+A mapping ``m`` has three bits: ``m[2]`` is spectral inversion and ``m[1:0]`` the rotation ``r``. For
+a received pair (i, q), inversion first swaps the two values. The rotation then gives the code-bit pair
+(a, b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - a
+     - b
+   * - 0
+     - i
+     - q
+   * - 1
+     - q
+     - ~i
+   * - 2
+     - ~i
+     - ~q
+   * - 3
+     - ~q
+     - i
+
+The 180 degree rotation is a mapping of its own (both values negated). A decision is never inverted
+to undo it, so pass 1, the delay lines and every pin share one polarity.
+
+Puncturing
+----------
+
+The encoder has constraint length 7 with generators 171 (X) and 133 (Y), octal. Each information bit
+gives X then Y. Punctured bits are not sent, and the remaining stream is sent two bits a symbol,
+first on a, then on b.
+
+.. list-table:: Puncture patterns
+   :header-rows: 1
+
+   * - code
+     - rate
+     - X
+     - Y
+     - bits sent per period (P)
+     - order sent
+   * - 0
+     - 1/2
+     - 1
+     - 1
+     - 2
+     - X1 Y1
+   * - 1
+     - 2/3
+     - 10
+     - 11
+     - 3
+     - X1 Y1 Y2
+   * - 2
+     - 3/4
+     - 101
+     - 110
+     - 4
+     - X1 Y1 Y2 X3
+   * - 3
+     - 5/6
+     - 10101
+     - 11010
+     - 6
+     - X1 Y1 Y2 X3 Y4 X5
+   * - 4
+     - 7/8
+     - 1000101
+     - 1111010
+     - 8
+     - X1 Y1 Y2 Y3 Y4 X5 Y6 X7
+   * - 5
+     - 6/7 (DSS)
+     - 100101
+     - 111010
+     - 7
+     - X1 Y1 Y2 Y3 X4 Y5 X6
+
+The puncture phase ``p`` (0 to P-1) says which sent bit of the period the first received code bit
+(a of the first symbol accepted after a restart) is. Depuncture gives each step a soft value for X and
+Y and an erase flag for each. An erased bit contributes nothing to a branch metric.
+
+The delay lines carry only the two soft values of a step (6 bits). Each pass regenerates its own erase
+flags from a puncture position counter that runs ``(k-1) * D`` steps behind the one of pass 1.
+
+Node sync and lock
+------------------
+
+A hypothesis is a code rate, a puncture phase and a mapping. The search takes the rates enabled by the
+rate mask in the order of their codes (DVB-S codes 0 to 4, DSS codes 5, 0 and 1), then each phase from
+0, then mappings 0, 1, 4 and 5. The 180 degree partners ``m ^ 2`` are reached only through inverted sync
+bytes, because the code is transparent and a negated stream decodes to complemented bits. After the
+last hypothesis the search starts again. Every change of hypothesis restarts the pipeline but not the
+search itself.
+
+Node test
+   After a restart we wait 64 steps, then add up over 256 steps the signed step-to-step change of pass
+   1's state-0 path metric (the 10-bit modulo difference read as signed). A sum above ``NODE_THRESHOLD``
+   rejects the hypothesis at once. Under a wrong hypothesis the best path grows several times faster
+   than under the right one.
+
+Hunt
+   Once pass 1's decisions are valid (320 steps after the restart), an 8-bit shift register of them is
+   compared with the sync patterns: 0x47 and 0xB8 for DVB-S, the programmed byte ``SB`` and its
+   complement for DSS. Bits are MSB first. A match takes that byte as channel byte 0 of a candidate
+   alignment.
+
+Verify
+   A superframe is 1632 bytes in DVB-S (eight packets of 204) and 876 bytes in DSS (six codewords of
+   146). In DVB-S the candidate phases are ``phi = 0..7``, the sync position that is the group start
+   (0xB8 there, 0x47 at the other seven). In DSS, codeword ``n`` has its sync byte at channel offset
+   ``554 n mod 876`` (0, 554, 232, 786, 464, 142), because 146 mod 12 = 2 moves the sync byte two
+   branches a codeword, and phase ``phi`` says the candidate is the sync of codeword ``phi``. Each phase
+   is taken with normal and with inverted polarity. Every pair starts alive at the superframe start and
+   dies at the first predicted position whose byte does not match. If all die, the hunt resumes after
+   that byte. A superframe that ends with exactly one pair alive is good. ``LOCK_COUNT`` consecutive
+   good superframes with the same pair declare lock, or, for inverted polarity, move to mapping
+   ``m ^ 2``, restart and hunt again.
+
+Locked
+   In every superframe the hits of every normal-polarity phase are counted. The superframe is bad if
+   the locked phase hits fewer than half of its sync positions, or another phase hits more. After
+   ``LOSS_COUNT`` consecutive bad superframes the lock is dropped and the next hypothesis taken.
+
+Dwell
+   A hypothesis that has not locked ``HUNT_DWELL * 1024`` steps after its node test passed is dropped.
+
+Scoring whole superframes matters. In DSS the sync pattern shifted by 554 bytes still matches five of
+six sync bytes (only offset 696 misses), and in DVB-S a group phase one packet off matches six of
+eight. A count of consecutive hits or misses would lock to such a phase and keep it. With a fixed
+hypothesis the search and the node test are off, and hunt, verify and lock work as above.
+
+Framing follows from the locked alignment. The commutator branch of channel byte ``x`` (counted from
+the superframe start) is ``x mod 12`` in both standards. After the deinterleaver, bytes are in
+interleaver-input order ``y = x - 2244`` and a codeword starts at ``y mod 204 = 0`` (DVB-S) or at
+``y mod 876`` in 0, 146, 292, 438, 584 and 730 (DSS). The same framing holds for pass k ``(k-1) * D``
+steps later.
+
+Viterbi decoder
+---------------
+
+The state is the last six input bits, newest in bit 5. New state ``s'`` has predecessors
+``{s'[4:0], 0}`` and ``{s'[4:0], 1}``, and the butterfly ``j`` takes old states ``2j`` and ``2j+1`` to
+new states ``j`` and ``j+32``. The decision bit is 1 when the second predecessor wins, so it is the bit
+shifted out of the state. For a transition from state ``p`` with input ``u``:
+
+- X = u ^ p[5] ^ p[4] ^ p[3] ^ p[0]
+- Y = u ^ p[4] ^ p[3] ^ p[1] ^ p[0]
+
+The cost of code bit ``c`` with soft value ``v`` is 0 when erased, else ``v`` for c = 0 and ``7 - v``
+for c = 1. A branch metric is the sum of two costs (0 to 14) and is registered a step ahead, so it is
+not inside the loop.
+
+Path metrics are 10 bits and wrap. The second candidate wins only when the difference of the first
+minus the second, read as a signed 10-bit number, is positive, so ties keep the first predecessor. No
+normalization sits in the loop.
+
+Pinning override
+   When a step carries a pin, every new state whose input bit contradicts it takes the metric of its
+   butterfly partner (``s' ^ 32``) plus 32 and the partner's decision. The override is a mux behind the
+   select within the butterfly. With branch metrics up to 14 and the penalty of 32, the spread of the
+   metrics is at most 6 x (14 + 32) = 276, inside the 512 that a 10-bit modulo compare allows.
+
+Metrics are cleared on every restart.
+
+Survivor memory
+   Pure traceback cannot reach one bit per clock, because one 64-bit write per step leaves one read a
+   clock. We therefore pack eight steps into each word. An 8-step register exchange keeps, for every
+   state, the decision bits of the current 8-step group along its survivor (newest in bit 0). At the
+   group's end the 512 bits are written as eight words, word ``w`` holding the segments of states
+   ``8w`` to ``8w+7``, one word a step during the next group. Linear word ``n = 8g + w`` goes to bank
+   ``n[0]`` at address ``n[8:1]``, so writes alternate between the two 256x64 banks and each bank is
+   free every other cycle.
+
+Traceback
+   One read gives a segment, which traces back eight steps: the segment's eight bits are the decoded
+   bits of eight steps, and its six oldest bits are the state at the end of the previous group. A read
+   is captured in the next cycle and the next address is formed from it, so a read takes 2 clocks, or
+   3 when the next word lies in the bank being written. The bank depends on the data, so we budget 3
+   clocks a read. A block of ``B`` steps with depth ``L`` then needs ``3 (L + B) / 8 <= B`` clocks, so
+   ``B >= 0.6 L``. With ``L = 128`` and ``B = 96`` a traceback of 28 reads takes at most 84 of the 96
+   clocks. Each traceback starts from state 0 at the end of its convergence window. The decision of
+   input step ``n`` is consumed downstream at step ``n + 320``, and about 336 of the 512 stored steps
+   are in use.
+
+Deinterleaver and Reed-Solomon decoder
+--------------------------------------
+
+The deinterleaver is a Forney deinterleaver of depth 12 with cells of 17 bytes. Branch ``j`` delays by
+``(11 - j) x 17`` visits, that is ``(11 - j) x 204`` byte periods. The commutator free-runs at one
+branch a byte in both standards, so deinterleaving plus reinterleaving is 2244 byte periods for every
+byte. Entries are 9 bits (the byte and its erasure flag), three to a 32-bit word, 1122 entries in 374
+words of one 512x32 macro.
+
+The Reed-Solomon code is RS(204,188) for DVB-S and RS(146,130) for DSS, both shortened from
+RS(255,239) over GF(256) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1, primitive element 0x02
+and generator ``prod (x - alpha^i)``, i = 0 to 15. The first byte of a codeword is the coefficient of
+``x^(n-1)``.
+
+- The first decode corrects errors only (Berlekamp-Massey, Chien search, Forney with first root
+  ``alpha^0``). It is accepted when the locator has degree at most 8 and as many distinct roots inside
+  the codeword's valid positions as its degree.
+- If that fails and the codeword carries 1 to 12 erasure flags, a second decode uses them. It is
+  accepted when the combined locator has as many roots inside the valid positions as its degree and
+  2e + f <= 12, with ``e`` new errors and ``f`` flags.
+- Otherwise the codeword is uncorrectable and its bytes leave as received.
+
+Errors-only decoding comes first because erasure flags mark exactly the bytes that pins changed. A
+codeword with 11 such bytes and 3 unflagged errors gives 2 x 3 + 11 = 17 for the erasure decode, but
+errors-only corrects it. The bound of 12 on the second decode keeps four check symbols: with 16 flags
+every pattern decodes, and with 12 flags and 7 unflagged errors about 28% of random syndromes would
+give two valid roots. So an erasure decode beyond 2e + f = 12 is never accepted.
+
+Every byte leaves 408 byte periods after it enters, in both standards (204 to fill a DVB-S codeword
+and 204 to decode it). The decoder finishes both decodes of a codeword within 1168 clocks, the length
+of a DSS codeword, and holds up to three correction results, since in DSS codeword ``n`` leaves in byte
+periods 408 to 553 while ``n + 1`` and ``n + 2`` may already be decided.
+
+Feedback and pins
+-----------------
+
+Bytes of accepted codewords are pinned, and every sync byte is pinned to its expected value (0xB8 for
+packet 0 of a group, 0x47 otherwise, or the programmed DSS byte), never to the decoded one. Bytes of
+uncorrectable codewords stay unpinned and carry the pass's decision. The reinterleaver (one 512x32
+macro, branch ``j`` delayed ``j x 204`` byte periods) puts the 9-bit entries back into channel order,
+and the pin serializer hands them to the next Viterbi one bit a step.
+
+The pins are also shifted into a copy of the encoder state with a known-bit mask. Where all seven bits
+are known, the re-encoded code bits are compared with the hard decisions of the next pass's input. The
+differences of the path from pass 1 to pass 2 are the pass-1 channel bit errors.
+
+A byte that was not pinned is flagged as an erasure at the next pass when its new decision differs
+from the previous pass's. The entry is delayed by 42 byte periods to meet that decision.
+
+Delay budget
+------------
+
+The delay ``D`` must equal the round trip of the decisions exactly, because a pin must land on the
+step it belongs to. We fix every latency on the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - steps
+   * - Viterbi decision latency
+     - 320
+   * - byte assembly (MSB to the deinterleaver)
+     - 8
+   * - deinterleaver, branch j: (11 - j) x 204 + 1 byte periods
+     - 8 x ((11 - j) x 204 + 1)
+   * - Reed-Solomon, 408 byte periods
+     - 3264
+   * - reinterleaver, branch j: j x 204 + 1 byte periods
+     - 8 x (j x 204 + 1)
+   * - pin serializer (byte to its MSB pin)
+     - 8
+   * - **D**
+     - **21568 = 8 x 2696**
+
+The sum does not depend on ``j``. Four 512x64 macros hold 4 x 512 x 64 / 6 = 21845 steps of 6 bits,
+so the margin is 277 steps. Thirty-two steps pack into three words without gaps, and the four segments
+delay 5376, 5376, 5376 and 5440 steps. The Reed-Solomon decoder must return every decision within 204
+byte periods of a codeword's last byte, since D is sized to that.
+
+Output
+------
+
+The last active pass drives the output. DVB-S sends the 188 information bytes of each codeword and
+DSS the 130. ``ts_valid`` is a one-cycle strobe, at most one a byte period. ``ts_start`` marks the
+first byte of a packet and ``ts_error`` is high on every byte of a packet whose codeword was
+uncorrectable in the last active pass.
+
+The DVB-S descrambler uses the PRBS 1 + x^14 + x^15 with its register loaded with 100101010000000. It
+is reloaded before the first byte after packet 0's sync byte, by a packet counter modulo 8 that starts
+at lock, not by the received 0xB8, and it runs through the seven plain sync bytes with its output
+disabled. A corrupted group sync byte therefore cannot leave the next seven packets wrongly
+descrambled. Every sync byte leaves as 0x47. With the descrambler disabled, and always in DSS, bytes
+leave as decoded.
+
+Restart and fill
+----------------
+
+A write of a field that changes decoding (standard, rate mask, fixed hypothesis, DSS sync byte, active
+passes, descrambler enable) restarts the core pipeline as a core reset does and keeps the
+configuration. Thresholds and interrupt enables take effect at once. After every restart the path
+metrics are cleared, and each memory tracks how far it has been written since the restart. A read of
+a word not yet written gives a neutral value (an erased step, an unpinned byte, no erasure flag, a
+segment of zeros). A codeword is decoded and counted only once every byte of it came through a filled
+deinterleaver after lock, and ``ts_valid`` stays low until the first codeword that entered after lock
+leaves the last active pass.
+
+A run-time register selects 1 to ``NUM_PASSES`` active passes. The passes above it are clock-gated and
+the output is taken from the last active pass. This serves low-latency use and keeps short testbench
+runs short.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 7.692 ns (130 MHz)
+     - 50 ns (20 MHz)
+   * - ``pclk``
+     - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 50 ns
+
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own
+domain. ``test_mode`` bypasses the synchronizers. Every flop has an asynchronous reset, so assertion
+clears a domain at once. The minimum length is 4 cycles of the domain's clock, which covers the
+synchronizer and lets a handshake in flight see its request or acknowledge drop.
+
+- A core reset alone clears the pipeline, the search and the core's copy of the configuration, which
+  resets to the register defaults. On release the core requests the whole configuration and keeps
+  ``sym_ready`` low until it arrives.
+- An APB reset alone restores the register defaults. On release the registers send the whole
+  configuration with a restart, so the core restarts on the defaults.
+- While its reset is active no port accepts a transfer: ``sym_ready`` is low, and ``apb_ready`` is low
+  so that an APB master waits.
+
+The configuration crosses from ``pclk`` to ``clk`` as a held bus under a four-phase request and
+acknowledge handshake, each of the two through a two-flop synchronizer. Status and counters come back
+as snapshots in the same way, a new one taken when the previous is acknowledged. A generation number
+travels with each configuration and comes back with the snapshots, so a status read after a
+restarting write never shows the lock of the old configuration. After each reset alone, after any
+number of writes, both sides hold one configuration.
+
+Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode``
+= 1). Scan has 16 chains on ``clk`` and one on ``pclk``, about 800 flops each, stitched by location
+after placement. No chain crosses a domain or ends on a synchronizer's first stage.
+
+Each register group has one clock gate (``sg13g2_slgcp_1`` behind ``fec_clock_gate``, with a buffer on
+its output), whose enable combines pass active and step valid. Gates are never cascaded, to keep the
+insertion delay down.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per pass or path
+     - at 3 passes
+     - content
+   * - survivor bank
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 2 per pass
+     - 6
+     - 8 steps x 8 states a word
+   * - deinterleaver
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1 per pass
+     - 3
+     - 1122 entries of 9 bits
+   * - codeword buffer
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 1 per pass
+     - 3
+     - 409 bytes, 2 a word
+   * - delay line
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4 per path
+     - 8
+     - steps of 6 bits packed without gaps
+   * - reinterleaver
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1 per path
+     - 2
+     - 1122 entries of 9 bits
+
+Every macro sits behind a wrapper (``sram_256x64`` and so on) that ties the BIST pins inactive and
+``A_DLY`` high. The 512-word macros give read data 6.4 to 6.6 ns after the clock at the slow corner,
+so their wrappers capture it two cycles after the access. The design never accesses them in
+consecutive cycles, and an assertion in the wrapper checks this, which is what the two-cycle timing
+exception rests on. The 256-word macros (5.0 to 5.3 ns) are captured in the next cycle by a register
+at the macro's pins.
+
+Floorplan
+---------
+
+Cells of about 1.80 mm2 and SRAMs of 2.243 mm2 give 4.04 mm2 as placed, and at the starting
+utilization of 58% the core is 6.97 mm2. A row of four 512x64 macros (4 x 784.48 um), a 90 um central
+channel and 10 um keep-outs at the core edges and between macros take 3268 um, so the core is about
+3290 x 2120 um (1.55:1). At exactly 1.5:1 it would be 3234 um wide, too narrow for the row.
+
+- Metal5 runs horizontally and is the only signal layer over a macro, so no signal crosses a macro row
+  north to south. The north and south core edges each carry four delay-line macros, pins facing the
+  core. The central channel of each row carries the APB pins (north) and the clock, reset and scan pins
+  (south).
+- Delay line 1 takes the west pairs and delay line 2 the east pairs, chained so that delay line 1 ends
+  at the centre beside pass 2 and delay line 2 ends in the east beside pass 3.
+- The band between the rows holds three pass columns of about 1097 um: node sync with pass 1, then
+  reinterleaver 1 with pass 2 and the registers under the APB channel, then reinterleaver 2 with pass 3
+  and the output beside the east pins.
+- In each column the Viterbi decoder is a sandwich: bank A (R0, pins down) above the add-compare-select
+  array and bank B (MX, pins up) below it, both facing the array. The array is kept compact by a
+  placement region at moderate density, because its butterfly exchange is bound by wire. The
+  deinterleaver and codeword buffer sit below the sandwich, pins facing the Reed-Solomon logic, and the
+  reinterleaver above it, beside the pinning input.
+- Symbols enter on the west edge, the transport stream leaves on the east edge and APB is on the north
+  edge. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and
+  TopMetal1 vertical straps with the block pins on TopMetal1. TopMetal2 is left to the chip. The
+  Metal5 pitch is under 70 um so that every macro's VDDARRAY pins (from 45.5 um above its base) are
+  crossed.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the centre of the south edge. A trunk runs up the south channel to the die centre
+and a balanced tree spreads from there. The chip balances this block against the demodulator and the
+demultiplexer, so the insertion delay is capped at 3.0 ns, and a plain tree over this die is estimated
+at 2.9 to 3.3 ns. We therefore budget it by stage at the slow corner and redesign a tree over 2.7 ns
+before routing.
+
+.. list-table:: Insertion budget at the slow corner
+   :header-rows: 1
+
+   * - stage
+     - budget (ns)
+   * - pin to die centre (trunk, about 1.1 mm)
+     - 0.55
+   * - centre to the pass columns (two levels)
+     - 0.60
+   * - clock gate and its output buffer
+     - 0.45
+   * - leaf levels, fanout 8 at most
+     - 0.80
+   * - margin to the redesign threshold of 2.7 ns
+     - 0.30
+   * - total
+     - 2.70
+
+Every SRAM clock pin is taken early on purpose, by about 0.3 ns at the fast corner (about 0.7 ns at
+the slow one). The SRAM data and mask inputs need about 0.4 ns of hold at the fast corner against a
+flop's 0.15 to 0.2 ns clock-to-output, so without that skew their 1567 logic-driven input pins would
+each need a delay cell. The skew also helps every read path, and SRAM write setup keeps about 5 ns.
+
+Timing
+------
+
+- The add-compare-select loop (branch metric register, add, compare, pin override, select) is the one
+  loop that cannot be pipelined. Modulo metrics keep normalization out of it.
+- Every other long path (Galois-field arithmetic, counters, configuration fan-out) is pipelined as
+  needed.
+- Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and 230 ps of uncertainty,
+  must be within 5% of the period before routing starts.
+- The kit's SRAM fast views are at -55 C and the cells' at -40 C, so the flow pairs them explicitly in
+  its fast corner. Hold is repaired in the base with margin toward 60 ps, since hold buffers must stay
+  under 2% of cell area in both revisions.
+
+Post-route ECO
+--------------
+
+After netlist freeze the hold uncertainty rises to 60 ps and the transition limit falls to 1.0 ns. The
+ECO is a script on the routed base database that adds or resizes cells only, with under 3% of
+instances added or moved, and keeps floorplan, macros and clock tree. The clock tree is therefore built
+to meet 1.0 ns, and each routed base run counts the nets between 1.0 and 1.5 ns and the hold endpoints
+short of 60 ps.
