@@ -1,0 +1,359 @@
+// Sync byte hunt, superframe phase scoring, lock and framing of pass 1's decisions.
+module fec_sync_lock (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        restart,
+  input  logic        enable,
+  input  logic        std,
+  input  logic [7:0]  dss_sync,
+  input  logic [3:0]  lock_count,
+  input  logic [3:0]  loss_count,
+  input  logic        step,
+  input  logic        dec_bit,
+  input  logic        dec_valid,
+  output logic        locked,
+  output logic [10:0] frame_byte,
+  output logic [2:0]  frame_bit,
+  output logic [2:0]  superframe_phase,
+  output logic        polarity_request,
+  output logic        loss_request
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    HUNT,
+    VERIFY,
+    LOCK,
+    HOLD
+  } state_t;
+
+  state_t state;
+
+  // DECISION BYTE
+  logic [6:0] shift;
+  logic [2:0] shift_fill;
+  logic [7:0] received_byte;
+  logic [7:0] sync_word;
+  logic       byte_full;
+  logic       is_sync;
+  logic       is_inverse;
+
+  assign received_byte = {shift, dec_bit};
+  assign sync_word     = std ? dss_sync : 8'h47;
+  assign is_sync       = received_byte == sync_word;
+  assign is_inverse    = received_byte == ~sync_word;
+  assign byte_full     = dec_valid && (shift_fill == 3'd7);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift      <= 7'd0;
+      shift_fill <= 3'd0;
+    end else if (restart) begin
+      shift      <= 7'd0;
+      shift_fill <= 3'd0;
+    end else if (step && dec_valid) begin
+      shift <= received_byte[6:0];
+      if (shift_fill != 3'd7)
+        shift_fill <= shift_fill + 3'd1;
+    end
+  end
+
+  // SLOT TABLE
+  // Bytes are counted from the candidate. A slot is a byte that at least one phase predicts as sync.
+  logic [10:0] byte_index;
+  logic [10:0] last_index;
+  logic        slot_valid;
+  logic [2:0]  slot_packet;
+  logic [5:0]  slot_mask;
+  logic        slot_last;
+  logic        slot_valid_next;
+  logic [2:0]  slot_packet_next;
+  logic [5:0]  slot_mask_next;
+
+  assign last_index = std ? 11'(fec_pkg::DSS_SUPERFRAME - 1) : 11'(fec_pkg::DVBS_SUPERFRAME - 1);
+
+  always_comb begin
+    slot_valid_next  = 1'b1;
+    slot_packet_next = 3'd0;
+    slot_mask_next   = 6'b000000;
+    if (!std) begin
+      case (byte_index)
+        11'd0:    slot_packet_next = 3'd0;
+        11'd204:  slot_packet_next = 3'd1;
+        11'd408:  slot_packet_next = 3'd2;
+        11'd612:  slot_packet_next = 3'd3;
+        11'd816:  slot_packet_next = 3'd4;
+        11'd1020: slot_packet_next = 3'd5;
+        11'd1224: slot_packet_next = 3'd6;
+        11'd1428: slot_packet_next = 3'd7;
+        default:  slot_valid_next  = 1'b0;
+      endcase
+    end else begin
+      // Phase phi predicts 554 * (k - phi) mod 876 for k = 0..5, bit phi of the mask.
+      case (byte_index)
+        11'd0:   slot_mask_next  = 6'b111111;
+        11'd554: slot_mask_next  = 6'b011111;
+        11'd232: slot_mask_next  = 6'b001111;
+        11'd786: slot_mask_next  = 6'b000111;
+        11'd464: slot_mask_next  = 6'b000011;
+        11'd142: slot_mask_next  = 6'b000001;
+        11'd322: slot_mask_next  = 6'b111110;
+        11'd644: slot_mask_next  = 6'b111100;
+        11'd90:  slot_mask_next  = 6'b111000;
+        11'd412: slot_mask_next  = 6'b110000;
+        11'd734: slot_mask_next  = 6'b100000;
+        default: slot_valid_next = 1'b0;
+      endcase
+    end
+  end
+
+  // The byte index moves at most once in eight steps, so the table is read a clock later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid  <= 1'b0;
+      slot_packet <= 3'd0;
+      slot_mask   <= 6'd0;
+      slot_last   <= 1'b0;
+    end else begin
+      slot_valid  <= slot_valid_next;
+      slot_packet <= slot_packet_next;
+      slot_mask   <= slot_mask_next;
+      slot_last   <= byte_index == last_index;
+    end
+  end
+
+  // PAIR MATCH
+  // DVB-S phase phi expects 0xB8 at its group slot and 0x47 at the other seven, and ~0x47 is 0xB8.
+  logic       hunting;
+  logic [2:0] match_packet;
+  logic [5:0] match_mask;
+  logic [7:0] phase_valid;
+  logic [7:0] normal_match;
+  logic [7:0] inverse_match;
+  logic [7:0] normal_hit;
+
+  assign hunting      = state == HUNT;
+  assign match_packet = hunting ? 3'd0 : slot_packet;
+  assign match_mask   = hunting ? 6'b111111 : slot_mask;
+  assign phase_valid  = std ? 8'b00111111 : 8'b11111111;
+
+  always_comb begin
+    for (int phi = 0; phi < 8; phi++) begin
+      if (!std) begin
+        normal_match[phi]  = (3'(phi) == match_packet) ? is_inverse : is_sync;
+        inverse_match[phi] = (3'(phi) == match_packet) ? is_sync : is_inverse;
+        normal_hit[phi]    = normal_match[phi];
+      end else if (phi < 6) begin
+        normal_match[phi]  = !match_mask[phi] || is_sync;
+        inverse_match[phi] = !match_mask[phi] || is_inverse;
+        normal_hit[phi]    = match_mask[phi] && is_sync;
+      end else begin
+        normal_match[phi]  = 1'b0;
+        inverse_match[phi] = 1'b0;
+        normal_hit[phi]    = 1'b0;
+      end
+    end
+  end
+
+  // SURVIVOR
+  // Bits 7:0 are the normal pairs, 15:8 the inverted ones.
+  logic [15:0] alive;
+  logic [15:0] alive_next;
+  logic        single;
+  logic [3:0]  single_pair;
+  logic        single_next;
+  logic [3:0]  single_pair_next;
+
+  assign alive_next = alive & {inverse_match, normal_match};
+
+  always_comb begin
+    single_next      = (alive != 16'd0) && ((alive & (alive - 16'd1)) == 16'd0);
+    single_pair_next = 4'd0;
+    for (int pair = 15; pair >= 0; pair--) begin
+      if (alive[pair])
+        single_pair_next = 4'(pair);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single      <= 1'b0;
+      single_pair <= 4'd0;
+    end else begin
+      single      <= single_next;
+      single_pair <= single_pair_next;
+    end
+  end
+
+  // LOCKED SCORE
+  logic [3:0] hits [8];
+  logic [3:0] locked_hits;
+  logic       superframe_bad;
+  logic       superframe_bad_next;
+
+  always_comb begin
+    locked_hits         = hits[superframe_phase];
+    superframe_bad_next = locked_hits < (std ? 4'd3 : 4'd4);
+    for (int phi = 0; phi < 8; phi++) begin
+      if (phase_valid[phi] && 3'(phi) != superframe_phase && hits[phi] > locked_hits)
+        superframe_bad_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      superframe_bad <= 1'b0;
+    else
+      superframe_bad <= superframe_bad_next;
+  end
+
+  // LOCK START
+  // Frame byte of the first byte of the candidate's next superframe.
+  function automatic logic [10:0] lock_start(input logic dss, input logic [2:0] phi);
+    if (dss) begin
+      case (phi)
+        3'd1:    lock_start = 11'd554;
+        3'd2:    lock_start = 11'd232;
+        3'd3:    lock_start = 11'd786;
+        3'd4:    lock_start = 11'd464;
+        3'd5:    lock_start = 11'd142;
+        default: lock_start = 11'd0;
+      endcase
+    end else begin
+      lock_start = (phi == 3'd0) ? 11'd0 : 11'(fec_pkg::DVBS_SUPERFRAME) - 11'(fec_pkg::DVBS_CODEWORD) * {8'd0, phi};
+    end
+  endfunction
+
+  // STATE
+  logic       byte_end;
+  logic       candidate;
+  logic [3:0] good_count;
+  logic [3:0] good_pair;
+  logic [3:0] good_next;
+  logic [3:0] bad_count;
+  logic [3:0] bad_next;
+  logic [3:0] lock_target;
+  logic [3:0] loss_target;
+
+  assign byte_end    = step && (frame_bit == 3'd7);
+  assign candidate   = hunting && step && byte_full && (is_sync || is_inverse);
+  assign good_next   = (good_count != 4'd0 && single_pair == good_pair && good_count != 4'd15) ? good_count + 4'd1 : 4'd1;
+  assign bad_next    = (bad_count == 4'd15) ? bad_count : bad_count + 4'd1;
+  assign lock_target = (lock_count == 4'd0) ? 4'd1 : lock_count;
+  assign loss_target = (loss_count == 4'd0) ? 4'd1 : loss_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state            <= IDLE;
+      locked           <= 1'b0;
+      frame_bit        <= 3'd0;
+      frame_byte       <= 11'd0;
+      byte_index       <= 11'd0;
+      alive            <= 16'd0;
+      good_count       <= 4'd0;
+      good_pair        <= 4'd0;
+      bad_count        <= 4'd0;
+      superframe_phase <= 3'd0;
+      polarity_request <= 1'b0;
+      loss_request     <= 1'b0;
+      for (int phi = 0; phi < 8; phi++)
+        hits[phi] <= 4'd0;
+    end else if (restart) begin
+      state            <= IDLE;
+      locked           <= 1'b0;
+      frame_bit        <= 3'd0;
+      frame_byte       <= 11'd0;
+      byte_index       <= 11'd0;
+      alive            <= 16'd0;
+      good_count       <= 4'd0;
+      good_pair        <= 4'd0;
+      bad_count        <= 4'd0;
+      superframe_phase <= 3'd0;
+      polarity_request <= 1'b0;
+      loss_request     <= 1'b0;
+      for (int phi = 0; phi < 8; phi++)
+        hits[phi] <= 4'd0;
+    end else begin
+      polarity_request <= 1'b0;
+      loss_request     <= 1'b0;
+
+      // Bit and byte counters
+      if (step)
+        frame_bit <= frame_bit + 3'd1;
+      if (byte_end)
+        frame_byte <= (frame_byte == last_index) ? 11'd0 : frame_byte + 11'd1;
+      if (byte_end && (state == VERIFY || state == LOCK))
+        byte_index <= (byte_index == last_index) ? 11'd0 : byte_index + 11'd1;
+
+      case (state)
+        IDLE: begin
+          if (enable)
+            state <= HUNT;
+        end
+
+        HUNT: begin
+          if (candidate) begin
+            state      <= VERIFY;
+            frame_bit  <= 3'd0;
+            frame_byte <= 11'd1;
+            byte_index <= 11'd1;
+            alive      <= {inverse_match & phase_valid, normal_match & phase_valid};
+            good_count <= 4'd0;
+          end
+        end
+
+        VERIFY: begin
+          if (byte_end && slot_valid) begin
+            alive <= alive_next;
+            if (alive_next == 16'd0)
+              state <= HUNT;
+          end else if (byte_end && slot_last) begin
+            alive <= {phase_valid, phase_valid};
+            if (!single) begin
+              good_count <= 4'd0;
+            end else if (good_next >= lock_target) begin
+              if (single_pair[3]) begin
+                state            <= HOLD;
+                polarity_request <= 1'b1;
+              end else begin
+                state            <= LOCK;
+                locked           <= 1'b1;
+                superframe_phase <= single_pair[2:0];
+                frame_byte       <= lock_start(std, single_pair[2:0]);
+                bad_count        <= 4'd0;
+                for (int phi = 0; phi < 8; phi++)
+                  hits[phi] <= 4'd0;
+              end
+            end else begin
+              good_count <= good_next;
+              good_pair  <= single_pair;
+            end
+          end
+        end
+
+        LOCK: begin
+          if (byte_end && slot_valid) begin
+            for (int phi = 0; phi < 8; phi++)
+              hits[phi] <= hits[phi] + {3'd0, normal_hit[phi]};
+          end else if (byte_end && slot_last) begin
+            for (int phi = 0; phi < 8; phi++)
+              hits[phi] <= 4'd0;
+            if (!superframe_bad) begin
+              bad_count <= 4'd0;
+            end else if (bad_next >= loss_target) begin
+              state        <= HOLD;
+              locked       <= 1'b0;
+              loss_request <= 1'b1;
+            end else begin
+              bad_count <= bad_next;
+            end
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+endmodule
