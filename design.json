@@ -1,0 +1,104 @@
+{
+  "top": "muscari_fec",
+  "files": [
+    "rtl/fec_pkg.sv",
+    "rtl/fec_regs_pkg.sv",
+    "rtl/fec_sync_bit.sv",
+    "rtl/fec_reset_sync.sv",
+    "rtl/fec_clock_gate.sv",
+    "rtl/sram_256x16.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/fec_sync_depuncture.sv",
+    "rtl/fec_sync_node.sv",
+    "rtl/fec_sync_search.sv",
+    "rtl/fec_sync_lock.sv",
+    "rtl/fec_sync.sv",
+    "rtl/fec_viterbi_butterfly.sv",
+    "rtl/fec_viterbi_traceback.sv",
+    "rtl/fec_viterbi.sv",
+    "rtl/fec_deint.sv",
+    "rtl/fec_rs_gf_mul.sv",
+    "rtl/fec_rs_gf_scale.sv",
+    "rtl/fec_rs_gf_square.sv",
+    "rtl/fec_rs_syndrome.sv",
+    "rtl/fec_rs_erasure_list.sv",
+    "rtl/fec_rs_decoder.sv",
+    "rtl/fec_rs.sv",
+    "rtl/fec_pass_framing.sv",
+    "rtl/fec_pass.sv",
+    "rtl/fec_feedback.sv",
+    "rtl/fec_delay_segment.sv",
+    "rtl/fec_delay.sv",
+    "rtl/fec_regs.sv",
+    "rtl/fec_config_cdc.sv",
+    "rtl/fec_status_cdc.sv",
+    "rtl/fec_counters.sv",
+    "rtl/fec_output.sv",
+    "rtl/muscari_fec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "muscari_fec_tb",
+    "files": [
+      "tb/muscari_fec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=smoke"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/decoder.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decoded_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
