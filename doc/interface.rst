@@ -148,8 +148,8 @@ configuration has reached the core, and whenever the depuncture buffer could not
 At rate 1/2 the block takes a symbol every clock without a gap. At a higher rate it takes ``2n / P``
 symbols per step on average (for example 4 symbols per 7 steps at rate 7/8), one step a clock at most.
 A restart (a reset, a decoding write, a change of hypothesis) discards the symbols held in the
-depuncture buffer, and the first symbol taken after it is the start of the puncture period at the
-hypothesis' phase.
+depuncture buffer. The puncture phase of a fixed hypothesis counts from the first symbol taken after
+the last core reset or decoding write.
 
 Transport-stream output
 -----------------------
@@ -176,7 +176,8 @@ phase it has seen. Read data is taken in the setup phase and held through the ac
   address changes nothing and has ``apb_slverr`` high.
 - ``apb_strb`` selects the bytes that a write changes. A write with no strobe set changes no field,
   but a write to CONFIG or HYPOTHESIS still restarts the core.
-- ``apb_prot`` is ignored.
+- ``apb_prot`` is ignored. An address with bit 1 or 0 set is unmapped.
+- A read of COUNTER_CLEAR returns 0 without an error.
 
 Registers
 ---------
@@ -290,11 +291,11 @@ unmapped. Fields not listed below read 0 and ignore writes.
    * - 6:4
      - rate
      - 0
-     - rate code (0 to 5)
+     - rate code (0 to 5); 6 and 7 act as 0
    * - 10:8
      - phase
      - 0
-     - puncture phase
+     - puncture phase; a phase of P or more acts as 0
    * - 14:12
      - mapping
      - 0
@@ -318,7 +319,7 @@ unmapped. Fields not listed below read 0 and ignore writes.
    * - 15:8
      - hunt_dwell
      - 64
-     - units of 1024 steps before a hypothesis is dropped
+     - units of 1024 steps before a hypothesis is dropped; 0 acts as 1
 
 .. list-table:: NODE_THRESHOLD (0x010), IRQ_ENABLE (0x014), IRQ_STATUS (0x018)
    :header-rows: 1
@@ -363,7 +364,7 @@ unmapped. Fields not listed below read 0 and ignore writes.
      - symbol mapping (after a 180 degree correction)
    * - 18:16
      - superframe
-     - locked superframe phase
+     - locked superframe phase, 0 while not locked
 
 Configuration and restarts
 --------------------------
@@ -382,10 +383,12 @@ Counters and interrupts
 The counters are 32 bits wide and wrap. They count in the core domain and reach the registers as
 snapshots, a new one every few ``pclk`` cycles, so a read returns a value at most one snapshot old. A
 core reset and a write of 1 to COUNTER_CLEAR bit 0 clear them. When an increment and a clear meet in
-one cycle the clear wins, and the increment is lost. Two snapshots read back to back never show a
+one cycle the clear wins, and the increment is lost. After a clear the counter registers keep their
+last values until a snapshot taken after the clear arrives, a few ``pclk`` cycles later. Two snapshots read back to back never show a
 counter going down, except across a clear or a core reset.
 
 - IRQ_STATUS bit 0 sets when the locked bit of a snapshot differs from the one of the snapshot before.
+  The first snapshot after an APB reset is compared with nothing and sets no bit.
 - IRQ_STATUS bit 1 sets when the uncorrectable count of the last active pass differs from the one of
   the snapshot before.
 - ``irq`` is high while any IRQ_STATUS bit is set with its enable.
@@ -416,3 +419,5 @@ Resets
 
 A reset may start in any cycle of a transfer between the clocks. Whatever its timing, both sides hold
 one configuration once the reset and the crossing that follows it have ended: the register values.
+After a core reset alone the core asks for the configuration, and STATUS keeps its last values for the
+10 to 15 ``pclk`` cycles until that transfer has ended.

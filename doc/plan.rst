@@ -137,8 +137,12 @@ first on a, then on b.
      - X1 Y1 Y2 Y3 X4 Y5 X6
 
 The puncture phase ``p`` (0 to P-1) says which sent bit of the period the first received code bit
-(a of the first symbol accepted after a restart) is. Depuncture gives each step a soft value for X and
-Y and an erase flag for each. An erased bit contributes nothing to a branch metric.
+is, counted from the first symbol accepted after a configuration restart (a core reset or a decoding
+write). The count goes on across changes of hypothesis, so a move to the 180 degree partner keeps the
+alignment it has just found, and each hypothesis of the search is tried against the same reference.
+A restart empties the depuncture buffer. When the phase puts a Y bit first, the step whose X was never
+received is dropped. Depuncture gives each step a soft value for X and Y and an erase flag for each.
+An erased bit contributes nothing to a branch metric.
 
 The delay lines carry only the two soft values of a step (6 bits). Each pass regenerates its own erase
 flags from a puncture position counter that runs ``(k-1) * D`` steps behind the one of pass 1.
@@ -173,7 +177,8 @@ Verify
    branches a codeword, and phase ``phi`` says the candidate is the sync of codeword ``phi``. Each phase
    is taken with normal and with inverted polarity. Every pair starts alive at the superframe start and
    dies at the first predicted position whose byte does not match. If all die, the hunt resumes after
-   that byte. A superframe that ends with exactly one pair alive is good. ``LOCK_COUNT`` consecutive
+   that byte. A superframe that ends with exactly one pair alive is good. One that ends with two or more
+   alive is not good, and the count of good superframes starts again without a new hunt. ``LOCK_COUNT`` consecutive
    good superframes with the same pair declare lock, or, for inverted polarity, move to mapping
    ``m ^ 2``, restart and hunt again.
 
@@ -184,11 +189,14 @@ Locked
 
 Dwell
    A hypothesis that has not locked ``HUNT_DWELL * 1024`` steps after its node test passed is dropped.
+   The dwell counter starts again at every restart, and the restart after a move to ``m ^ 2`` skips
+   the node test.
 
 Scoring whole superframes matters. In DSS the sync pattern shifted by 554 bytes still matches five of
 six sync bytes (only offset 696 misses), and in DVB-S a group phase one packet off matches six of
 eight. A count of consecutive hits or misses would lock to such a phase and keep it. With a fixed
-hypothesis the search and the node test are off, and hunt, verify and lock work as above.
+hypothesis the search and the node test are off, and hunt, verify and lock work as above. A loss of
+lock then restarts on the same hypothesis, keeping a move to ``m ^ 2``.
 
 Framing follows from the locked alignment. The commutator branch of channel byte ``x`` (counted from
 the superframe start) is ``x mod 12`` in both standards. After the deinterleaver, bytes are in
