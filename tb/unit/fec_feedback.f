@@ -1,0 +1,10 @@
++define+FUNCTIONAL
+-y ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/fec_pkg.sv
+rtl/fec_clock_gate.sv
+rtl/sram_512x32.sv
+rtl/fec_feedback.sv
+tb/unit/fec_feedback_tb.sv
