@@ -1,0 +1,116 @@
+include tools/tools.mk
+
+DESIGN := muscari_fec
+NUM_PASSES ?= 3
+ifeq ($(NUM_PASSES),3)
+BUILD ?= build/$(DESIGN)
+else
+BUILD ?= build/$(DESIGN)_passes$(NUM_PASSES)
+endif
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+FLOW_SETUP := flow/config.tcl flow/views.tcl flow/setup.tcl constraints/func.sdc
+
+.PHONY: synth floorplan place early picture check-floorplan clean-flow function ci FORCE
+FORCE:
+
+# CONTENT STAMPS
+# Each stage keeps a hash of the content of its inputs, and the previous stage's stamp is one of
+# them. A stamp is rewritten only when the hash changes, so a fresh checkout with new file dates
+# redoes nothing, and any change of content redoes its stage and all after it.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage script reads its input (argument 2) and writes its own database (argument 3), with a log
+# and reports.
+define layout_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	FLOW_THREADS=$(FLOW_THREADS) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_SDC=constraints/func.sdc \
+	FLOW_REPORTS=$(REPORTS) FLOW_DEF=$(BUILD)/3_placed.def \
+	$(LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl flow/views.tcl constraints/func.sdc FORCE
+	$(call stamp,NUM_PASSES=$(NUM_PASSES))
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="NUM_PASSES=$(NUM_PASSES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS) \
+	$(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	@$(SYNTHESIS_SUMMARY) $(LOGS)/synth.log
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+floorplan: $(BUILD)/2_3_grid.odb
+
+$(STAMPS)/floorplan: $(FLOW_SETUP) flow/floorplan.tcl $(STAMPS)/synth FORCE
+	$(call stamp)
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan $(BUILD)/1_synth.v
+	$(call layout_stage,floorplan,$(BUILD)/1_synth.v,$(BUILD)/2_1_floorplan.odb)
+
+$(STAMPS)/scan_replace: $(FLOW_SETUP) flow/scan_replace.tcl $(STAMPS)/floorplan FORCE
+	$(call stamp)
+$(BUILD)/2_2_scan.odb: $(STAMPS)/scan_replace $(BUILD)/2_1_floorplan.odb
+	$(call layout_stage,scan_replace,$(BUILD)/2_1_floorplan.odb,$(BUILD)/2_2_scan.odb)
+
+$(STAMPS)/grid: $(FLOW_SETUP) flow/grid.tcl $(STAMPS)/scan_replace FORCE
+	$(call stamp)
+$(BUILD)/2_3_grid.odb: $(STAMPS)/grid $(BUILD)/2_2_scan.odb
+	$(call layout_stage,grid,$(BUILD)/2_2_scan.odb,$(BUILD)/2_3_grid.odb)
+
+# PLACEMENT AND SCAN CHAINS
+place: $(BUILD)/3_placed.def
+
+$(STAMPS)/global_place: $(FLOW_SETUP) flow/global_place.tcl $(STAMPS)/grid FORCE
+	$(call stamp)
+$(BUILD)/3_1_global.odb: $(STAMPS)/global_place $(BUILD)/2_3_grid.odb
+	$(call layout_stage,global_place,$(BUILD)/2_3_grid.odb,$(BUILD)/3_1_global.odb)
+
+$(STAMPS)/scan_stitch: $(FLOW_SETUP) flow/scan_stitch.tcl $(STAMPS)/global_place FORCE
+	$(call stamp)
+$(BUILD)/3_2_stitch.odb: $(STAMPS)/scan_stitch $(BUILD)/3_1_global.odb
+	$(call layout_stage,scan_stitch,$(BUILD)/3_1_global.odb,$(BUILD)/3_2_stitch.odb)
+
+$(STAMPS)/detail_place: $(FLOW_SETUP) flow/detail_place.tcl $(STAMPS)/scan_stitch FORCE
+	$(call stamp)
+$(BUILD)/3_3_placed.odb $(BUILD)/3_placed.def &: $(STAMPS)/detail_place $(BUILD)/3_2_stitch.odb
+	$(call layout_stage,detail_place,$(BUILD)/3_2_stitch.odb,$(BUILD)/3_3_placed.odb)
+
+# FUNCTION
+# The sign-off command's lock, design and bench checks on the RTL.
+FUNCTION_CHECKS ?= lock,design,bench
+function:
+	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN).function -j $(FLOW_THREADS)
+
+# LANDING CHECKS
+ci:
+	bash checks/ci.sh
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed layout, in every mode and corner.
+early: $(BUILD)/3_placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_placed.def --out build/signoff/$(DESIGN).early -j $(FLOW_THREADS)
+
+# PICTURE
+picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/3_placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/3_placed.def FLOW_IMAGE=$@ \
+	openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(BUILD)/3_placed.def
+	python3 checks/floorplan.py --def $(BUILD)/3_placed.def --config flow/config.tcl --floorplan-report $(REPORTS)/floorplan.rpt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+include tools/verify.mk

@@ -1,0 +1,73 @@
+# DESIGN
+set design_name muscari_fec
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# CORNERS
+# The SRAM fast views are at -55 C and the cells' at -40 C, so the fast corner pairs them by hand.
+set corners {slow fast}
+set corner_cells(slow) sg13g2_stdcell_slow_1p08V_125C
+set corner_cells(fast) sg13g2_stdcell_fast_1p32V_m40C
+set corner_srams(slow) slow_1p08V_125C
+set corner_srams(fast) fast_1p32V_m55C
+
+# FLOORPLAN
+set core_utilization 0.58
+set core_width 3290.0
+set die_margin 10.0
+set macro_keepout 10.0
+set macro_row_channel 90.0
+set edge_logic_band 40.0
+set array_density 0.45
+set wrapper_density 0.50
+set array_height_min 200.0
+set array_height_max 700.0
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layers_vertical {Metal2 Metal4}
+set pins_west {sym_valid sym_ready sym_i sym_q}
+set pins_east {ts_data ts_valid ts_start ts_error}
+set pins_north {apb_* irq pclk presetn}
+set pins_south {clk rst_n scan_en test_mode scan_in scan_out}
+
+# ROUTING LAYERS
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+
+# POWER GRID
+set rail_layer Metal1
+set rail_width 0.44
+set strap_layer_horizontal Metal5
+set strap_width_horizontal 2.2
+set strap_pitch_horizontal 40.0
+set strap_layer_vertical TopMetal1
+set strap_width_vertical 2.2
+set strap_pitch_vertical 75.6
+set supply_pin_layer TopMetal1
+
+# SCAN
+set scan_flops {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chains_core 16
+set scan_chains_apb 1
+set sync_first_stage {*.stage1$*}     ;# first flop of fec_sync_bit and fec_reset_sync
+
+# PLACEMENT
+set tree_fanout 256
+set fanout_limit 8
+set tree_buffer sg13g2_buf_8
+set tree_buffer_upper sg13g2_buf_16
+set place_density 0.62
+set setup_margin 0.0

@@ -1,0 +1,385 @@
+source [file dirname [info script]]/setup.tcl
+
+proc snap {value pitch} {
+    expr {ceil($value / $pitch - 1e-9) * $pitch}
+}
+
+# MACROS BY QUERY
+# Macros are found by master and by the generate prefix of their unit, so that the names below
+# u_pass may change without touching this script.
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Names sort in dictionary order, so gen_pass[10] follows gen_pass[9].
+proc macros_of {master_pattern name_pattern} {
+    set found {}
+    foreach inst $::macros {
+        if {[string match $master_pattern [[$inst getMaster] getName]] && [regexp $name_pattern [plain_name $inst]]} {
+            lappend found [list [plain_name $inst] $inst]
+        }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}
+}
+
+proc generate_index {inst prefix} {
+    regexp "^${prefix}\\\[(\\d+)\\\]" [plain_name $inst] -> index
+    return $index
+}
+
+# The netlist names registers after the RTL but not the gates between them. A unit's cells are its
+# named cells and every gate whose outputs feed only cells of the unit, found backwards from them.
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+proc unit_cells {prefix taken} {
+    set unit {}
+    set work {}
+    foreach inst [$::block getInsts] {
+        if {[string first $prefix [plain_name $inst]] == 0 && ![[$inst getMaster] isBlock] && ![dict exists $taken $inst]} {
+            dict set unit $inst 1
+            lappend work $inst
+        }
+    }
+    while {[llength $work]} {
+        set inst [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set gate [$driver getInst]
+                if {[dict exists $unit $gate] || [dict exists $taken $gate]} continue
+                set master [$gate getMaster]
+                if {[$master isBlock] || [$master isSequential]} continue
+                set inside 1
+                foreach output [$gate getITerms] {
+                    if {![$output isOutputSignal] || [set load_net [$output getNet]] eq "NULL"} continue
+                    if {[llength [$load_net getBTerms]]} {
+                        set inside 0
+                    }
+                    foreach load [$load_net getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $unit [$load getInst]]} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {$inside} {
+                    dict set unit $gate 1
+                    lappend work $gate
+                }
+            }
+        }
+    }
+    dict keys $unit
+}
+
+proc group_region {name box insts} {
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $::block $name]
+    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+}
+
+# Each wrapper's read register and its gates go in a strip along the pin edge of the macro, beyond
+# the keep-out, so that the read path from A_DOUT is a short wire. The 256-word macros are read in
+# one cycle and have no time for a long one.
+proc wrapper_cells {inst} {
+    set cells {}
+    foreach cell [unit_cells [string range [plain_name $inst] 0 end-7] {}] {
+        if {[$cell getGroup] eq "NULL"} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+
+proc strip_height {inst cells} {
+    set width [microns [[$inst getMaster] getWidth]]
+    set height [snap [expr {[cell_area $cells] / ($::wrapper_density * $width)}] $::row_height]
+    expr {max(2 * $::row_height, $height)}
+}
+
+proc wrapper_strip {inst cells} {
+    set box [$inst getBBox]
+    set height [strip_height $inst $cells]
+    if {[$inst getOrient] eq "R0"} {
+        set y1 [expr {[microns [$box yMin]] - $::macro_keepout}]
+        set y0 [expr {$y1 - $height}]
+    } else {
+        set y0 [expr {[microns [$box yMax]] + $::macro_keepout}]
+        set y1 [expr {$y0 + $height}]
+    }
+    group_region wrapper_[$inst getId] [list [microns [$box xMin]] $y0 [microns [$box xMax]] $y1] $cells
+    lappend ::stripped [$inst getId]
+}
+
+set pass_indexes [lsort -integer -unique [lmap inst [macros_of * {^gen_pass\[}] {generate_index $inst gen_pass}]]
+set feedback_indexes [lsort -integer -unique [lmap inst [macros_of * {^gen_feedback\[}] {generate_index $inst gen_feedback}]]
+set delay_indexes [lsort -integer -unique [lmap inst [macros_of * {^gen_delay\[}] {generate_index $inst gen_delay}]]
+set passes [llength $pass_indexes]
+if {$passes < 2 || [llength $feedback_indexes] != $passes - 1 || [llength $delay_indexes] != $passes - 1} {
+    error "expected one feedback path and one delay line between passes, found passes $pass_indexes, feedback $feedback_indexes, delay $delay_indexes"
+}
+
+set row_macros [macros_of RM_IHPSG13_1P_512x64* {^gen_delay\[}]
+set row_master [[lindex $row_macros 0] getMaster]
+set row_macro_width [microns [$row_master getWidth]]
+set row_macro_height [microns [$row_master getHeight]]
+set bank_master [[lindex [macros_of RM_IHPSG13_1P_256x64* {^gen_pass\[}] 0] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+
+# OUTLINE
+# The core is as wide as one edge row of delay-line macros (two pairs, the channel between them and
+# keep-outs) allows, and as tall as the starting utilization asks.
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite CoreSite]
+    if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set row_span [expr {4 * $row_macro_width + 2 * $macro_keepout + $macro_row_channel + 2 * $macro_keepout}]
+if {$row_span > $core_width} {
+    error "the edge row of macros needs [format %.2f $row_span] um, the core is $core_width um wide"
+}
+set core_height [expr {($cell_area + $macro_area) / ($core_utilization * $core_width)}]
+set core_height [snap $core_height [expr {2 * $row_height}]]
+set core_width [snap $core_width $site_width]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.3f" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+
+set die_width [expr {$core_width + 2 * $die_margin}]
+set die_height [expr {$core_height + 2 * $die_margin}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
+
+# The core snaps inwards to the site grid, and every place below counts from the core as made.
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+
+# TRACKS
+# Metal1 to Metal5 take the cell grid (0.48 um across, 0.42 um along the rows), which the platform's
+# tracks miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# EDGE ROWS
+# Each delay line takes one pair of the north row and one of the south row, west to east, and its
+# segments run north pair first, west macro first. So delay line 1 ends at the centre beside pass 2,
+# and the last one ends in the east beside the last pass. North macros are R0 and south macros MX,
+# so that their pins, which lie on the bottom edge, face the core.
+proc place_fixed {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+set centre_x [expr {$core_x0 + $core_width / 2.0}]
+set row_left [expr {$centre_x - $macro_row_channel / 2.0 - $macro_keepout - 2 * $row_macro_width}]
+set slot_x {}
+foreach slot {0 1 2 3} {
+    set x [expr {$row_left + $slot * ($row_macro_width + $macro_keepout)}]
+    if {$slot >= 2} {
+        set x [expr {$x - $macro_keepout + $macro_row_channel}]
+    }
+    lappend slot_x $x
+}
+set south_row_y [expr {$core_y0 + $macro_keepout}]
+set north_row_y [expr {$core_y0 + $core_height - $macro_keepout - $row_macro_height}]
+
+foreach delay $delay_indexes line [lsort -integer [lmap d $delay_indexes {lsearch $delay_indexes $d}]] {
+    set segments [macros_of RM_IHPSG13_1P_512x64* "^gen_delay\\\[$delay\\\]\\."]
+    if {[llength $segments] != 4} {
+        error "delay line $delay has [llength $segments] macros, expected 4"
+    }
+    foreach inst $segments position {0 1 2 3} {
+        set x [lindex $slot_x [expr {2 * $line + $position % 2}]]
+        if {$position < 2} {
+            place_fixed $inst $x $north_row_y R0
+        } else {
+            place_fixed $inst $x $south_row_y MX
+        }
+    }
+}
+
+# PASS COLUMNS
+# The band between the edge rows holds one column a pass, west to east. In each column the survivor
+# banks face the add-compare-select array between them: bank A above it (R0, pins down) and bank B
+# below it (MX, pins up). The deinterleaver and codeword buffer sit at the foot of the column with
+# their pins up towards the Reed-Solomon logic, and the reinterleaver of the feedback path into this
+# pass sits at its head with its pins down towards the pinning logic.
+set band_bottom [expr {$south_row_y + $row_macro_height + $macro_keepout}]
+set band_top [expr {$north_row_y - $macro_keepout}]
+set column_width [expr {$core_width / $passes}]
+set foot_y [expr {$band_bottom + $edge_logic_band + $macro_keepout}]
+
+set stripped {}
+foreach pass $pass_indexes column [lsort -integer [lmap p $pass_indexes {lsearch $pass_indexes $p}]] {
+    set prefix "^gen_pass\\\[$pass\\\]\\."
+    set column_x [expr {$core_x0 + $column * $column_width}]
+    set column_centre [expr {$column_x + $column_width / 2.0}]
+
+    set banks [macros_of RM_IHPSG13_1P_256x64* $prefix]
+    set bank_a [lsearch -inline -glob [lmap b $banks {list [plain_name $b] $b}] {*bank_a*}]
+    set bank_b [lsearch -inline -glob [lmap b $banks {list [plain_name $b] $b}] {*bank_b*}]
+    if {[llength $banks] != 2} {
+        error "pass $pass has [llength $banks] survivor banks, expected 2"
+    }
+    if {$bank_a eq "" || $bank_b eq ""} {
+        lassign $banks bank_a bank_b
+    } else {
+        set bank_a [lindex $bank_a 1]
+        set bank_b [lindex $bank_b 1]
+    }
+
+    # The array is every cell of the Viterbi unit, whose prefix the two banks share, but for the
+    # banks' own wrappers.
+    set viterbi_prefix ""
+    foreach a [split [plain_name $bank_a] .] b [split [plain_name $bank_b] .] {
+        if {$a ne $b} break
+        append viterbi_prefix $a.
+    }
+    set taken {}
+    foreach bank [list $bank_a $bank_b] {
+        foreach inst [unit_cells [string range [plain_name $bank] 0 end-7] $taken] {
+            dict set taken $inst 1
+        }
+    }
+    set array_cells [unit_cells $viterbi_prefix $taken]
+    set array_area [cell_area $array_cells]
+    set array_height [expr {$array_area / ($array_density * $bank_width)}]
+    set array_height [expr {min(max($array_height, $array_height_min), $array_height_max)}]
+    set array_height [snap $array_height $row_height]
+    set array_middle [expr {($band_bottom + $band_top) / 2.0}]
+    set array_bottom [expr {$array_middle - $array_height / 2.0}]
+    set array_top [expr {$array_bottom + $array_height}]
+    set bank_x [expr {$column_centre - $bank_width / 2.0}]
+    group_region array_$pass [list $bank_x $array_bottom [expr {$bank_x + $bank_width}] $array_top] $array_cells
+    set cells_a [wrapper_cells $bank_a]
+    set cells_b [wrapper_cells $bank_b]
+    place_fixed $bank_a $bank_x [expr {$array_top + [strip_height $bank_a $cells_a] + $macro_keepout}] R0
+    place_fixed $bank_b $bank_x [expr {$array_bottom - [strip_height $bank_b $cells_b] - $macro_keepout - $bank_height}] MX
+    wrapper_strip $bank_a $cells_a
+    wrapper_strip $bank_b $cells_b
+    puts [format "FLOORPLAN pass %d array %s* %d cells %.0f um2 in %.1f x %.1f um" \
+        $pass $viterbi_prefix [llength $array_cells] $array_area $bank_width $array_height]
+
+    set deint [macros_of RM_IHPSG13_1P_512x32* $prefix]
+    set buffer [macros_of RM_IHPSG13_1P_256x16* $prefix]
+    if {[llength $deint] != 1 || [llength $buffer] != 1} {
+        error "pass $pass needs one deinterleaver and one codeword buffer macro"
+    }
+    set deint_width [microns [[$deint getMaster] getWidth]]
+    set buffer_width [microns [[$buffer getMaster] getWidth]]
+    set foot_x [expr {$column_centre - ($deint_width + 2 * $macro_keepout + $buffer_width) / 2.0}]
+    place_fixed $deint $foot_x $foot_y MX
+    place_fixed $buffer [expr {$foot_x + $deint_width + 2 * $macro_keepout}] $foot_y MX
+    set foot_top [expr {$foot_y + [microns [[$deint getMaster] getHeight]] + $macro_keepout}]
+    set bank_b_bottom [microns [[$bank_b getBBox] yMin]]
+    if {$foot_top + $edge_logic_band > $bank_b_bottom - $macro_keepout} {
+        error "pass $pass: the deinterleaver reaches bank B, the core is too low"
+    }
+
+    # Feedback path k leads into pass k + 1.
+    if {$column > 0} {
+        set feedback [lindex $feedback_indexes [expr {$column - 1}]]
+        set reint [macros_of RM_IHPSG13_1P_512x32* "^gen_feedback\\\[$feedback\\\]\\."]
+        if {[llength $reint] != 1} {
+            error "feedback path $feedback needs one reinterleaver macro"
+        }
+        set reint_master [$reint getMaster]
+        set reint_height [microns [$reint_master getHeight]]
+        set reint_y [expr {$band_top - $edge_logic_band - $macro_keepout - $reint_height}]
+        if {$reint_y - $macro_keepout - $edge_logic_band < [microns [[$bank_a getBBox] yMax]] + $macro_keepout} {
+            error "pass $pass: the reinterleaver reaches bank A, the core is too low"
+        }
+        place_fixed $reint [expr {$column_centre - [microns [$reint_master getWidth]] / 2.0}] $reint_y R0
+    }
+}
+
+foreach inst $macros {
+    if {![$inst isPlaced]} {
+        error "macro [plain_name $inst] ([[$inst getMaster] getName]) has no place in the floorplan"
+    }
+}
+
+# WRAPPER STRIPS
+foreach inst $macros {
+    if {[$inst getId] ni $stripped} {
+        wrapper_strip $inst [wrapper_cells $inst]
+    }
+}
+
+# KEEP-OUTS
+# No row is left within the keep-out of a macro, so no cell can be placed there.
+cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
+
+# PINS
+# Symbols enter in the west and the stream leaves in the east, both within the band between the
+# edge rows. APB and the core's clock, reset and scan pins use the central channels of the north and
+# south rows, and clk sits at the centre of the south edge, under the trunk of the clock tree.
+proc ports {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        set bus [regsub {\[\d+\]$} [$bterm getName] {}]
+        foreach pattern $patterns {
+            if {[string match $pattern $bus]} {
+                lappend names [$bterm getName]
+            }
+        }
+    }
+    lsort -unique $names
+}
+
+set channel_left [expr {$centre_x - $macro_row_channel / 2.0 + $macro_keepout}]
+set channel_right [expr {$centre_x + $macro_row_channel / 2.0 - $macro_keepout}]
+set band_range [format "%.2f-%.2f" [expr {$band_bottom + $edge_logic_band}] [expr {$band_top - $edge_logic_band}]]
+set channel_range [format "%.2f-%.2f" $channel_left $channel_right]
+
+place_pin -pin_name clk -layer Metal4 -location [list $centre_x 0.5] -pin_size {0.5 1.0}
+set_io_pin_constraint -pin_names [ports $pins_west] -region left:$band_range
+set_io_pin_constraint -pin_names [ports $pins_east] -region right:$band_range
+set_io_pin_constraint -pin_names [ports $pins_north] -region top:$channel_range
+set_io_pin_constraint -pin_names [lsearch -all -inline -not [ports $pins_south] clk] -region bottom:$channel_range
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical
+
+# RESULTS
+report_design_area > $::env(FLOW_REPORTS)/floorplan_area.rpt
+set report [open $::env(FLOW_REPORTS)/floorplan.rpt w]
+puts $report [format "core_width_um %.2f" $core_width]
+puts $report [format "core_height_um %.2f" $core_height]
+puts $report [format "cell_area_um2 %.0f" $cell_area]
+puts $report [format "macro_area_um2 %.0f" $macro_area]
+puts $report [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
+
+save_stage

@@ -1,0 +1,118 @@
+Runs
+====
+
+Placement figures are at the slow corner with ideal clocks, 5% derates and 230 ps of setup
+uncertainty, with scan flops and clock gates in place. Hold, overflow and DRC have no figure before
+the clock tree and routing. Area is cells and macros as placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synthesis, 3 passes
+     - synthesis
+     - (estimate +0.04)
+     -
+     -
+     -
+     -
+     - 3,526,225
+     - Synthesis size at three and two passes
+   * - synthesis, 2 passes
+     - synthesis
+     - (estimate +0.008)
+     -
+     -
+     -
+     -
+     - 2,114,015
+     - Synthesis size at three and two passes
+   * - grid with Metal5 over the rows
+     - power grid (failed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Metal5 straps over the rows
+   * - placement 1, register groups only
+     - detailed placement
+     - -0.785
+     - -29.9
+     -
+     -
+     -
+     -
+     - Placed timing
+   * - placement 2, unit groups and wrapper strips
+     - detailed placement
+     - -10.85
+     - -1333
+     -
+     -
+     -
+     -
+     - Placed timing
+   * - placement 3, timing-driven global placement
+     - detailed placement
+     - +0.196
+     - 0
+     -
+     -
+     -
+     -
+     - Placed timing; SRAM output capacitance limit
+   * - placement 4, kit SRAM views
+     - detailed placement
+     - -2.885
+     - -297
+     -
+     -
+     -
+     -
+     - Placed timing
+   * - placement 5, reset trees
+     - detailed placement
+     - +0.113
+     - 0
+     -
+     -
+     -
+     - 3,841,085
+     - Placed timing
+   * - placement 5, rerun
+     - detailed placement
+     - -1.087
+     - -1.09
+     -
+     -
+     -
+     -
+     - Placed timing
+   * - placement 6, regions dropped before repair
+     - detailed placement
+     - +1.120
+     - 0
+     -
+     -
+     -
+     - 3,829,592
+     - Placed timing
+   * - early sign-off on placement 6
+     - sign-off (early)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Early sign-off on the placed layout
