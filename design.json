@@ -66,15 +66,29 @@
   "bench": {
     "top": "muscari_fec_tb",
     "files": [
+      "tb/tb_apb_master.sv",
+      "tb/tb_symbol_source.sv",
+      "tb/tb_ts_scoreboard.sv",
       "tb/muscari_fec_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=smoke"
+      "+test=workload",
+      "+test=acquisition +cases=acq_r12_m5,acq_r12_m2 +shifted=workload",
+      "+test=acquisition +cases=acq_r23_m1,acq_r34_m4,acq_r56_m5,acq_r78_m3",
+      "+test=acquisition +cases=acq_dss67,dss_offset554",
+      "+test=multipass +case=pinning_gain",
+      "+test=multipass +case=dss_pinning",
+      "+test=group_sync",
+      "+test=config_change +part=1",
+      "+test=config_change +part=2",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
