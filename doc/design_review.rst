@@ -27,14 +27,14 @@ not exist yet, or fails, is listed in the README's open items.
      - The commutator free-runs modulo 12 in both standards (2244 byte periods always). DSS sync bytes
        then sit at channel offsets 0, 142, 232, 464, 554 and 786 of an 876-byte superframe, and node
        sync locks to that pattern.
-     - ``test=acquire`` (DSS), ``test=pinning``; model self-test of the deinterleaved order
+     - ``test=acquisition`` (DSS cases), ``test=multipass`` (``dss_pinning``); the model's self-test of the interleaver and deinterleaver
    * - R2
      - Undoing a 180 degree lock by inverting pass-1 decisions leaves the delay line in channel
        polarity, so pass 2's pins are the complement of its input.
      - high
      - 180 degrees is a mapping of its own (both soft values negated), eight mappings in all. No
        decision is inverted.
-     - ``test=acquire`` (180 degree case)
+     - ``test=acquisition`` (``acq_r12_m2``, sent at 180 degrees)
    * - R3
      - A toggle-qualified configuration crossing loses the configuration when one side is reset alone
        after an even number of writes.
@@ -42,7 +42,7 @@ not exist yet, or fails, is listed in the README's open items.
      - Whole-bus request and acknowledge handshake. The core copy resets to the defaults and requests
        the bus on release of ``rst_n``, holding ``sym_ready`` low. Release of ``presetn`` sends the bus
        with a restart.
-     - ``test=resets``
+     - ``test=resets``, ``test=reset_sweep``
    * - R4
      - Exactly 16 erasures always decode. A codeword with 16 flags and one unflagged wrong byte is
        miscorrected, pinned and sent with ``ts_error`` low.
@@ -70,21 +70,21 @@ not exist yet, or fails, is listed in the README's open items.
      - high
      - Every SRAM clock pin is taken early on purpose (about 0.3 ns at fast). SRAM fast views (-55 C)
        are paired with the cells' (-40 C).
-     - hold-buffer area measured after each routed run
+     - ``checks/hold_buffers.py`` on each routed layout (0.56% of cell area on the first)
    * - R8
      - Cutting the active passes from 3 to 2 while running drops packets and shifts the packet phase,
        giving a malformed packet with ``ts_error`` low; going back replays stale delay-line contents.
      - medium
      - A decoding write restarts the core pipeline and keeps the configuration. ``ts_valid`` is low
        until the first codeword that entered after lock leaves the last active pass.
-     - ``test=reconfigure``
+     - ``test=config_change``
    * - R9
      - Unwritten SRAM words read as X, so modulo metrics, flags and counters stay unknown after reset in
        a four-state simulation.
      - medium
      - Metrics cleared on every restart, fill tracking with neutral values for unwritten words, no
        counting before a pass is filled.
-     - the four-state simulation of the top after reset (``make xcheck``)
+     - the four-state runs of the top after each reset (``make xcheck``, ``make xcheck-netlist``)
    * - R10
      - A descrambler restarted by the received 0xB8 leaves seven corrected packets wrongly descrambled
        after one corrupted group sync byte.
@@ -104,7 +104,7 @@ not exist yet, or fails, is listed in the README's open items.
      - medium
      - One clock gate per register group with a buffered output, a stage budget, and a redesign of any
        tree over 2.7 ns before routing.
-     - insertion measured at every register and SRAM clock pin after the tree and after routing
+     - ``checks/clock_insertion.tcl`` after the tree and after routing (registers 1.99 to 2.23 ns at the slow corner on the first routed layout)
    * - S1
      - With 12 flags and 7 unflagged errors the erasure decode has four syndromes left for two errors,
        and about 28% of random syndromes give two valid roots (7% with 10 flags). The codeword leaves
@@ -120,14 +120,14 @@ not exist yet, or fails, is listed in the README's open items.
      - high
      - Every phase is scored over whole superframes. Lock needs one phase alone to hit every sync
        position, and while locked every phase is still scored.
-     - ``test=acquire`` (DSS stream starting at offset 554), ``tb/unit/fec_sync_tb.sv``
+     - ``test=acquisition`` (``dss_offset554``), ``tb/unit/fec_sync_tb.sv``
    * - S3
      - A write in the first APB cycles after ``presetn`` rises is acknowledged by a zero-wait slave
        whose registers are still in reset, and is lost.
      - medium
      - ``apb_ready`` is low while the internal APB reset is active. A waiting access phase completes
        after one wait cycle without its setup phase.
-     - ``test=resets`` (access in the first cycle after each reset)
+     - ``test=resets`` (access in the first cycle after each reset), ``tb/unit/muscari_fec_smoke_tb.sv``
    * - S4
      - A decoder that meets 204 byte periods per codeword falls behind on back-to-back DSS codewords
        (146 byte periods) that both need the second decode, and three results can be live at once.
@@ -140,7 +140,7 @@ not exist yet, or fails, is listed in the README's open items.
      - medium
      - A restarting write clears lock and hypothesis status in the ``pclk`` domain at once, and
        snapshots older than the write are discarded by a generation number.
-     - ``test=registers``
+     - ``test=registers``, ``tb/unit/muscari_fec_smoke_tb.sv``
 
 Checked and found to close: the delay-line budget (21568 steps needed against 21845), the deinterleaver
 and codeword buffer capacities, the memory access rates at rate 1/2, and the SRAMs' VDDARRAY pins,
