@@ -113,4 +113,5 @@ check-floorplan: $(BUILD)/3_placed.def
 clean-flow:
 	rm -rf $(BUILD)
 
+include route.mk
 include tools/verify.mk

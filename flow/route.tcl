@@ -1,0 +1,94 @@
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+
+# GLOBAL ROUTE SETTINGS
+# Metal2 crowds first, at the mouths of the survivor banks' pins. With 0.5 or more held back on it,
+# one to seven gcell edges there were left over capacity.
+set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+set congestion_iterations 100
+set hold_margin 0.1
+set setup_gate -0.1                     ;# ns, worst setup slack at global route to go on with
+set hold_gate 0.0                       ;# ns, worst hold slack at global route to go on with
+
+# ANTENNA SETTINGS
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                   ;# percent under the rule's ratio
+
+# DETAILED ROUTE SETTINGS
+set route_iterations 64
+
+set reports $::env(FLOW_REPORTS)
+set stage_dir [file dirname $::env(FLOW_OUTPUT)]
+
+proc slack_line {label} {
+    format "%s setup %.3f ns, hold %.3f ns, tns %.3f ns" $label [sta::worst_slack -max] \
+        [sta::worst_slack -min] [sta::total_negative_slack -max]
+}
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $reports/groute_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report -verbose
+estimate_parasitics -global_routing
+puts [slack_line "GLOBAL ROUTE"]
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# Setup reads worse here than after the tree, and hold repair on these wires keeps its margin
+# toward the ECO's larger uncertainty.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+puts [slack_line "GLOBAL ROUTE REPAIRED"]
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+connect_supplies
+check_placement -verbose
+
+# GLOBAL ROUTE RESULTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $reports/groute_slack.rpt
+report_worst_slack -min -digits 3 >> $reports/groute_slack.rpt
+report_tns -digits 3 >> $reports/groute_slack.rpt
+foreach corner $corners {
+    report_checks -path_delay max -group_path_count 1 -format end -corner $corner > $reports/groute_setup_$corner.rpt
+    report_checks -path_delay min -group_path_count 1 -format end -corner $corner > $reports/groute_hold_$corner.rpt
+}
+write_db $stage_dir/5_1_groute.odb
+
+# The router writes its congestion report only when overflow is left.
+if {[file exists $congestion_report]} {
+    error "global route left overflow, see $congestion_report"
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup < $setup_gate || $hold < $hold_gate} {
+    error [format "timing at global route (setup %.3f ns, hold %.3f ns) is short of the gate" $setup $hold]
+}
+
+# DETAILED ROUTE
+set drc_report $reports/route_drc.rpt
+detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+
+# A second antenna round, only where the detailed wires still break the rule.
+if {[check_antennas] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    connect_supplies
+    detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+        -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+}
+
+# RESULTS
+check_antennas > $reports/route_antennas.rpt
+save_stage

@@ -1,0 +1,88 @@
+.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout
+
+# CLOCK TREE
+cts: $(BUILD)/4_cts.odb
+
+$(STAMPS)/cts: $(FLOW_SETUP) flow/cts.tcl $(STAMPS)/detail_place FORCE
+	$(call stamp)
+$(BUILD)/4_cts.odb: $(STAMPS)/cts $(BUILD)/3_3_placed.odb
+	$(call layout_stage,cts,$(BUILD)/3_3_placed.odb,$@)
+
+# ROUTING
+# One session routes globally, repairs antennas and routes in detail. It keeps the global route as
+# 5_1_groute.odb and stops there when overflow or timing says that detailed routing would not close.
+route: $(BUILD)/5_2_route.odb
+
+$(STAMPS)/route: $(FLOW_SETUP) flow/route.tcl $(STAMPS)/cts FORCE
+	$(call stamp)
+$(BUILD)/5_2_route.odb $(BUILD)/5_1_groute.odb &: $(STAMPS)/route $(BUILD)/4_cts.odb
+	$(call layout_stage,route,$(BUILD)/4_cts.odb,$(BUILD)/5_2_route.odb)
+
+# FILL AND FINAL LAYOUT
+finish: $(BUILD)/6_final.def
+
+$(STAMPS)/finish: $(FLOW_SETUP) flow/finish.tcl $(STAMPS)/route FORCE
+	$(call stamp)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.views &: $(STAMPS)/finish $(BUILD)/5_2_route.odb
+	$(call layout_stage,finish,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb)
+
+# GDS
+gds: $(BUILD)/6_final.gds
+
+$(STAMPS)/gds: flow/gds.py $(STAMPS)/finish FORCE
+	$(call stamp)
+$(BUILD)/6_final.gds: $(STAMPS)/gds $(BUILD)/6_final.def
+	python3 flow/gds.py --def $(BUILD)/6_final.def --views $(BUILD)/6_final.views --top $(DESIGN) \
+	--out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# ROUTED PICTURE
+$(BUILD)/routed.png: $(BUILD)/6_final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/6_final.def FLOW_IMAGE=$@ \
+	openroad -exit -no_init flow/route_picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
+
+# LAYOUT CHECKS
+# Insertion delay at the slow corner after the tree and on the extracted final layout, clock slew in
+# every mode and corner, hold-buffer area, and the room that the ECO needs.
+CLOCK_INSERTION_LIMIT := 3.0
+HOLD_BUFFER_LIMIT_PCT := 2.0
+CHECK_CORNERS := slow fast
+CHECK_MODES := func shift
+CELL_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+check-clock-tree: $(BUILD)/4_cts.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	CHECK_DATABASE=$< CHECK_SDC=constraints/func.sdc CHECK_CORNER=slow \
+	CHECK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CHECK_REPORT=$(REPORTS)/clock_insertion_cts.rpt \
+	$(LAYOUT) checks/clock_insertion.tcl > $(LOGS)/clock_insertion_cts.log 2>&1 \
+	|| { tail -20 $(REPORTS)/clock_insertion_cts.rpt $(LOGS)/clock_insertion_cts.log; exit 1; }
+	@sed -n '/^clock /,/^$$/p' $(REPORTS)/clock_insertion_cts.rpt
+
+check-layout: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.def
+	@mkdir -p $(LOGS) $(REPORTS)
+	@status=0; \
+	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	    limit=; [ $$corner = slow ] && limit=$(CLOCK_INSERTION_LIMIT); \
+	    CHECK_DATABASE=$(BUILD)/6_final.odb CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(BUILD)/6_final.spef CHECK_INSERTION_LIMIT=$$limit \
+	    CHECK_REPORT=$(REPORTS)/clock_insertion_$${mode}_$$corner.rpt \
+	    $(LAYOUT) checks/clock_insertion.tcl > $(LOGS)/clock_insertion_$${mode}_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(REPORTS)/clock_insertion_$${mode}_$$corner.rpt | sed "s/^/clock_insertion $$mode $$corner: /"; \
+	done; done; \
+	for corner in $(CHECK_CORNERS); do \
+	    CHECK_DATABASE=$(BUILD)/6_final.odb CHECK_SDC=constraints/func.sdc CHECK_CORNER=$$corner \
+	    CHECK_SPEF=$(BUILD)/6_final.spef CHECK_REPORT=$(REPORTS)/eco_margin_$$corner.rpt \
+	    $(LAYOUT) checks/eco_margin.tcl > $(LOGS)/eco_margin_$$corner.log 2>&1 || status=1; \
+	    tail -1 $(REPORTS)/eco_margin_$$corner.rpt | sed "s/^/eco_margin $$corner: /"; \
+	done; \
+	python3 checks/hold_buffers.py --def $(BUILD)/6_final.def --lef $(CELL_LEFS) \
+	    --limit-pct $(HOLD_BUFFER_LIMIT_PCT) --report $(REPORTS)/hold_buffers.rpt || status=1; \
+	exit $$status
+
+# SIGN-OFF
+# The whole run takes most of an hour; the timing groups alone serve between layouts.
+signoff-run: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --out build/signoff/$(DESIGN) -j $(FLOW_THREADS)
+
+signoff-timing: $(BUILD)/6_final.def
+	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --only slack,electrical \
+	--out build/signoff/$(DESIGN).timing -j $(FLOW_THREADS)
