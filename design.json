@@ -80,9 +80,9 @@
       "+test=workload",
       "+test=acquisition +cases=acq_r12_m5,acq_r12_m2 +shifted=workload",
       "+test=acquisition +cases=acq_r23_m1,acq_r34_m4,acq_r56_m5,acq_r78_m3",
-      "+test=acquisition +cases=acq_dss67,dss_offset554",
-      "+test=multipass +case=pinning_gain",
-      "+test=multipass +case=dss_pinning",
+      "+test=acquisition +cases=acq_dss67,dss_offset554,dss_phi2,dss_phi3,dss_phi4,dss_phi5 +search_order",
+      "+test=multipass +cases=pinning_gain +idle=10",
+      "+test=multipass +cases=dss_pinning,erasure_r34",
       "+test=group_sync",
       "+test=config_change +part=1",
       "+test=config_change +part=2",

@@ -330,7 +330,7 @@ unmapped. Fields not listed below read 0 and ignore writes.
      - description
    * - NODE_THRESHOLD
      - 15:0
-     - 768
+     - 560
      - metric growth over 256 steps above which a hypothesis is rejected
    * - IRQ_ENABLE, IRQ_STATUS
      - 0

@@ -28,7 +28,7 @@ class Case:
     def __init__(self, name, purpose, std, rate, phase, mapping, seed, es_n0, passes, packets,
                  fixed=True, lock_count=1, node_threshold=decoder.NODE_THRESHOLD_DEFAULT,
                  rate_mask=0x3F, start_byte=0, dss_sync=DSS_SYNC_DEFAULT, byte_errors=None,
-                 sync_override=None, loss_count=3, hunt_dwell=64):
+                 sync_override=None, loss_count=3, hunt_dwell=64, erasure_decodes=0):
         self.name = name
         self.purpose = purpose
         self.std = std
@@ -49,6 +49,7 @@ class Case:
         self.dss_sync = dss_sync
         self.byte_errors = byte_errors
         self.sync_override = sync_override
+        self.erasure_decodes = erasure_decodes  # at least this many in pass 2, or the case is refused
 
     def settings(self):
         fixed = (self.rate, self.phase, self.mapping) if self.fixed else None
@@ -80,6 +81,86 @@ def burst(packet, first, count, mask=0x5A):
     return {int(x): mask for x in xs}
 
 
+def channel_position(packet, index):
+    """Channel byte that carries byte index of the DVB-S codeword of packet."""
+    y = packet * 204 + index
+    return int(transmitter.deinterleave_positions(y, y + 1)[0])
+
+
+# A byte of an uncorrectable codeword whose channel neighbour is also hit, in a codeword that pass 1
+# corrects, is decoded again by pass 2 against the neighbour's pins. These masks make pass 2 choose
+# a third value, neither the sent nor the received one, so the byte is flagged and still wrong.
+PAIRED_MASK = 0xF0
+RIGHT_MASK = 0x50
+LEFT_MASK = 0xDF
+
+
+def erasure_errors(target, flagged=6, plain=3):
+    """Codewords target and target + 1 with flagged bytes for pass 2 and plain byte errors.
+
+    The flagged bytes of target pair with their right neighbours, which lie in codeword target - 1,
+    and those of target + 1 with their left neighbours in codeword target + 2. Each codeword keeps
+    flagged + plain errors in pass 2, which weigh 2 * plain + flagged against the erasure decode's 12.
+    """
+    errors = {}
+    for packet, side, first, skip in ((target, 1, 5, 11), (target + 1, -1, 9, 0)):
+        indices = [i for i in range(first, 200, 7) if (packet * 204 + i) % 12 != skip][:flagged + plain]
+        for index in indices[:flagged]:
+            x = channel_position(packet, index)
+            errors[x] = PAIRED_MASK
+            errors[x + side] = RIGHT_MASK if side > 0 else LEFT_MASK
+        for index in indices[flagged:]:
+            errors[channel_position(packet, index)] = 0xFF
+    return errors
+
+
+def pin_conflicts(transmission, packets, pattern, flips, taken):
+    """Bit errors at one place in each packet, around the last bit of a 7-bit pattern of the sent bits.
+
+    pattern lists the sent bits oldest first (None for either value), and flips the bits to invert,
+    0 for the last. Pass 1 corrects the codeword, so pass 2 is pinned to the sent bits while the
+    channel holds the others, and the pattern puts the path through one chosen state at that step.
+    """
+    errors = {}
+    for packet in packets:
+        for index in range(1, 188):
+            x = channel_position(packet, index)
+            if any(near in taken or near in errors for near in (x - 2, x - 1, x, x + 1)):
+                continue
+            pair = transmission.channel[x - 1 - transmission.first_channel:x + 1 - transmission.first_channel]
+            bits = [int(b) for b in ((pair[:, None] >> np.arange(7, -1, -1)) & 1).reshape(-1)]
+            spots = [k for k in range(8)
+                     if all(want is None or bit == want for bit, want in zip(bits[k + 2:k + 9], pattern))]
+            if spots:
+                for flip in flips:
+                    place = spots[0] + 8 - flip
+                    byte = x - 1 + place // 8
+                    errors[byte] = errors.get(byte, 0) ^ (0x80 >> (place % 8))
+                break
+    return errors
+
+
+def erasure_case():
+    case = Case("erasure_r34", "Rate 3/4 with two passes. Byte errors leave packets 11 and 12 "
+                "uncorrectable in pass 1, and pass 2 accepts both by the erasure decode with six flagged "
+                "bytes and three unflagged errors each. Bit errors in packets 14 to 17 meet pins of "
+                "pass 2 that disagree with the channel.",
+                DVBS, 2, 1, 4, seed=301, es_n0=8.0, passes=2, packets=8, start_byte=-12,
+                erasure_decodes=2)
+    case.byte_errors = erasure_errors(11)
+    clean = transmitter.transmit(DVBS, case.rate, case.phase, case.mapping, case.seed, 8000,
+                                 start_byte=case.start_byte)
+    # Sent bits 0 1 1 1 0 1 1, oldest first: the error turns the last to 0 and the path goes
+    # through state 23 while the pin asks for 1
+    case.byte_errors.update(pin_conflicts(clean, (14, 15, 16), [0, 1, 1, 1, 0, 1, 1], [0],
+                                          case.byte_errors))
+    # Sent bits x 1 1 1 1 1 0 with the first and the last inverted: the path goes through state 63
+    # while the pin asks for 0, and its two predecessors end up close in metric
+    case.byte_errors.update(pin_conflicts(clean, (14, 15, 16, 17), [None, 1, 1, 1, 1, 1, 0], [0, 6],
+                                          case.byte_errors))
+    return case
+
+
 def case_list():
     cases = []
     cases.append(Case("workload", "Sustained decode at rate 1/2 with three passes and a symbol every clock.",
@@ -107,6 +188,11 @@ def case_list():
                       "sync byte 0xA5, mapping 4, phase 2, fixed hypothesis.",
                       DSS, 5, 2, 4, seed=109, es_n0=8.0, passes=1, packets=4, start_byte=554 - 876,
                       dss_sync=0xA5))
+    for phase, start, sync in ((2, -516, 0x1D), (3, -96, 0xA5), (4, -420, 0x3C), (5, -828, 0xE2)):
+        cases.append(Case(f"dss_phi{phase}", f"DSS stream from channel byte {start + 876} of a superframe, "
+                          f"sync byte 0x{sync:02X}; the lock takes superframe phase {phase}.",
+                          DSS, 5, phase, 4 if phase % 2 else 1, seed=110 + phase, es_n0=8.0, passes=1,
+                          packets=2, start_byte=start, dss_sync=sync))
     cases.append(Case("pinning_gain", "Rate 1/2 with three passes at a noise level where pass 1 "
                       "leaves codewords uncorrectable and the pinned passes correct them.",
                       DVBS, 0, 0, 0, seed=130, es_n0=1.8, passes=3, packets=16, start_byte=-20))
@@ -119,6 +205,7 @@ def case_list():
                       "bytes of packet 20 corrupted so that its codeword is uncorrectable.",
                       DVBS, 0, 0, 0, seed=112, es_n0=5.0, passes=1, packets=16,
                       sync_override={8: 0x47}, byte_errors=errors))
+    cases.append(erasure_case())
     cases.append(Case("clean", "Short clean stream for reset and register tests; every register "
                       "at its reset value except one active pass.",
                       DVBS, 0, 0, 0, seed=113, es_n0=8.0, passes=1, packets=1, fixed=False,
@@ -186,6 +273,10 @@ def build(case, log):
     result = decoder.decode(stream, settings)
     if not result.locked:
         raise RuntimeError(f"{case.name}: lost the lock after truncation")
+    decoded = getattr(result.passes[1], "erasure_decodes", 0) if len(result.passes) > 1 else 0
+    if decoded < case.erasure_decodes:
+        raise RuntimeError(f"{case.name}: pass 2 accepts fewer than {case.erasure_decodes} codewords by "
+                           "the erasure decode")
     log(f"{case.name}: {symbols} symbols, {result.total_steps} steps after the last restart, "
         f"lock step {result.lock_step}, {len(result.packets)} packets out")
     return transmission, stream, result

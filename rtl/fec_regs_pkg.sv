@@ -53,7 +53,7 @@ package fec_regs_pkg;
     value.lock_count        = 4'd2;
     value.loss_count        = 4'd3;
     value.hunt_dwell        = 8'd64;
-    value.node_threshold    = 16'd768;
+    value.node_threshold    = 16'd560;
     return value;
   endfunction
 

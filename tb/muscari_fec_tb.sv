@@ -35,8 +35,8 @@ module muscari_fec_tb;
   localparam logic [31:0] CONFIG_MASK      = 32'h00FF_3F0F;
   localparam logic [31:0] HYPOTHESIS_MASK  = 32'h0000_7771;
   localparam logic [31:0] THRESHOLDS_RESET = 32'h0000_4032;
-  localparam logic [31:0] NODE_RESET       = 32'd768;
-  localparam logic [31:0] SEARCH_NODE_THRESHOLD = 32'd576;   // of the rate 1/2 search cases
+  localparam logic [31:0] NODE_RESET       = 32'd560;
+  localparam logic [31:0] SEARCH_NODE_THRESHOLD = 32'd576;   // of the shifted rate 1/2 search
 
   localparam int    DELAY_STEPS   = 21568;
   localparam real   PCLK_PERIOD   = 20.0;
@@ -133,12 +133,15 @@ module muscari_fec_tb;
     .position  (stream_index)
   );
 
+  bit monitors_on;
+
   tb_ts_scoreboard u_board (
     .clk          (clk),
     .ts_data      (ts_data),
     .ts_valid     (ts_valid),
     .ts_start     (ts_start),
     .ts_error     (ts_error),
+    .enable       (monitors_on),
     .stream_index (stream_index)
   );
 
@@ -168,7 +171,6 @@ module muscari_fec_tb;
   int rate_bits;
   int rate_period;
   longint cycle;
-  bit monitors_on;
 
   logic [31:0] case_writes [0:31];
   int model_counts [1:3][0:3];     // codewords, corrected, uncorrectable, corrected bytes
@@ -747,13 +749,9 @@ module muscari_fec_tb;
                                                           u_board.starts - 2, period_ns));
   endtask
 
-  task automatic test_acquisition();
-    string list;
-    string names [$];
+  // Names of a comma-separated list
+  function automatic void split_names(input string list, ref string names [$]);
     string word;
-    if (!$value$plusargs("cases=%s", list)) begin
-      list = "acq_r12_m5";
-    end
     word = "";
     for (int index = 0; index <= list.len(); index++) begin
       if (index == list.len() || list[index] == ",") begin
@@ -765,6 +763,15 @@ module muscari_fec_tb;
         word = {word, string'(list[index])};
       end
     end
+  endfunction
+
+  task automatic test_acquisition();
+    string list;
+    string names [$];
+    if (!$value$plusargs("cases=%s", list)) begin
+      list = "acq_r12_m5";
+    end
+    split_names(list, names);
     foreach (names[index]) begin
       decode_case(names[index], 0, 0, (index % 2) ? 10 : 0);
       compare_stream(active_passes(config_written));
@@ -772,6 +779,130 @@ module muscari_fec_tb;
     if ($value$plusargs("shifted=%s", list)) begin
       search_shifted(list);
     end
+    if ($test$plusargs("search_order")) begin
+      node_test_length();
+      search_order(1'b0, 6'h1F);
+      search_order(1'b1, 6'h3F);
+    end
+  endtask
+
+  // SEARCH ON A CONSTANT SYMBOL
+  // The symbol (1, 1) costs 1 for a code bit 0 and 6 for a 1. Under the first hypothesis (rate 1/2,
+  // phase 0, mapping 0) the all-zero path is the best into state 0, and its metric grows by exactly
+  // 2 a step whatever the window's offset. The node test then sums exactly 512: a threshold of 511
+  // rejects the hypothesis after 320 steps, and 512 keeps it until HUNT_DWELL runs out. Every other
+  // hypothesis also sums more than 0, so a threshold of 0 rejects each in turn and STATUS shows the
+  // search order.
+  localparam logic [5:0] NODE_SYMBOL      = 6'o11;
+  localparam int         NODE_EXACT_SUM   = 512;
+  localparam int         REJECT_CYCLES    = 700;    // 320 steps, the restart and a snapshot crossing
+  localparam int         DWELL_MIN_CYCLES = 1200;   // HUNT_DWELL of 1 is 1024 steps after the 320
+
+  // Restarts on a configuration and returns once STATUS has shown a hypothesis other than (0, 0, 0)
+  // or after limit cycles; cycles tells how long it took.
+  task automatic first_change(input logic [31:0] config_value, input int limit, output longint cycles);
+    logic [31:0] value;
+    longint start;
+    restarting_write(REG_CONFIG, config_value);
+    wait_acknowledged("search restart");
+    u_board.begin_epoch(config_value[1], active_passes(config_value));
+    start = cycle;
+    value = 0;
+    while (cycle - start < limit) begin
+      u_apb.read(REG_STATUS, value);
+      if (!value[1] && value[14:4] != 0) begin
+        break;
+      end
+    end
+    cycles = cycle - start;
+  endtask
+
+  task automatic node_test_length();
+    int errors_at_start;
+    longint rejected;
+    longint kept;
+    logic [31:0] config_value;
+    errors_at_start = total_errors();
+    poll_enable = 1'b0;
+    u_source.constant = 1'b1;
+    u_source.constant_symbol = NODE_SYMBOL;
+    u_source.running = 1'b1;
+    u_apb.write(REG_THRESHOLDS, make_thresholds(1, 3, 1));
+    thresholds_written = make_thresholds(1, 3, 1);
+    restarting_write(REG_HYPOTHESIS, make_hypothesis(1'b0, 0, 0, 0));
+    config_value = make_config(1'b0, 1'b1, 1, 6'h01, 8'h1D);
+
+    u_apb.write(REG_NODE_THRESHOLD, NODE_EXACT_SUM - 1);
+    first_change(config_value, 4 * DWELL_MIN_CYCLES, rejected);
+    if (rejected >= REJECT_CYCLES) begin
+      fail($sformatf("node test with threshold %0d kept the first hypothesis for %0d cycles; its sum is %0d",
+                     NODE_EXACT_SUM - 1, rejected, NODE_EXACT_SUM));
+    end
+
+    u_apb.write(REG_NODE_THRESHOLD, NODE_EXACT_SUM);
+    first_change(config_value, 4 * DWELL_MIN_CYCLES, kept);
+    if (kept < DWELL_MIN_CYCLES) begin
+      fail($sformatf("node test with threshold %0d left the first hypothesis after %0d cycles; its sum is %0d",
+                     NODE_EXACT_SUM, kept, NODE_EXACT_SUM));
+    end
+    report_group("node test length", errors_at_start,
+                 $sformatf("sum %0d rejected after %0d cycles at threshold %0d, kept %0d cycles at %0d", NODE_EXACT_SUM,
+                           rejected, NODE_EXACT_SUM - 1, kept, NODE_EXACT_SUM));
+  endtask
+
+  // Every hypothesis of the rate mask in the order of the specification, seen in STATUS, and the
+  // wrap to the first.
+  task automatic search_order(input bit dss, input logic [5:0] rate_mask);
+    int errors_at_start;
+    logic [10:0] expected [$];
+    logic [10:0] seen [$];
+    logic [31:0] value;
+    int rates [$];
+    int periods [6] = '{2, 3, 4, 6, 8, 7};
+    int mappings [4] = '{0, 1, 4, 5};
+    longint start;
+    longint limit;
+    errors_at_start = total_errors();
+    rates = dss ? '{5, 0, 1} : '{0, 1, 2, 3, 4};
+    foreach (rates[index]) begin
+      if (rate_mask[rates[index]]) begin
+        for (int phase = 0; phase < periods[rates[index]]; phase++) begin
+          foreach (mappings[which]) begin
+            expected.push_back({3'(mappings[which]), 1'b0, 3'(phase), 1'b0, 3'(rates[index])});
+          end
+        end
+      end
+    end
+    expected.push_back(expected[0]);
+
+    u_apb.write(REG_NODE_THRESHOLD, 32'd0);
+    restarting_write(REG_CONFIG, make_config(dss, 1'b1, 1, rate_mask, 8'h1D));
+    wait_acknowledged("search order");
+    u_board.begin_epoch(1'b1, 1);
+    start = cycle;
+    limit = longint'(expected.size() + 2) * REJECT_CYCLES;
+    while (seen.size() < expected.size() && cycle - start < limit) begin
+      u_apb.read(REG_STATUS, value);
+      if (value[1] || (seen.size() == 0 && value[14:4] == 0 && expected[0] != 0)) begin
+        continue;
+      end
+      if (seen.size() == 0 || seen[$] != value[14:4]) begin
+        seen.push_back(value[14:4]);
+      end
+    end
+    if (seen.size() < expected.size()) begin
+      fail($sformatf("search order: %0d of %0d hypotheses seen within %0d cycles", seen.size(), expected.size(), limit));
+    end
+    foreach (seen[index]) begin
+      if (seen[index] != expected[index]) begin
+        fail($sformatf("search order: hypothesis %0d is %s, expected %s", index,
+                       hypothesis_text(seen[index][2:0], seen[index][6:4], seen[index][10:8]),
+                       hypothesis_text(expected[index][2:0], expected[index][6:4], expected[index][10:8])));
+        break;
+      end
+    end
+    report_group($sformatf("search order %s rate mask %02h", dss ? "DSS" : "DVB-S", rate_mask), errors_at_start,
+                 $sformatf("%0d hypotheses and the wrap to the first", expected.size() - 1));
   endtask
 
   // The search has to step to phase 1 on a rate 1/2 stream that lacks its first code bit. The node
@@ -811,19 +942,38 @@ module muscari_fec_tb;
   endtask
 
   // Several passes on a noisy stream: the counters of every pass against the model, and the gain
-  // of the later passes where pass 1 leaves codewords uncorrectable.
+  // of the later passes where pass 1 leaves codewords uncorrectable. +idle gives the share of
+  // cycles without a symbol, so that steps and byte steps come at uneven intervals.
   task automatic test_multipass();
+    string list;
+    string names [$];
+    int idle;
+    if (!$value$plusargs("cases=%s", list)) begin
+      list = "pinning_gain";
+    end
+    if (!$value$plusargs("idle=%d", idle)) begin
+      idle = 0;
+    end
+    split_names(list, names);
+    u_apb.write(REG_IRQ_ENABLE, 32'h2);
+    foreach (names[index]) begin
+      if (index > 0) begin
+        // The clear reaches the snapshots first, so that it raises no interrupt for the next case
+        clear_counters();
+        repeat (200) @(negedge pclk);
+        u_apb.write(REG_IRQ_STATUS, 32'h3);
+      end
+      multipass_case(names[index], idle);
+    end
+  endtask
+
+  task automatic multipass_case(input string name, input int idle);
     logic [31:0] counters [0:3][0:3];
     logic [31:0] bit_errors;
     logic [31:0] value;
     int errors_at_start;
     int passes;
-    string name;
-    if (!$value$plusargs("case=%s", name)) begin
-      name = "pinning_gain";
-    end
-    u_apb.write(REG_IRQ_ENABLE, 32'h2);
-    decode_case(name, 0, 0, 0);
+    decode_case(name, 0, 0, idle);
     passes = active_passes(config_written);
     compare_stream(passes);
     errors_at_start = total_errors();
@@ -843,8 +993,8 @@ module muscari_fec_tb;
                      counters[passes - 1][2]));
     end
     report_group($sformatf("passes %s", name), errors_at_start,
-                 $sformatf("uncorrectable %0d in pass 1, %0d in pass %0d, %0d channel bit errors",
-                           counters[0][2], counters[passes - 1][2], passes, bit_errors));
+                 $sformatf("uncorrectable %0d in pass 1, %0d in pass %0d, %0d channel bit errors, %0d%% idle cycles",
+                           counters[0][2], counters[passes - 1][2], passes, bit_errors, idle));
   endtask
 
   // The case sends one group sync byte as 0x47 and corrupts another in the channel. Both groups and
@@ -1324,6 +1474,19 @@ module muscari_fec_tb;
     u_apb.write(REG_IRQ_ENABLE, 32'h0);
     u_apb.expect_read(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "mask");
     report_group("read and write masks", errors_at_start, "CONFIG, HYPOTHESIS, THRESHOLDS, NODE_THRESHOLD, IRQ_ENABLE");
+
+    // FIXED FIELDS OUT OF RANGE
+    // Rate codes 6 and 7 act as 0, and so does a phase of the period or more. HYPOTHESIS reads back
+    // as written while the core runs the legal hypothesis.
+    errors_at_start = total_errors();
+    u_apb.write(REG_HYPOTHESIS, make_hypothesis(1'b1, 7, 3, 5));
+    u_apb.expect_read(REG_HYPOTHESIS, make_hypothesis(1'b1, 7, 3, 5), 32'hFFFF_FFFF, "rate 7");
+    check_core_runs(make_hypothesis(1'b1, 0, 0, 5), "rate 7 and phase 3");
+    u_apb.write(REG_HYPOTHESIS, make_hypothesis(1'b1, 2, 5, 1));
+    check_core_runs(make_hypothesis(1'b1, 2, 0, 1), "rate 3/4 and phase 5");
+    u_apb.write(REG_HYPOTHESIS, make_hypothesis(1'b1, 4, 7, 4));
+    check_core_runs(make_hypothesis(1'b1, 4, 7, 4), "rate 7/8 and phase 7");
+    report_group("fixed fields out of range", errors_at_start, "rate 7 and phases beyond the period act as 0");
 
     // BYTE STROBES
     errors_at_start = total_errors();

@@ -23,6 +23,8 @@ module tb_symbol_source #(
   int invert_last;        // to this one
   bit invert_all;         // soft values are negated from now on
   bit shift_code_bit;     // drop the first code bit, which moves the puncture phase at rate 1/2 to 1
+  bit constant;           // offer constant_symbol in every cycle instead of the stream
+  logic [5:0] constant_symbol;
   longint taken;
   bit ready_seen;
   bit jump_requested;
@@ -41,6 +43,8 @@ module tb_symbol_source #(
     invert_last = -1;
     invert_all = 1'b0;
     shift_code_bit = 1'b0;
+    constant = 1'b0;
+    constant_symbol = 6'd0;
     taken = 0;
     ready_seen = 1'b0;
     jump_requested = 1'b0;
@@ -67,6 +71,7 @@ module tb_symbol_source #(
     invert_last = -1;
     invert_all = 1'b0;
     shift_code_bit = 1'b0;
+    constant = 1'b0;
   endtask
 
   // The jump lands before the next symbol is offered, so the symbol taken after it is jump_target.
@@ -104,7 +109,10 @@ module tb_symbol_source #(
     end
     position = laps * count + index;
 
-    if (running && index < count - shift_code_bit && $urandom_range(99) >= idle_percent) begin
+    if (running && constant) begin
+      sym_valid = 1'b1;
+      {sym_i, sym_q} = constant_symbol;
+    end else if (running && index < count - shift_code_bit && $urandom_range(99) >= idle_percent) begin
       sym_valid = 1'b1;
       {sym_i, sym_q} = shift_code_bit ? {symbols[index][2:0], symbols[index + 1][5:3]} : symbols[index];
       if (invert_all || (index >= invert_first && index <= invert_last)) begin

@@ -7,6 +7,7 @@ module tb_ts_scoreboard #(
   input logic       ts_valid,
   input logic       ts_start,
   input logic       ts_error,
+  input logic       enable,         // outputs are judged only once reset has acted
   input int         stream_index
 );
   timeunit 1ns;
@@ -243,13 +244,17 @@ module tb_ts_scoreboard #(
   // BYTE MONITOR
   always @(negedge clk) begin
     cycle++;
-    if (ts_start === 1'b1 && ts_valid !== 1'b1) begin
+    if (enable !== 1'b1) begin
+      previous_valid = 1'b0;
+    end else if (ts_start === 1'b1 && ts_valid !== 1'b1) begin
       fail("ts_start without ts_valid");
     end
-    if (ts_valid === 1'b1) begin
+    if (enable === 1'b1 && ts_valid === 1'b1) begin
       take_byte();
     end
-    previous_valid = (ts_valid === 1'b1);
+    if (enable === 1'b1) begin
+      previous_valid = (ts_valid === 1'b1);
+    end
   end
 
   task automatic take_byte();

@@ -404,7 +404,7 @@ module muscari_fec_smoke_tb;
     end
     read_expect(ADDR_HYPOTHESIS, 32'h0000_0000, "HYPOTHESIS");
     read_expect(ADDR_THRESHOLDS, 32'h0000_4032, "THRESHOLDS");
-    read_expect(ADDR_NODE_THRESHOLD, 32'd768, "NODE_THRESHOLD");
+    read_expect(ADDR_NODE_THRESHOLD, 32'd560, "NODE_THRESHOLD");
     read_expect(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
     read_expect(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS");
     read_expect(ADDR_COUNTER_CLEAR, 32'd0, "COUNTER_CLEAR");
