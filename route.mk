@@ -1,4 +1,4 @@
-.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout
+.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout layout-signoff
 
 # CLOCK TREE
 cts: $(BUILD)/4_cts.odb
@@ -86,3 +86,10 @@ signoff-run: $(BUILD)/6_final.gds
 signoff-timing: $(BUILD)/6_final.def
 	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --only slack,electrical \
 	--out build/signoff/$(DESIGN).timing -j $(FLOW_THREADS)
+
+# Placement, grid, routing and timing of the routed layout, judged by the sign-off command; the
+# landing checks run this on every change.
+LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions
+layout-signoff: $(BUILD)/6_final.def
+	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --only $(LAYOUT_CHECKS) \
+	--out build/signoff/$(DESIGN).layout -j $(FLOW_THREADS)

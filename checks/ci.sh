@@ -10,22 +10,26 @@ steps=(
     "place"
     "early"
     "check-floorplan"
-    "eqcheck"
-    "scan-sim"
+    "finish"
+    "gds"
+    "check-layout"
+    "layout-signoff"
+    "eqcheck PLACED_DATABASE=build/muscari_fec/6_final.odb"
+    "scan-sim PLACED_DATABASE=build/muscari_fec/6_final.odb"
 )
 passed=0
 failed=0
 for step in "${steps[@]}"; do
     start=$(date +%s)
-    if make --no-print-directory $step > build/ci/$step.log 2>&1; then
+    if make --no-print-directory $step > build/ci/${step%% *}.log 2>&1; then
         result=PASS
         passed=$((passed + 1))
     else
         result=FAIL
         failed=$((failed + 1))
-        tail -40 build/ci/$step.log
+        tail -40 build/ci/${step%% *}.log
     fi
-    echo "ci: $step $result in $(( $(date +%s) - start )) s"
+    echo "ci: ${step%% *} $result in $(( $(date +%s) - start )) s"
 done
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -2,9 +2,14 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
 # GLOBAL ROUTE SETTINGS
-# Metal2 crowds first, at the mouths of the survivor banks' pins. With 0.5 or more held back on it,
-# one to seven gcell edges there were left over capacity.
-set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+# Metal2 crowds first, at the corner of each bank B where its pins meet the channel beside it. The
+# sets are tried in turn, and the first that leaves no overflow is kept. On one placement 0.5 on
+# Metal2 left seven edges over, and 0.3 left one on a later placement.
+set layer_adjustment_sets {
+    {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+    {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
+    {Metal2 0.1 Metal3 0.2 Metal4 0.2 Metal5 0.15}
+}
 set congestion_iterations 100
 set hold_margin 0.1
 set setup_gate -0.1                     ;# ns, worst setup slack at global route to go on with
@@ -26,25 +31,61 @@ proc slack_line {label} {
 }
 
 # GLOBAL ROUTE
-set_routing_layers -signal $signal_layer_min-$signal_layer_max
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# Overflow is read from the router's final congestion table, whose last column of the Total row
+# counts the edges over capacity.
 set congestion_report $reports/groute_congestion.rpt
-file delete -force $congestion_report
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $congestion_report -verbose
+
+proc overflow_of {log} {
+    set overflow ""
+    foreach line [split [read [set channel [open $log]]] "\n"] {
+        if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> count]} {
+            set overflow $count
+        }
+    }
+    close $channel
+    return $overflow
+}
+
+proc route_globally {} {
+    set attempt 0
+    foreach adjustments $::layer_adjustment_sets {
+        foreach {layer adjustment} $adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        set log $::reports/groute_[incr attempt].log
+        tee -quiet -file $log [list global_route -congestion_iterations $::congestion_iterations \
+            -congestion_report_file $::congestion_report -verbose]
+        set overflow [overflow_of $log]
+        if {$overflow eq ""} {
+            error "no congestion table in $log"
+        }
+        puts "GLOBAL ROUTE adjustments $adjustments leave $overflow edges over"
+        if {$overflow == 0} {
+            return 0
+        }
+    }
+    return $overflow
+}
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max
+set overflow [route_globally]
 estimate_parasitics -global_routing
 puts [slack_line "GLOBAL ROUTE"]
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # Setup reads worse here than after the tree, and hold repair on these wires keeps its margin
-# toward the ECO's larger uncertainty.
+# toward the ECO's larger uncertainty. Where the new wires leave overflow, the whole net list is
+# routed again.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+tee -quiet -file $reports/groute_incremental.log [list global_route -end_incremental -verbose]
+set overflow [overflow_of $reports/groute_incremental.log]
+if {$overflow ne "0"} {
+    set overflow [route_globally]
+}
 estimate_parasitics -global_routing
 puts [slack_line "GLOBAL ROUTE REPAIRED"]
 
@@ -65,9 +106,8 @@ foreach corner $corners {
 }
 write_db $stage_dir/5_1_groute.odb
 
-# The router writes its congestion report only when overflow is left.
-if {[file exists $congestion_report]} {
-    error "global route left overflow, see $congestion_report"
+if {$overflow != 0} {
+    error "global route left $overflow edges over capacity, see $congestion_report"
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -3,7 +3,7 @@ Clock tree
 
 Insertion figures are late arrivals of the rising edge at the slow corner, with the 5% late derate,
 measured by the clock insertion check on placement estimates unless a line says otherwise. The early
-trials ran on placement 5 and the final tree on placement 6.
+trials ran on placement 5, the tap search on placement 6 and the current tree on placement 7.
 
 Regions kept the buffers out of the arrays
 ------------------------------------------
@@ -79,17 +79,26 @@ Results
      - 2.32 to 2.54
      - -0.02 to 0.80
      - 0.48
-   * - SRAM buffers at the pin, with relays (final, placement 6)
+   * - SRAM buffers at the pin, with relays, placement 6
      - 2.19 to 2.43
      - 0.63 to 0.91
      - 0.37
-   * - final, extracted after routing
-     - 1.99 to 2.23
-     - 0.64 to 0.98 (0.26 to 0.40 at the fast corner)
+   * - the same, placement 7 (current)
+     - 2.23 to 2.39
+     - 0.65 to 0.83
+     - 0.22
+   * - placement 7, extracted after routing
+     - 1.97 to 2.16
+     - 0.64 to 0.85 (0.26 to 0.36 at the fast corner)
      - 0.18
 
+The first whole sign-off run found one tree net with a fanout of 9 (``clkbuf_1_0__f_clk_trunk_3``,
+three leaf buffers and six SRAM relays). The last step of the tap search, which puts a tap back on
+the best net that it tried, did not look at the fanout. It now takes the best net with room, and the
+stage stops if any tap net is over the limit.
+
 The insertion budget of the specification (section Clock tree), against the latest register of the
-routed layout (``gen_pass[1]...gen_butterfly[21].u_butterfly.metric_high[7]``, extracted, slow
+routed layout (``gen_pass[3]...gen_butterfly[25].u_butterfly.metric_high[2]``, extracted, slow
 corner):
 
 .. list-table::
@@ -100,23 +109,23 @@ corner):
      - measured (ns)
    * - pin to die centre (trunk)
      - 0.55
-     - 0.69
+     - 0.65
    * - centre to the pass columns
      - 0.60
-     - 0.51
+     - 0.53
    * - clock gate and its output buffer
      - 0.45
-     - 0.35
+     - 0.30
    * - leaf levels under the gate
      - 0.80
      - 0.66
    * - total
      - 2.40
-     - 2.21
+     - 2.14
 
-The trunk takes 0.14 ns over its share, most of it in the last trunk buffer, which drives the root of
-the tree. Every other stage is under its share, and the whole tree is 0.49 ns under the redesign
-threshold of 2.7 ns. The tree has 1950 buffers on ``clk`` and 105 on ``pclk`` (1.27 to 1.30 ns).
+The trunk takes 0.10 ns over its share, most of it in the last trunk buffer, which drives the root of
+the tree. Every other stage is under its share, and the whole tree is 0.56 ns under the redesign
+threshold of 2.7 ns. The tree has 2060 buffers on ``clk`` and 111 on ``pclk`` (1.32 to 1.35 ns
+after routing). Sign-off reads a mean arrival of 2.16 ns and 51 ps of clock slew at the registers.
 
-Not checked: the clock slew at typical, which sign-off reads; the tree was judged at the slow and
-fast corners only.
+Our own check reads the slow and fast corners only, and the typical corner is left to sign-off.

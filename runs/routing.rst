@@ -10,7 +10,8 @@ Overflow at the survivor banks
 
 With the layer adjustments that served other large IHP blocks (0.65 on Metal2, 0.5 on Metal3, 0.15
 above), global routing of placement 5 ended with overflow on seven gcell edges, all on Metal2 at the
-mouths of the bank B pins (x = 950 to 986 um, y = 533 to 540 um, and the same spot in pass 2):
+corner of a bank B where its pins meet the channel beside it (x = 950 to 986 um, y = 533 to 540 um,
+and the same spot in pass 2):
 
 ::
 
@@ -18,16 +19,16 @@ mouths of the bank B pins (x = 950 to 986 um, y = 533 to 540 um, and the same sp
         comment: capacity:17 usage:18 congestion:1
         bbox = (957.6000, 532.8000) - (964.8000, 540.0000) on Layer -
 
-0.5 on Metal2 and Metal3 cleared placement 5, but placement 6 then stopped the stage with two edges
-left. We judged the settings at global route alone on both placements:
+Every later placement left one to five edges over at the same corners with one set or another. We
+judged the sets at global route alone:
 
-.. list-table::
+.. list-table:: Edges over capacity after global routing
    :header-rows: 1
 
    * - Metal2, Metal3, Metal4, Metal5
-     - overflow, placement 5
-     - overflow, placement 6
-     - wire, placement 6 (um)
+     - placement 5
+     - placement 6
+     - placement 7
    * - 0.65, 0.5, 0.15, 0.15
      - 7
      - not run
@@ -35,30 +36,58 @@ left. We judged the settings at global route alone on both placements:
    * - 0.5, 0.5, 0.15, 0.15
      - 0
      - 2
-     - 7,877,865
+     - 5
    * - 0.4, 0.5, 0.15, 0.15
      - 0
      - 0
-     - 7,870,433
+     - 3
    * - 0.3, 0.4, 0.2, 0.15
      - 0
      - 0
-     - 7,858,165
+     - 1
+   * - 0.25, 0.3, 0.2, 0.15
+     - not run
+     - not run
+     - 0
    * - 0.2 on every layer
      - 0
      - 0
-     - 7,848,585
+     - 0
+   * - 0.1, 0.2, 0.2, 0.15
+     - not run
+     - not run
+     - 0
 
-We keep 0.3, 0.4, 0.2 and 0.15, which clears both placements with room on each side. Detailed
-routing took 9 s at 8 threads with any of the three and ended with no violation, so its run time did
-not decide.
+No one set clears every placement with room to spare, so the stage tries 0.3/0.4/0.2/0.15, then 0.2
+on every layer, then 0.1/0.2/0.2/0.15, and keeps the first that leaves no overflow. It reads the
+overflow from the router's final congestion table, since the congestion report file was seen to
+stay in place after a clean second route in the same session. The incremental route after repair
+is judged the same way, and a full route follows if it leaves overflow. On placement 7 the second
+set was kept:
+
+::
+
+    GLOBAL ROUTE adjustments Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15 leave 1 edges over
+    GLOBAL ROUTE adjustments Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2 leave 0 edges over
+
+A wider channel or a soft blockage at those two bank corners would let the first set stand. That is
+a floorplan change and is left open.
+
+Hold after a full route
+-----------------------
+
+A first version of the overflow test saw no table after the incremental route and routed the whole
+net list again, which undid the wires that hold repair had timed. Hold at global route fell from
++0.100 to +0.051 ns and sign-off then read +0.044 ns at the fast corner. With the table printed
+for the incremental route, the repaired routes stay and sign-off reads the figure of the record
+of the whole run.
 
 Timing through the stages
 -------------------------
 
-Worst slack of the ``clk`` group by corner. The clock tree and global route columns are estimates,
-and the final column is extracted after fill with the flow's nominal rules, so sign-off's corner RC
-will read differently.
+Worst slack of the ``clk`` group by corner on placement 7. The clock tree and global route columns
+are estimates, and the final column is extracted after fill with the flow's nominal rules, so
+sign-off's corner RC reads differently.
 
 .. list-table::
    :header-rows: 1
@@ -69,43 +98,43 @@ will read differently.
      - hold, slow (ns)
      - hold, fast (ns)
    * - clock tree, repaired
-     - +1.22
-     - +2.60
-     - +0.15
+     - +1.01
+     - +2.65
+     - +0.13
      - +0.10
    * - global route, before repair
-     - +1.156 (all groups)
+     - +0.972 (all groups)
      - not read
      - not read
-     - +0.041 (all groups)
+     - +0.033 (all groups)
    * - global route, repaired
-     - +1.14
-     - +3.09
-     - +0.16
+     - +0.97
+     - +3.07
+     - +0.15
      - +0.10
    * - routed and filled, extracted
-     - +1.20
-     - +3.12
-     - +0.14
-     - +0.08
+     - +0.99
+     - +3.08
+     - +0.12
+     - +0.06
 
-Hold repair added 846 buffers after the tree and 119 on the global routes. The global-route repair
-held 0.1 ns of hold margin, and extraction took 20 ps of it back at the fast corner. One antenna
-diode went in at global route, and the detailed routes break no antenna rule.
+Hold repair added 513 buffers after the tree and 188 on the global routes. One antenna diode went in
+at global route, and the detailed routes break no antenna rule. Detailed routing ended with no
+violation after 12 s.
 
-.. list-table:: Stage run times at 8 threads
+.. list-table:: Stage run times at 8 threads, placement 7
    :header-rows: 1
 
    * - stage
      - wall time (s)
    * - clock tree, SRAM taps and repair
      - 20
-   * - global route, repair, antennas, detailed route
-     - 18
+   * - global route (two sets), repair, antennas, detailed route
+     - 30
    * - fill, final checks, DEF, extraction
-     - 5
+     - 6
    * - GDS merge
-     - 19
+     - 20
 
-Not checked here: timing at sign-off's corner RC and in the shift mode, which the sign-off run
-reports.
+Not checked here: timing at sign-off's corner RC and in the shift mode, which the sign-off runs
+report (see First sign-off of the routed layout).

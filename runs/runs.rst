@@ -3,7 +3,9 @@ Runs
 
 Placement figures are at the slow corner with ideal clocks, 5% derates and 230 ps of setup
 uncertainty, with scan flops and clock gates in place. Hold, overflow and DRC have no figure before
-the clock tree and routing. Area is cells and macros as placed.
+the clock tree and routing. Area is cells and macros as placed. From the clock tree on, WNS and hold
+are the worst of all groups over the slow and fast corners, estimated up to global routing and
+extracted with the flow's nominal rules after routing. Sign-off rows give the command's own figures.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +118,48 @@ the clock tree and routing. Area is cells and macros as placed.
      -
      -
      - Early sign-off on the placed layout
+   * - clock tree trials on placement 5
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock tree
+   * - clock tree, placement 6
+     - clock tree
+     - +1.221
+     - 0
+     - +0.100
+     -
+     -
+     - 3,897,643
+     - Clock tree
+   * - routing, placement 6
+     - fill and GDS
+     - +1.196
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 3,901,566
+     - Global and detailed routing
+   * - sign-off 1, placement 6
+     - sign-off (whole)
+     - +1.199
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 3,901,566
+     - First sign-off of the routed layout
+   * - routing, placement 7
+     - fill and GDS
+     - +0.995
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 3,900,993
+     - Global and detailed routing

@@ -2,10 +2,9 @@ include = "signoff/muscari_fec.limits.toml"
 design = "design.json"
 patience = 4
 
-# The flow ends at detailed placement for now, so sign-off reads the placed DEF. The routed DEF takes
-# its place once routing lands; -D layout=... points a run at another stage's DEF.
+# Sign-off reads the routed and filled DEF; -D layout=... points a run at another stage's DEF.
 [vars]
-layout = "build/muscari_fec/3_placed.def"
+layout = "build/muscari_fec/6_final.def"
 
 [files]
 synth = "build/muscari_fec/1_synth.v"
