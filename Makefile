@@ -13,7 +13,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 FLOW_SETUP := flow/config.tcl flow/views.tcl flow/setup.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place early picture check-floorplan clean-flow function ci FORCE
+.PHONY: synth floorplan place early picture check-floorplan clean-flow function signoff ci FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -89,6 +89,15 @@ $(BUILD)/3_3_placed.odb $(BUILD)/3_placed.def &: $(STAMPS)/detail_place $(BUILD)
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN).function -j $(FLOW_THREADS)
+
+# SIGN-OFF
+# The whole run on the GDS, with the project's own scripts that the command does not run.
+signoff: gds
+	$(MAKE) check-layout
+	$(MAKE) xcheck-netlist
+	$(MAKE) eqcheck PLACED_DATABASE=$(BUILD)/6_final.odb
+	$(MAKE) scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb
+	$(MAKE) signoff-run
 
 # LANDING CHECKS
 ci:

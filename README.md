@@ -7,38 +7,59 @@ trellis of each later pass with the bytes that the pass before corrected, and dr
 transport stream. Configuration, lock status and counters sit behind 32-bit APB4. The block is one
 flat level, `muscari_fec`, with 22 SRAMs at `NUM_PASSES` = 3.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed layout (3290 x 1848 um core). The delay-line macros line the north and south
-edges, and each pass column holds its Viterbi sandwich (survivor banks above and below the
-add-compare-select array) with the deinterleaver and codeword buffer below it.
+The picture is the routed layout (3290 x 1848 um core, Metal2 to Metal5 wires). The delay-line macros
+line the north and south edges, and each pass column holds its Viterbi sandwich (survivor banks above
+and below the add-compare-select array) with the deinterleaver and codeword buffer below it. The placed
+layout is in `runs/placed.png`.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are complete at full size.
-The clock tree, routing and sign-off of the routed layout are in progress, so the design is **not
-signed off**. Every open item is listed in `signoff/pending` with its figure and reason. The figures
-below come from commit `fc22f2d` (runs named in `runs/runs.rst`).
+The RTL, the reference model, the testbench and the flow from synthesis to a routed, filled GDS are
+complete at full size, and the RTL is ready to freeze. The design is **not signed off**: the first
+whole sign-off run passed every check but one item of `electrical` (40 ports reach logic without a
+port buffer), and two checks (`gatesim`, `mutants`) that failed on the testbench, not the design, and
+have since been mended and passed in runs of their own. The post-route ECO revision
+(`muscari_fec_eco`) is not built yet. Every open item is in `signoff/pending`.
+
+Figures come from sign-off run 1 (`runs/runs.rst`, the routed layout of placement 6, built from the
+scripts of commit b98a60e), except where a row names another run.
 
 | target | required | measured | state |
 |---|---|---|---|
 | decoded throughput (testbench workload, last pass) | at least 129 Mbit/s | 130.01 Mbit/s | met |
-| core clock, slow corner, 230 ps uncertainty, 5% OCV | 7.692 ns | placed WNS +1.120 ns, ideal clocks | open until routed |
-| hold uncertainty | 40 ps base, 60 ps ECO | not timed before the clock tree | open |
-| clock insertion | at most 3.0 ns | no tree yet | open |
-| maximum transition | 1.5 ns base, 1.0 ns ECO | no violation at placement | open until routed |
-| hold buffers | under 2% of cell area | none yet | open |
-| cells | about 100,000 | 74,262 synthesized, 86,144 placed instances | estimate, nearest at 3 passes |
+| core clock, slow corner, 230 ps uncertainty, 5% OCV, extracted | 7.692 ns | worst setup slack +1.199 ns | met |
+| hold, both corners, 40 ps uncertainty | no violation | worst hold slack +0.071 ns | met |
+| hold endpoints short at 60 ps (ECO revision) | none | none (worst +0.062 ns, fast corner) | met ahead of the ECO |
+| clock insertion, slow corner | at most 3.0 ns | 1.99 to 2.23 ns at registers, SRAMs 1.12 to 1.46 ns | met |
+| maximum transition | 1.5 ns base, 1.0 ns ECO | worst 0.93 ns | met for both |
+| hold buffers | under 2% of cell area | 0.56% (973 cells) | met |
+| clock fanout, slew, capacitance | kit limits | met except no port buffer on 40 ports | open |
+| static IR drop | 3% per rail | within the limit (`ir` passed) | met |
+| DRC (main and extra rules) and LVS | clean | clean | met |
+| power (workload, typical corner) | reported | 155.3 mW | figure |
+| cells | about 100,000 | 74,240 synthesized, 86,144 placed instances before the clock tree | estimate, nearest at 3 passes |
 | starting utilization | 58% | 57.99% | met |
 | outline | near 1.5:1 | 1.78:1 (3290 x 1848 um core) | missed, see below |
 | pins | symbols west, stream east, APB north | as required (floorplan check) | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | met at placement |
-| static IR drop | 3% per rail | not measured | open |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | met |
 | SRAMs | 22 | 22 | met |
+| mutants (testbench, separate run) | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | met |
+| coverage (separate run) | 90% of lines and branches | 98.7% and 98.7% | met |
 
 The outline misses 1.5:1 because the cells came out at 1.28 mm2 against the estimated 1.80 mm2, and
 the core width is set by the row of four 512x64 macros on each long edge. At 58% starting utilization
 the core is therefore flatter than planned.
+
+Other open items:
+
+- Global routing overflowed at the pin corners of the bank B survivor macros on one netlist with the
+  first set of layer adjustments; the route stage now tries three sets. More room at that pin edge in
+  the floorplan is the lasting cure and is not done.
+- The node test separates right from wrong hypotheses only at rate 1/2; at the punctured rates a
+  search relies on the sync hunt and its dwell (see the specification, section Node sync and lock).
+- `runs/signoff.csv` (the sign-off record) is not written yet.
 
 ## Layout of the repository
 
@@ -67,10 +88,14 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the sign-off command's lock, design, bench and mutants checks, the unit tests, the four-state
-reset runs, the flow at full size through placement, the early sign-off on the placed layout, the
-floorplan and scan check, the equivalence proof of the placed netlist against the RTL and the scan
-shift through every chain, and closes with a line `ci: N passed, N failed`.
+reset runs, the flow at full size through detailed routing and the GDS, the early sign-off on the
+placed layout, the floorplan and scan check, the project's layout checks (clock insertion and slew,
+hold-buffer area, ECO margin), the sign-off command's placement, routing, antenna, timing and
+electrical checks on the routed layout, the equivalence proof of the final netlist against the RTL and
+the scan shift through every chain, and closes with a line `ci: N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`, `make unit`,
+`make signoff` builds the GDS, runs the project's own layout, four-state, equivalence and scan checks on it, and then the whole sign-off (about 90 minutes, most of it DRC).
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
+`make gds`, `make check-layout`, `make layout-signoff`, `make picture`, `make unit`,
 `make xcheck`, `make xcheck-netlist`, `make eqcheck`, `make scan-sim`, `make early`,
 `make check-floorplan`, `make function`. `python3 -m model.cases` regenerates the cases.
