@@ -86,7 +86,7 @@ $(BUILD)/3_3_placed.odb $(BUILD)/3_placed.def &: $(STAMPS)/detail_place $(BUILD)
 
 # FUNCTION
 # The sign-off command's lock, design and bench checks on the RTL.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN).function -j $(FLOW_THREADS)
 

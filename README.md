@@ -87,7 +87,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutants checks, the unit tests, the four-state
+It runs the sign-off command's lock, design, bench, coverage and mutants checks, the unit tests, the four-state
 reset runs, the flow at full size through detailed routing and the GDS, the early sign-off on the
 placed layout, the floorplan and scan check, the project's layout checks (clock insertion and slew,
 hold-buffer area, ECO margin), the sign-off command's placement, routing, antenna, timing and
