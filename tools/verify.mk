@@ -5,7 +5,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_THREADS := 4
 PROOF_THREADS := 8
 
-.PHONY: unit unit-results xcheck xcheck-netlist eqcheck scan-sim scan-sim-toy
+.PHONY: unit unit-results xcheck xcheck-netlist equivalence scan-sim scan-sim-toy
 
 # A run passes only if the simulator exits 0 and its status file says that $finish ended it
 run_ended = sed -n 2p $(1) | grep -q '^finish '
@@ -120,7 +120,7 @@ EQCHECK_BUDGET ?= 480
 EQCHECK_LIBS = $(call FLOW_QUERY,corner_libs slow)
 EQCHECK_TECH_LEF = $(call FLOW_QUERY,lindex [layout_lefs] 0)
 
-eqcheck:
+equivalence:
 	@rm -rf $(EQCHECK_DIR)
 	@mkdir -p $(EQCHECK_DIR)/in
 	@test -n "$(EQCHECK_LIBS)" || { echo "eqcheck: the flow settings give no libraries"; exit 1; }
