@@ -95,7 +95,7 @@ function:
 signoff: gds
 	$(MAKE) check-layout
 	$(MAKE) xcheck-netlist
-	$(MAKE) eqcheck PLACED_DATABASE=$(BUILD)/6_final.odb
+	$(MAKE) equivalence PLACED_DATABASE=$(BUILD)/6_final.odb
 	$(MAKE) scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb
 	$(MAKE) signoff-run
 

@@ -14,7 +14,7 @@ steps=(
     "gds"
     "check-layout"
     "layout-signoff"
-    "eqcheck PLACED_DATABASE=build/muscari_fec/6_final.odb"
+    "equivalence PLACED_DATABASE=build/muscari_fec/6_final.odb"
     "scan-sim PLACED_DATABASE=build/muscari_fec/6_final.odb"
 )
 passed=0

@@ -97,5 +97,5 @@ the scan shift through every chain, and closes with a line `ci: N passed, N fail
 `make signoff` builds the GDS, runs the project's own layout, four-state, equivalence and scan checks on it, and then the whole sign-off (about 90 minutes, most of it DRC).
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make gds`, `make check-layout`, `make layout-signoff`, `make picture`, `make unit`,
-`make xcheck`, `make xcheck-netlist`, `make eqcheck`, `make scan-sim`, `make early`,
+`make xcheck`, `make xcheck-netlist`, `make equivalence`, `make scan-sim`, `make early`,
 `make check-floorplan`, `make function`. `python3 -m model.cases` regenerates the cases.
