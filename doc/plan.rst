@@ -160,8 +160,10 @@ search itself.
 Node test
    After a restart we wait 64 steps, then add up over 256 steps the signed step-to-step change of pass
    1's state-0 path metric (the 10-bit modulo difference read as signed). A sum above ``NODE_THRESHOLD``
-   rejects the hypothesis at once. Under a wrong hypothesis the best path grows several times faster
-   than under the right one.
+   rejects the hypothesis at once. At rate 1/2 a wrong hypothesis makes the best path grow much faster
+   than the right one, and the reset value of 560 separates them from 4 to 8 dB Es/N0 (the reference
+   model's figures in ``tests/cases/figures.txt``). At the punctured rates the sums of right and wrong
+   hypotheses overlap over 256 steps, so there the search rests on the hunt and its dwell.
 
 Hunt
    Once pass 1's decisions are valid (320 steps after the restart), an 8-bit shift register of them is
