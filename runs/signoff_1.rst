@@ -86,3 +86,18 @@ Before and after
    * - checks failing on the layout
      - 12 with no layout to judge
      - 1 item (port buffers)
+
+Run 2
+-----
+
+Run 2 judged the routed layout of placement 7 (the scripts and RTL of commit 007c814), with
+``--record``, which wrote ``runs/signoff.csv``. It passed 27 checks. ``electrical`` stayed open on
+the port-buffer item alone, and ``gatesim`` passed all 24 runs but failed on its stale pending row,
+which is now removed. With the present pending list the run reads SIGNOFF OPEN.
+
+::
+
+    figures: bench_decoded_mbps=130.01 synth_cells=73933 die_area_um2=6.1977e+06
+    core_area_um2=6.0812e+06 cell_area_um2=1.6581e+06 wire_length_um=5.7704e+06 power_mw=156.35
+    period_ns=7.692 setup_slack_ns=0.95301 hold_slack_ns=0.053111
+    SIGNOFF FAIL muscari_fec (not signed off): 27 passed; failed: gatesim; open: electrical

@@ -17,20 +17,20 @@ layout is in `runs/placed.png`.
 ## Status
 
 The RTL, the reference model, the testbench and the flow from synthesis to a routed, filled GDS are
-complete at full size, and the RTL is ready to freeze. The design is **not signed off**: the first
-whole sign-off run passed every check but one item of `electrical` (40 ports reach logic without a
-port buffer), and two checks (`gatesim`, `mutants`) that failed on the testbench, not the design, and
-have since been mended and passed in runs of their own. The post-route ECO revision
+complete at full size, and the RTL is ready to freeze. The design is **not signed off**: the second
+whole sign-off run passed 27 checks, and left one item of `electrical` open (40 ports reach logic
+without a port buffer), with `gatesim` failing only on a stale pending row that is now removed. The post-route ECO revision
 (`muscari_fec_eco`) is not built yet. Every open item is in `signoff/pending`.
 
-Figures come from sign-off run 1 (`runs/runs.rst`, the routed layout of placement 6, built from the
-scripts of commit b98a60e), except where a row names another run.
+Figures come from sign-off run 2 (`runs/signoff_1.rst`, the routed layout of placement 7, built from
+commit 007c814, recorded in `runs/signoff.csv`) where a row says so, and otherwise from run 1 on
+placement 6 (commit b98a60e's scripts).
 
 | target | required | measured | state |
 |---|---|---|---|
 | decoded throughput (testbench workload, last pass) | at least 129 Mbit/s | 130.01 Mbit/s | met |
-| core clock, slow corner, 230 ps uncertainty, 5% OCV, extracted | 7.692 ns | worst setup slack +1.199 ns | met |
-| hold, both corners, 40 ps uncertainty | no violation | worst hold slack +0.071 ns | met |
+| core clock, slow corner, 230 ps uncertainty, 5% OCV, extracted | 7.692 ns | worst setup slack +0.953 ns (run 2; +1.199 in run 1) | met |
+| hold, both corners, 40 ps uncertainty | no violation | worst hold slack +0.053 ns (run 2; +0.071 in run 1) | met |
 | hold endpoints short at 60 ps (ECO revision) | none | none (worst +0.062 ns, fast corner) | met ahead of the ECO |
 | clock insertion, slow corner | at most 3.0 ns | 1.99 to 2.23 ns at registers, SRAMs 1.12 to 1.46 ns | met |
 | maximum transition | 1.5 ns base, 1.0 ns ECO | worst 0.93 ns | met for both |
@@ -38,8 +38,8 @@ scripts of commit b98a60e), except where a row names another run.
 | clock fanout, slew, capacitance | kit limits | met except no port buffer on 40 ports | open |
 | static IR drop | 3% per rail | within the limit (`ir` passed) | met |
 | DRC (main and extra rules) and LVS | clean | clean | met |
-| power (workload, typical corner) | reported | 155.3 mW | figure |
-| cells | about 100,000 | 74,240 synthesized, 86,144 placed instances before the clock tree | estimate, nearest at 3 passes |
+| power (workload, typical corner) | reported | 156.4 mW (run 2) | figure |
+| cells | about 100,000 | 73,933 synthesized (run 2), 86,144 placed instances before the clock tree | estimate, nearest at 3 passes |
 | starting utilization | 58% | 57.99% | met |
 | outline | near 1.5:1 | 1.78:1 (3290 x 1848 um core) | missed, see below |
 | pins | symbols west, stream east, APB north | as required (floorplan check) | met |
@@ -59,7 +59,6 @@ Other open items:
   the floorplan is the lasting cure and is not done.
 - The node test separates right from wrong hypotheses only at rate 1/2; at the punctured rates a
   search relies on the sync hunt and its dwell (see the specification, section Node sync and lock).
-- `runs/signoff.csv` (the sign-off record) is not written yet.
 
 ## Layout of the repository
 
