@@ -90,7 +90,7 @@ Before and after
 Run 2
 -----
 
-Run 2 judged the routed layout of placement 7 (the scripts and RTL of commit 007c814), with
+Run 2 judged the routed layout of placement 7 (the RTL of commit 007c814 and the routing script of commit c8d704a), with
 ``--record``, which wrote ``runs/signoff.csv``. It passed 27 checks. ``electrical`` stayed open on
 the port-buffer item alone, and ``gatesim`` passed all 24 runs but failed on its stale pending row,
 which is now removed. With the present pending list the run reads SIGNOFF OPEN.

@@ -23,7 +23,7 @@ without a port buffer), with `gatesim` failing only on a stale pending row that 
 (`muscari_fec_eco`) is not built yet. Every open item is in `signoff/pending`.
 
 Figures come from sign-off run 2 (`runs/signoff_1.rst`, the routed layout of placement 7, built from
-commit 007c814, recorded in `runs/signoff.csv`) where a row says so, and otherwise from run 1 on
+the RTL of commit 007c814 and the routing script of commit c8d704a, recorded in `runs/signoff.csv`) where a row says so, and otherwise from run 1 on
 placement 6 (commit b98a60e's scripts).
 
 | target | required | measured | state |
