@@ -17,7 +17,9 @@ layout is in `runs/placed.png`.
 ## Status
 
 The RTL, the reference model, the testbench and the flow from synthesis to a routed, filled GDS are
-complete at full size, and the RTL is ready to freeze. The design is **not signed off**: the second
+complete at full size, and the RTL is ready to freeze at commit 007c814 (no RTL change since). That
+layout has a die of 6.198 mm2 (core 3290 x 1848 um), 57.99% utilization at the floorplan and about 64%
+as routed. The design is **not signed off**: the second
 whole sign-off run passed 27 checks, and left one item of `electrical` open (40 ports reach logic
 without a port buffer), with `gatesim` failing only on a stale pending row that is now removed. The post-route ECO revision
 (`muscari_fec_eco`) is not built yet. Every open item is in `signoff/pending`.
