@@ -78,9 +78,9 @@ Hold after a full route
 
 A first version of the overflow test saw no table after the incremental route and routed the whole
 net list again, which undid the wires that hold repair had timed. Hold at global route fell from
-+0.100 to +0.051 ns and sign-off then read +0.044 ns at the fast corner. With the table printed
-for the incremental route, the repaired routes stay and sign-off reads the figure of the record
-of the whole run.
++0.100 to +0.051 ns and sign-off then read +0.044 ns at the fast corner. With ``-verbose`` the
+incremental route prints its table too, the repaired routes stay, hold at global route keeps
++0.100 ns, and sign-off reads +0.053 ns at the fast corner.
 
 Timing through the stages
 -------------------------

@@ -163,3 +163,12 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      - 3,900,993
      - Global and detailed routing
+   * - sign-off 2, placement 7
+     - sign-off (whole)
+     - +0.953
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 3,900,993
+     - First sign-off of the routed layout

@@ -22,6 +22,11 @@ coverage, macros and goals.
     core_area_um2=6.0812e+06 cell_area_um2=1.6587e+06 wire_length_um=5.9401e+06 power_mw=155.31
     period_ns=7.692 setup_slack_ns=1.1989 hold_slack_ns=0.071047
 
+A first start of run 1 had stopped at the netlist checks, because the hand-placed trunk and SRAM
+buffers had the names of their own output nets, which Yosys refuses (``Cannot add cell
+`\clk_trunk_1' because a signal with the same name was already created``). They are now named
+``clk_trunk_buffer_N``, ``sram_clock_buffer_N`` and ``sram_relay_buffer_N``.
+
 Real misses and what followed
 -----------------------------
 
@@ -34,9 +39,10 @@ Real misses and what followed
      - fix and result
    * - electrical (fanout)
      - ``clkbuf_1_0__f_clk_trunk_3/X`` drives 9 pins against the limit of 8, every mode and corner
-     - the trunk's last buffer took one sink too many
-     - the tree of the later layout (placement 7) has no such buffer; the landing run's sign-off of
-       that layout passes every fanout item
+     - the net had three leaf buffers and six SRAM relays: the SRAM tap search put a tap back on
+       the best net that it had tried without looking at the fanout
+     - the clock tree stage now takes the best net with room and stops if a tap net is over the
+       limit; run 2 passes every fanout item
    * - electrical (port_buffers)
      - 52 ports reach logic with no buffer between (40 on the later layout)
      - the placement stage puts no buffer on the ports
