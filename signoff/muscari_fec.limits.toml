@@ -78,3 +78,13 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_decoded_mbps"
 min = 129.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6300000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
