@@ -458,36 +458,100 @@ at the macro's pins.
 Floorplan
 ---------
 
-Cells of about 1.80 mm2 and SRAMs of 2.243 mm2 give 4.04 mm2 as placed, and at the starting
-utilization of 58% the core is 6.97 mm2. A row of four 512x64 macros (4 x 784.48 um), a 90 um central
-channel and 10 um keep-outs at the core edges and between macros take 3268 um, so the core is about
-3290 x 2120 um (1.55:1). At exactly 1.5:1 it would be 3234 um wide, too narrow for the row.
+Synthesis gives 1.28 mm2 of cells (74,000 at three passes, scan flops not yet swapped in) and the
+SRAMs take 2.243 mm2. At the starting utilization of 58% the core is 6.08 mm2, and at 1.5:1 it is
+about 3020 x 2013 um. The floorplan script derives both sides from these areas, so the outline
+follows the netlist.
 
-- Metal5 runs horizontally and is the only signal layer over a macro, so no signal crosses a macro row
-  north to south. The north and south core edges each carry four delay-line macros, pins facing the
-  core. The central channel of each row carries the APB pins (north) and the clock, reset and scan pins
-  (south).
-- Delay line 1 takes the west pairs and delay line 2 the east pairs, chained so that delay line 1 ends
-  at the centre beside pass 2 and delay line 2 ends in the east beside pass 3.
-- The band between the rows holds three pass columns of about 1097 um: node sync with pass 1, then
-  reinterleaver 1 with pass 2 and the registers under the APB channel, then reinterleaver 2 with pass 3
-  and the output beside the east pins.
-- In each column the Viterbi decoder is a sandwich: bank A (R0, pins down) above the add-compare-select
-  array and bank B (MX, pins up) below it, both facing the array. The array is kept compact by a
-  placement region at moderate density, because its butterfly exchange is bound by wire. The
-  deinterleaver and codeword buffer sit below the sandwich, pins facing the Reed-Solomon logic, and the
-  reinterleaver above it, beside the pinning input.
-- Symbols enter on the west edge, the transport stream leaves on the east edge and APB is on the north
-  edge. Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 horizontal straps and
-  TopMetal1 vertical straps with the block pins on TopMetal1. TopMetal2 is left to the chip. The
-  Metal5 pitch is under 70 um so that every macro's VDDARRAY pins (from 45.5 um above its base) are
-  crossed.
+.. list-table:: Macro sizes and pin edges
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - signal pins on the bottom edge
+   * - 512x64 (delay line)
+     - 784.48 x 191.34
+     - 8
+     - 348
+   * - 256x64 (survivor bank)
+     - 784.48 x 118.78
+     - 6
+     - 346
+   * - 512x32 (deinterleaver, reinterleaver)
+     - 416.64 x 191.34
+     - 5
+     - 188
+   * - 256x16 (codeword buffer)
+     - 236.80 x 118.78
+     - 3
+     - 106
+
+Metal5 runs horizontally and is the only signal layer over a macro, so nothing crosses a macro
+north to south. Every macro's pins lie on its bottom edge, so each one is turned to face the logic
+that uses it, and the routing from the pins needs room only in front of that edge. A 3020 um edge
+holds three 512x64 macros and one 512x32 beside them (2770 um with keep-outs), not four 512x64 as
+before, so the eight delay-line macros no longer fit in the two edge rows.
+
+- Edge rows. The north row (R0, pins down) holds, west to east, a delay macro, the reinterleaver
+  into pass 2, a channel for the APB pins and two delay macros. The south row (MX, pins up) holds
+  one delay macro in the west and two in the east, which leaves a 605 um channel for the clock,
+  reset and scan pins.
+- Heads. Below the north row each pass column has one more macro (R0, pins down): delay macros
+  over passes 1 and 2 and the reinterleaver into pass 3 over pass 3. A delay segment passes on only
+  six bits a step, so its four macros can lie apart. Delay line 1 runs south row, north row and the
+  head of pass 1, and ends at the head of pass 2. Delay line 2 runs from the south and north rows in
+  the east and ends beside pass 3.
+- Pass columns. Each Viterbi decoder is a sandwich, bank A (R0, pins down) above the
+  add-compare-select array and bank B (MX, pins up) below it. The array is kept compact by a
+  placement region at a density of 0.45, because its butterfly exchange is bound by wire. The
+  deinterleaver and codeword buffer sit at the foot of the column (MX), pins up towards the
+  Reed-Solomon logic. The outer sandwiches stand 50 um from the core edge, which leaves two channels
+  of 283 um between the columns for the traffic from pass to pass and the logic of the passes.
+- Bank channels. Whatever height the column has beyond its macros and bands goes to the two
+  channels between the banks' read registers and the array, about 100 um each. The earlier
+  floorplan left bank B's read registers against the array, and global routing overflowed on Metal2
+  at the corners of bank B's pin edge, where its 346 pins turn into the channels beside it.
+- Bands. Between a pin edge and the macro that faces it we leave 40 um inside the 10 um
+  keep-outs. It holds the wrapper's read register strip (two to four rows) and the wires that fan
+  out from the pins along Metal3. A band of 40 um gives about 95 tracks on each of Metal3 and
+  Metal5, against the 64 read bits that leave a wrapper strip sideways.
+- Pins. Symbols enter on the west edge and the transport stream leaves on the east edge, both
+  beside the pass columns. The APB channel is 169 um wide for 91 pins, and the south channel takes 38. Signals use Metal1 to
+  Metal5.
+- Grid. Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with the block pins
+  on TopMetal1. TopMetal2 is left to the chip. The Metal5 pitch is under 70 um so that every macro's
+  VDDARRAY pins (from 45.5 um above its base) are crossed.
+
+.. list-table:: Heights of the first pass column, bottom to top (placement 8)
+   :header-rows: 1
+
+   * - item
+     - height (um)
+   * - south row with its keep-out
+     - 201.3
+   * - keep-out, band, foot macros, band
+     - 311.3
+   * - bank B, keep-out, read registers
+     - 143.9
+   * - channel
+     - 99.4
+   * - array
+     - 502.7
+   * - channel
+     - 99.4
+   * - read registers, keep-out, bank A
+     - 143.9
+   * - band, head macro, band, keep-out
+     - 311.3
+   * - north row with its keep-out
+     - 201.3
 
 Clock tree
 ----------
 
-The ``clk`` pin is at the centre of the south edge. A trunk runs up the south channel to the die centre
-and a balanced tree spreads from there. The chip balances this block against the demodulator and the
+The ``clk`` pin is in the south channel, under the channel between the first two pass columns. A
+trunk runs up that channel to the middle of the die and a balanced tree spreads from there. The chip balances this block against the demodulator and the
 demultiplexer, so the insertion delay is capped at 3.0 ns, and a plain tree over this die is estimated
 at 2.9 to 3.3 ns. We therefore budget it by stage at the slow corner and redesign a tree over 2.7 ns
 before routing.

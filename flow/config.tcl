@@ -20,10 +20,12 @@ set corner_srams(fast) fast_1p32V_m55C
 
 # FLOORPLAN
 set core_utilization 0.58
-set core_width 3290.0
+set core_aspect 1.5
 set die_margin 10.0
 set macro_keepout 10.0
-set macro_row_channel 90.0
+set column_edge_gap 50.0
+set pin_channel_min 60.0
+set bank_channel_min 20.0
 set edge_logic_band 40.0
 set array_density 0.45
 set wrapper_density 0.50

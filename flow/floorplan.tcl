@@ -152,8 +152,8 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
 # OUTLINE
-# The core is as wide as one edge row of delay-line macros (two pairs, the channel between them and
-# keep-outs) allows, and as tall as the starting utilization asks.
+# The core takes the starting utilization at the aspect ratio of the specification. Each edge row
+# then holds three 512x64 macros and the narrow ones beside them.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
@@ -161,13 +161,9 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set row_span [expr {4 * $row_macro_width + 2 * $macro_keepout + $macro_row_channel + 2 * $macro_keepout}]
-if {$row_span > $core_width} {
-    error "the edge row of macros needs [format %.2f $row_span] um, the core is $core_width um wide"
-}
-set core_height [expr {($cell_area + $macro_area) / ($core_utilization * $core_width)}]
-set core_height [snap $core_height [expr {2 * $row_height}]]
-set core_width [snap $core_width $site_width]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
+set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.3f" \
     $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
 
@@ -181,6 +177,8 @@ initialize_floorplan -site CoreSite \
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 
@@ -193,60 +191,102 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# EDGE ROWS
-# Each delay line takes one pair of the north row and one of the south row, west to east, and its
-# segments run north pair first, west macro first. So delay line 1 ends at the centre beside pass 2,
-# and the last one ends in the east beside the last pass. North macros are R0 and south macros MX,
-# so that their pins, which lie on the bottom edge, face the core.
+# MACRO SLOTS
+# Every slot is a lower-left corner and an orientation. North and head macros are R0 and south and
+# foot macros MX, so that their pins, which lie on the bottom edge, face the logic between them.
+if {$passes != 3} {
+    error "the floorplan is drawn for three passes, found $passes"
+}
+set reint_master [[lindex [macros_of RM_IHPSG13_1P_512x32* {^gen_feedback\[}] 0] getMaster]
+set reint_width [microns [$reint_master getWidth]]
+set reint_height [microns [$reint_master getHeight]]
+
 proc place_fixed {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 
-set centre_x [expr {$core_x0 + $core_width / 2.0}]
-set row_left [expr {$centre_x - $macro_row_channel / 2.0 - $macro_keepout - 2 * $row_macro_width}]
-set slot_x {}
-foreach slot {0 1 2 3} {
-    set x [expr {$row_left + $slot * ($row_macro_width + $macro_keepout)}]
-    if {$slot >= 2} {
-        set x [expr {$x - $macro_keepout + $macro_row_channel}]
-    }
-    lappend slot_x $x
-}
-set south_row_y [expr {$core_y0 + $macro_keepout}]
-set north_row_y [expr {$core_y0 + $core_height - $macro_keepout - $row_macro_height}]
+# The three Viterbi sandwiches stand in columns. The outer ones keep a narrow channel to the core
+# edge, and the two channels between them carry the traffic from one pass to the next.
+set bank_x [list [expr {$core_x0 + $column_edge_gap}] \
+    [expr {($core_x0 + $core_x1 - $bank_width) / 2.0}] \
+    [expr {$core_x1 - $column_edge_gap - $bank_width}]]
 
-foreach delay $delay_indexes line [lsort -integer [lmap d $delay_indexes {lsearch $delay_indexes $d}]] {
+# North row, west to east: a delay macro, the reinterleaver into pass 2, the APB channel and two
+# delay macros.
+set north_row_y [expr {$core_y1 - $macro_keepout - $row_macro_height}]
+set north_x(1) [expr {$core_x0 + $macro_keepout}]
+set north_reint_x [expr {$north_x(1) + $row_macro_width + 2 * $macro_keepout}]
+set north_x(3) [expr {$core_x1 - $macro_keepout - $row_macro_width}]
+set north_x(2) [expr {$north_x(3) - 2 * $macro_keepout - $row_macro_width}]
+set apb_channel [list [expr {$north_reint_x + $reint_width + $macro_keepout}] [expr {$north_x(2) - $macro_keepout}]]
+if {[lindex $apb_channel 1] - [lindex $apb_channel 0] < $pin_channel_min} {
+    error "the north row leaves [format %.1f [expr {[lindex $apb_channel 1] - [lindex $apb_channel 0]}]] um for the APB pins"
+}
+dict set slots north_1 [list $north_x(1) $north_row_y R0]
+dict set slots north_2 [list $north_x(2) $north_row_y R0]
+dict set slots north_3 [list $north_x(3) $north_row_y R0]
+dict set slots north_reint [list $north_reint_x $north_row_y R0]
+
+# South row: a delay macro in the west and two in the east, which leaves one wide channel for the
+# clock, reset and scan pins under the channel between the first two columns.
+set south_row_y [expr {$core_y0 + $macro_keepout}]
+set south_x(1) [expr {$core_x0 + $macro_keepout}]
+set south_x(3) [expr {$core_x1 - $macro_keepout - $row_macro_width}]
+set south_x(2) [expr {$south_x(3) - 2 * $macro_keepout - $row_macro_width}]
+set south_channel [list [expr {$south_x(1) + $row_macro_width + $macro_keepout}] [expr {$south_x(2) - $macro_keepout}]]
+dict set slots south_1 [list $south_x(1) $south_row_y MX]
+dict set slots south_2 [list $south_x(2) $south_row_y MX]
+dict set slots south_3 [list $south_x(3) $south_row_y MX]
+
+# Heads: one macro over each column, below the north row, with the north row's read logic between.
+# The first two columns take delay macros and the last the reinterleaver into pass 3.
+set head_y [expr {$north_row_y - 2 * $macro_keepout - $edge_logic_band - $row_macro_height}]
+dict set slots head_1 [list [lindex $bank_x 0] $head_y R0]
+dict set slots head_2 [list [lindex $bank_x 1] $head_y R0]
+dict set slots head_3 [list [expr {[lindex $bank_x 2] + ($bank_width - $reint_width) / 2.0}] $head_y R0]
+
+# DELAY LINES
+# A segment passes on six bits a step, so the chain may cross the die. Delay line 1 starts beside
+# pass 1 and ends at the head of pass 2, delay line 2 ends beside pass 3.
+set delay_slots {
+    {south_1 north_1 head_1 head_2}
+    {south_2 north_2 north_3 south_3}
+}
+foreach delay $delay_indexes line_slots $delay_slots {
     set segments [macros_of RM_IHPSG13_1P_512x64* "^gen_delay\\\[$delay\\\]\\."]
     if {[llength $segments] != 4} {
         error "delay line $delay has [llength $segments] macros, expected 4"
     }
-    foreach inst $segments position {0 1 2 3} {
-        set x [lindex $slot_x [expr {2 * $line + $position % 2}]]
-        if {$position < 2} {
-            place_fixed $inst $x $north_row_y R0
-        } else {
-            place_fixed $inst $x $south_row_y MX
-        }
+    foreach inst $segments slot $line_slots {
+        place_fixed $inst {*}[dict get $slots $slot]
     }
 }
 
+# REINTERLEAVERS
+# Feedback path k leads into pass k + 1, whose pinning logic sits below its slot.
+foreach feedback $feedback_indexes slot {north_reint head_3} {
+    set reint [macros_of RM_IHPSG13_1P_512x32* "^gen_feedback\\\[$feedback\\\]\\."]
+    if {[llength $reint] != 1} {
+        error "feedback path $feedback needs one reinterleaver macro"
+    }
+    place_fixed $reint {*}[dict get $slots $slot]
+}
+
 # PASS COLUMNS
-# The band between the edge rows holds one column a pass, west to east. In each column the survivor
-# banks face the add-compare-select array between them: bank A above it (R0, pins down) and bank B
-# below it (MX, pins up). The deinterleaver and codeword buffer sit at the foot of the column with
-# their pins up towards the Reed-Solomon logic, and the reinterleaver of the feedback path into this
-# pass sits at its head with its pins down towards the pinning logic.
-set band_bottom [expr {$south_row_y + $row_macro_height + $macro_keepout}]
-set band_top [expr {$north_row_y - $macro_keepout}]
-set column_width [expr {$core_width / $passes}]
-set foot_y [expr {$band_bottom + $edge_logic_band + $macro_keepout}]
+# In each column the survivor banks face the add-compare-select array between them: bank A above
+# it (R0, pins down) and bank B below it (MX, pins up). The deinterleaver and codeword buffer sit at
+# the foot of the column with their pins up towards the Reed-Solomon logic. What height the column
+# has beyond its macros goes to the two channels between the banks' read registers and the array.
+set foot_y [expr {$south_row_y + $row_macro_height + 2 * $macro_keepout + $edge_logic_band}]
+set stack_bottom [expr {$foot_y + $row_macro_height + 2 * $macro_keepout + $edge_logic_band}]
+set stack_top [expr {$head_y - 2 * $macro_keepout - $edge_logic_band}]
 
 set stripped {}
-foreach pass $pass_indexes column [lsort -integer [lmap p $pass_indexes {lsearch $pass_indexes $p}]] {
+foreach pass $pass_indexes column {0 1 2} {
     set prefix "^gen_pass\\\[$pass\\\]\\."
-    set column_x [expr {$core_x0 + $column * $column_width}]
-    set column_centre [expr {$column_x + $column_width / 2.0}]
+    set column_x [lindex $bank_x $column]
+    set column_centre [expr {$column_x + $bank_width / 2.0}]
 
     set banks [macros_of RM_IHPSG13_1P_256x64* $prefix]
     set bank_a [lsearch -inline -glob [lmap b $banks {list [plain_name $b] $b}] {*bank_a*}]
@@ -279,19 +319,23 @@ foreach pass $pass_indexes column [lsort -integer [lmap p $pass_indexes {lsearch
     set array_height [expr {$array_area / ($array_density * $bank_width)}]
     set array_height [expr {min(max($array_height, $array_height_min), $array_height_max)}]
     set array_height [snap $array_height $row_height]
-    set array_middle [expr {($band_bottom + $band_top) / 2.0}]
-    set array_bottom [expr {$array_middle - $array_height / 2.0}]
-    set array_top [expr {$array_bottom + $array_height}]
-    set bank_x [expr {$column_centre - $bank_width / 2.0}]
-    group_region array_$pass [list $bank_x $array_bottom [expr {$bank_x + $bank_width}] $array_top] $array_cells
     set cells_a [wrapper_cells $bank_a]
     set cells_b [wrapper_cells $bank_b]
-    place_fixed $bank_a $bank_x [expr {$array_top + [strip_height $bank_a $cells_a] + $macro_keepout}] R0
-    place_fixed $bank_b $bank_x [expr {$array_bottom - [strip_height $bank_b $cells_b] - $macro_keepout - $bank_height}] MX
+    set strip_a [strip_height $bank_a $cells_a]
+    set strip_b [strip_height $bank_b $cells_b]
+    set channel [expr {($stack_top - $stack_bottom - 2 * $bank_height - 2 * $macro_keepout - $strip_a - $strip_b - $array_height) / 2.0}]
+    if {$channel < $bank_channel_min} {
+        error "pass $pass: the column leaves [format %.1f $channel] um between banks and array, the core is too low"
+    }
+    set array_bottom [snap [expr {$stack_bottom + $bank_height + $macro_keepout + $strip_b + $channel}] $row_height]
+    set array_top [expr {$array_bottom + $array_height}]
+    group_region array_$pass [list $column_x $array_bottom [expr {$column_x + $bank_width}] $array_top] $array_cells
+    place_fixed $bank_a $column_x [expr {$stack_top - $bank_height}] R0
+    place_fixed $bank_b $column_x $stack_bottom MX
     wrapper_strip $bank_a $cells_a
     wrapper_strip $bank_b $cells_b
-    puts [format "FLOORPLAN pass %d array %s* %d cells %.0f um2 in %.1f x %.1f um" \
-        $pass $viterbi_prefix [llength $array_cells] $array_area $bank_width $array_height]
+    puts [format "FLOORPLAN pass %d array %s* %d cells %.0f um2 in %.1f x %.1f um, bank channels %.1f um" \
+        $pass $viterbi_prefix [llength $array_cells] $array_area $bank_width $array_height $channel]
 
     set deint [macros_of RM_IHPSG13_1P_512x32* $prefix]
     set buffer [macros_of RM_IHPSG13_1P_256x16* $prefix]
@@ -303,27 +347,6 @@ foreach pass $pass_indexes column [lsort -integer [lmap p $pass_indexes {lsearch
     set foot_x [expr {$column_centre - ($deint_width + 2 * $macro_keepout + $buffer_width) / 2.0}]
     place_fixed $deint $foot_x $foot_y MX
     place_fixed $buffer [expr {$foot_x + $deint_width + 2 * $macro_keepout}] $foot_y MX
-    set foot_top [expr {$foot_y + [microns [[$deint getMaster] getHeight]] + $macro_keepout}]
-    set bank_b_bottom [microns [[$bank_b getBBox] yMin]]
-    if {$foot_top + $edge_logic_band > $bank_b_bottom - $macro_keepout} {
-        error "pass $pass: the deinterleaver reaches bank B, the core is too low"
-    }
-
-    # Feedback path k leads into pass k + 1.
-    if {$column > 0} {
-        set feedback [lindex $feedback_indexes [expr {$column - 1}]]
-        set reint [macros_of RM_IHPSG13_1P_512x32* "^gen_feedback\\\[$feedback\\\]\\."]
-        if {[llength $reint] != 1} {
-            error "feedback path $feedback needs one reinterleaver macro"
-        }
-        set reint_master [$reint getMaster]
-        set reint_height [microns [$reint_master getHeight]]
-        set reint_y [expr {$band_top - $edge_logic_band - $macro_keepout - $reint_height}]
-        if {$reint_y - $macro_keepout - $edge_logic_band < [microns [[$bank_a getBBox] yMax]] + $macro_keepout} {
-            error "pass $pass: the reinterleaver reaches bank A, the core is too low"
-        }
-        place_fixed $reint [expr {$column_centre - [microns [$reint_master getWidth]] / 2.0}] $reint_y R0
-    }
 }
 
 foreach inst $macros {
@@ -344,9 +367,9 @@ foreach inst $macros {
 cut_rows -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 
 # PINS
-# Symbols enter in the west and the stream leaves in the east, both within the band between the
-# edge rows. APB and the core's clock, reset and scan pins use the central channels of the north and
-# south rows, and clk sits at the centre of the south edge, under the trunk of the clock tree.
+# Symbols enter in the west and the stream leaves in the east, both beside the pass columns. APB
+# and pclk use the north row's channel, and clk, the resets and scan the wide south channel, with clk
+# under the channel between the first two columns, where the clock trunk rises.
 proc ports {patterns} {
     set names {}
     foreach bterm [$::block getBTerms] {
@@ -360,16 +383,21 @@ proc ports {patterns} {
     lsort -unique $names
 }
 
-set channel_left [expr {$centre_x - $macro_row_channel / 2.0 + $macro_keepout}]
-set channel_right [expr {$centre_x + $macro_row_channel / 2.0 - $macro_keepout}]
-set band_range [format "%.2f-%.2f" [expr {$band_bottom + $edge_logic_band}] [expr {$band_top - $edge_logic_band}]]
-set channel_range [format "%.2f-%.2f" $channel_left $channel_right]
+set band_bottom [expr {$foot_y + $row_macro_height + $macro_keepout}]
+set band_top [expr {$head_y - $macro_keepout}]
+set band_range [format "%.2f-%.2f" $band_bottom $band_top]
+set apb_range [format "%.2f-%.2f" {*}$apb_channel]
+set south_range [format "%.2f-%.2f" {*}$south_channel]
+set clk_x [expr {([lindex $bank_x 0] + $bank_width + [lindex $bank_x 1]) / 2.0}]
+if {$clk_x < [lindex $south_channel 0] || $clk_x > [lindex $south_channel 1]} {
+    error "clk at [format %.1f $clk_x] um lies outside the south channel $south_range"
+}
 
-place_pin -pin_name clk -layer Metal4 -location [list $centre_x 0.5] -pin_size {0.5 1.0}
+place_pin -pin_name clk -layer Metal4 -location [list $clk_x 0.5] -pin_size {0.5 1.0}
 set_io_pin_constraint -pin_names [ports $pins_west] -region left:$band_range
 set_io_pin_constraint -pin_names [ports $pins_east] -region right:$band_range
-set_io_pin_constraint -pin_names [ports $pins_north] -region top:$channel_range
-set_io_pin_constraint -pin_names [lsearch -all -inline -not [ports $pins_south] clk] -region bottom:$channel_range
+set_io_pin_constraint -pin_names [ports $pins_north] -region top:$apb_range
+set_io_pin_constraint -pin_names [lsearch -all -inline -not [ports $pins_south] clk] -region bottom:$south_range
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical
 
 # RESULTS
