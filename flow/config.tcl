@@ -67,6 +67,8 @@ set scan_chains_apb 1
 set sync_first_stage {*.stage1$*}     ;# first flop of fec_sync_bit and fec_reset_sync
 
 # PLACEMENT
+set port_buffer sg13g2_buf_4
+set clock_ports {clk pclk}
 set tree_fanout 256
 set fanout_limit 8
 set tree_buffer sg13g2_buf_8

@@ -130,6 +130,47 @@ foreach {net leaves buffers} $roots {
 }
 detailed_placement
 
+# PORT BUFFERS
+# Every port but the clocks meets one buffer at its pin, so that the chip sees one known load on
+# each input and one known driver on each output. buffer_ports leaves out inputs that a mode holds
+# by case analysis, and insert_buffer takes those. Repair must neither remove nor move them.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $cells] == 0} continue
+    if {[llength $cells] == 1 && [[[lindex $cells 0] getMaster] getName] eq $port_buffer} {
+        lappend port_buffers [list $bterm [lindex $cells 0]]
+        continue
+    }
+    if {[$bterm getIoType] ne "INPUT"} {
+        error "output port [$bterm getName] has no buffer of its own"
+    }
+    set name port_buffer_[regsub -all {\W} [$bterm getName] _]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $name -net_name ${name}_net
+    lappend port_buffers [list $bterm [[lindex [[$bterm getNet] getITerms] 0] getInst]]
+}
+
+proc clamp {value low high} {
+    expr {min(max($value, $low), $high)}
+}
+
+set core [$block getCoreArea]
+foreach pair $port_buffers {
+    lassign $pair bterm inst
+    set pin [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [clamp [expr {([$pin xMin] + [$pin xMax]) / 2}] [$core xMin] [expr {[$core xMax] - [$master getWidth]}]]
+    set y [clamp [expr {([$pin yMin] + [$pin yMax]) / 2}] [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+}
+puts "PORT BUFFERS [llength $port_buffers] ports"
+detailed_placement
+
 # ELECTRICAL REPAIR
 # This buffers the scan enable, the scan chains and long wires.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
