@@ -2,14 +2,8 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
 # GLOBAL ROUTE SETTINGS
-# Metal2 crowds first, at the corner of each bank B where its pins meet the channel beside it. The
-# sets are tried in turn, and the first that leaves no overflow is kept. On one placement 0.5 on
-# Metal2 left seven edges over, and 0.3 left one on a later placement.
-set layer_adjustment_sets {
-    {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
-    {Metal2 0.2 Metal3 0.2 Metal4 0.2 Metal5 0.2}
-    {Metal2 0.1 Metal3 0.2 Metal4 0.2 Metal5 0.15}
-}
+# Metal2 gives up the most capacity, because the cells' and the macros' pins land on it.
+set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set congestion_iterations 100
 set hold_margin 0.1
 set setup_gate -0.1                     ;# ns, worst setup slack at global route to go on with
@@ -46,29 +40,22 @@ proc overflow_of {log} {
     return $overflow
 }
 
-proc route_globally {} {
-    set attempt 0
-    foreach adjustments $::layer_adjustment_sets {
-        foreach {layer adjustment} $adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-        set log $::reports/groute_[incr attempt].log
-        tee -quiet -file $log [list global_route -congestion_iterations $::congestion_iterations \
-            -congestion_report_file $::congestion_report -verbose]
-        set overflow [overflow_of $log]
-        if {$overflow eq ""} {
-            error "no congestion table in $log"
-        }
-        puts "GLOBAL ROUTE adjustments $adjustments leave $overflow edges over"
-        if {$overflow == 0} {
-            return 0
-        }
+proc route_globally {log} {
+    tee -quiet -file $log [list global_route -congestion_iterations $::congestion_iterations \
+        -congestion_report_file $::congestion_report -verbose]
+    set overflow [overflow_of $log]
+    if {$overflow eq ""} {
+        error "no congestion table in $log"
     }
+    puts "GLOBAL ROUTE adjustments $::layer_adjustments leave $overflow edges over"
     return $overflow
 }
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
-set overflow [route_globally]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set overflow [route_globally $reports/groute.log]
 estimate_parasitics -global_routing
 puts [slack_line "GLOBAL ROUTE"]
 
@@ -84,7 +71,7 @@ detailed_placement
 tee -quiet -file $reports/groute_incremental.log [list global_route -end_incremental -verbose]
 set overflow [overflow_of $reports/groute_incremental.log]
 if {$overflow ne "0"} {
-    set overflow [route_globally]
+    set overflow [route_globally $reports/groute_again.log]
 }
 estimate_parasitics -global_routing
 puts [slack_line "GLOBAL ROUTE REPAIRED"]
