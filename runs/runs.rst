@@ -172,3 +172,21 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      - 3,900,993
      - First sign-off of the routed layout
+   * - placement 8, 1.5:1 floorplan and port buffers
+     - detailed placement
+     - +1.198
+     - 0
+     -
+     -
+     -
+     -
+     - A 1.5:1 floorplan
+   * - routing, placement 8
+     - fill and GDS
+     - +1.068
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,891,901
+     - A 1.5:1 floorplan
