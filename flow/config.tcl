@@ -26,6 +26,8 @@ set macro_keepout 10.0
 set column_edge_gap 50.0
 set pin_channel_min 60.0
 set bank_channel_min 20.0
+set corner_relief 40.0
+set corner_density 40
 set edge_logic_band 40.0
 set array_density 0.45
 set wrapper_density 0.50

@@ -212,14 +212,14 @@ set bank_x [list [expr {$core_x0 + $column_edge_gap}] \
     [expr {($core_x0 + $core_x1 - $bank_width) / 2.0}] \
     [expr {$core_x1 - $column_edge_gap - $bank_width}]]
 
-# North row, west to east: a delay macro, the reinterleaver into pass 2, the APB channel and two
-# delay macros.
+# North row, west to east: a delay macro, the APB channel over the channel between the first two
+# columns, the reinterleaver into pass 2 and two delay macros.
 set north_row_y [expr {$core_y1 - $macro_keepout - $row_macro_height}]
 set north_x(1) [expr {$core_x0 + $macro_keepout}]
-set north_reint_x [expr {$north_x(1) + $row_macro_width + 2 * $macro_keepout}]
 set north_x(3) [expr {$core_x1 - $macro_keepout - $row_macro_width}]
 set north_x(2) [expr {$north_x(3) - 2 * $macro_keepout - $row_macro_width}]
-set apb_channel [list [expr {$north_reint_x + $reint_width + $macro_keepout}] [expr {$north_x(2) - $macro_keepout}]]
+set north_reint_x [expr {$north_x(2) - 2 * $macro_keepout - $reint_width}]
+set apb_channel [list [expr {$north_x(1) + $row_macro_width + $macro_keepout}] [expr {$north_reint_x - $macro_keepout}]]
 if {[lindex $apb_channel 1] - [lindex $apb_channel 0] < $pin_channel_min} {
     error "the north row leaves [format %.1f [expr {[lindex $apb_channel 1] - [lindex $apb_channel 0]}]] um for the APB pins"
 }
@@ -334,6 +334,14 @@ foreach pass $pass_indexes column {0 1 2} {
     place_fixed $bank_b $column_x $stack_bottom MX
     wrapper_strip $bank_a $cells_a
     wrapper_strip $bank_b $cells_b
+
+    # Global routing overflowed on Metal2 where bank B's pin edge meets the channels beside it, so the
+    # cells beside both corners of that edge are held to a lower density.
+    set pin_edge [expr {$stack_bottom + $bank_height}]
+    foreach x [list [expr {$column_x - $macro_keepout - $corner_relief}] [expr {$column_x + $bank_width + $macro_keepout}]] {
+        create_blockage -region [list $x [expr {$pin_edge - $corner_relief}] [expr {$x + $corner_relief}] \
+            [expr {$pin_edge + $macro_keepout + $strip_b + $corner_relief}]] -max_density $corner_density
+    }
     puts [format "FLOORPLAN pass %d array %s* %d cells %.0f um2 in %.1f x %.1f um, bank channels %.1f um" \
         $pass $viterbi_prefix [llength $array_cells] $array_area $bank_width $array_height $channel]
 
