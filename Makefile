@@ -93,6 +93,7 @@ function:
 # SIGN-OFF
 # The whole run on the GDS, with the project's own scripts that the command does not run.
 signoff: gds
+	$(MAKE) check-clock-tree
 	$(MAKE) check-layout
 	$(MAKE) xcheck-netlist
 	$(MAKE) equivalence PLACED_DATABASE=$(BUILD)/6_final.odb

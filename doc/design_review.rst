@@ -96,10 +96,12 @@ not exist yet, or fails, is listed in the README's open items.
      - Four 784.48 um macros and a 140 um channel leave 12 um of keep-out in a 3290 um core, and at
        exactly 1.5:1 the row does not fit.
      - medium
-     - Channel sized to its 91 pins (90 um), 10 um keep-outs, core 3290 x 2120 um at 1.55:1.
+     - Channel sized to its 91 pins (90 um), 10 um keep-outs, core 3290 x 2120 um at 1.55:1. The
+       outline has since been redrawn for 1.5:1 with three 512x64 macros a row (see F1 to F17).
      - the floorplan script and the floorplan check (``make check-floorplan``)
    * - R12
-     - About 3.5 mm from the south-centre pin to the far corners, five levels for 14,000 sinks and two
+     - About 3.5 mm from the south-centre pin to the far corners (4.1 mm from the pin of the 1.5:1
+       floorplan, see F8), five levels for 14,000 sinks and two
        cascaded clock gates estimate 2.9 to 3.3 ns of insertion against the 3.0 ns cap.
      - medium
      - One clock gate per register group with a buffered output, a stage budget, and a redesign of any
@@ -145,3 +147,135 @@ not exist yet, or fails, is listed in the README's open items.
 Checked and found to close: the delay-line budget (21568 steps needed against 21845), the deinterleaver
 and codeword buffer capacities, the memory access rates at rate 1/2, and the SRAMs' VDDARRAY pins,
 which a Metal5 strap pitch under 70 um crosses.
+
+Floorplan review
+----------------
+
+The 1.5:1 floorplan was reviewed against its derivation in the specification and against the
+layout of placement 8, with the earlier layout of placement 7 beside it. The review measured wire
+lengths, channel cuts, congestion, insertion and drop on the DEFs and reports. It ran no DRC,
+LVS or sign-off. The cases are F1 to F17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - state
+   * - F1
+     - The text said that every macro faces the logic that uses it. Only the survivor banks do; the
+       other 16 macros face a 40 um band before the back of a neighbour. The wrapper nets of the
+       deinterleavers of passes 1 and 3 reach 304 and 225 um at the 90th percentile (156 and 198 um
+       before), because their logic sits beyond bank B.
+     - text fault, weakness
+     - Text corrected. A region for each pass's deinterleaver and Reed-Solomon logic at the foot
+       level would shorten these nets.
+     - text fixed, layout listed (slack on these paths over +1.5 ns)
+   * - F2
+     - The bank channels, meant as routing room for bank B's pins, are 39 to 50% filled with logic
+       of the feedback paths, deinterleavers, node sync and Reed-Solomon decoders.
+     - weakness
+     - The text now counts the channels as logic area. The cells beside both corners of every bank
+       B pin edge are held to 40% density over 40 um.
+     - fixed from placement 10
+   * - F3
+     - The reinterleaver into pass 3 sits behind bank A. Its wrapper nets total 17.9 mm against 6.5
+       mm before (90th percentile 675 um), and the head-row gaps beside it are 8 to 21% used.
+     - weakness
+     - A region for its logic in those gaps.
+     - listed
+   * - F4
+     - Pass 3's Reed-Solomon logic sits in the east column channel, 1559 um from its codeword buffer,
+       and shares that channel with pass 2's. The east edge gap is 50 um.
+     - weakness
+     - A region for each decoder at the foot of its own column, or column 3 moved west.
+     - listed
+   * - F5
+     - The APB channel opened onto the back of the head macro of pass 2, so every APB wire turned west
+       in the 40 um band. Metal3 there was at 93% of its tracks after derating.
+     - weakness
+     - North row reordered: delay macro, APB channel over the first column channel, reinterleaver,
+       two delay macros.
+     - fixed from placement 9
+   * - F6
+     - Feedback 1's logic was 983 um from its reinterleaver in the north row (577 um before).
+     - note
+     - The reorder of F5 puts the reinterleaver over pass 2.
+     - fixed from placement 9
+   * - F7
+     - The run record put the tightest gcell below bank B of pass 1. It lies 20 to 48 um east of that
+       bank, among 49 nets of pass 1's Reed-Solomon decoder, at 97 to 98%.
+     - note
+     - Record corrected.
+     - fixed
+   * - F8
+     - The trunk ends 535 um west of the die centre, while the text said the middle of the die. The
+       far SRAM taps hang on relay wires of 2.3 mm (23.4 mm of relay wire against 17.4 mm before),
+       and the worst tree slew rose from 0.181 to 0.246 ns. Register arrivals spread over 232 ps
+       (198 ps before).
+     - text fault, weakness
+     - Text and budget corrected. Hanging each SRAM tap on a tree net near its macro would cut the
+       relay wire.
+     - text fixed, relay listed (insertion within 2.7 ns)
+   * - F9
+     - The insertion check after the tree had not been run on placement 8.
+     - note
+     - ``make check-clock-tree`` is part of ``make signoff``.
+     - fixed
+   * - F10
+     - The early SRAM clock still holds (0.68 to 0.88 ns at the slow corner, 0.28 to 0.36 ns at the
+       fast one), but the eight worst hold endpoints are delay-macro data inputs, the closest 0.056 ns
+       beyond 60 ps.
+     - note
+     - None while the ECO keeps its margin.
+     - listed for the ECO
+   * - F11
+     - The die has 1.7% headroom under the die area goal, so about 4.8% more cell area at 58%
+       would break it, and the floorplan script itself does not test the goals.
+     - weakness
+     - The sign-off goals judge die area and aspect on every whole run.
+     - listed
+   * - F12
+     - The floorplan script is drawn for three passes, while the RTL allows two.
+     - weakness
+     - Stated in the specification; the script stops on any other count.
+     - fixed in the text
+   * - F13
+     - The text gave 2770 um for an edge row with keep-outs; that is the macros alone.
+     - text fault
+     - 2850 um.
+     - fixed
+   * - F14
+     - R11, R12, the README and two sentences of the floorplan section described the earlier layout
+       or the wrong layers (signals are routed on Metal2 to Metal5, pins on Metal2 to Metal4), and the
+       VDDARRAY span was given for R0 macros only.
+     - text fault
+     - Updated.
+     - fixed
+   * - F15
+     - The output unit is 1.2 mm from the stream pins, and the framing logic of passes 1 and 3 over
+       1.1 mm from its array.
+     - note
+     - None while those paths keep +2.5 ns.
+     - listed
+   * - F16
+     - Links between delay segments are about 1.5 mm, and delay line 2 ends in the south-east corner,
+       755 um from pass 3's array.
+     - note
+     - Text corrected; these paths keep at least +5.0 ns.
+     - fixed in the text
+   * - F17
+     - The core reset passes 21 repeaters before its tree (3.77 ns against the 7.0 ns bound), scan
+       legs run up to 1.83 mm, and MX macros get three Metal5 straps over VDDARRAY where R0 get four.
+     - note
+     - None.
+     - listed
+
+Checked and found sound: outline and utilization (core 3018.72 x 2014.74 um at 57.95%, die
+6,195,470 um2 at 1.491), keep-outs and rows, the cuts of the column, APB and south channels
+against their tracks, the worst path (the add-compare-select loop, not the floorplan), the ECO's
+room, the grid over every macro, pins and port buffers (each within 42 um of its pin), and the scan
+chains.

@@ -488,20 +488,22 @@ follows the netlist.
      - 106
 
 Metal5 runs horizontally and is the only signal layer over a macro, so nothing crosses a macro
-north to south. Every macro's pins lie on its bottom edge, so each one is turned to face the logic
-that uses it, and the routing from the pins needs room only in front of that edge. A 3020 um edge
-holds three 512x64 macros and one 512x32 beside them (2770 um with keep-outs), not four 512x64 as
-before, so the eight delay-line macros no longer fit in the two edge rows.
+north to south. Every macro's pins lie on its bottom edge. The survivor banks face their array, and
+every other macro faces a 40 um band in front of the back of its neighbour, which holds its read
+registers, so logic beyond the band reaches the pins around that neighbour. A 3020 um edge holds
+three 512x64 macros and one 512x32 beside them (2850 um with keep-outs), not four 512x64 as
+before, so the eight delay-line macros no longer fit in the two edge rows. The script is drawn for
+three passes and stops on any other count.
 
-- Edge rows. The north row (R0, pins down) holds, west to east, a delay macro, the reinterleaver
-  into pass 2, a channel for the APB pins and two delay macros. The south row (MX, pins up) holds
-  one delay macro in the west and two in the east, which leaves a 605 um channel for the clock,
-  reset and scan pins.
+- Edge rows. The north row (R0, pins down) holds, west to east, a delay macro, a 169 um channel
+  for the APB pins over the channel between the first two columns, the reinterleaver into pass 2
+  and two delay macros. The south row (MX, pins up) holds one delay macro in the west and two in
+  the east, which leaves a 605 um channel for the clock, reset and scan pins.
 - Heads. Below the north row each pass column has one more macro (R0, pins down): delay macros
   over passes 1 and 2 and the reinterleaver into pass 3 over pass 3. A delay segment passes on only
-  six bits a step, so its four macros can lie apart. Delay line 1 runs south row, north row and the
-  head of pass 1, and ends at the head of pass 2. Delay line 2 runs from the south and north rows in
-  the east and ends beside pass 3.
+  six bits a step, so its four macros can lie apart, with links of about 1.5 mm. Delay line 1 runs
+  south row, north row and the head of pass 1, and ends at the head of pass 2. Delay line 2 runs
+  from the south and north rows in the east and ends in the south-east corner.
 - Pass columns. Each Viterbi decoder is a sandwich, bank A (R0, pins down) above the
   add-compare-select array and bank B (MX, pins up) below it. The array is kept compact by a
   placement region at a density of 0.45, because its butterfly exchange is bound by wire. The
@@ -509,19 +511,22 @@ before, so the eight delay-line macros no longer fit in the two edge rows.
   Reed-Solomon logic. The outer sandwiches stand 50 um from the core edge, which leaves two channels
   of 283 um between the columns for the traffic from pass to pass and the logic of the passes.
 - Bank channels. Whatever height the column has beyond its macros and bands goes to the two
-  channels between the banks' read registers and the array, about 100 um each. The earlier
-  floorplan left bank B's read registers against the array, and global routing overflowed on Metal2
-  at the corners of bank B's pin edge, where its 346 pins turn into the channels beside it.
+  channels between the banks' read registers and the array, about 100 um each. They take logic of
+  the passes at the placement density like any other free area. The earlier floorplan left bank
+  B's read registers against the array, and global routing overflowed on Metal2 at the corners of
+  bank B's pin edge, where its 346 pins turn into the channels beside it. The cells beside both
+  corners of that edge are held to 40% density over 40 um.
 - Bands. Between a pin edge and the macro that faces it we leave 40 um inside the 10 um
   keep-outs. It holds the wrapper's read register strip (two to four rows) and the wires that fan
   out from the pins along Metal3. A band of 40 um gives about 95 tracks on each of Metal3 and
   Metal5, against the 64 read bits that leave a wrapper strip sideways.
 - Pins. Symbols enter on the west edge and the transport stream leaves on the east edge, both
-  beside the pass columns. The APB channel is 169 um wide for 91 pins, and the south channel takes 38. Signals use Metal1 to
-  Metal5.
+  beside the pass columns. The APB channel takes 91 pins and the south channel 38. Pins lie on
+  Metal2 to Metal4 and signals are routed on Metal2 to Metal5.
 - Grid. Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with the block pins
   on TopMetal1. TopMetal2 is left to the chip. The Metal5 pitch is under 70 um so that every macro's
-  VDDARRAY pins (from 45.5 um above its base) are crossed.
+  VDDARRAY pins are crossed. They leave out the 45.5 um next to the pin edge, so the shortest, on a
+  256-word macro, spans 73.3 um.
 
 .. list-table:: Heights of the first pass column, bottom to top (placement 8)
    :header-rows: 1
@@ -551,8 +556,9 @@ Clock tree
 ----------
 
 The ``clk`` pin is in the south channel, under the channel between the first two pass columns. A
-trunk runs up that channel to the middle of the die and a balanced tree spreads from there. The chip balances this block against the demodulator and the
-demultiplexer, so the insertion delay is capped at 3.0 ns, and a plain tree over this die is estimated
+trunk of about 1.0 mm runs up that channel to the die's mid-height, 535 um west of the centre,
+and a balanced tree spreads from there. The chip balances this block against the demodulator and
+the demultiplexer, so the insertion delay is capped at 3.0 ns, and a plain tree over this die is estimated
 at 2.9 to 3.3 ns. We therefore budget it by stage at the slow corner and redesign a tree over 2.7 ns
 before routing.
 
@@ -561,9 +567,9 @@ before routing.
 
    * - stage
      - budget (ns)
-   * - pin to die centre (trunk, about 1.1 mm)
+   * - pin to the tree root (trunk, about 1.0 mm)
      - 0.55
-   * - centre to the pass columns (two levels)
+   * - root to the pass columns (two levels, up to 2.5 mm)
      - 0.60
    * - clock gate and its output buffer
      - 0.45

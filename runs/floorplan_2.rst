@@ -40,7 +40,7 @@ The earlier one is placement 7, routed with the same first set of layer adjustme
      - +1.198
    * - tightest gcell at global route
      - 110%, bank B corner of pass 2
-     - 98%, below bank B of pass 1
+     - 98%, east of pass 1's bank B
    * - edges over capacity, first set
      - 1
      - 0
