@@ -124,4 +124,5 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include route.mk
+include handoff.mk
 include tools/verify.mk

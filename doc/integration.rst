@@ -1,52 +1,405 @@
 Muscari-FEC integration notes
 =============================
 
-Muscari-FEC is delivered as one hard block, ``muscari_fec``, for IHP SG13G2. These notes say what the
-chip needs to know to place, clock, power and test it. Ports and registers are in the Muscari-FEC
-interface specification.
-
-Clocks and budgets
-------------------
-
-- ``clk`` runs at 130 MHz and ``pclk`` at 50 MHz, asynchronous to each other. In scan shift both run at
-  20 MHz.
-- Port budgets count from the mean clock arrival at the block's registers: 3.1 ns for ``sym_*`` in and
-  out, 3.5 ns for ``ts_*`` out, 9 ns for ``apb_*`` and ``irq``. Chip-level clock tree synthesis balances
-  the block against the demodulator and the demultiplexer on that basis.
-- The insertion delay of ``clk`` inside the block is at most 3.0 ns at the slow corner. The measured
-  value of each layout stands in the README.
-- Every SRAM clock pin inside the block is clocked early on purpose, which the block's own timing
-  accounts for. Nothing at the chip level depends on it.
-
-Resets
-------
-
-``rst_n`` and ``presetn`` are asserted asynchronously and released inside the block through a
-synchronizer. Hold each low for at least 4 cycles of its clock. Either may be pulsed alone. A core
-reset alone keeps the register values and the core picks them up again on release.
-
-Scan
-----
-
-There are 16 chains on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``pclk``
-(``scan_in[16]`` to ``scan_out[16]``). Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1, at 20 MHz.
-In functional mode both must be 0. ``test_mode`` forces every clock gate on and takes the resets
-straight from their pins.
-
-Physical
---------
-
-- The block is a rectangle near 1.5:1. Pins: symbols on the west edge, transport stream on the east,
-  APB, ``irq``, ``pclk`` and ``presetn`` on the north, and ``clk``, ``rst_n`` and the scan ports on the
-  south.
-- Signals use Metal1 to Metal5. The block's grid uses Metal5 and TopMetal1, with supply pins on
-  TopMetal1. TopMetal2 is free for the chip.
-- The block's static IR drop is part of the 3% per rail that the chip has. The chip's grid must feed
-  the TopMetal1 pins so that the drops of both levels add up to no more than 3%.
+Muscari-FEC is delivered as one hard block, ``muscari_fec``, in IHP SG13G2. It is flat, holds 22 of
+the kit's single-port SRAMs and runs ``clk`` at 130 MHz and ``pclk`` at 50 MHz. Two revisions ship.
+The base revision is the routed layout as signed off, and the ECO revision is the same layout with
+hold and transition repair for the chip's tighter limits. Ports and registers are specified in the
+Muscari-FEC interface specification.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty (slow, typical and fast), the final netlist, SPEF and
-SDC of each revision (base and ECO) under ``build/handoff/``. The SRAM shapes used are the kit's
-macros named in the specification's memory table.
+``make handoff`` writes the views of both revisions, ``make handoff-base`` and ``make handoff-eco``
+one revision each. Every view is derived from the revision's routed database, DEF and GDS and from its
+SDC, and each is rebuilt when the content of its inputs changes. The views of a revision go to
+``build/handoff/base/`` or ``build/handoff/eco/``, which are never committed. Stamps, logs, the SDC
+used for the timing models and the check report go to ``build/handoff/work/REVISION/``.
+
+.. list-table:: Files of one revision
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``muscari_fec.gds``
+     - the final layout, a copy of the revision's GDS
+   * - ``muscari_fec.lef``
+     - abstract with every pin on its own layer, the supply pins ``VDD`` and ``VSS`` on TopMetal1,
+       antenna areas on the signal pins, and obstructions on Metal1 to TopMetal1 over the whole die
+   * - ``muscari_fec_slow.lib``, ``muscari_fec_typical.lib``, ``muscari_fec_fast.lib``
+     - timing model of the ``func`` mode at one corner each
+   * - ``muscari_fec_slow.spef``, ``muscari_fec_typical.spef``, ``muscari_fec_fast.spef``
+     - extracted parasitics of the routed layout at the same corners
+   * - ``muscari_fec.v``
+     - final netlist without the fill cells, for timing with the SPEF and for simulation
+   * - ``muscari_fec.pg.v``
+     - final netlist with supply connections and every instance, fill included, for LVS
+   * - ``func.sdc``, ``shift.sdc``
+     - the constraints of each mode as the block was signed off
+   * - ``muscari_fec_srams.csv``
+     - one row per SRAM: instance, kit macro, width and height as placed (um), orientation, lower-left
+       corner (um) and placement status
+
+The make variables ``HANDOFF_BASE`` and ``HANDOFF_ECO`` name the build folders (by default
+``build/muscari_fec`` and ``build/muscari_fec_eco``), ``HANDOFF_BASE_LAYOUT`` and
+``HANDOFF_ECO_LAYOUT`` the name of the final layout in them (``6_final`` and ``7_eco``), and
+``HANDOFF_BASE_SDC`` and ``HANDOFF_ECO_SDC`` the SDC folders (``constraints`` and ``constraints/eco``).
+``HANDOFF_DIR`` moves the output.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file is written in a session of its own with exactly one corner loaded, because a model
+written with several corners loaded takes figures of the slow corner into the fast view (we saw its
+minimum period). The models come from the ``func`` SDC with its ``set_driving_cell`` line left out,
+because the model would otherwise count the block's assumed input driver into every arc from an
+input. The chip's own drivers are therefore timed once, at the chip. The block's 5% early and late
+derates are inside the arcs. The model leaves out path exceptions with ``-to`` or ``-through`` (the
+clock-crossing bounds), so it can be tighter than the block's sign-off on those paths.
+
+Every arc counts from the edge at the ``clk`` or ``pclk`` port, with the block's clock tree inside it.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of each clock pin give the insertion
+delay that the chip's tree has to balance against.
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+     - capacitance
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.12 times nominal
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - nominal
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 0.88 times nominal
+
+The kit's extraction rules are nominal only. As in sign-off, the slow and fast SPEF scale the
+extracted capacitance by the unit in the file's header and keep the resistance as extracted. The
+kit's SRAM fast views exist only at -55 C, so the fast corner pairs them with the cells at -40 C.
+
+Netlists and SRAM list
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists are written from the final database. Cells without any signal pin are taken as
+physical-only, which in this layout are the fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``).
+``muscari_fec.v`` leaves them out and is the one to read with the SPEF. Antenna diodes and tie cells have
+signal pins and stay in both netlists. ``muscari_fec.pg.v`` holds every instance of the DEF.
+
+The SRAM list is read from the DEF. A macro is listed when its LEF class is ``BLOCK``, so no list of
+names is involved.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` ends each revision with ``checks/handoff_views.py``, which fails on a missing or
+unreadable file. It checks that:
+
+- each Liberty file names the corner's voltage and temperature, has every signal port of the DEF with
+  its direction, and has a clock arc on every output,
+- clock-to-output arcs, minimum periods and clock insertion tables are shorter at fast than at
+  typical, and at typical than at slow,
+- the LEF's size equals the DEF's die, and its pins have the DEF's layers, use and direction,
+- the SRAM list has 22 rows, each at the DEF's place and orientation and inside the die,
+- both netlists are complete, the full one has every instance of the DEF and the other fewer,
+- each SPEF is complete, the three have the same nets, and their capacitance units rise from fast to
+  slow,
+- each mode's SDC is read whole, the SDC of the models differs from the ``func`` SDC only by the
+  ``set_driving_cell`` line, and the GDS is a copy of the revision's GDS.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 7.692 ns (130 MHz)
+     - 50 ns
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 50 ns
+
+Both SDC files set 230 ps of setup uncertainty. Hold uncertainty is 40 ps in the base revision and
+60 ps in the ECO revision.
+
+Port budgets count from the mean arrival of the clock at the block's registers, not from the edge at
+the clock port. The SDC finds that arrival by the helper ``at_mean_arrival`` of the sign-off command
+(``/opt/signoff/sdc.tcl``), which it sources, and refers each delay to the register clock pin nearest
+the mean. An input delay of 3.1 ns on ``clk`` therefore means an arrival 3.1 ns after the edge at
+the ``clk`` port plus the block's mean insertion delay (2.142 ns at the slow corner in sign-off run
+2). The maximum is the share of the period that the chip takes outside the block, and the minimum of
+0.0 ns means that the chip may change an input, or sample an output, right at the mean register
+clock.
+
+.. list-table:: Port budgets, ``func`` mode
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - delay min (ns)
+     - delay max (ns)
+     - driver
+     - load
+   * - ``sym_valid``, ``sym_i``, ``sym_q``
+     - in
+     - ``clk``
+     - 0.0
+     - 3.1
+     - ``sg13g2_buf_4``
+     -
+   * - ``sym_ready``
+     - out
+     - ``clk``
+     - 0.0
+     - 3.1
+     -
+     - 20 fF
+   * - ``ts_data``, ``ts_valid``, ``ts_start``, ``ts_error``
+     - out
+     - ``clk``
+     - 0.0
+     - 3.5
+     -
+     - 20 fF
+   * - ``apb_addr``, ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_wdata``, ``apb_strb``,
+       ``apb_prot``
+     - in
+     - ``pclk``
+     - 0.0
+     - 9.0
+     - ``sg13g2_buf_4``
+     -
+   * - ``apb_ready``, ``apb_rdata``, ``apb_slverr``, ``irq``
+     - out
+     - ``pclk``
+     - 0.0
+     - 9.0
+     -
+     - 20 fF
+   * - ``scan_in[15:0]``
+     - in
+     - ``clk``
+     - 0.0
+     - 3.1
+     - ``sg13g2_buf_4``
+     -
+   * - ``scan_out[15:0]``
+     - out
+     - ``clk``
+     - 0.0
+     - 3.5
+     -
+     - 20 fF
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - in, out
+     - ``pclk``
+     - 0.0
+     - 9.0
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``scan_en``, ``test_mode``
+     - in
+     -
+     -
+     -
+     - ``sg13g2_buf_4``
+     -
+
+In ``shift`` mode the scan ports take 0.0 and 10.0 ns against their shift clock (``clk`` for chains 0
+to 15, ``pclk`` for chain 16). The functional ports keep their ``func`` budgets against the shift
+clocks, except that ``sym_ready`` takes 3.5 ns there.
+
+The resets carry no clock. Each keeps a 7.0 ns bound from its pin and no hold check. Budgets, drivers
+and loads are the same in both revisions. The drivers and loads are those that sign-off timed the
+block with, and the chip's real ones are timed at the chip.
+
+Clock insertion
+---------------
+
+The insertion delay is the late arrival of the rising edge, with the 5% late derate, from the clock
+port to the clock pin of each register and SRAM. The chip's limit is 3.0 ns at the slow corner.
+The figures below come from the layout checks (``make check-layout``) on the routed base layout of
+placement 7, which sign-off run 2 judged, with the flow's nominal extraction. They are the same in
+``func`` and ``shift`` mode.
+
+.. list-table:: Insertion delay, base revision, layout checks on placement 7 (ns)
+   :header-rows: 1
+
+   * - clock and sinks
+     - slow min
+     - slow mean
+     - slow max
+     - fast min
+     - fast mean
+     - fast max
+   * - ``clk``, 13,970 registers
+     - 1.963
+     - 2.065
+     - 2.161
+     - 0.905
+     - 0.943
+     - 0.989
+   * - ``clk``, 22 SRAMs
+     - 1.218
+     - 1.313
+     - 1.429
+     - 0.584
+     - 0.624
+     - 0.683
+   * - ``pclk``, 649 registers
+     - 1.319
+     - 1.327
+     - 1.346
+     - 0.583
+     - 0.588
+     - 0.596
+
+The SRAM clock pins are taken early on purpose, by 0.64 to 0.85 ns against the register mean at the
+slow corner, which the block's own timing accounts for. The chip balances against the registers.
+
+Sign-off run 2 measured the mean arrival at the registers with its own extraction (1.12 times the
+nominal capacitance at slow). Its worst register skew was 0.185 ns and its worst port skew 0.054 ns.
+
+.. list-table:: Mean clock arrival at the registers, sign-off run 2 (ns)
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 2.142
+     - 1.405
+     - 0.982
+   * - ``pclk``
+     - 1.332
+     - 0.857
+     - 0.593
+
+The ECO revision keeps the clock tree of the base. Its insertion delay is not measured yet.
+
+Power and IR drop
+-----------------
+
+Sign-off run 2 computed power at the typical corner from the testbench workload, with activity from a
+simulation without cell delays, so glitch power is left out. IR drop is static, with ideal supplies at
+the 47 ``VDD`` and 50 ``VSS`` pin shapes on TopMetal1.
+
+.. list-table:: Power and static IR drop, base revision, sign-off run 2
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - total power
+     - 156.4 mW
+   * - internal, switching, leakage
+     - 123.5 mW, 32.8 mW, 0.03 mW
+   * - of which clock network
+     - 35.2 mW
+   * - of which SRAMs
+     - 30.5 mW
+   * - worst drop on ``VDD``
+     - 0.10% (1.23 mV)
+   * - worst rise on ``VSS``
+     - 0.13% (1.54 mV)
+
+The chip has 3% per rail for both levels together. Its grid must feed the TopMetal1 pins so that its
+own drop and the block's stay within that. Power and IR drop of the ECO revision are not measured yet.
+
+Pins and layers
+---------------
+
+The floorplan script places the pins by edge, and the die size and the SRAM places follow from the
+floorplan, which is being reworked. For their figures see the SRAM list and the LEF written by
+``make handoff``.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``sym_valid``, ``sym_ready``, ``sym_i``, ``sym_q``
+     - Metal3
+   * - east
+     - ``ts_data``, ``ts_valid``, ``ts_start``, ``ts_error``
+     - Metal3
+   * - north
+     - ``apb_*``, ``irq``, ``pclk``, ``presetn``
+     - Metal2, Metal4
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Metal2, Metal4 (``clk`` on Metal4)
+
+West and east pins lie in the band between the two macro rows, beside the pass columns. North pins
+lie in the channel of the north macro row and south pins in the channel of the south row. ``clk`` is
+placed under the channel between the first two pass columns, where the clock trunk rises.
+
+Signals are routed on Metal2 to Metal5. The grid has Metal1 rails, Metal5 straps over the SRAMs and
+vertical TopMetal1 straps, and its ``VDD`` and ``VSS`` pins are those straps on TopMetal1. The LEF
+blocks Metal1 to TopMetal1 over the whole die, so the chip routes over the block on TopMetal2 only and
+joins the supply pins from TopMetal2.
+
+Resets, APB and scan
+--------------------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released inside the block through a
+two-flop synchronizer in their own domain. Each must be held low for at least 4 cycles of its clock,
+and either may be pulsed alone. While a reset is active, ``sym_ready`` or ``apb_ready`` is low. The
+APB slave has zero wait states. The Muscari-FEC interface specification gives the detail in its
+sections Resets and APB.
+
+There are 16 scan chains on ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``pclk``
+(``scan_in[16]`` to ``scan_out[16]``). Shift mode is ``scan_en`` = 1 and ``test_mode`` = 1 at 20 MHz.
+In functional mode both must be 0. ``test_mode`` forces every clock gate on and takes the resets
+straight from their pins.
+
+Revisions
+---------
+
+The ECO revision changes no function. It adds or resizes buffers on the routed base, and its sign-off
+limits keep the ports, logic, clock tree, pins, pin order and outline of the base. The SRAM list and
+the LEF's outline, pins and obstructions are therefore the same in both revisions. The antenna areas
+of a pin in the LEF can differ where the ECO changed the net behind it, and the netlists, SPEF,
+Liberty and GDS differ.
+
+.. list-table:: What differs between the revisions
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO
+   * - build folder and layout
+     - ``build/muscari_fec``, ``6_final``
+     - ``build/muscari_fec_eco``, ``7_eco``
+   * - SDC folder
+     - ``constraints``
+     - ``constraints/eco``
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - maximum transition
+     - 1.5 ns
+     - 1.0 ns
+   * - cells
+     - as signed off
+     - buffers added or resized only, with under 3% of the instances added or moved as its target
+   * - sign-off
+     - run 2, open on the port-buffer item of ``electrical``
+     - not run yet
+
+The two SDC pairs differ only in the hold uncertainty and the transition limit. A Liberty view of one
+revision must not be mixed with the netlist or SPEF of the other.
