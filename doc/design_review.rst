@@ -107,6 +107,20 @@ not exist yet, or fails, is listed in the README's open items.
      - One clock gate per register group with a buffered output, a stage budget, and a redesign of any
        tree over 2.7 ns before routing.
      - ``checks/clock_insertion.tcl`` after the tree and after routing (registers 1.99 to 2.23 ns at the slow corner on the first routed layout)
+   * - R13
+     - The node test summed pass 1's state-0 metric growth over 256 steps. That growth falls with the
+       noise for right and wrong hypotheses alike, so at 2/3 to 7/8 and 6/7 their sums overlapped and
+       searches there rested on the dwell. The RTL also summed the window two steps earlier than the
+       model and emptied the depuncture buffer at each change of hypothesis, so the next hypothesis
+       started on a symbol that depended on when symbols arrived.
+     - medium
+     - The test takes the excess of the growth over the hard-decision cost, with a window and a scale
+       of ``NODE_THRESHOLD - 512`` by rate, and rejects at the first step above the limit. A restart
+       takes effect after the step that raised it, and the buffer keeps received values, so the new
+       hypothesis starts at the first symbol the old one did not use. The mapping ``m ^ 5`` at 5/6 and
+       6/7 fits the code as well as the right one and is left to the dwell.
+     - ``tb/unit/fec_sync_tb.sv`` (excess, decision step and search order against a reference),
+       the model's node test self-tests, ``test=acquisition`` (``+search_order``)
    * - S1
      - With 12 flags and 7 unflagged errors the erasure decode has four syndromes left for two errors,
        and about 28% of random syndromes give two valid roots (7% with 10 flags). The codeword leaves

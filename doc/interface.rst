@@ -147,8 +147,9 @@ A symbol transfers on a rising ``clk`` edge where ``sym_valid`` and ``sym_ready`
 configuration has reached the core, and whenever the depuncture buffer could not take another symbol.
 At rate 1/2 the block takes a symbol every clock without a gap. At a higher rate it takes ``2n / P``
 symbols per step on average (for example 4 symbols per 7 steps at rate 7/8), one step a clock at most.
-A restart (a reset, a decoding write, a change of hypothesis) discards the symbols held in the
-depuncture buffer. The puncture phase of a fixed hypothesis counts from the first symbol taken after
+A reset or a decoding write discards the symbols held in the depuncture buffer. A change of
+hypothesis keeps them, and the new hypothesis starts with the first symbol that gave no bit to the
+old one's last step. The puncture phase of a fixed hypothesis counts from the first symbol taken after
 the last core reset or decoding write.
 
 Transport-stream output
@@ -331,7 +332,10 @@ unmapped. Fields not listed below read 0 and ignore writes.
    * - NODE_THRESHOLD
      - 15:0
      - 560
-     - metric growth over 256 steps above which a hypothesis is rejected
+     - node test bound ``N``: at rate code r a hypothesis is rejected once the excess of pass 1's
+       state-0 metric growth over the hard-decision cost exceeds ``floor(K_r * (N - 512) / 4)``, with
+       ``K_r`` = 30, 25, 27, 24, 14, 18 for codes 0 to 5 (the Muscari-FEC specification, section Node
+       sync and lock); 480 and below reject every hypothesis
    * - IRQ_ENABLE, IRQ_STATUS
      - 0
      - 0

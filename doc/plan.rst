@@ -140,7 +140,8 @@ The puncture phase ``p`` (0 to P-1) says which sent bit of the period the first 
 is, counted from the first symbol accepted after a configuration restart (a core reset or a decoding
 write). The count goes on across changes of hypothesis, so a move to the 180 degree partner keeps the
 alignment it has just found, and each hypothesis of the search is tried against the same reference.
-A restart empties the depuncture buffer. When the phase puts a Y bit first, the step whose X was never
+A configuration restart empties the depuncture buffer, and a change of hypothesis keeps it, as
+Node sync and lock says. When the phase puts a Y bit first, the step whose X was never
 received is dropped. Depuncture gives each step a soft value for X and Y and an erase flag for each.
 An erased bit contributes nothing to a branch metric.
 
@@ -155,21 +156,115 @@ rate mask in the order of their codes (DVB-S codes 0 to 4, DSS codes 5, 0 and 1)
 0, then mappings 0, 1, 4 and 5. The 180 degree partners ``m ^ 2`` are reached only through inverted sync
 bytes, because the code is transparent and a negated stream decodes to complemented bits. After the
 last hypothesis the search starts again. Every change of hypothesis restarts the pipeline but not the
-search itself.
+search itself, and it keeps the symbols that the old hypothesis has not used.
 
 Node test
-   After a restart we wait 64 steps, then add up over 256 steps the signed step-to-step change of pass
-   1's state-0 path metric (the 10-bit modulo difference read as signed). A sum above ``NODE_THRESHOLD``
-   rejects the hypothesis at once. At rate 1/2 a wrong hypothesis makes the best path grow much faster
-   than the right one, and the reset value of 560 separates them from 4 to 8 dB Es/N0 (the reference
-   model's figures in ``tests/cases/figures.txt``). At the punctured rates the sums of right and wrong
-   hypotheses overlap over 256 steps, so there the search rests on the hunt and its dwell.
+   After a restart we wait 64 steps. From step 64 on the test keeps the excess of the hypothesis: the
+   growth of pass 1's state-0 path metric since step 63, less the hard-decision cost of the same
+   steps. A received soft value ``v`` costs ``min(v, 7 - v)`` and an erased bit costs nothing. Metric
+   changes are 10-bit modulo differences read as signed. At rate code ``r`` the limit is
+   ``floor(K_r * (NODE_THRESHOLD - 512) / 4)``. The first step whose excess lies above the limit
+   rejects the hypothesis at once, and a hypothesis whose excess stays at or below it up to step
+   ``63 + L_r`` passes. The metric after step ``n`` reaches the test with the strobe of step ``n + 2``,
+   so a decision on step ``n`` is taken with that strobe, and a pass with the strobe of step
+   ``65 + L_r``.
+
+   Every path pays at least the hard-decision cost, so the excess is what the code constraint adds on
+   top of the noise. It stays small for the right hypothesis at every Es/N0 and grows steadily for a
+   wrong one. The plain metric growth falls for both as the signal gets cleaner, and over 256 steps it
+   could not separate the punctured rates with any threshold. A longer window at the higher rates
+   makes up for their fewer received bits a step.
+
+   We measured each rate from the Es/N0 at which the model's pass 1 reaches a bit error rate of
+   2e-4 (quasi-error-free after the Reed-Solomon decoder), rounded down to 0.5 dB, up to 4 dB above it.
+   The right hypothesis is the stream's own rate, phase and mapping or its 180 degree partner. Wrong
+   hypotheses are every other phase, mapping and rate, on streams of every rate in their own range.
+   Figures are from ``python3 -m model.cases`` (``tests/cases/figures.txt``), with the largest excess
+   within each window, at the reset value 560.
+
+   .. list-table:: Node test by rate
+      :header-rows: 1
+
+      * - code
+        - rate
+        - Es/N0 (dB)
+        - window ``L_r`` (steps)
+        - ``K_r``
+        - limit at 560
+        - right, largest
+        - wrong, smallest
+      * - 0
+        - 1/2
+        - 3.0 to 7.0
+        - 512
+        - 30
+        - 360
+        - 273
+        - 502
+      * - 1
+        - 2/3
+        - 4.5 to 8.5
+        - 1024
+        - 25
+        - 300
+        - 214
+        - 390
+      * - 2
+        - 3/4
+        - 5.5 to 9.5
+        - 2048
+        - 27
+        - 324
+        - 209
+        - 423
+      * - 3
+        - 5/6
+        - 6.5 to 10.5
+        - 4096
+        - 24
+        - 288
+        - 182
+        - 391
+      * - 4
+        - 7/8
+        - 7.5 to 11.5
+        - 4096
+        - 14
+        - 168
+        - 98
+        - 221
+      * - 5
+        - 6/7 (DSS)
+        - 7.0 to 11.0
+        - 4096
+        - 18
+        - 216
+        - 134
+        - 290
+
+   At 5/6 and 6/7 the mapping ``m ^ 5`` at the right phase, and its 180 degree partner, fit the
+   punctured code exactly as well as the right mapping, so no node test can tell them apart. Such a
+   hypothesis passes, the hunt finds no sync byte in what it decodes, and the dwell drops it. The search
+   meets it before the right mapping when the stream's mapping is 4 or 5 (or 6 or 7), at the cost of
+   one dwell.
+
+   Right hypotheses are 1060 samples a rate (1000 at the lowest Es/N0), wrong ones 2820 (1/2) to
+   11460 (7/8). The margins to the limit are 87 and 142 at 1/2, 86 and 90 at 2/3, 115 and 99 at 3/4,
+   106 and 103 at 5/6, 70 and 53 at 7/8 and 82 and 74 at 6/7, below the limit for the right and above
+   it for the wrong. The wrong excess closest to the limit always comes from a rate 1/2 stream at
+   3 dB, whose soft values are the least confident.
+
+   Below 512 the limit is negative, and from 480 down every hypothesis is rejected with the first
+   step of its window, because the excess never falls below -84 (six steps of the largest branch
+   metric, the most by which state 0 can trail the best state). A stream of soft values 1 has no
+   excess at all, so 512 passes it and 511 rejects it.
 
 Hunt
-   Once pass 1's decisions are valid (320 steps after the restart), an 8-bit shift register of them is
-   compared with the sync patterns: 0x47 and 0xB8 for DVB-S, the programmed byte ``SB`` and its
-   complement for DSS. Bits are MSB first. A match takes that byte as channel byte 0 of a candidate
-   alignment.
+   Once pass 1's decisions are valid (320 steps after the restart) and the node test has passed, an
+   8-bit shift register of them is compared with the sync patterns: 0x47 and 0xB8 for DVB-S, the
+   programmed byte ``SB`` and its complement for DSS. Bits are MSB first. A match takes that byte as
+   channel byte 0 of a candidate alignment. Candidates are taken from the step after the node test's
+   decision, or from the first step when the test is skipped.
 
 Verify
    A superframe is 1632 bytes in DVB-S (eight packets of 204) and 876 bytes in DSS (six codewords of
@@ -190,15 +285,125 @@ Locked
    ``LOSS_COUNT`` consecutive bad superframes the lock is dropped and the next hypothesis taken.
 
 Dwell
-   A hypothesis that has not locked ``HUNT_DWELL * 1024`` steps after its node test passed is dropped.
-   The dwell counter starts again at every restart, and the restart after a move to ``m ^ 2`` skips
-   the node test.
+   A hypothesis that has not locked within ``HUNT_DWELL * 1024`` steps after the step that passed its
+   node test is dropped with the strobe of the last of them. The dwell counter starts again at every
+   restart, and the restart after a move to ``m ^ 2`` skips the node test, so its dwell counts from the
+   first step. A lock or a move to ``m ^ 2`` on that last step loses to the dwell.
+
+Restarts
+   Every restart of the search (a rejection, a dwell time-out, a move to ``m ^ 2``, a loss of lock) is
+   raised by the strobe of one step, and that step is the last of the old hypothesis. The new one
+   starts with the first symbol that gave no bit to that step or to an earlier one, and the rest of a
+   symbol whose first bit the last step took is dropped. Its puncture phase counts from the first
+   symbol after the configuration, so its first received bit is sent bit ``(p + 2s) mod P`` when ``s``
+   symbols came before it. The depuncture buffer therefore holds received values rather than code bits,
+   and the mapping is applied as bits leave it. When the request arrives the depuncturer may already
+   have taken the next step, and its bits go back to the buffer. A configuration restart empties the
+   buffer and starts the count again. Nothing in the rule depends on when symbols arrive, so the model
+   and the RTL restart on the same symbol.
 
 Scoring whole superframes matters. In DSS the sync pattern shifted by 554 bytes still matches five of
 six sync bytes (only offset 696 misses), and in DVB-S a group phase one packet off matches six of
 eight. A count of consecutive hits or misses would lock to such a phase and keep it. With a fixed
 hypothesis the search and the node test are off, and hunt, verify and lock work as above. A loss of
 lock then restarts on the same hypothesis, keeping a move to ``m ^ 2``.
+
+Acquisition takes the node tests of the hypotheses ahead of the right one, the hunt for a sync byte,
+``LOCK_COUNT`` good superframes, and the same again after a move to ``m ^ 2``. At 5/6 and 6/7 an
+equivalent mapping ahead of the right one adds a dwell. The table gives the model's search with the
+reset thresholds (``LOCK_COUNT`` 2, ``HUNT_DWELL`` 64, ``NODE_THRESHOLD`` 560) and every rate of the
+standard enabled, from a random channel byte of a superframe with a random phase and mapping, over six
+streams a row (``acquisition_figures`` of ``model/cases.py``). Times are in steps from the first
+symbol to the lock, and in milliseconds at 27.5 Msym/s (DVB-S) or 20 Msym/s (DSS).
+
+.. list-table:: Acquisition time
+   :header-rows: 1
+
+   * - rate
+     - Es/N0 (dB)
+     - node window (steps)
+     - mean (steps)
+     - largest (steps)
+     - mean, largest (ms)
+   * - 1/2
+     - 3.0
+     - 512
+     - 74206
+     - 103088
+     - 2.7, 3.7
+   * - 1/2
+     - 7.0
+     - 512
+     - 83752
+     - 93856
+     - 3.0, 3.4
+   * - 2/3
+     - 4.5
+     - 1024
+     - 64800
+     - 88342
+     - 1.8, 2.4
+   * - 2/3
+     - 8.5
+     - 1024
+     - 68392
+     - 104645
+     - 1.9, 2.9
+   * - 3/4
+     - 5.5
+     - 2048
+     - 86779 (five streams)
+     - 125927
+     - 2.1, 3.1
+   * - 3/4
+     - 9.5
+     - 2048
+     - 79968
+     - 127976
+     - 1.9, 3.1
+   * - 5/6
+     - 6.5
+     - 4096
+     - 132368
+     - 186957
+     - 2.9, 4.1
+   * - 5/6
+     - 10.5
+     - 4096
+     - 148724
+     - 199640
+     - 3.2, 4.4
+   * - 7/8
+     - 7.5
+     - 4096
+     - 159245
+     - 192140
+     - 3.3, 4.0
+   * - 7/8
+     - 11.5
+     - 4096
+     - 151735
+     - 193744
+     - 3.2, 4.0
+   * - 6/7 (DSS)
+     - 7.0
+     - 4096
+     - 92359
+     - 156182
+     - 2.7, 4.6
+   * - 6/7 (DSS)
+     - 11.0
+     - 4096
+     - 140578
+     - 307386
+     - 4.1, 9.0
+
+Six streams give a rough mean only. Most of the time goes to the hunt, because a sync byte matches at
+some bit offset about every 16 bytes of random data and each false candidate holds the hunt until its
+pairs die. The largest DSS search ran two dwells: the hunt on the 180 degree partner ran out of time
+among false candidates, and the equivalent mapping dwelled next. At 3/4 and 5.5 dB one of the six
+streams did not lock within its 40000 bytes for the same reason, since the search went round every
+hypothesis once more before it came back to the right one.
 
 Framing follows from the locked alignment. The commutator branch of channel byte ``x`` (counted from
 the superframe start) is ``x mod 12`` in both standards. After the deinterleaver, bytes are in

@@ -1,11 +1,12 @@
 import argparse
+import concurrent.futures
 import os
 import sys
 import time
 
 import numpy as np
 
-from model import decoder, transmitter, trellis
+from model import decoder, rs, transmitter, trellis
 from model.transmitter import DVBS, DSS, DSS_SYNC_DEFAULT, STANDARDS
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -15,6 +16,20 @@ NOT_RUN = 0xFFFFFFFF
 MARGIN = 24            # steps between the stream end and any codeword or packet boundary
 CLOCK_NS = 7.692
 SEARCH_THRESHOLD = 560  # NODE_THRESHOLD for the rate 1/2 and DSS searches below
+
+# Pin file NAME.pin, written for every case with two or more passes. It holds the pins that each
+# pass feeds to the next. Steps are counted in the receiving pass from the last restart, the same
+# steps as pass 1 but D later for each pass in between, and as the specification counts them: where
+# the first received bit is the Y of info bit 0, the model keeps that step with X erased and the
+# specification drops it, so the file counts from the model's step 1. A pinned byte pins 8
+# consecutive steps, MSB first. The comment line
+#   // pass K: N pinned bytes, M not described, within steps 0 to LAST
+# gives the range that the file describes for pass K, whole bytes only. Each further line is one
+# byte, in hex:
+#   K FIRST BYTE      e.g. "2 00001A3C 47": pass K, its step of the MSB, the pinned value
+#   K FIRST --        a sync byte of a codeword before the first one that the model decodes
+# The model frames nothing before its first codeword, so it leaves those sync bytes unpinned, and
+# the testbench does not compare them. Every other step of the range carries no pin.
 
 # REGISTERS
 
@@ -161,6 +176,217 @@ def erasure_case():
     return case
 
 
+# ERASURE DECODE AT ITS LIMITS
+
+# A flagged byte takes PAIR_MASK and one of its channel neighbours, in a codeword that pass 1
+# corrects, NEIGHBOUR_MASK. Pass 2 is pinned to the neighbour's sent value against the channel and
+# settles the byte on a third value, so it is flagged and still wrong. This pair worked on either
+# side at every rate tried, where the masks of erasure_r34 left 3 of 24 bytes unflagged at DSS 6/7.
+PAIR_MASK = 0xF0
+NEIGHBOUR_MASK = 0xDF
+NEIGHBOUR_BUDGET = 6   # neighbours a codeword takes, so that pass 1 still corrects it
+
+
+def codeword_of(std, x):
+    """Codeword and byte index that channel byte x carries."""
+    n = STANDARDS[std].codeword
+    y = int(transmitter.interleave_positions(x, x + 1)[0])
+    return y // n, y % n
+
+
+def flagged_errors(std, targets, neighbours, skip=()):
+    """Byte errors for codewords that pass 1 leaves uncorrectable and pass 2 decodes with flags.
+
+    targets lists (codeword, flagged, plain). A flagged byte is paired with a neighbour in one of
+    the codewords neighbours. A plain byte takes 0xFF away from any pin conflict, so pass 2 decides
+    it as pass 1 did and it stays unflagged. skip lists (codeword, index) that the model showed to
+    leave no flag, and the next candidate takes their place.
+    """
+    n = STANDARDS[std].codeword
+    held = {codeword for codeword, _, _ in targets}
+    errors = {}
+    load = {}
+
+    def position(codeword, index):
+        y = codeword * n + index
+        return int(transmitter.deinterleave_positions(y, y + 1)[0])
+
+    def apart(x):
+        return all(near not in errors for near in range(x - 3, x + 4))
+
+    def pinned_around(x):
+        return all(codeword_of(std, near)[0] not in held for near in (x - 2, x - 1, x + 1, x + 2))
+
+    for codeword, flagged, plain in targets:
+        taken = 0
+        side = 1
+        for index in [(5 + 7 * k) % n for k in range(n) if (5 + 7 * k) % n]:
+            if taken == flagged:
+                break
+            if (codeword, index) in skip:
+                continue
+            x = position(codeword, index)
+            if not pinned_around(x) or not apart(x):
+                continue
+            for way in (side, -side):
+                other, other_index = codeword_of(std, x + way)
+                if (other not in neighbours or other in held or other_index == 0
+                        or load.get(other, 0) >= NEIGHBOUR_BUDGET or not apart(x + way)):
+                    continue
+                errors[x] = PAIR_MASK
+                errors[x + way] = NEIGHBOUR_MASK
+                load[other] = load.get(other, 0) + 1
+                taken += 1
+                side = -way
+                break
+        if taken < flagged:
+            raise RuntimeError(f"codeword {codeword}: room for {taken} of {flagged} flagged bytes")
+
+        count = 0
+        for index in [(3 + 11 * k) % n for k in range(n) if (3 + 11 * k) % n]:
+            if count == plain:
+                break
+            x = position(codeword, index)
+            if apart(x) and pinned_around(x):
+                errors[x] = 0xFF
+                count += 1
+    return errors
+
+
+def erasure_limit_cases():
+    cases = []
+    specs = (
+        ("erasure_r4_dvbs", "DVB-S 7/8 with three passes. In pass 2 codeword 11 has 16 flags and one unflagged "
+         "error (e 1, f 16) and is rejected without an erasure decode, codeword 14 has e 1, f 10 and is "
+         "accepted at 2e + f = 12, codeword 17 has e 1, f 11 and is rejected at 13.",
+         DVBS, 4, 2, 1, 351, 9.0, 10, ((11, 16, 1), (14, 10, 1), (17, 11, 1)), range(8, 30), (), None),
+        ("erasure_s1_dvbs", "DVB-S 1/2 with three passes. In pass 2 codeword 11 has 15 wrong bytes, 12 of them "
+         "flagged (e 3, f 12), and its erasure decode finds a locator of degree 2 with all roots inside the "
+         "codeword, which only 2e + f = 16 rejects. Codeword 14 has e 0, f 12 and is accepted at 12, "
+         "codeword 17 has e 3, f 7 and is rejected at 13.",
+         DVBS, 0, 1, 5, 361, 6.0, 10, ((11, 12, 3), (14, 12, 0), (17, 7, 3)), range(8, 30), (), 11),
+        ("erasure_r4_dss", "DSS 6/7 with three passes. In pass 2 codeword 11 has 16 flags and one unflagged "
+         "error (e 1, f 16) and is rejected without an erasure decode, codeword 14 has e 1, f 10 and is "
+         "accepted at 2e + f = 12, codeword 17 has e 1, f 11 and is rejected at 13.",
+         DSS, 5, 3, 4, 371, 8.0, 13, ((11, 16, 1), (14, 10, 1), (17, 11, 1)), range(8, 30), (), None),
+        ("erasure_s1_dss", "DSS 2/3 with three passes. In pass 2 codeword 22 has 15 wrong bytes, 12 of them "
+         "flagged (e 3, f 12), and its erasure decode finds a locator of degree 2 with all roots inside the "
+         "codeword, which only 2e + f = 16 rejects. Codeword 26 has e 0, f 12 and is accepted at 12, "
+         "codeword 30 has e 3, f 7 and is rejected at 13.",
+         DSS, 1, 2, 1, 381, 7.0, 14, ((22, 12, 3), (26, 12, 0), (30, 7, 3)), range(19, 45),
+         ((22, 12), (30, 33)), 22),
+    )
+    for name, purpose, std, rate, phase, mapping, seed, es_n0, packets, targets, neighbours, skip, hazard in specs:
+        case = Case(name, purpose, std, rate, phase, mapping, seed=seed, es_n0=es_n0, passes=3,
+                    packets=packets, start_byte=-12)
+        case.byte_errors = flagged_errors(std, targets, neighbours, skip)
+        if hazard is not None:
+            hazard_values(case, hazard, seed)
+        case.hazard = hazard
+        case.targets = targets
+        cases.append(case)
+    return cases
+
+
+def erasure_locator(received, flags):
+    """Error locator degree of the erasure decode, and the roots of the combined locator inside the
+    codeword against its degree."""
+    n = len(received)
+    syndrome = [int(s) for s in rs.syndromes(received)[0]]
+    gamma = [1]
+    for index in flags:
+        gamma = rs.poly_mul(gamma, [1, int(rs.EXP[(n - 1 - index) % 255])])
+    modified = rs.poly_mul(syndrome, gamma)[:rs.PARITY]
+    locator, length = rs.berlekamp_massey(modified[len(flags):])
+    if rs.poly_degree(locator) != length:
+        return length, 0, -1
+    combined = rs.poly_mul(locator, gamma)
+    return length, len(rs.chien_positions(combined, n)), rs.poly_degree(combined)
+
+
+def hazard_values(case, codeword, seed):
+    """Values of the plain errors of codeword for which its erasure decode finds a locator whose
+    roots all lie inside the codeword, so that only 2e + f <= 12 keeps it from a miscorrection.
+
+    The syndromes modified by the flags do not depend on the flagged bytes, so their pass 2 values
+    need not be known here.
+    """
+    n = STANDARDS[case.std].codeword
+    clean = transmitter.transmit(case.std, case.rate, case.phase, case.mapping, case.seed,
+                                 codeword * n + 4000, start_byte=case.start_byte)
+    xs = transmitter.deinterleave_positions(codeword * n, codeword * n + n)
+    sent = clean.channel[xs - clean.first_channel]
+    masks = np.array([case.byte_errors.get(int(x), 0) for x in xs])
+    flags = [int(i) for i in np.flatnonzero(masks == PAIR_MASK)]
+    plain = np.flatnonzero(masks == 0xFF)
+    generator = np.random.default_rng(seed)
+    for _ in range(1000):
+        values = generator.integers(1, 256, size=len(plain))
+        received = sent ^ masks
+        received[plain] = sent[plain] ^ values
+        _, roots, degree = erasure_locator(received, flags)
+        if roots == degree:
+            for index, value in zip(plain, values):
+                case.byte_errors[int(xs[index])] = int(value)
+            return
+    raise RuntimeError(f"{case.name}: no plain error values give codeword {codeword} a valid erasure locator")
+
+
+def target_lines(case, transmission, result, first_number):
+    """e and f of each target codeword in every pass; refuses the case where pass 2 misses its aim."""
+    targets = getattr(case, "targets", None)
+    if not targets:
+        return []
+    n = STANDARDS[case.std].codeword
+    sent_channel = transmission.channel.copy()
+    for x, mask in case.byte_errors.items():
+        if 0 <= x - transmission.first_channel < len(sent_channel):
+            sent_channel[x - transmission.first_channel] ^= mask
+    lines = []
+    for codeword, flagged, plain in targets:
+        sent = sent_channel[transmitter.deinterleave_positions(codeword * n, codeword * n + n)
+                            - transmission.first_channel]
+        start = (codeword - first_number) * n + result.first_codeword
+        ys = np.arange(start, start + n)
+        xs = ys + transmitter.CELL * transmitter.BRANCHES * ((ys - result.superframe_byte) % transmitter.BRANCHES)
+        steps = []
+        for one in result.passes:
+            word = one.by_start.get(start) if hasattr(one, "by_start") else None
+            if word is None:
+                raise RuntimeError(f"{case.name}: pass {one.index} does not decode codeword {codeword}")
+            received = one.bytes[xs]
+            wrong = set(np.flatnonzero(received != sent).tolist())
+            flags = set(word.erasures)
+            e = len(wrong - flags)
+            valid_roots = False
+            if not flags:
+                how = "errors only"
+            elif len(flags) > rs.MAX_ERASURES:
+                how = "no erasure decode (more than 12 flags)"
+            else:
+                length, roots, degree = erasure_locator(received, sorted(flags))
+                valid_roots = length > 0 and roots == degree
+                how = (f"erasure locator degree {length}, {roots} of {degree} roots of the combined locator "
+                       f"inside the codeword, 2e + f = {2 * length + len(flags)}")
+            if one.index == 2 and codeword == case.hazard and not valid_roots:
+                raise RuntimeError(f"{case.name}: the erasure locator of codeword {codeword} in pass 2 "
+                                   "does not have all its roots inside the codeword")
+            verdict = {0: "clean", 1: "accepted by errors only", 2: "accepted by the erasure decode",
+                       -1: "rejected"}[word.result.decode]
+            steps.append(f"pass {one.index} e {e}, f {len(flags)} ({len(wrong & flags)} wrong), {how}, {verdict}")
+            if word.result.accepted and not np.array_equal(word.result.data, sent):
+                raise RuntimeError(f"{case.name}: pass {one.index} miscorrects codeword {codeword}")
+            if one.index == 1 and word.result.accepted:
+                raise RuntimeError(f"{case.name}: pass 1 corrects codeword {codeword}")
+            if one.index == 2:
+                aim = 2 if flagged <= rs.MAX_ERASURES and 2 * plain + flagged <= rs.MAX_WEIGHT else -1
+                if (len(flags), e, len(wrong & flags), word.result.decode) != (flagged, plain, flagged, aim):
+                    raise RuntimeError(f"{case.name}: codeword {codeword} in pass 2 has e {e}, f {len(flags)} "
+                                       f"and decode {word.result.decode}, meant e {plain}, f {flagged}")
+        lines.append(f"codeword {codeword}: " + "; ".join(steps))
+    return lines
+
+
 def case_list():
     cases = []
     cases.append(Case("workload", "Sustained decode at rate 1/2 with three passes and a symbol every clock.",
@@ -206,6 +432,7 @@ def case_list():
                       DVBS, 0, 0, 0, seed=112, es_n0=5.0, passes=1, packets=16,
                       sync_override={8: 0x47}, byte_errors=errors))
     cases.append(erasure_case())
+    cases.extend(erasure_limit_cases())
     cases.append(Case("clean", "Short clean stream for reset and register tests; every register "
                       "at its reset value except one active pass.",
                       DVBS, 0, 0, 0, seed=113, es_n0=8.0, passes=1, packets=1, fixed=False,
@@ -327,6 +554,72 @@ def write_lines(path, comments, lines):
             handle.write(line + "\n")
 
 
+def kept_steps(result):
+    """1 where the model keeps a first step that the specification drops, else 0."""
+    rate, phase, _ = result.hypothesis
+    pattern = trellis.PATTERNS[rate]
+    info, kind = pattern.order[phase]
+    return int(kind == 1 and bool(pattern.has_x[info]))
+
+
+def pin_bytes(result, one):
+    """Range end, (first step, value) of each byte that pass one pins in the next pass, and the
+    first steps of the sync bytes that the model does not describe, all in model steps."""
+    local = result.total_steps - decoder.DELAY_STEPS * one.index
+    phase = result.bit_phase
+    end = phase + 8 * ((local - phase) // 8) if local >= phase + 8 else 0
+    valid = np.zeros(end, dtype=bool)
+    valid[:min(end, len(one.pin_valid))] = one.pin_valid[:end]
+    bits = np.zeros(end, dtype=np.int64)
+    bits[:min(end, len(one.pin_bit))] = one.pin_bit[:end]
+    if valid[:phase].any() or (end < len(one.pin_valid) and one.pin_valid[end:].any()):
+        raise RuntimeError(f"pass {one.index} pins a step outside whole bytes")
+    pinned = []
+    for first in range(phase, end, 8):
+        span = valid[first:first + 8]
+        if span.any() != span.all():
+            raise RuntimeError(f"pass {one.index} pins part of the byte at step {first}")
+        if span[0]:
+            pinned.append((first, int((bits[first:first + 8] << np.arange(7, -1, -1)).sum())))
+
+    # Sync bytes of the codewords before the first, in channel order
+    n = STANDARDS[result.settings.std].codeword
+    undescribed = []
+    y = result.first_codeword - n
+    while y + transmitter.CELL * transmitter.BRANCHES * (transmitter.BRANCHES - 1) >= 0:
+        x = y + transmitter.CELL * transmitter.BRANCHES * ((y - result.superframe_byte) % transmitter.BRANCHES)
+        if x >= 0 and phase + 8 * x + 8 <= end:
+            undescribed.append(phase + 8 * x)
+        y -= n
+    if any(valid[first] for first in undescribed):
+        raise RuntimeError(f"pass {one.index} pins a sync byte before its first codeword")
+    return end, pinned, sorted(undescribed)
+
+
+def write_pins(path, result):
+    comments = []
+    lines = []
+    for one in result.passes:
+        if getattr(one, "pin_valid", None) is None:
+            continue
+        end, pinned, undescribed = pin_bytes(result, one)
+        kept = kept_steps(result)
+        pinned = [(first - kept, value) for first, value in pinned if first >= kept]
+        undescribed = [first - kept for first in undescribed if first >= kept]
+        end -= kept
+        if end <= 0:
+            continue
+        later = one.index + 1
+        comments.append(f"pass {later}: {len(pinned)} pinned bytes, {len(undescribed)} not described, "
+                        f"within steps 0 to {end - 1}")
+        entries = [(first, f"{value:02X}") for first, value in pinned] + [(first, "--") for first in undescribed]
+        lines.extend(f"{later} {first:08X} {text}" for first, text in sorted(entries))
+    if comments:
+        write_lines(path, ["pins fed to each later pass: pass, step of the MSB, byte"] + comments, lines)
+    elif os.path.exists(path):
+        os.remove(path)
+
+
 def describe(case, transmission, result, symbols, first_number, packets_in_ts):
     comments = [case.purpose]
     mode = "fixed hypothesis" if case.fixed else "search"
@@ -362,8 +655,11 @@ def describe(case, transmission, result, symbols, first_number, packets_in_ts):
     comments.append(f"output: {len(result.packets)} packets from packet {first_number}, "
                     f"{sum(result.errors)} with ts_error; transport stream holds packets 0 to "
                     f"{packets_in_ts - 1}")
+    comments.extend(target_lines(case, transmission, result, first_number))
     if not case.fixed:
-        comments.append(node_line(case.rate, case.es_n0))
+        comments.append(f"node test at NODE_THRESHOLD {case.node_threshold}: " + ", ".join(
+            f"{trellis.RATE_NAMES[r]} window {decoder.NODE_WINDOW[r]} limit "
+            f"{decoder.node_limit(r, case.node_threshold)}" for r in trellis.PUNCTURE))
     if case.name == "workload":
         bits = STANDARDS[DVBS].codeword * 8
         rate_bits = bits / (bits * CLOCK_NS) * 1e3
@@ -394,6 +690,7 @@ def write_case(case, transmission, stream, result, first_number):
                 [f"{e:X}" for e in result.errors])
     write_lines(name + ".reg", ["register writes before the first symbol: address, data"],
                 [f"{a:08X} {v:08X}" for a, v in case.registers()])
+    write_pins(name + ".pin", result)
     if any(result.errors):
         data = np.concatenate(result.packets)
         write_lines(name + ".out", [f"model output bytes from packet {first_number}, "
@@ -415,59 +712,172 @@ def pinning_figure(result):
     return len(common), counts
 
 
-NODE_LEVELS = {0: (1.8, 4.0, 5.0, 8.0), 1: (6.0,), 2: (7.0,), 3: (8.0,), 4: (9.0,), 5: (5.8, 8.0)}
-_node_cache = {}
+# NODE TEST FIGURES
+# Each rate is measured from the Es/N0 at which the model's pass 1 reaches a bit error rate of 2e-4
+# (quasi-error-free after the RS decoder), rounded down to 0.5 dB, up to 4 dB above that.
+OPERATING = {0: (3.0, 7.0), 1: (4.5, 8.5), 2: (5.5, 9.5), 3: (6.5, 10.5), 4: (7.5, 11.5), 5: (7.0, 11.0)}
+NODE_STREAMS = 10      # streams per rate and level, every hypothesis on each
+NODE_STARTS = 1000     # starts per rate at its lowest level, the right hypothesis alone
+ACQUIRE_TRIALS = 6     # mid-stream searches per rate and level
+WORKERS = 4
 
 
-def node_sums(rate, level, streams=3, starts=8):
-    """Node test sums of the right hypothesis and of the wrong ones by hypothesis rate."""
-    key = (rate, level)
-    if key in _node_cache:
-        return _node_cache[key]
+def operating_levels(rate):
+    low, high = OPERATING[rate]
+    return (low, (low + high) / 2, high)
+
+
+def equivalent(rate, phase, mapping, hypothesis):
+    """At 5/6 and 6/7 the mapping m ^ 5 at the right phase, and its 180 degree partner, fit the code
+    as well as the right mapping, so no node test can tell them apart."""
+    trial, trial_phase, trial_mapping = hypothesis
+    return (rate in (3, 5) and trial == rate and trial_phase == phase
+            and (trial_mapping & 5) == ((mapping ^ 5) & 5))
+
+
+def node_maxima(symbols, hypotheses):
+    """Largest excess of each hypothesis (rate, phase from the first symbol, mapping) in its window."""
+    values = {}
+    for window in sorted(set(decoder.NODE_WINDOW.values())):
+        group = [h for h in hypotheses if decoder.NODE_WINDOW[h[0]] == window]
+        if not group:
+            continue
+        length = decoder.NODE_WAIT + window
+        costs = []
+        hard = []
+        for hypothesis in group:
+            steps = decoder.head_steps(trellis.depuncture(symbols, *hypothesis), length)
+            costs.append(trellis.branch_costs(steps))
+            hard.append(decoder.hard_costs(steps))
+        _, metric0, _ = trellis.add_compare_select(np.stack(costs))
+        excess = decoder.node_excess(np.stack(hard), metric0, window)
+        for hypothesis, largest in zip(group, excess.max(axis=1)):
+            values[hypothesis] = int(largest)
+    return values
+
+
+def node_sample(job):
+    """Excess maxima of one stream: ('right' | 'wrong' | 'equivalent', hypothesis rate, level, value)."""
+    rate, level, index, everything = job
     std = DSS if rate == 5 else DVBS
     period = trellis.PATTERNS[rate].period
-    right = []
-    wrong = {r: [] for r in trellis.PUNCTURE}
-    for index in range(streams):
-        mapping = decoder.MAPPING_ORDER[index % 4]
-        sent = transmitter.transmit(std, rate, 0, mapping, 500 + 10 * rate + index, 5000, level)
-        for start in range(97, 97 + 2311 * starts, 2311):
-            costs = []
-            hypotheses = []
-            for trial in trellis.PUNCTURE:
-                for phase in range(trellis.PATTERNS[trial].period):
-                    for trial_mapping in range(8):
-                        steps = trellis.depuncture(sent.symbols[start:start + 400], trial, phase,
-                                                   trial_mapping)
-                        costs.append(trellis.branch_costs(decoder.head_steps(steps, 320)))
-                        hypotheses.append((trial, phase, trial_mapping))
-            _, metric0, _ = trellis.add_compare_select(np.stack(costs))
-            sums = decoder.node_sum(metric0.T)
-            right_phase = (2 * start) % period
-            for (trial, phase, trial_mapping), value in zip(hypotheses, sums):
-                if trial == rate and phase == right_phase and (trial_mapping & 5) == (mapping & 5):
-                    right.append(int(value))
-                else:
-                    wrong[trial].append(int(value))
-    _node_cache[key] = (right, wrong)
-    return right, wrong
+    need = 2 * (decoder.NODE_WAIT + max(decoder.NODE_WINDOW.values())) + 64
+    out = []
+    if everything:
+        mapping = index % 8
+        sent = transmitter.transmit(std, rate, 0, mapping, 7000 + 100 * rate + index, need // 4 + 400, level,
+                                    noise_seed=int(level * 10) * 1000 + 100 * rate + index)
+        first = 97 + 13 * index
+        hypotheses = [(r, p, m) for r in trellis.PUNCTURE for p in range(trellis.PATTERNS[r].period)
+                      for m in range(8)]
+        values = node_maxima(sent.symbols[first:first + need], hypotheses)
+        phase = (2 * first) % period
+        for hypothesis, value in values.items():
+            if hypothesis[0] == rate and hypothesis[1] == phase and (hypothesis[2] & 5) == (mapping & 5):
+                kind = "right"
+            elif equivalent(rate, phase, mapping, hypothesis):
+                kind = "equivalent"
+            else:
+                kind = "wrong"
+            out.append((kind, hypothesis[0], level, value))
+        return out
+    sent = transmitter.transmit(std, rate, 0, 0, 8000 + 100 * rate + index, (need // 4) * 50 + 400, level)
+    for start in range(50):
+        first = 37 + start * (need + 3)
+        phase = (2 * first) % period
+        values = node_maxima(sent.symbols[first:first + need], [(rate, phase, 0), (rate, phase, 2)])
+        out.extend(("right", rate, level, value) for value in values.values())
+    return out
 
 
-def node_line(rate, level):
-    right, wrong = node_sums(rate, level)
-    return (f"node test sums, stream {trellis.RATE_NAMES[rate]} at {level} dB: right hypothesis "
-            f"{min(right)}..{max(right)} (mean {np.mean(right):.0f}), wrong hypotheses by rate " +
-            ", ".join(f"{trellis.RATE_NAMES[r]} {min(v)}..{max(v)}" for r, v in wrong.items()))
+def node_samples():
+    jobs = []
+    for rate in trellis.PUNCTURE:
+        for level in operating_levels(rate):
+            jobs.extend((rate, level, index, True) for index in range(NODE_STREAMS))
+        jobs.extend((rate, OPERATING[rate][0], index, False) for index in range(NODE_STARTS // 100))
+    with concurrent.futures.ProcessPoolExecutor(WORKERS) as pool:
+        results = list(pool.map(node_sample, jobs))
+    return [row for rows in results for row in rows]
 
 
-def node_statistics(log):
-    for rate, levels in NODE_LEVELS.items():
-        for level in levels:
-            log(node_line(rate, level))
-    right = [max(node_sums(0, level)[0]) for level in (4.0, 5.0, 8.0)]
-    wrong = [min(node_sums(0, level)[1][0]) for level in (4.0, 5.0, 8.0)]
-    log(f"NODE_THRESHOLD {SEARCH_THRESHOLD} at rate 1/2: highest right sum {max(right)} (4 to 8 dB), "
-        f"lowest wrong rate 1/2 sum {min(wrong)}; no single value separates the punctured rates")
+def node_figures(log):
+    """Excess distributions by hypothesis rate against the limits at the reset NODE_THRESHOLD."""
+    samples = node_samples()
+    register = decoder.NODE_THRESHOLD_DEFAULT
+    for rate in trellis.PUNCTURE:
+        right = np.array([v for kind, r, _, v in samples if kind == "right" and r == rate])
+        wrong = np.array([v for kind, r, _, v in samples if kind == "wrong" and r == rate])
+        equal = np.array([v for kind, r, _, v in samples if kind == "equivalent" and r == rate])
+        low = min((v, level) for kind, r, level, v in samples if kind == "wrong" and r == rate)
+        limit = decoder.node_limit(rate, register)
+        fit_right = (limit - right.mean()) / right.std()
+        fit_wrong = (wrong.mean() - limit) / wrong.std()
+        text = (f"node test {trellis.RATE_NAMES[rate]}: window {decoder.NODE_WINDOW[rate]} steps, limit {limit} "
+                f"at NODE_THRESHOLD {register}; right {len(right)} samples, mean {right.mean():.1f}, sd "
+                f"{right.std():.1f}, largest {right.max()}; wrong {len(wrong)} samples, mean {wrong.mean():.1f}, sd "
+                f"{wrong.std():.1f}, smallest {low[0]} (a stream at {low[1]} dB); margins {limit - right.max()} "
+                f"below and {low[0] - limit} above the limit, {fit_right:.1f} and {fit_wrong:.1f} standard "
+                f"deviations")
+        if len(equal):
+            text += f"; equivalent mapping m ^ 5 {len(equal)} samples, largest {equal.max()}, passes like the right one"
+        log(text)
+    for rate in trellis.PUNCTURE:
+        parts = []
+        for level in operating_levels(rate):
+            right = [v for kind, r, lv, v in samples if kind == "right" and r == rate and lv == level]
+            parts.append(f"{level} dB {np.mean(right):.1f} (largest {max(right)})")
+        log(f"node test {trellis.RATE_NAMES[rate]} right hypothesis by Es/N0: " + ", ".join(parts))
+
+
+# SEARCH CASES AND ACQUISITION TIMES
+
+def search_case(name, std, rate, phase, mapping, seed, es_n0, start_byte, passes=1, packets=2,
+                lock_count=2, node_threshold=decoder.NODE_THRESHOLD_DEFAULT):
+    """A case that starts at channel byte start_byte of a superframe (mid-stream for a value that
+    is not a multiple of the superframe) and searches every rate of its standard."""
+    purpose = (f"Search with every rate enabled on a {trellis.RATE_NAMES[rate]} stream, phase {phase}, "
+               f"mapping {mapping}, from channel byte {start_byte % STANDARDS[std].superframe} of a superframe.")
+    return Case(name, purpose, std, rate, phase, mapping, seed=seed, es_n0=es_n0, passes=passes,
+                packets=packets, fixed=False, lock_count=lock_count, node_threshold=node_threshold,
+                rate_mask=0x3F, start_byte=start_byte)
+
+
+def acquire_trial(job):
+    """Steps from the first symbol to lock of a mid-stream search with every rate enabled."""
+    rate, level, index = job
+    std = DSS if rate == 5 else DVBS
+    rng = np.random.default_rng(9000 + 100 * rate + 10 * int(level) + index)
+    frame = STANDARDS[std].superframe
+    phase = int(rng.integers(trellis.PATTERNS[rate].period))
+    mapping = int(rng.integers(8))
+    start_byte = -int(rng.integers(1, frame))
+    sent = transmitter.transmit(std, rate, phase, mapping, 9100 + 100 * rate + index, 40000, level,
+                                start_byte=start_byte)
+    settings = decoder.Settings(std=std, passes=1)
+    attempts = decoder.acquire(sent.symbols, settings)
+    final = attempts[-1]
+    if final.outcome != "locked":
+        return None
+    return sum(a.used for a in attempts[:-1]) + final.framing.lock_time, len(attempts) - 1
+
+
+def acquisition_figures(log):
+    jobs = [(rate, level, index) for rate in trellis.PUNCTURE for level in OPERATING[rate]
+            for index in range(ACQUIRE_TRIALS)]
+    with concurrent.futures.ProcessPoolExecutor(WORKERS) as pool:
+        results = list(pool.map(acquire_trial, jobs))
+    for rate in trellis.PUNCTURE:
+        for level in OPERATING[rate]:
+            found = [r for (rr, lv, _), r in zip(jobs, results) if rr == rate and lv == level]
+            locked = [r for r in found if r is not None]
+            steps = [r[0] for r in locked]
+            text = (f"search {trellis.RATE_NAMES[rate]} at {level} dB, every rate enabled, mid-stream start: "
+                    f"{len(locked)} of {len(found)} locked")
+            if steps:
+                text += (f", mean {np.mean(steps):.0f} steps, largest {max(steps)} steps, "
+                         f"{np.mean([r[1] for r in locked]):.1f} restarts on average")
+            log(text)
 
 
 def pinning_runs(log):
@@ -513,7 +923,8 @@ def main(argv=None):
         print(f"{case.name}: written in {time.time() - started:.1f} s", flush=True)
     if not options.only:
         pinning_runs(log)
-        node_statistics(log)
+        node_figures(log)
+        acquisition_figures(log)
         write_figures(figures)
     return 0
 

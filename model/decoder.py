@@ -6,7 +6,10 @@ from model.transmitter import (DVBS, DSS, SYNC_BYTE, GROUP_SYNC_BYTE, DSS_SYNC_D
 
 DELAY_STEPS = 21568
 NODE_WAIT = 64
-NODE_LENGTH = 256
+NODE_LAG = 2          # the state-0 metric after step n reaches the node test with step n + 2
+NODE_BASE = 512       # NODE_THRESHOLD that allows no excess
+NODE_WINDOW = {0: 512, 1: 1024, 2: 2048, 3: 4096, 4: 4096, 5: 4096}   # steps, by rate code
+NODE_SCALE = {0: 30, 1: 25, 2: 27, 3: 24, 4: 14, 5: 18}                 # quarters, by rate code
 DSS_SPACING = 554
 ASSEMBLY_LATENCY = 8
 RS_LATENCY = 408
@@ -46,9 +49,46 @@ def search_order(settings):
     return order
 
 
-def node_sum(metric0):
-    """Sum of the step-to-step changes of state 0's metric over steps 64 .. 319."""
-    return metric0[NODE_WAIT + NODE_LENGTH - 1] - metric0[NODE_WAIT - 1]
+def node_limit(rate, register):
+    """Bound on the excess at a rate code: NODE_SCALE quarters of NODE_THRESHOLD - 512, rounded down."""
+    return (NODE_SCALE[rate] * (int(register) - NODE_BASE)) >> 2
+
+
+def hard_costs(steps):
+    """Cost of the hard decisions of each step, min(v, 7 - v) summed over its received bits."""
+    cost_x = np.where(steps.erase_x, 0, np.minimum(steps.soft_x, 7 - steps.soft_x))
+    cost_y = np.where(steps.erase_y, 0, np.minimum(steps.soft_y, 7 - steps.soft_y))
+    return cost_x + cost_y
+
+
+def node_excess(steps, metric0, window):
+    """Excess after each step n = 64 .. 63 + window: growth of state 0's metric since step 63 less
+    the hard-decision cost of steps 64 .. n. Works on one hypothesis or a batch."""
+    growth = metric0[..., NODE_WAIT:NODE_WAIT + window] - metric0[..., NODE_WAIT - 1:NODE_WAIT]
+    return growth - np.cumsum(steps[..., NODE_WAIT:NODE_WAIT + window], axis=-1)
+
+
+class NodeTest:
+    def __init__(self, passed, value, step):
+        self.passed = passed
+        self.value = value  # excess at the decision
+        self.step = step    # step whose strobe carries the decision
+
+
+def node_test(steps, rate, register):
+    """Node test of one hypothesis, or None if the stream ends before the decision."""
+    window = NODE_WINDOW[rate]
+    needed = NODE_WAIT + window
+    if len(steps) < needed + NODE_LAG:
+        return None
+    head = head_steps(steps, needed)
+    _, metric0, _ = trellis.add_compare_select(trellis.branch_costs(head))
+    excess = node_excess(hard_costs(head), metric0, window)
+    over = np.flatnonzero(excess > node_limit(rate, register))
+    if len(over):
+        first = int(over[0])
+        return NodeTest(False, int(excess[first]), NODE_WAIT + first + NODE_LAG)
+    return NodeTest(True, int(excess[-1]), needed - 1 + NODE_LAG)
 
 
 # NODE SYNC
@@ -86,12 +126,13 @@ def sync_pairs(std, sync):
     return pairs
 
 
-def run_sync(bits, settings, dwell_end=None):
+def run_sync(bits, settings, dwell_end=None, hunt_from=0):
     """Hunt, verify and locked states over the pass-1 decisions of one hypothesis.
 
     The decision of step n is consumed at step n + 320, and an event on it takes effect with
-    n + 321 steps consumed. Returns a Framing with kind 'locked', 'inverted', 'dwell', 'lost'
-    or 'end' and the steps consumed at that event.
+    n + 321 steps consumed. The hunt takes candidates from step hunt_from on, and an event that
+    needs dwell_end steps or more loses to the dwell. Returns a Framing with kind 'locked',
+    'inverted', 'dwell', 'lost' or 'end' and the steps consumed at that event.
     """
     std = settings.std
     frame = STANDARDS[std].superframe
@@ -119,12 +160,12 @@ def run_sync(bits, settings, dwell_end=None):
         return finish("end", stream_end)
 
     def late(time):
-        return dwell_end is not None and time > dwell_end
+        return dwell_end is not None and time >= dwell_end
 
     def byte(msb):
         return int(windows[msb + 7])
 
-    search_from = 0
+    search_from = max(0, hunt_from - trellis.VITERBI_LATENCY)
     while True:
         # Hunt
         index = int(np.searchsorted(candidates, search_from))
@@ -218,51 +259,63 @@ class Attempt:
 
 
 def acquire(symbols, settings, max_attempts=2000):
-    """Hypothesis search and node sync; the last attempt is the one in use at the stream end."""
+    """Hypothesis search and node sync; the last attempt is the one in use at the stream end.
+
+    Every restart takes effect after the step that raised it, which is the last step of the old
+    hypothesis. The new one starts at the first symbol that gave no bit to that step or any earlier
+    one, and its puncture phase counts from the first symbol after the configuration.
+    """
     order = search_order(settings)
     index = 0
     hypothesis = settings.fixed if settings.fixed is not None else order[0]
+    skip_node = settings.fixed is not None
     start = 0
     attempts = []
     while len(attempts) < max_attempts and start < len(symbols):
-        steps = trellis.depuncture(symbols[start:], *hypothesis)
+        rate, phase, mapping = hypothesis
+        period = trellis.PATTERNS[rate].period
+        steps = trellis.depuncture(symbols[start:], rate, (phase + 2 * start) % period, mapping)
         node = None
         dwell_end = None
-        if settings.fixed is None:
-            if len(steps) < NODE_WAIT + NODE_LENGTH:
+        hunt_from = 0
+        if not skip_node:
+            test = node_test(steps, rate, settings.node_threshold)
+            if test is None:
                 attempts.append(Attempt(hypothesis, start, None, "end", len(steps)))
                 break
-            head = head_steps(steps, NODE_WAIT + NODE_LENGTH)
-            _, metric0, _ = trellis.add_compare_select(trellis.branch_costs(head))
-            node = int(node_sum(metric0))
-            if node > settings.node_threshold:
-                attempts.append(Attempt(hypothesis, start, node, "rejected", NODE_WAIT + NODE_LENGTH))
-                start += int(steps.symbol_of_step[NODE_WAIT + NODE_LENGTH - 1]) + 1
+            node = test.value
+            if not test.passed:
+                attempts.append(Attempt(hypothesis, start, node, "rejected", test.step + 1))
+                start += int(steps.symbol_of_step[test.step]) + 1
                 index += 1
                 hypothesis = order[index % len(order)]
                 continue
-            dwell_end = NODE_WAIT + NODE_LENGTH + settings.hunt_dwell * 1024
+            hunt_from = test.step + 1
+        if settings.fixed is None:
+            dwell_end = hunt_from + max(1, settings.hunt_dwell) * 1024
 
         # Decode up to the dwell limit first, then the whole stream once locked
         limit = len(steps) if dwell_end is None else min(len(steps), dwell_end)
         bits, _ = trellis.decode_pass(head_steps(steps, limit))
         bits = bits[:max(0, limit - trellis.VITERBI_LATENCY)]
-        framing = run_sync(bits, settings, dwell_end)
+        framing = run_sync(bits, settings, dwell_end, hunt_from)
         if framing.kind == "locked" and limit < len(steps):
             bits, _ = trellis.decode_pass(steps)
             bits = bits[:max(0, len(steps) - trellis.VITERBI_LATENCY)]
-            framing = run_sync(bits, settings, dwell_end)
+            framing = run_sync(bits, settings, dwell_end, hunt_from)
         attempt = Attempt(hypothesis, start, node, framing.kind, framing.time)
         attempt.steps = steps
         attempt.bits = bits
         attempt.framing = framing
+        attempt.hunt_from = hunt_from
         attempts.append(attempt)
         if framing.kind in ("locked", "end"):
             break
         start += int(steps.symbol_of_step[min(framing.time, len(steps)) - 1]) + 1
+        skip_node = settings.fixed is not None
         if framing.kind == "inverted":
-            rate, phase, mapping = hypothesis
             hypothesis = (rate, phase, mapping ^ 2)
+            skip_node = True
             continue
         if settings.fixed is None:
             index += 1

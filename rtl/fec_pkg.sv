@@ -27,6 +27,22 @@ package fec_pkg;
   localparam int DVBS_SUPERFRAME = 1632;
   localparam int DSS_SUPERFRAME  = 876;
 
+  // NODE TEST
+  localparam int NODE_WAIT       = 64;     // steps
+  localparam int NODE_LAG        = 2;      // steps from a step to its state-0 metric
+  localparam int NODE_WINDOW_R12 = 512;
+  localparam int NODE_WINDOW_R23 = 1024;
+  localparam int NODE_WINDOW_R34 = 2048;
+  localparam int NODE_WINDOW_R56 = 4096;
+  localparam int NODE_WINDOW_R78 = 4096;
+  localparam int NODE_WINDOW_R67 = 4096;
+  localparam int NODE_SCALE_R12  = 30;     // quarters of NODE_THRESHOLD - 512
+  localparam int NODE_SCALE_R23  = 25;
+  localparam int NODE_SCALE_R34  = 27;
+  localparam int NODE_SCALE_R56  = 24;
+  localparam int NODE_SCALE_R78  = 14;
+  localparam int NODE_SCALE_R67  = 18;
+
   function automatic int deint_latency(input int branch);
     return (INTERLEAVE_DEPTH - 1 - branch) * INTERLEAVE_DEPTH * INTERLEAVE_CELL + 1;
   endfunction

@@ -51,6 +51,7 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
   logic       dwell_request;
   logic       hypothesis_request;
   logic       restart_next;
+  logic       restart_rewind;
   logic [1:0] restart_kind_next;
   logic [1:0] restart_kind;
   logic       load;
@@ -62,7 +63,10 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
 
   // A request seen while a restart is under way was raised before it and is dropped.
   assign restart_next      = config_start || (hypothesis_request && !pipe_restart);
-  assign restart_kind_next = config_start ? KIND_FIRST : (polarity_request ? KIND_NEGATE : KIND_NEXT);
+  assign restart_rewind    = restart_next && !config_start;
+
+  // A dwell that runs out with the strobe that also moves to m ^ 2 wins.
+  assign restart_kind_next = config_start ? KIND_FIRST : ((polarity_request && !dwell_request) ? KIND_NEGATE : KIND_NEXT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,6 +109,7 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
     .rst_n         (rst_n),
     .config_valid  (config_valid),
     .restart_next  (restart_next),
+    .rewind        (restart_rewind),
     .restart       (pipe_restart),
     .restart_clear (restart_kind == KIND_FIRST),
     .load          (load),
@@ -128,7 +133,12 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
     .rst_n     (rst_n),
     .restart   (pipe_restart),
     .skip      (node_skip),
+    .rate      (hyp_rate),
     .step      (step),
+    .soft_x    (soft_x),
+    .soft_y    (soft_y),
+    .erase_x   (erase_x[0]),
+    .erase_y   (erase_y[0]),
     .metric0   (metric0),
     .threshold (node_threshold),
     .passed    (hunt_enable),
@@ -159,15 +169,18 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
   assign fr_locked = locked;
 
   // DWELL
-  // A hypothesis that passed the node test must lock within hunt_dwell * 1024 steps (0 acts as 1).
+  // A hypothesis that passed the node test must lock within hunt_dwell * 1024 steps (0 acts as 1),
+  // counted from the step after the test. The request leaves with the strobe of the last of them.
   logic [9:0] dwell_steps;
   logic [7:0] dwell_blocks;
   logic [7:0] dwell_limit;
   logic       dwell_done;
   logic       dwell_running;
+  logic       dwell_last;
 
   assign dwell_limit   = (hunt_dwell == 8'd0) ? 8'd1 : hunt_dwell;
   assign dwell_running = hunt_enable && !locked && !fixed_enable && !dwell_done;
+  assign dwell_last    = (dwell_steps == 10'd1023) && (dwell_blocks >= dwell_limit - 8'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -182,11 +195,12 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
       dwell_request <= 1'b0;
     end else begin
       dwell_request <= 1'b0;
-      if (dwell_running && dwell_blocks == dwell_limit) begin
-        dwell_done    <= 1'b1;
-        dwell_request <= 1'b1;
-      end else if (dwell_running && step) begin
+      if (dwell_running && step) begin
         {dwell_blocks, dwell_steps} <= {dwell_blocks, dwell_steps} + 18'd1;
+        if (dwell_last) begin
+          dwell_done    <= 1'b1;
+          dwell_request <= 1'b1;
+        end
       end
     end
   end

@@ -4,8 +4,9 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   input  logic        rst_n,
   input  logic        config_valid,
   input  logic        restart_next,     // restart is high in the next cycle
-  input  logic        restart,          // buffer is emptied at the end of this cycle
-  input  logic        restart_clear,    // with restart: a new configuration, the bit count starts again
+  input  logic        rewind,           // with restart_next: a change of hypothesis keeps the buffer
+  input  logic        restart,
+  input  logic        restart_clear,    // with restart: a new configuration empties the buffer
   input  logic        load,             // cycle after restart: the new hypothesis is taken
   input  logic [2:0]  rate,
   input  logic [2:0]  phase,
@@ -111,37 +112,29 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   assign accepted = input_valid & ready_delayed;
 
   // SYMBOL MAPPING
-  logic [2:0] swapped_i;
-  logic [2:0] swapped_q;
-  logic [2:0] code_a;
-  logic [2:0] code_b;
-
-  always_comb begin
-    swapped_i = mapping[2] ? input_q : input_i;
-    swapped_q = mapping[2] ? input_i : input_q;
-    case (mapping[1:0])
-      2'd0: begin
-        code_a = swapped_i;
-        code_b = swapped_q;
-      end
-      2'd1: begin
-        code_a = swapped_q;
-        code_b = ~swapped_i;
-      end
-      2'd2: begin
-        code_a = ~swapped_i;
-        code_b = ~swapped_q;
-      end
-      default: begin
-        code_a = ~swapped_q;
-        code_b = swapped_i;
-      end
+  // The buffer holds received values, so a new hypothesis can take the symbols of the old one.
+  function automatic logic [2:0] mapped(input logic [2:0] value_i, input logic [2:0] value_q,
+                                        input logic [2:0] map, input logic second);
+    logic [2:0] swapped_i;
+    logic [2:0] swapped_q;
+    swapped_i = map[2] ? value_q : value_i;
+    swapped_q = map[2] ? value_i : value_q;
+    case ({map[1:0], second})
+      3'b000:  mapped = swapped_i;
+      3'b001:  mapped = swapped_q;
+      3'b010:  mapped = swapped_q;
+      3'b011:  mapped = ~swapped_i;
+      3'b100:  mapped = ~swapped_i;
+      3'b101:  mapped = ~swapped_q;
+      3'b110:  mapped = ~swapped_q;
+      default: mapped = swapped_i;
     endcase
-  end
+  endfunction
 
   // RECEIVED BIT COUNT
   // The count runs from the first symbol after a new configuration and survives a change of
   // hypothesis, so the puncture phase keeps its meaning across the search and the m ^ 2 move.
+  // It counts bits written to the buffer, and the bits still held are taken off at the start.
   logic [2:0] received_mod8;
   logic [2:0] received_mod6;
   logic [2:0] received_mod7;
@@ -163,11 +156,25 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   end
 
   // START POSITION
+  logic [3:0] buffer_count;
   logic [3:0] received_in_period;
-  logic [3:0] start_sum;
+  logic [3:0] held_in_period;
+  logic [4:0] start_sum;
   logic [3:0] start_bit;
   logic [2:0] start_position;
   logic       start_discard;
+
+  // Bits held in the buffer, modulo the period
+  always_comb begin
+    case (rate)
+      3'd1:    held_in_period = (buffer_count == 4'd2 || buffer_count == 4'd8) ? 4'd2 : ((buffer_count == 4'd4) ? 4'd1 : 4'd0);
+      3'd2:    held_in_period = {2'b00, buffer_count[1:0]};
+      3'd3:    held_in_period = (buffer_count >= 4'd6) ? buffer_count - 4'd6 : buffer_count;
+      3'd4:    held_in_period = {1'b0, buffer_count[2:0]};
+      3'd5:    held_in_period = (buffer_count >= 4'd7) ? buffer_count - 4'd7 : buffer_count;
+      default: held_in_period = 4'd0;
+    endcase
+  end
 
   always_comb begin
     case (rate)
@@ -178,8 +185,13 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
       3'd5:    received_in_period = {1'b0, received_mod7};
       default: received_in_period = {3'b000, received_mod8[0]};
     endcase
-    start_sum = {1'b0, phase} + received_in_period;
-    start_bit = (start_sum >= period_bits(rate)) ? start_sum - period_bits(rate) : start_sum;
+    start_sum = {1'b0, phase} + received_in_period + period_bits(rate) - held_in_period;
+    if (start_sum >= {period_bits(rate), 1'b0})
+      start_bit = start_sum - {period_bits(rate), 1'b0};
+    else if (start_sum >= period_bits(rate))
+      start_bit = start_sum - period_bits(rate);
+    else
+      start_bit = start_sum;
 
     // Sent bit 1 is the Y of info bit 0, whose X was never received, and is dropped.
     start_discard = (start_bit == 4'd1);
@@ -192,10 +204,11 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   end
 
   // BIT BUFFER
+  // Slot 2k holds the i value and slot 2k + 1 the q value of a symbol, and the mapping of the
+  // current hypothesis turns them into code bits a and b as they are read.
   logic [2:0] buffer [BUFFER_DEPTH];
   logic [2:0] read_pointer;
   logic [2:0] write_pointer;
-  logic [3:0] buffer_count;
   logic [3:0] buffer_count_next;
   logic [2:0] position;
   logic       discard;
@@ -206,26 +219,45 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   logic       fire;
   logic       drop;
   logic [1:0] removed;
+  logic [1:0] removed_last;
+  logic [2:0] rewound_pointer;
+  logic [3:0] rewound_count;
+  logic [2:0] second_pointer;
   logic [2:0] first_bit;
   logic [2:0] second_bit;
   logic [7:0] x_pattern;
   logic [7:0] y_pattern;
 
-  assign x_pattern  = x_row(rate);
-  assign y_pattern  = y_row(rate);
-  assign has_x      = x_pattern[position];
-  assign has_y      = y_pattern[position];
-  assign need       = {1'b0, has_x} + {1'b0, has_y};
-  assign running    = !restart_next && !restart && !load;
-  assign fire       = running && !discard && (buffer_count >= {2'b00, need});
-  assign drop       = running && discard && (buffer_count != 4'd0);
-  assign removed    = fire ? need : (drop ? 2'd1 : 2'd0);
-  assign first_bit  = buffer[read_pointer];
-  assign second_bit = buffer[read_pointer + 3'd1];
+  assign x_pattern      = x_row(rate);
+  assign y_pattern      = y_row(rate);
+  assign has_x          = x_pattern[position];
+  assign has_y          = y_pattern[position];
+  assign need           = {1'b0, has_x} + {1'b0, has_y};
+  assign running        = !restart_next && !restart && !load;
+  assign fire           = running && !discard && (buffer_count >= {2'b00, need});
+  assign drop           = running && discard && (buffer_count != 4'd0);
+  assign removed        = fire ? need : (drop ? 2'd1 : 2'd0);
+  assign second_pointer = read_pointer + 3'd1;
+  assign first_bit      = mapped(buffer[{read_pointer[2:1], 1'b0}], buffer[{read_pointer[2:1], 1'b1}], mapping, read_pointer[0]);
+  assign second_bit     = mapped(buffer[{second_pointer[2:1], 1'b0}], buffer[{second_pointer[2:1], 1'b1}], mapping, second_pointer[0]);
+
+  // A change of hypothesis is raised by the strobe of the old one's last step, and the step after it
+  // may already have been taken. Its bits go back to the buffer, and the rest of a symbol that the
+  // last step took a bit from is dropped.
+  always_comb begin
+    rewound_pointer = read_pointer - {1'b0, removed_last};
+    rewound_count   = buffer_count + {2'b00, removed_last};
+    if (rewound_pointer[0]) begin
+      rewound_pointer = rewound_pointer + 3'd1;
+      rewound_count   = rewound_count - 4'd1;
+    end
+  end
 
   always_comb begin
-    if (restart)
+    if (restart && restart_clear)
       buffer_count_next = 4'd0;
+    else if (rewind)
+      buffer_count_next = rewound_count + (accepted ? 4'd2 : 4'd0);
     else
       buffer_count_next = buffer_count - {2'b00, removed} + (accepted ? 4'd2 : 4'd0);
   end
@@ -235,13 +267,19 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
       buffer_count  <= 4'd0;
-    end else if (restart) begin
+      removed_last  <= 2'd0;
+    end else if (restart && restart_clear) begin
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
       buffer_count  <= 4'd0;
+      removed_last  <= 2'd0;
     end else begin
-      read_pointer  <= read_pointer + {1'b0, removed};
-      buffer_count  <= buffer_count_next;
+      buffer_count <= buffer_count_next;
+      removed_last <= removed;
+      if (rewind)
+        read_pointer <= rewound_pointer;
+      else
+        read_pointer <= read_pointer + {1'b0, removed};
       if (accepted)
         write_pointer <= write_pointer + 3'd2;
     end
@@ -251,19 +289,20 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
     if (!rst_n) begin
       for (int index = 0; index < BUFFER_DEPTH; index++)
         buffer[index] <= 3'd0;
-    end else if (accepted && !restart) begin
-      buffer[write_pointer]        <= code_a;
-      buffer[write_pointer + 3'd1] <= code_b;
+    end else if (accepted && !(restart && restart_clear)) begin
+      buffer[write_pointer]        <= input_i;
+      buffer[write_pointer + 3'd1] <= input_q;
     end
   end
 
-  // Two bits in flight ahead of the buffer, so the next symbol is granted only if the buffer
-  // keeps room for the symbol now granted as well.
+  // Two bits in flight ahead of the buffer, so the next symbol is granted only if the buffer keeps
+  // room for the symbol now granted as well. Bits taken in this cycle stay counted for one more
+  // cycle, because a rewind may put them back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sym_ready <= 1'b0;
     else
-      sym_ready <= config_valid && (buffer_count_next + (sym_ready ? 4'd2 : 4'd0) <= 4'(BUFFER_DEPTH - 2));
+      sym_ready <= config_valid && (buffer_count_next + {2'b00, removed} + (sym_ready ? 4'd2 : 4'd0) <= 4'(BUFFER_DEPTH - 2));
   end
 
   // PUNCTURE POSITION

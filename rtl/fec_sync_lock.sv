@@ -132,7 +132,8 @@ module fec_sync_lock (
   logic [7:0] inverse_match;
   logic [7:0] normal_hit;
 
-  assign hunting      = state == HUNT;
+  // The hunt takes candidates from the first step after the node test, whatever the clock gap.
+  assign hunting      = (state == HUNT) || (state == IDLE && enable);
   assign match_packet = hunting ? 3'd0 : slot_packet;
   assign match_mask   = hunting ? 6'b111111 : slot_mask;
   assign phase_valid  = std ? 8'b00111111 : 8'b11111111;
@@ -286,13 +287,12 @@ module fec_sync_lock (
         byte_index <= (byte_index == last_index) ? 11'd0 : byte_index + 11'd1;
 
       case (state)
-        IDLE: begin
-          if (enable)
+        IDLE, HUNT: begin
+          if (!enable) begin
+            state <= IDLE;
+          end else if (!candidate) begin
             state <= HUNT;
-        end
-
-        HUNT: begin
-          if (candidate) begin
+          end else begin
             state      <= VERIFY;
             frame_bit  <= 3'd0;
             frame_byte <= 11'd1;

@@ -245,7 +245,6 @@ module fec_sync_tb;
   longint config_symbol;
   longint first_symbol;
   longint steps_since;
-  bit [9:0] metric_model;
   bit     channel_broken;
   bit     check_depuncture;
   bit     check_right_steps;
@@ -295,6 +294,106 @@ module fec_sync_tb;
     depuncture_checks++;
   endtask
 
+  // RECEIVED BITS OF THE HYPOTHESIS
+  // Bits since the configuration that the steps of the current hypothesis took, as the puncture
+  // pattern of its own rate gives them. A new hypothesis starts at the first symbol that no step of
+  // the old one touched.
+  bit     hyp_pending;
+  int     hyp_info;
+  longint hyp_bits;
+  longint decided_bits;
+  bit     decided;
+
+  task automatic hypothesis_start();
+    int code = int'(hyp_rate);
+    int slot;
+    hyp_bits = 2 * (first_symbol - config_symbol);
+    slot     = int'(modulo(longint'(hyp_phase) + hyp_bits, longint'(period_bits(code))));
+    hyp_info = sent_info(code, slot);
+    if (sent_is_y(code, slot) && is_sent(code, hyp_info, 1'b0)) begin
+      hyp_bits++;
+      hyp_info = (hyp_info + 1) % period_steps(code);
+    end
+  endtask
+
+  task automatic hypothesis_step();
+    int code = int'(hyp_rate);
+    hyp_bits = hyp_bits + longint'(is_sent(code, hyp_info, 1'b0)) + longint'(is_sent(code, hyp_info, 1'b1));
+    hyp_info = (hyp_info + 1) % period_steps(code);
+  endtask
+
+  // NODE TEST REFERENCE
+  // The stand-in metric of state 0 grows by the hard-decision cost of each step plus an excess of
+  // its own, and reaches the node test two steps late, as pass 1's does.
+  localparam int NODE_WAIT = fec_pkg::NODE_WAIT;
+  localparam int NODE_LAG  = fec_pkg::NODE_LAG;
+
+  bit [9:0] metric_history [3];
+  int       excess_history [3];
+  longint   node_excess;
+  bit       node_done;
+  bit       expect_reject;
+  bit       expect_pass;
+  bit       check_node;
+  longint   node_checks;
+  longint   node_rejects;
+  longint   node_passes;
+  string    node_wrong_text;
+
+  function automatic int node_window(input int code);
+    case (code)
+      1:       return fec_pkg::NODE_WINDOW_R23;
+      2:       return fec_pkg::NODE_WINDOW_R34;
+      3:       return fec_pkg::NODE_WINDOW_R56;
+      4:       return fec_pkg::NODE_WINDOW_R78;
+      5:       return fec_pkg::NODE_WINDOW_R67;
+      default: return fec_pkg::NODE_WINDOW_R12;
+    endcase
+  endfunction
+
+  function automatic longint node_limit(input int code);
+    int scale;
+    case (code)
+      1:       scale = fec_pkg::NODE_SCALE_R23;
+      2:       scale = fec_pkg::NODE_SCALE_R34;
+      3:       scale = fec_pkg::NODE_SCALE_R56;
+      4:       scale = fec_pkg::NODE_SCALE_R78;
+      5:       scale = fec_pkg::NODE_SCALE_R67;
+      default: scale = fec_pkg::NODE_SCALE_R12;
+    endcase
+    return (longint'(scale) * (longint'(node_threshold) - 512)) >>> 2;
+  endfunction
+
+  function automatic int hard_cost(input bit [2:0] value, input bit erased);
+    if (erased)
+      return 0;
+    return (value < 3'd4) ? int'(value) : 7 - int'(value);
+  endfunction
+
+  // Right hypotheses take an excess of a quarter of the limit over the window, wrong ones 1.5 a step.
+  function automatic int stand_in_excess(input int code);
+    longint limit = node_limit(code);
+    if (!hypothesis_right())
+      return 1 + int'($urandom % 2);
+    if (limit <= 0)
+      return 0;
+    return (longint'($urandom % 100000) * longint'(node_window(code)) * 4 < limit * 100000) ? 1 : 0;
+  endfunction
+
+  // Excess, reject and pass of the unit against the reference after the strobe before
+  task automatic check_node_state();
+    if (!check_node)
+      return;
+    if (longint'(dut.u_node.excess) != node_excess)
+      fail($sformatf("node excess %0d after step %0d, the reference %0d", dut.u_node.excess, steps_since - 1, node_excess));
+    if (dut.u_node.reject != expect_reject)
+      fail($sformatf("node reject %0b after step %0d, the reference %0b (excess %0d, limit %0d)", dut.u_node.reject,
+                     steps_since - 1, expect_reject, node_excess, node_limit(int'(hyp_rate))));
+    if (dut.u_node.pass != expect_pass)
+      fail($sformatf("node pass %0b after step %0d, the reference %0b", dut.u_node.pass, steps_since - 1, expect_pass));
+    node_checks++;
+  endtask
+
   always @(negedge clk) begin
     bit [2:0] channel_i;
     bit [2:0] channel_q;
@@ -303,12 +402,38 @@ module fec_sync_tb;
     longint   decision;
     bit       negated;
     int       frame;
+    int       extra;
+    int       code;
+
+    // Node state after the strobe of the cycle before
+    check_node_state();
+    expect_reject = 1'b0;
+
+    // A request leaves with the strobe of the old hypothesis's last step, one cycle before.
+    if (dut.node_reject || dut.polarity_request || dut.loss_request || dut.dwell_request) begin
+      decided      = 1'b1;
+      decided_bits = hyp_bits;
+    end
 
     // Restart bookkeeping
     if (pipe_restart) begin
-      first_pending = 1'b1;
+      if (dut.restart_kind == 2'd0 || !decided) begin
+        first_pending = 1'b1;
+      end else begin
+        first_pending = 1'b0;
+        first_symbol  = config_symbol + (decided_bits + 1) / 2;
+      end
+      decided       = 1'b0;
+      hyp_pending   = 1'b1;
       steps_since   = 0;
-      metric_model  = 10'd0;
+      node_excess   = 0;
+      node_done     = 1'b0;
+      expect_pass   = 1'b0;
+      check_node    = 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        metric_history[index] = 10'd0;
+        excess_history[index] = 0;
+      end
     end
 
     // Symbol source
@@ -335,8 +460,13 @@ module fec_sync_tb;
     // Pass 1 output and checks
     dec_valid = 1'b0;
     dec_bit   = 1'($urandom);
-    metric0   = metric_model;
+    metric0   = metric_history[1];
     if (step) begin
+      code = int'(hyp_rate);
+      if (hyp_pending)
+        hypothesis_start();
+      hyp_pending = 1'b0;
+      hypothesis_step();
       info    = first_info() + steps_since;
       negated = int'(hyp_mapping) != tx_mapping;
       if (check_depuncture || (check_right_steps && hypothesis_right()))
@@ -344,10 +474,29 @@ module fec_sync_tb;
       dec_valid = steps_since >= longint'(LATENCY);
       if (dec_valid && hypothesis_right() && !channel_broken)
         dec_bit = info_bit(info - longint'(LATENCY)) ^ negated;
-      if (hypothesis_right())
-        metric_model = metric_model + 10'($urandom % 2);
-      else
-        metric_model = metric_model + 10'd4 + 10'($urandom % 3);
+
+      // State-0 metric of this step, and the node test on the step two before
+      extra = stand_in_excess(code);
+      check_node = !dut.node_skip && !node_done;
+      if (check_node && steps_since >= longint'(NODE_WAIT + NODE_LAG)) begin
+        node_excess = node_excess + longint'(excess_history[(wrong == "node_lag") ? 0 : 1]);
+        if (node_excess > node_limit(code)) begin
+          expect_reject = 1'b1;
+          node_done     = 1'b1;
+          node_rejects++;
+        end else if (steps_since == longint'(NODE_WAIT + node_window(code) + NODE_LAG - 1)) begin
+          expect_pass = 1'b1;
+          node_done   = 1'b1;
+          node_passes++;
+        end
+      end
+      metric_history[2] = metric_history[1];
+      metric_history[1] = metric_history[0];
+      metric_history[0] = metric_history[0] + 10'(hard_cost(soft_x, erase_x[0]) + hard_cost(soft_y, erase_y[0]) + extra);
+      excess_history[2] = excess_history[1];
+      excess_history[1] = excess_history[0];
+      excess_history[0] = extra;
+
       if (fr_locked) begin
         if (!hypothesis_right() || negated) begin
           locked_wrong_checks++;
@@ -361,6 +510,76 @@ module fec_sync_tb;
         end
       end
       steps_since++;
+    end
+  end
+
+  // SEARCH ORDER
+  // Every new hypothesis against the order of the specification: rates by the standard's order
+  // and the rate mask, then phases from 0, then mappings 0, 1, 4 and 5.
+  bit       order_compare;
+  bit       order_fixed;
+  bit [1:0] order_kind;
+  int       order_previous [3];
+  longint   order_checks;
+
+  function automatic int rate_rank(input int code);
+    if (std_dss)
+      return (code == 5) ? 0 : ((code == 0) ? 1 : ((code == 1) ? 2 : -1));
+    return (code <= 4) ? code : -1;
+  endfunction
+
+  function automatic int first_rate();
+    for (int rank = 0; rank < 6; rank++)
+      for (int code = 0; code < 6; code++)
+        if (rate_mask[code] && rate_rank(code) == rank)
+          return code;
+    return std_dss ? 5 : 0;
+  endfunction
+
+  function automatic int following_rate(input int current);
+    for (int rank = rate_rank(current) + 1; rank < 6; rank++)
+      for (int code = 0; code < 6; code++)
+        if (rate_mask[code] && rate_rank(code) == rank)
+          return code;
+    return first_rate();
+  endfunction
+
+  always @(negedge clk) begin
+    int expected [3];
+    if (order_compare && rst_n) begin
+      expected = order_previous;
+      if (order_kind == 2'd0) begin
+        if (order_fixed) begin
+          expected[0] = (fixed_rate > 3'd5) ? 0 : int'(fixed_rate);
+          expected[1] = (int'(fixed_phase) >= period_bits(expected[0])) ? 0 : int'(fixed_phase);
+          expected[2] = int'(fixed_mapping);
+        end else begin
+          expected = '{first_rate(), 0, 0};
+        end
+      end else if (order_kind == 2'd2) begin
+        expected[2] = order_previous[2] ^ 2;
+      end else if (!order_fixed) begin
+        if (order_previous[2] % 2 == 0) begin
+          expected[2] = (order_previous[2] & 4) | 1;
+        end else if (order_previous[2] < 4) begin
+          expected[2] = 4;
+        end else if (order_previous[1] + 1 < period_bits(order_previous[0])) begin
+          expected = '{order_previous[0], order_previous[1] + 1, 0};
+        end else begin
+          expected = '{following_rate(order_previous[0]), 0, 0};
+        end
+      end
+      if (int'(hyp_rate) != expected[0] || int'(hyp_phase) != expected[1] || int'(hyp_mapping) != expected[2])
+        fail($sformatf("after rate %0d phase %0d mapping %0d (restart kind %0d) came rate %0d phase %0d mapping %0d, expected %0d %0d %0d",
+                       order_previous[0], order_previous[1], order_previous[2], order_kind, hyp_rate, hyp_phase, hyp_mapping,
+                       expected[0], expected[1], expected[2]));
+      order_checks++;
+    end
+    order_compare = pipe_restart;
+    if (pipe_restart) begin
+      order_kind     = dut.restart_kind;
+      order_fixed    = fixed_enable;
+      order_previous = '{int'(hyp_rate), int'(hyp_phase), int'(hyp_mapping)};
     end
   end
 
@@ -409,7 +628,7 @@ module fec_sync_tb;
     lock_count     = 4'd2;
     loss_count     = 4'd3;
     hunt_dwell     = 8'd64;
-    node_threshold = 16'd768;
+    node_threshold = 16'd600;
     config_pending = 1'b0;
     wait_cycles(5);
     if (sym_ready)
@@ -427,6 +646,10 @@ module fec_sync_tb;
     depuncture_checks   = 0;
     framing_checks      = 0;
     locked_wrong_checks = 0;
+    node_checks         = 0;
+    node_rejects        = 0;
+    node_passes         = 0;
+    order_checks        = 0;
     if (wrong == name)
       $display("%0t TEST %s with a wrong input", $time, name);
     else
@@ -434,6 +657,9 @@ module fec_sync_tb;
   endtask
 
   task automatic end_test(input string name);
+    if (node_checks != 0 || order_checks != 0)
+      $display("  node test: %0d checks, %0d rejects, %0d passes; %0d hypothesis changes checked", node_checks,
+               node_rejects, node_passes, order_checks);
     if (test_errors == 0) begin
       tests_passed++;
       $display("%0t PASS %s", $time, name);
@@ -685,6 +911,9 @@ module fec_sync_tb;
     end_test("ready");
   endtask
 
+  // The node test passes with the strobe of step 321, and the dwell of two blocks ends with step 2369.
+  localparam int DWELL_STEPS = NODE_WAIT + fec_pkg::NODE_WINDOW_R12 + NODE_LAG + 2 * 1024;
+
   task automatic test_dwell();
     int steps;
     bit seen;
@@ -714,8 +943,8 @@ module fec_sync_tb;
     channel_broken = 1'b0;
     if (!seen)
       fail("no restart after the dwell");
-    else if (steps < LATENCY + 2 * 1024 || steps > LATENCY + 2 * 1024 + 4)
-      fail($sformatf("restart after %0d steps, expected %0d", steps, LATENCY + 2 * 1024));
+    else if (steps < DWELL_STEPS || steps > DWELL_STEPS + 1)
+      fail($sformatf("restart after %0d steps, expected %0d and at most one taken after them", steps, DWELL_STEPS));
     $display("  restart %0d steps after the configuration", steps);
     end_test("dwell");
   endtask
@@ -735,7 +964,8 @@ module fec_sync_tb;
     first_symbol = 0;
     config_symbol = 0;
     steps_since  = 0;
-    metric_model = 10'd0;
+    hyp_pending  = 1'b1;
+    order_compare = 1'b0;
     sym_valid    = 1'b0;
     sym_i        = 3'd0;
     sym_q        = 3'd0;

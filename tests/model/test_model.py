@@ -234,6 +234,65 @@ class Acquisition(unittest.TestCase):
         self.assertEqual(attempts[-1].hypothesis, (5, 0, 0))
 
 
+class NodeTest(unittest.TestCase):
+
+    def test_constant_stream_has_no_excess(self):
+        symbols = np.ones((3000, 2), dtype=np.int64)
+        steps = trellis.depuncture(symbols, 0, 0, 0)
+        test = decoder.node_test(steps, 0, 512)
+        self.assertTrue(test.passed)
+        self.assertEqual(test.value, 0)
+        self.assertEqual(test.step, decoder.NODE_WAIT + decoder.NODE_WINDOW[0] + decoder.NODE_LAG - 1)
+        test = decoder.node_test(steps, 0, 511)
+        self.assertFalse(test.passed)
+        self.assertEqual(test.step, decoder.NODE_WAIT + decoder.NODE_LAG)
+
+    def test_threshold_zero_rejects_at_once(self):
+        symbols = np.ones((3000, 2), dtype=np.int64)
+        for rate in trellis.PUNCTURE:
+            for mapping in decoder.MAPPING_ORDER:
+                test = decoder.node_test(trellis.depuncture(symbols, rate, 0, mapping), rate, 0)
+                self.assertFalse(test.passed, (rate, mapping))
+                self.assertEqual(test.step, decoder.NODE_WAIT + decoder.NODE_LAG, (rate, mapping))
+
+    def test_right_passes_and_wrong_fail_at_every_rate(self):
+        levels = {0: 3.0, 1: 4.5, 2: 5.5, 3: 6.5, 4: 7.5, 5: 7.0}
+        for rate, level in levels.items():
+            std = DSS if rate == 5 else DVBS
+            period = trellis.PATTERNS[rate].period
+            sent = transmitter.transmit(std, rate, 0, 1, seed=40 + rate, channel_bytes=3000, es_n0_db=level)
+            for start in (11, 200):
+                symbols = sent.symbols[start:]
+                right = (2 * start) % period
+                test = decoder.node_test(trellis.depuncture(symbols, rate, right, 1), rate, 560)
+                self.assertTrue(test.passed, (rate, start, test.value))
+                wrong = [(rate, right, 0), (rate, (right + 1) % period, 1), (rate, right, 5),
+                         ((rate + 1) % 6, 0, 1), ((rate + 3) % 6, 1, 5)]
+                for hypothesis in wrong:
+                    test = decoder.node_test(trellis.depuncture(symbols, *hypothesis), hypothesis[0], 560)
+                    self.assertFalse(test.passed, (rate, start, hypothesis, test.value))
+
+                # At 5/6 and 6/7 mapping m ^ 5 fits the code as well, and passes
+                if rate in (3, 5):
+                    test = decoder.node_test(trellis.depuncture(symbols, rate, right, 4), rate, 560)
+                    self.assertTrue(test.passed, (rate, start, test.value))
+
+    def test_search_keeps_the_phase_reference(self):
+        sent = transmitter.transmit(DVBS, 1, 2, 4, seed=41, channel_bytes=12000, es_n0_db=6.5,
+                                    start_byte=-777)
+        settings = decoder.Settings(passes=1, lock_count=1, rate_mask=0x03)
+        attempts = decoder.acquire(sent.symbols, settings)
+        self.assertEqual(attempts[-1].outcome, "locked")
+        self.assertEqual(attempts[-1].hypothesis, (1, 2, 4))
+        self.assertEqual([a.outcome for a in attempts[:-1]], ["rejected"] * (len(attempts) - 1))
+        for before, after in zip(attempts, attempts[1:]):
+            last = before.used - 1
+            steps = trellis.depuncture(sent.symbols[before.start_symbol:], before.hypothesis[0],
+                                       (before.hypothesis[1] + 2 * before.start_symbol)
+                                       % trellis.PATTERNS[before.hypothesis[0]].period, before.hypothesis[2])
+            self.assertEqual(after.start_symbol, before.start_symbol + int(steps.symbol_of_step[last]) + 1)
+
+
 class RoundTrip(unittest.TestCase):
 
     def check(self, sent, result):
