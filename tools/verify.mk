@@ -52,10 +52,10 @@ $(CHECKS)/unit/%.result: $(UNIT_DIR)/%.f
 
 # FOUR-STATE RUN
 # The whole decoder from an unknown state with the kit's SRAM and cell models. The Muscari-FEC
-# design review (R9) asks for 3 x D = 64704 steps after each reset. Each phase runs 96000, so that
+# design review (R9) asks for 3 x D = 64704 steps after each reset. Each phase runs 125000, so that
 # the first packets leave the last pass and ts_error and the counters see traffic.
 XCHECK_STREAM ?= tests/cases/workload.sym
-XCHECK_STEPS ?= 96000
+XCHECK_STEPS ?= 125000
 XCHECK_TIMEOUT ?= 540
 xcheck_summary = grep -E '^(stream|phase|[0-9]+ APB|XCHECK)' $(1); grep ': unknown ' $(1) | head -10; \
     grep -E '^(ERROR|FATAL)' $(1) | head -5
