@@ -91,14 +91,20 @@ function:
 	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN).function -j $(FLOW_THREADS)
 
 # SIGN-OFF
-# The whole run on the GDS, with the project's own scripts that the command does not run.
-signoff: gds
-	$(MAKE) check-clock-tree
-	$(MAKE) check-layout
-	$(MAKE) xcheck-netlist
-	$(MAKE) equivalence PLACED_DATABASE=$(BUILD)/6_final.odb
-	$(MAKE) scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb
-	$(MAKE) signoff-run
+# Both revisions from their sources, base and then ECO: each layout with the project's own checks
+# and the sign-off command's whole run. A failed step does not stop the later ones.
+SIGNOFF_BASE_STEPS = gds check-clock-tree check-layout xcheck-netlist \
+    "equivalence PLACED_DATABASE=$(BUILD)/6_final.odb" "scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb" signoff-run
+SIGNOFF_ECO_STEPS = eco-gds check-eco check-eco-bad eco-equivalence \
+    "scan-sim PLACED_DATABASE=$(ECO_BUILD)/7_eco.odb CHECKS=$(ECO_BUILD)/checks" eco-signoff-run
+
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS); do \
+	    echo "signoff: make $$step"; \
+	    $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step FAILED"; }; \
+	done; \
+	exit $$status
 
 # LANDING CHECKS
 ci:
@@ -124,5 +130,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 include route.mk
+include eco.mk
 include handoff.mk
 include tools/verify.mk

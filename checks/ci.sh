@@ -16,6 +16,10 @@ steps=(
     "layout-signoff"
     "equivalence PLACED_DATABASE=build/muscari_fec/6_final.odb"
     "scan-sim PLACED_DATABASE=build/muscari_fec/6_final.odb"
+    "eco"
+    "check-eco"
+    "eco-equivalence"
+    "eco-early"
 )
 passed=0
 failed=0

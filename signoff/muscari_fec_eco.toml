@@ -1,0 +1,165 @@
+include = "signoff/muscari_fec_eco.limits.toml"
+design = "design.json"
+patience = 4
+
+# The ECO's own build folder and the routed base that it starts from. -D eco=... and -D base=...
+# point a run at other builds.
+[vars]
+base = "build/muscari_fec"
+eco = "build/muscari_fec_eco"
+
+[files]
+synth = "$eco/7_eco.v"
+def = "$eco/7_eco.def"
+gds = "$eco/7_eco.gds"
+
+[frozen]
+start = "$base/6_final.def"
+
+# PORTS
+# Drivers and loads of the ports that the specification's entries leave out in a mode.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ts_*"
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 9.0]
+load_ff = 20
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco/shift.sdc"]
+
+# The kit's own SRAM views. The platform's copies of the 256x64 and 512x64 Liberty give A_DOUT a
+# max_capacitance of 6.4e-14 pF, a unit slip that no load meets.
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_prot"]
+reason = "the registers ignore the APB4 protection bits, as the specification's register section states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_strb[3]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "no writable register field lies in byte 3 of any address, so the fourth strobe and the top data byte are never read"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties scan_out low and leaves scan_in open; the flops become scan flops after the floorplan and the chains are stitched after placement"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through a two-flop synchronizer (fec_reset_sync) in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so every flop takes its reset straight from the pin while the chains shift"
+
+# CONFIGURATION HANDSHAKE, PCLK TO CLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer (fec_sync_bit)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.held_config", "u_config_cdc.held_restart", "u_config_cdc.held_clear", "u_config_cdc.sent_generation"]
+reason = "the configuration bus is held from request until acknowledge and loaded in the core on the synchronized request"
+
+# STATUS HANDSHAKE, CLK TO PCLK
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_cdc.request", "u_status_cdc.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer (fec_sync_bit)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_generation"]
+reason = "each snapshot is held in the core domain from request until acknowledge and loaded by the registers on the synchronized request"
