@@ -121,6 +121,19 @@ not exist yet, or fails, is listed in the README's open items.
        6/7 fits the code as well as the right one and is left to the dwell.
      - ``tb/unit/fec_sync_tb.sv`` (excess, decision step and search order against a reference),
        the model's node test self-tests, ``test=acquisition`` (``+search_order``)
+   * - R14
+     - A reset of one side in the middle of a transfer could let the other side load a changing bus.
+       ``rst_n`` cleared the held snapshot while the registers captured it, so a generation taken
+       before the reset could pass with counters half cleared, and after 16 writes the snapshot of a
+       core without configuration matched generation 0. ``presetn`` cleared the held configuration in
+       the cycle that the core could load it, and after it an old snapshot could carry generation 1.
+     - high
+     - The held buses have no reset and change only as their request rises. Each receiver holds its
+       acknowledge high in reset and until it sees the request low, and the core clears its generation
+       while a synchronized level shows the APB side in reset. Generations skip 0, the status
+       acknowledge rises with the first capture, and the first snapshot after a core reset waits four
+       cycles.
+     - ``test=reset_sweep``, ``tb/unit/muscari_fec_smoke_tb.sv`` (crossing resets)
    * - S1
      - With 12 flags and 7 unflagged errors the erasure decode has four syndromes left for two errors,
        and about 28% of random syndromes give two valid roots (7% with 10 flags). The codeword leaves

@@ -167,12 +167,9 @@ APB
 ---
 
 The slave has zero wait states: ``apb_ready`` is high in the access phase of every transfer whose setup
-phase it has seen. Read data is taken in the setup phase and held through the access phase.
+phase it has seen. Read data is taken in the setup phase and held through the access phase. The
+section Resets gives the first transfers after ``presetn``.
 
-- While the internal APB reset is active (``presetn`` low and two ``pclk`` cycles after it rises)
-  ``apb_ready`` is low and no transfer is accepted.
-- An access phase whose setup phase was not seen (a master that started during the reset) gets
-  ``apb_ready`` low for one cycle and then completes with the address and data it presents.
 - A read of an unmapped address returns 0 with ``apb_slverr`` high. A write to an unmapped or read-only
   address changes nothing and has ``apb_slverr`` high.
 - ``apb_strb`` selects the bytes that a write changes. A write with no strobe set changes no field,
@@ -401,27 +398,73 @@ counter going down, except across a clear or a core reset.
 Resets
 ------
 
-.. list-table::
+A reset pin acts at once when it falls and is released inside the block on the second rising edge of
+its own clock after it rises. ``rst_n`` must stay low for at least 4 ``clk`` cycles and ``presetn``
+for at least 4 ``pclk`` cycles. Either may fall in any cycle of a transfer between the clocks, alone
+or together with the other, and once the reset and the transfers that follow it have ended the core
+runs on the register values.
+
+In the table, edge n is the n-th rising ``pclk`` edge after the pin rises, or after the later of the
+two pins when both were low. A transfer belongs to the edge that samples its setup phase. Times are
+counted from the same rise, and the table holds while no register is written after the reset.
+
+.. list-table:: Ports and registers after a reset
    :header-rows: 1
+   :widths: 16 28 28 28
 
-   * - reset
-     - minimum
-     - what it clears
-     - after release
-   * - ``rst_n``
-     - 4 ``clk`` cycles
-     - the core: pipeline, search, counters, the core's copy of the configuration (to the defaults)
-     - the core requests the configuration; ``sym_ready`` stays low until it arrives
-   * - ``presetn``
-     - 4 ``pclk`` cycles
-     - the registers (to their defaults) and the APB side of the crossings
-     - the registers send the whole configuration with a restart
-   * - both
-     - both minimums
-     - everything
-     - the core runs on the defaults once the configuration has crossed
-
-A reset may start in any cycle of a transfer between the clocks. Whatever its timing, both sides hold
-one configuration once the reset and the crossing that follows it have ended: the register values.
-After a core reset alone the core asks for the configuration, and STATUS keeps its last values for the
-10 to 15 ``pclk`` cycles until that transfer has ended.
+   * - item
+     - ``rst_n`` alone
+     - ``presetn`` alone
+     - both
+   * - CONFIG, HYPOTHESIS, THRESHOLDS, NODE_THRESHOLD, IRQ_ENABLE
+     - unchanged
+     - reset values from the fall of ``presetn``
+     - reset values
+   * - the core's configuration
+     - reset values from the fall of ``rst_n``, with the pipeline, the search and the counters
+       cleared. The register values arrive, with a restart, within 240 ns.
+     - kept, or changed by a write in flight (last row), until the reset values arrive with a
+       restart, within 200 ns
+     - the reset values arrive, with a restart, within 200 ns
+   * - ``sym_ready``
+     - low from the fall of ``rst_n`` until the register values have arrived
+     - as in normal operation
+     - low until the reset values have arrived
+   * - ``ts_valid``, ``ts_start``, ``ts_error``, ``ts_data``
+     - 0 from the fall of ``rst_n``, then as after a restart
+     - the stream ends at the restart as at a decoding write
+     - 0, then as after a restart
+   * - STATUS bits 0 and 4 to 18, CHANNEL_BIT_ERRORS, PASSk_*
+     - values of snapshots taken before the reset. One more such snapshot can arrive until edge 3. A
+       snapshot taken after the reset arrives between edges 12 and 24, with bit 0 and every
+       counter 0.
+     - 0 from the fall of ``presetn``. A snapshot taken after the restart arrives between edges 14
+       and 21. Its counters are the core's totals, which an APB reset does not clear.
+     - 0, until a snapshot taken after the restart arrives between edges 12 and 28, with bit 0 and
+       every counter 0
+   * - STATUS bit 1
+     - either value until edge 17, and 0 from edge 18
+     - 1 from the fall of ``presetn``, 0 from edge 17
+     - 1, and 0 from edge 24
+   * - IRQ_STATUS, ``irq``
+     - unchanged until the first snapshot taken after the reset. That snapshot is compared with the
+       last one accepted before it, so bit 0 sets if STATUS showed lock and bit 1 if
+       PASSk_UNCORRECTABLE of the last active pass was not 0.
+     - 0 and low from the fall of ``presetn``
+     - as after ``presetn`` alone
+   * - ``apb_ready`` and the first transfers
+     - unchanged
+     - ``apb_ready`` is low from the fall of ``presetn`` through edge 3. A setup phase at edge 3 or
+       later is seen, and its access phase completes at the next edge without a wait state. An access
+       phase present at edge 3 whose setup phase came earlier gets ``apb_ready`` low at edge 3 and
+       completes at edge 4 with the address and data it presents there. Reads return the reset
+       values, and STATUS reads 0x00000002.
+     - as after ``presetn`` alone
+   * - a write whose transfer to the core is in flight
+     - sent again: the core ends on the register values, this write included. A counter clear is not
+       repeated, because the reset has cleared the counters.
+     - lost from the registers. The core may have applied it, counter clear included, before it saw
+       the reset, and it then restarts on the reset values. A write whose access phase completed less
+       than one cycle before ``presetn`` fell never reaches the core, and one that completed 3 cycles
+       or more before has reached it if no other write came in the 8 cycles before it.
+     - lost, and the core runs on the reset values

@@ -589,9 +589,10 @@ Clocks, resets and modes
      - 50 ns
 
 Both resets are asserted asynchronously and released through a two-flop synchronizer in their own
-domain. ``test_mode`` bypasses the synchronizers. Every flop has an asynchronous reset, so assertion
-clears a domain at once. The minimum length is 4 cycles of the domain's clock, which covers the
-synchronizer and lets a handshake in flight see its request or acknowledge drop.
+domain. ``test_mode`` bypasses the synchronizers. Every flop except the held buses of the two
+crossings has an asynchronous reset, so assertion clears a domain at once. The minimum length is 4
+cycles of the domain's clock, which covers the synchronizer and lets a handshake in flight see its
+request or acknowledge drop.
 
 - A core reset alone clears the pipeline, the search and the core's copy of the configuration, which
   resets to the register defaults. On release the core requests the whole configuration and keeps
@@ -607,6 +608,33 @@ as snapshots in the same way, a new one taken when the previous is acknowledged.
 travels with each configuration and comes back with the snapshots, so a status read after a
 restarting write never shows the lock of the old configuration. After each reset alone, after any
 number of writes, both sides hold one configuration.
+
+Either side can be reset in any cycle of a transfer, so the handshakes are built to survive it:
+
+- A held bus (the configuration with its restart and clear flags and generation, or a snapshot with
+  its generation) has no reset and changes only at the edge where its request rises. A reset of the
+  sender drops the request at once, but the receiver can still load the bus up to two of its own
+  cycles later, and it then loads a stable bus. An asynchronous reset of the bus would change it
+  under that load.
+- The receiver holds its acknowledge high in reset and lowers it only once its full synchronizer
+  shows the request low. A request that it finds high after its own reset is acknowledged without a
+  load, and the sender takes a new bus only on a low acknowledge, so every load follows a request
+  that the receiver saw rise.
+- The status receiver raises its acknowledge with the first of its two captures and keeps it through
+  the second. After a core reset the first snapshot waits four ``clk`` cycles, not two. The registers
+  can begin a capture from the old request up to two ``pclk`` cycles (40 ns) after ``rst_n`` falls,
+  and at the minimum reset the acknowledge sample behind the first new snapshot is taken 8 ``clk``
+  cycles (61.5 ns) after it, so that capture always shows in the acknowledge first.
+- The core sees the APB reset through a third synchronizer, on a level that is low while the APB
+  side is in reset. While it is low the core loads nothing, holds its acknowledge high, and clears its
+  generation and the settling delay of the snapshots to 0.
+- Generations count from 1 to 15 and 0 is never sent. A snapshot of a core that was reset, or that
+  has not yet loaded the first bus after an APB reset, carries 0 and never passes the registers'
+  check. A snapshot taken before an APB reset is never captured after it, because the registers'
+  acknowledge holds it off.
+
+After a core reset alone the core's request for the configuration is its next snapshot, which reports
+that it holds none.
 
 Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1, ``test_mode``
 = 1). Scan has 16 chains on ``clk`` and one on ``pclk``, about 800 flops each, stitched by location

@@ -13,7 +13,7 @@ module fec_config_cdc #(
   input  logic                        send_restart,
   input  logic                        send_clear,
   output logic                        send_ready,
-  output logic [GENERATION_WIDTH-1:0] sent_generation,
+  output logic [GENERATION_WIDTH-1:0] generation,      // of the last bus taken, 0 before the first
 
   // core side
   input  logic                        clk,
@@ -22,25 +22,31 @@ module fec_config_cdc #(
   output logic [GENERATION_WIDTH-1:0] core_generation,
   output logic                        core_valid,
   output logic                        core_restart,
-  output logic                        core_clear
+  output logic                        core_clear,
+  output logic                        apb_running      // the APB side is out of reset, as the core sees it
 );
 
-  logic [WIDTH-1:0] held_config;
-  logic             held_restart;
-  logic             held_clear;
-  logic             request;
-  logic             acknowledge_seen;
-  logic [1:0]       sender_warm;    // acknowledge synchronizer valid once full
-  logic             request_seen;
-  logic             acknowledge;
-  logic             load;
-  logic             loaded;
-  logic             loaded_restart;
-  logic             loaded_clear;
-  logic             first_load;
-  logic             take;
-  logic             held_clk;
-  logic             loaded_clk;
+  localparam logic [GENERATION_WIDTH-1:0] LAST_GENERATION = '1;
+
+  logic [WIDTH-1:0]            held_config;
+  logic                        held_restart;
+  logic                        held_clear;
+  logic [GENERATION_WIDTH-1:0] sent_generation;
+  logic [GENERATION_WIDTH-1:0] next_generation;
+  logic                        request;
+  logic                        acknowledge_seen;
+  logic                        sender_running;
+  logic                        sender_warm;        // acknowledge synchronizer valid
+  logic                        request_seen;
+  logic                        acknowledge;
+  logic                        load;
+  logic                        loaded;
+  logic                        loaded_restart;
+  logic                        loaded_clear;
+  logic                        first_load;
+  logic                        take;
+  logic                        held_clk;
+  logic                        loaded_clk;
 
   // SENDER
   fec_sync_bit u_acknowledge_sync (
@@ -50,14 +56,16 @@ module fec_config_cdc #(
     .q     (acknowledge_seen)
   );
 
-  assign send_ready = sender_warm[1] & ~request & ~acknowledge_seen;
+  assign send_ready = sender_warm & ~request & ~acknowledge_seen;
   assign take       = send & send_ready;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      sender_warm <= '0;
+      sender_running <= 1'b0;
+      sender_warm    <= 1'b0;
     end else begin
-      sender_warm <= {sender_warm[0], 1'b1};
+      sender_running <= 1'b1;
+      sender_warm    <= sender_running;
     end
   end
 
@@ -71,7 +79,20 @@ module fec_config_cdc #(
     end
   end
 
-  // The bus stays still from the request until the acknowledge returns low
+  // Generation 0 is never sent, so it marks a core that holds no bus sent since the last APB reset
+  assign next_generation = (generation == LAST_GENERATION) ? GENERATION_WIDTH'(1) : generation + 1'b1;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      generation <= '0;
+    end else if (take) begin
+      generation <= next_generation;
+    end
+  end
+
+  // HELD BUS
+  // These flops have no reset. An APB reset that cleared them could change the bus in the cycle
+  // that the core loads it, so the bus changes only at a take, with the request.
   fec_clock_gate u_held_gate (
     .clk         (pclk),
     .enable      (take),
@@ -79,18 +100,11 @@ module fec_config_cdc #(
     .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge presetn) begin
-    if (!presetn) begin
-      held_config     <= RESET_VALUE;
-      held_restart    <= 1'b0;
-      held_clear      <= 1'b0;
-      sent_generation <= '0;
-    end else begin
-      held_config     <= send_config;
-      held_restart    <= send_restart;
-      held_clear      <= send_clear;
-      sent_generation <= sent_generation + 1'b1;
-    end
+  always_ff @(posedge held_clk) begin
+    held_config     <= send_config;
+    held_restart    <= send_restart;
+    held_clear      <= send_clear;
+    sent_generation <= next_generation;
   end
 
   // RECEIVER
@@ -101,12 +115,22 @@ module fec_config_cdc #(
     .q     (request_seen)
   );
 
-  assign load = request_seen & ~acknowledge;
+  fec_sync_bit u_running_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (sender_running),
+    .q     (apb_running)
+  );
 
+  assign load = request_seen & ~acknowledge & apb_running;
+
+  // The acknowledge is held high in reset and while the APB side is seen in reset, and falls only
+  // once the request is seen low. A request found high after either reset is thus acknowledged
+  // without a load, and the APB side takes a new bus only after the core has seen the request low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (load) begin
+      acknowledge <= 1'b1;
+    end else if (load || !apb_running) begin
       acknowledge <= 1'b1;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
@@ -122,15 +146,24 @@ module fec_config_cdc #(
 
   always_ff @(posedge loaded_clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_config     <= RESET_VALUE;
-      core_generation <= '0;
-      loaded_restart  <= 1'b0;
-      loaded_clear    <= 1'b0;
+      core_config    <= RESET_VALUE;
+      loaded_restart <= 1'b0;
+      loaded_clear   <= 1'b0;
     end else begin
-      core_config     <= held_config;
+      core_config    <= held_config;
+      loaded_restart <= held_restart;
+      loaded_clear   <= held_clear;
+    end
+  end
+
+  // An APB reset numbers its buses from 1 again, so the core forgets its generation at once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_generation <= '0;
+    end else if (!apb_running) begin
+      core_generation <= '0;
+    end else if (load) begin
       core_generation <= sent_generation;
-      loaded_restart  <= held_restart;
-      loaded_clear    <= held_clear;
     end
   end
 

@@ -121,6 +121,7 @@ module muscari_fec
   logic                        config_valid;
   logic                        config_restart;
   logic                        counter_clear;
+  logic                        apb_running;
 
   fec_config_cdc #(
     .WIDTH            (CONFIG_WIDTH),
@@ -135,14 +136,15 @@ module muscari_fec
     .send_restart    (send_restart),
     .send_clear      (send_clear),
     .send_ready      (send_ready),
-    .sent_generation (sent_generation),
+    .generation      (sent_generation),
     .clk             (clk),
     .rst_n           (core_rst_n),
     .core_config     (core_config),
     .core_generation (core_generation),
     .core_valid      (config_valid),
     .core_restart    (config_restart),
-    .core_clear      (counter_clear)
+    .core_clear      (counter_clear),
+    .apb_running     (apb_running)
   );
 
   // PASS STREAMS
@@ -417,6 +419,7 @@ module muscari_fec
     .test_mode           (test_mode),
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .apb_running         (apb_running),
     .core_generation     (core_generation),
     .core_status         ({~config_valid, core_status, bit_error_count, pass_counts}),
     .pclk                (pclk),

@@ -153,6 +153,11 @@ scheme = "qualified"
 from = ["u_config_cdc.held_config", "u_config_cdc.held_restart", "u_config_cdc.held_clear", "u_config_cdc.sent_generation"]
 reason = "the configuration bus is held from request until acknowledge and loaded in the core on the synchronized request"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.sender_running"]
+reason = "a level that is low while the APB side is in reset, through a two-flop synchronizer (fec_sync_bit); while the core sees it low it loads nothing, holds its acknowledge high and clears its generation"
+
 # STATUS HANDSHAKE, CLK TO PCLK
 [[crossing]]
 scheme = "synchroniser"
