@@ -78,16 +78,16 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=acquisition +cases=acq_r12_m5,acq_r12_m2 +shifted=workload",
-      "+test=acquisition +cases=acq_r23_m1,acq_r34_m4,acq_r56_m5,acq_r78_m3",
-      "+test=acquisition +cases=acq_dss67,dss_offset554,dss_phi2,dss_phi3,dss_phi4,dss_phi5 +search_order",
-      "+test=multipass +cases=pinning_gain +idle=10",
-      "+test=multipass +cases=dss_pinning,erasure_r34",
+      "+test=acquisition +cases=acq_r12_m5,acq_r12_m2,search_r78 +shifted=workload",
+      "+test=acquisition +cases=acq_r23_m1,acq_r34_m4,acq_r56_m5,acq_r78_m3,search_r23,search_r34,search_r56",
+      "+test=acquisition +cases=acq_dss67,dss_offset554,dss_phi2,dss_phi3,dss_phi4,dss_phi5,search_dss67 +search_order",
+      "+test=multipass +cases=pinning_gain,erasure_s1_dvbs,erasure_s1_dss +idle=10",
+      "+test=multipass +cases=dss_pinning,erasure_r34,erasure_r4_dvbs,erasure_r4_dss",
       "+test=group_sync",
       "+test=config_change +part=1",
       "+test=config_change +part=2",
       "+test=resets",
-      "+test=reset_sweep",
+      "+test=reset_sweep +crossing",
       "+test=registers"
     ]
   },

@@ -419,6 +419,20 @@ def case_list():
                           f"sync byte 0x{sync:02X}; the lock takes superframe phase {phase}.",
                           DSS, 5, phase, 4 if phase % 2 else 1, seed=110 + phase, es_n0=8.0, passes=1,
                           packets=2, start_byte=start, dss_sync=sync))
+    searches = (
+        ("search_r23", DVBS, 1, 1, 1, 303, 6.5, -400, "Eight 1/2 and five 2/3 hypotheses fail the node test."),
+        ("search_r34", DVBS, 2, 0, 1, 313, 7.5, -900, "Twenty 1/2 and 2/3 hypotheses and 3/4 phase 0 "
+                                                       "mapping 0 fail the node test."),
+        ("search_r56", DVBS, 3, 0, 1, 322, 8.5, -100, "Thirty-six 1/2 to 3/4 hypotheses and 5/6 phase 0 "
+                                                       "mapping 0 fail the node test."),
+        ("search_r78", DVBS, 4, 0, 1, 345, 9.5, -100, "Every 1/2 to 5/6 hypothesis (60) and 7/8 phase 0 "
+                                                      "mapping 0 fail the node test."),
+        ("search_dss67", DSS, 5, 1, 1, 208, 9.0, -100, "Five 6/7 hypotheses fail the node test."),
+    )
+    for name, std, rate, phase, mapping, seed, es_n0, start, note in searches:
+        case = search_case(name, std, rate, phase, mapping, seed, es_n0, start)
+        case.purpose += " " + note
+        cases.append(case)
     cases.append(Case("pinning_gain", "Rate 1/2 with three passes at a noise level where pass 1 "
                       "leaves codewords uncorrectable and the pinned passes correct them.",
                       DVBS, 0, 0, 0, seed=130, es_n0=1.8, passes=3, packets=16, start_byte=-20))

@@ -145,6 +145,13 @@ module muscari_fec_tb;
     .stream_index (stream_index)
   );
 
+  // The pin monitor reaches inside the design, so it is built only where PIN_MONITOR is defined.
+`ifdef PIN_MONITOR
+  tb_pin_monitor u_pins (
+    .clk (clk)
+  );
+`endif
+
   // CLOCKS
   real period_ns;
 
@@ -177,6 +184,8 @@ module muscari_fec_tb;
   bit model_counts_known;
   int model_bit_errors;
   int model_superframe;   // superframe phase the model locks to
+  int model_last_start;   // first symbol of the model's last hypothesis
+  int model_steps_before; // steps the model spends on the hypotheses before it
 
   logic [31:0] config_written;
   logic [31:0] hypothesis_written;
@@ -188,7 +197,11 @@ module muscari_fec_tb;
   endfunction
 
   function automatic int total_errors();
+`ifdef PIN_MONITOR
+    return errors + u_apb.errors + u_source.errors + u_board.errors + u_pins.errors;
+`else
     return errors + u_apb.errors + u_source.errors + u_board.errors;
+`endif
   endfunction
 
   function automatic void report_group(input string group, input int errors_before, input string details);
@@ -451,6 +464,8 @@ module muscari_fec_tb;
     int code;
     int pass;
     int values [0:3];
+    int restarts;
+    int first_symbol;
     base = {"tests/cases/", name};
     case_name = name;
     for (int word = 0; word < CFG_WORDS; word++) begin
@@ -469,6 +484,8 @@ module muscari_fec_tb;
     model_counts_known = 1'b0;
     model_bit_errors = -1;
     model_superframe = -1;
+    model_last_start = -1;
+    model_steps_before = -1;
     while (!$feof(handle)) begin
       code = $fgets(line, handle);
       if (code > 0 && $sscanf(line, "// pass %d: %d codewords counted, %d corrected, %d uncorrectable, %d bytes",
@@ -484,6 +501,13 @@ module muscari_fec_tb;
       if (code > 0 && $sscanf(line, "// model found rate code %d, phase %d, mapping %d, superframe phase %d",
                               values[0], values[1], values[2], values[3]) == 4) begin
         model_superframe = values[3];
+      end
+      if (code > 0 && $sscanf(line, "// model found rate code %d, phase %d, mapping %d, superframe phase %d, after %d restart(s); the last hypothesis starts at symbol %d",
+                              values[0], values[1], values[2], values[3], restarts, first_symbol) == 6) begin
+        model_last_start = first_symbol;
+      end
+      if (code > 0 && $sscanf(line, "// lock after %d steps (%d before the last restart)", values[0], values[1]) == 2) begin
+        model_steps_before = values[1];
       end
     end
     $fclose(handle);
@@ -599,10 +623,19 @@ module muscari_fec_tb;
     repeat (4000) @(negedge clk);
   endtask
 
+  // A search may try other rates first, so only the symbols of the model's last hypothesis are
+  // counted at the locked rate, after the model's steps before it.
+  function automatic longint lock_step_seen();
+    if (model_last_start >= 0 && model_steps_before >= 0) begin
+      return model_steps_before + steps_of(lock_taken - model_last_start);
+    end
+    return steps_of(lock_taken);
+  endfunction
+
   // Lock in steps from the stream start, against the model's lock step.
   task automatic check_lock_step(input string what);
     longint steps;
-    steps = steps_of(lock_taken);
+    steps = lock_step_seen();
     if (cfg[CFG_LOCK_STEP] == NOT_RUN) begin
       $display("NOTE %s: lock seen at step %0d, the model gives no lock step", what, steps);
       return;
@@ -663,7 +696,7 @@ module muscari_fec_tb;
                  $sformatf("%s %s superframe phase %0d, lock seen at step %0d (model %0d), packets %0d to %0d, %0d with ts_error, %0d cut",
                            search ? "search found" : "fixed",
                            hypothesis_text(lock_status[6:4], lock_status[10:8], lock_status[14:12]), lock_status[18:16],
-                           steps_of(lock_taken), int'(cfg[CFG_LOCK_STEP]), u_board.first_number, u_board.last_number,
+                           lock_step_seen(), int'(cfg[CFG_LOCK_STEP]), u_board.first_number, u_board.last_number,
                            u_board.error_packets, u_board.cut_packets));
   endtask
 
@@ -973,9 +1006,17 @@ module muscari_fec_tb;
     logic [31:0] value;
     int errors_at_start;
     int passes;
+`ifdef PIN_MONITOR
+    u_pins.load(name);
+`endif
     decode_case(name, 0, 0, idle);
     passes = active_passes(config_written);
     compare_stream(passes);
+`ifdef PIN_MONITOR
+    u_pins.check();
+`else
+    $display("NOTE pins %s: not compared, the bench is built without PIN_MONITOR", name);
+`endif
     errors_at_start = total_errors();
     read_counters(counters, bit_errors);
     if (cfg[CFG_UNCORRECTABLE] != NOT_RUN && cfg[CFG_UNCORRECTABLE] > cfg[CFG_UNCORRECTABLE + passes - 1]) begin
@@ -1424,6 +1465,990 @@ module muscari_fec_tb;
     report_group("minimum resets from random states", errors_at_start, "12 scenarios");
   endtask
 
+  // RESETS ACROSS THE CROSSINGS
+  // The bench reaches nothing inside the design, so the two transfers are found at the ports. A
+  // configuration transfer starts with the write that completes on the APB. A status transfer starts
+  // when the one before it is taken, which shows as the change of STATUS after a restarting write; a
+  // back-to-back read finds that change to within 2 pclk cycles.
+  localparam logic [31:0] STATUS_FIELDS    = 32'h0007_7771;
+  localparam logic [11:0] REG_UNMAPPED     = 12'h100;
+  localparam int          WATCHED_COUNTERS = 5;
+  localparam int          CORE_MINIMUM     = 4;
+  localparam int          APB_MINIMUM      = 4;
+  localparam int          SUPERFRAME_STEPS = 7008;   // DSS, the shorter superframe
+  localparam real         CORE_ARRIVAL_NS  = 240.0;  // register values at the core after rst_n
+  localparam real         APB_ARRIVAL_NS   = 200.0;  // reset values at the core after presetn
+  localparam int          LATE_WAITS       = 2;      // setup at edge 1, apb_ready low at edges 2 and 3
+  localparam int          HELD_CODEWORDS   = 12;
+
+  string       scenario;
+  int          scenario_misses;
+  logic [31:0] node_written;
+  logic [31:0] enable_written;
+  logic [31:0] hypotheses [0:3];
+  int          hypothesis_turn;
+
+  // What STATUS may show
+  bit          status_zero_allowed;
+  bit          status_kept_valid;
+  logic [31:0] status_kept;            // last value before a core reset, shown until the transfer ends
+  logic [31:0] status_last;
+  bit          status_lock_possible;
+  realtime     status_lock_after;
+  bit          status_unlocked_seen;
+  bit          status_locked_seen;
+
+  // What the counters may show
+  logic [31:0] count_held [0:WATCHED_COUNTERS-1];
+  logic [31:0] count_old  [0:WATCHED_COUNTERS-1];
+
+  // Transfer lengths seen at the ports
+  int          config_pclk;
+  int          config_clk;
+  int          status_pclk;
+  int          status_clk;
+  int          ready_worst;
+  int          ready_cycles;         // from the last release to sym_ready, -1 while it stays low
+  int          arrival_first;
+  int          arrival_last;
+
+  bit          watch_on;
+  bit          watch_busy;
+  int          watch_turn;
+  int          status_reads;
+  bit          irq_quiet;
+  bit          ts_quiet;
+  bit          irq_reported;
+  bit          ts_reported;
+
+  always @(negedge pclk) begin
+    if (irq_quiet && presetn === 1'b1 && irq !== 1'b0) begin
+      if (!irq_reported) begin
+        fail($sformatf("%s: irq is %b, where no interrupt cause can be set", scenario, irq));
+      end
+      irq_reported = 1'b1;
+    end else begin
+      irq_reported = 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (ts_quiet && {ts_valid, ts_start, ts_error} !== 3'b000) begin
+      if (!ts_reported) begin
+        fail($sformatf("%s: ts_valid %b, ts_start %b, ts_error %b before any codeword can leave", scenario,
+                       ts_valid, ts_start, ts_error));
+      end
+      ts_reported = 1'b1;
+    end else begin
+      ts_reported = 1'b0;
+    end
+  end
+
+  // Literals of unequal length in a conditional are padded as a vector, so pick between strings.
+  function automatic string choose(input bit choice, input string when_set, input string when_clear);
+    return choice ? when_set : when_clear;
+  endfunction
+
+  // RESET TABLE
+  // Edge n is the n-th rising pclk edge after the (later) reset pin rises, and a read belongs to the
+  // edge that samples its setup phase. table_kind is the kind of the last reset while no register
+  // has been written since, else -1.
+  longint pclk_edges;
+  longint setup_edge;
+  longint rise_edge;
+  int     table_kind;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (apb_sel === 1'b1 && apb_enable === 1'b0) begin
+      setup_edge = pclk_edges;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (ts_quiet && rst_n !== 1'b1 && ts_data !== 8'h00) begin
+      if (!ts_reported) begin
+        fail($sformatf("%s: ts_data %02h while rst_n is low", scenario, ts_data));
+      end
+      ts_reported = 1'b1;
+    end
+  end
+
+  function automatic void reset_fell(input int kind);
+    table_kind = kind;
+    rise_edge = pclk_edges + 1000;
+  endfunction
+
+  function automatic int read_edge();
+    return int'(setup_edge - rise_edge);
+  endfunction
+
+  function automatic string kind_name(input int kind);
+    return choose(kind == 0, "core", choose(kind == 1, "APB", "both"));
+  endfunction
+
+  function automatic logic [11:0] watched_register(input int index);
+    return (index < 4) ? pass_register(1, index) : REG_BIT_ERRORS;
+  endfunction
+
+  function automatic int period_of(input int rate_code);
+    int periods [8] = '{2, 3, 4, 6, 8, 7, 2, 2};
+    return periods[rate_code];
+  endfunction
+
+  // Hypotheses of the default search: enabled rates of the standard, every phase, mappings 0, 1, 4, 5
+  function automatic bit searched(input logic [31:0] value, input logic [31:0] config_value);
+    int rate;
+    rate = value[6:4];
+    if (config_value[0] ? !(rate == 5 || rate == 0 || rate == 1) : rate > 4) begin
+      return 1'b0;
+    end
+    return config_value[8 + rate] && value[10:8] < period_of(rate) && value[13] == 1'b0;
+  endfunction
+
+  function automatic string status_text(input logic [31:0] value);
+    return $sformatf("%s %s superframe %0d", choose(value[0], "locked", "unlocked"),
+                     hypothesis_text(value[6:4], value[10:8], value[14:12]), value[18:16]);
+  endfunction
+
+  function automatic void scenario_fail(input string text);
+    if (scenario_misses == 0) begin
+      fail(text);
+    end else begin
+      errors++;
+    end
+    scenario_misses++;
+  endfunction
+
+  // A STATUS value is one the core held under the configuration in the registers. The last value
+  // before a core reset may stay until the transfer after it ends, and zero only follows a restarting
+  // write or an APB reset.
+  function automatic void check_status(input logic [31:0] value);
+    logic [31:0] fields;
+    bit legal;
+    fields = value & STATUS_FIELDS;
+    status_reads++;
+    if ((value & ~(STATUS_FIELDS | 32'h2)) != 0) begin
+      scenario_fail($sformatf("%s: STATUS %08h sets reserved bits", scenario, value));
+    end
+    status_last = fields;
+    check_status_table(value);
+    if (status_kept_valid && fields == status_kept) begin
+      return;
+    end
+    status_kept_valid = 1'b0;
+    if (fields == 0) begin
+      legal = status_zero_allowed || (!hypothesis_written[0] && searched(fields, config_written));
+    end else if (fields[0]) begin
+      legal = status_lock_possible && $realtime >= status_lock_after && hypothesis_written[0]
+            && fields[14:4] == hypothesis_written[14:4] && fields[18:16] < (config_written[0] ? 6 : 8);
+    end else if (hypothesis_written[0]) begin
+      legal = fields[18:16] == 0 && fields[14:4] == hypothesis_written[14:4];
+    end else begin
+      legal = fields[18:16] == 0 && searched(fields, config_written);
+    end
+    if (!legal) begin
+      scenario_fail($sformatf("%s: STATUS reads %s (%08h), registers hold %s%s", scenario, status_text(value), value,
+                              choose(hypothesis_written[0], "fixed ", "search, "),
+                              hypothesis_written[0] ? hypothesis_text(hypothesis_written[6:4], hypothesis_written[10:8],
+                                                                      hypothesis_written[14:12]) : "no fixed hypothesis"));
+      return;
+    end
+    if (fields != 0 && hypothesis_written[0]) begin
+      status_zero_allowed = 1'b0;
+    end
+    if (fields[0]) begin
+      status_locked_seen = 1'b1;
+    end else begin
+      status_unlocked_seen = 1'b1;
+    end
+  endfunction
+
+  function automatic void check_status_table(input logic [31:0] value);
+    int edge_number;
+    string wrong;
+    edge_number = read_edge();
+    wrong = "";
+    case (table_kind)
+      0: begin
+        if (edge_number <= 11 && status_kept_valid && value[0] != status_kept[0]) wrong = "another lock than before";
+        if (edge_number >= 25 && value[0]) wrong = "lock after the snapshot taken after the reset";
+        if (edge_number >= 18 && value[1]) wrong = "pending";
+      end
+      1: begin
+        if (edge_number <= 13 && (value & STATUS_FIELDS) != 0) wrong = "fields before a snapshot can arrive";
+        if (edge_number <= 4 && !value[1]) wrong = "not pending";
+        if (edge_number >= 17 && value[1]) wrong = "pending";
+      end
+      2: begin
+        if (edge_number <= 11 && (value & STATUS_FIELDS) != 0) wrong = "fields before a snapshot can arrive";
+        if (edge_number <= 4 && !value[1]) wrong = "not pending";
+        if (edge_number >= 24 && value[1]) wrong = "pending";
+      end
+      default: ;
+    endcase
+    if (wrong != "") begin
+      scenario_fail($sformatf("%s: STATUS %08h at edge %0d shows %s", scenario, value, edge_number, wrong));
+    end
+  endfunction
+
+  function automatic void check_count_table(input int index, input logic [31:0] value);
+    int edge_number;
+    logic [31:0] expected;
+    bit known;
+    edge_number = read_edge();
+    known = 1'b1;
+    case (table_kind)
+      0: begin
+        if (edge_number <= 11) expected = count_old[index];
+        else if (edge_number >= 25) expected = 0;
+        else known = 1'b0;
+      end
+      1: begin
+        if (edge_number <= 13) expected = 0;
+        else if (edge_number >= 22) expected = count_held[index];
+        else known = 1'b0;
+      end
+      2: expected = 0;
+      default: known = 1'b0;
+    endcase
+    if (known && value != expected) begin
+      scenario_fail($sformatf("%s: %03h reads %0d at edge %0d, the reset table gives %0d", scenario,
+                              watched_register(index), value, edge_number, expected));
+    end
+  endfunction
+
+  function automatic void check_count(input int index, input logic [31:0] value);
+    check_count_table(index, value);
+    if (value == count_held[index]) begin
+      count_old[index] = count_held[index];
+    end else if (value != count_old[index]) begin
+      scenario_fail($sformatf("%s: %03h reads %0d (%08h), the core holds %0d and the register showed %0d", scenario,
+                              watched_register(index), value, value, count_held[index], count_old[index]));
+    end
+  endfunction
+
+  // EVENTS
+  function automatic void restart_written();
+    status_zero_allowed = 1'b1;
+    status_kept_valid = 1'b0;
+    status_unlocked_seen = 1'b0;
+    status_locked_seen = 1'b0;
+    status_lock_after = $realtime + SUPERFRAME_STEPS * period_ns;
+  endfunction
+
+  function automatic void core_reset_taken();
+    status_kept = status_last;
+    status_kept_valid = 1'b1;
+    status_unlocked_seen = 1'b0;
+    status_locked_seen = 1'b0;
+    status_lock_after = $realtime + SUPERFRAME_STEPS * period_ns;
+    for (int index = 0; index < WATCHED_COUNTERS; index++) begin
+      count_old[index] = count_held[index];
+      count_held[index] = 0;
+    end
+    counters_moved();
+  endfunction
+
+  function automatic void apb_reset_taken();
+    config_written = config_reset();
+    hypothesis_written = 32'h0;
+    thresholds_written = THRESHOLDS_RESET;
+    node_written = NODE_RESET;
+    enable_written = 32'h0;
+    restart_written();
+    for (int index = 0; index < WATCHED_COUNTERS; index++) begin
+      count_old[index] = 0;
+    end
+  endfunction
+
+  task automatic crossing_write(input logic [11:0] addr, input logic [31:0] value);
+    restarting_write(addr, value);
+    restart_written();
+  endtask
+
+  function automatic logic [31:0] next_hypothesis();
+    hypothesis_turn = (hypothesis_turn + 1) % 4;
+    return hypotheses[hypothesis_turn];
+  endfunction
+
+  // A fixed hypothesis that no default search reaches and that does not fit the stream
+  function automatic logic [31:0] random_hypothesis();
+    int rate;
+    rate = 1 + $urandom_range(3);
+    return make_hypothesis(1'b1, rate, $urandom_range(period_of(rate) - 1), 2 + $urandom_range(1) + 4 * $urandom_range(1));
+  endfunction
+
+  // STATUS AND COUNTER WATCH
+  task automatic watch_loop();
+    logic [31:0] value;
+    watch_busy = 1'b1;
+    while (watch_on) begin
+      u_apb.read(REG_STATUS, value);
+      check_status(value);
+      if (!watch_on) begin
+        break;
+      end
+      u_apb.read(watched_register(watch_turn), value);
+      check_count(watch_turn, value);
+      watch_turn = (watch_turn + 1) % WATCHED_COUNTERS;
+    end
+    watch_busy = 1'b0;
+  endtask
+
+  task automatic watch_start();
+    watch_on = 1'b1;
+    fork
+      watch_loop();
+    join_none
+    #0;
+  endtask
+
+  task automatic watch_stop();
+    watch_on = 1'b0;
+    while (watch_busy) begin
+      @(negedge pclk);
+    end
+  endtask
+
+  // Reads STATUS back to back until the hypothesis just written shows.
+  task automatic wait_arrival(input int limit, output int cycles);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    cycles = -1;
+    while ($realtime - start < limit * PCLK_PERIOD) begin
+      u_apb.read(REG_STATUS, value);
+      check_status(value);
+      if ((value & STATUS_FIELDS) != 0 && value[14:4] == hypothesis_written[14:4]) begin
+        cycles = int'(($realtime - start) / PCLK_PERIOD);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_not_pending(input int limit, output int cycles);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    cycles = -1;
+    while ($realtime - start < limit * PCLK_PERIOD) begin
+      u_apb.read(REG_STATUS, value);
+      check_status(value);
+      if (!value[1]) begin
+        cycles = int'(($realtime - start) / PCLK_PERIOD);
+        return;
+      end
+    end
+  endtask
+
+  // Clock cycles from a release until sym_ready rises
+  task automatic time_ready(input realtime limit);
+    realtime start;
+    int cycles;
+    start = $realtime;
+    cycles = 0;
+    ready_cycles = -1;
+    while (sym_ready !== 1'b1 && $realtime - start < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (sym_ready === 1'b1) begin
+      ready_cycles = cycles;
+    end
+  endtask
+
+  // TRANSFER LENGTHS
+  task automatic measure_transfers();
+    int cycles;
+    config_pclk = 0;
+    arrival_first = 1000;
+    arrival_last = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      repeat ($urandom_range(7)) @(negedge clk);
+      crossing_write(REG_HYPOTHESIS, next_hypothesis());
+      wait_not_pending(200, cycles);
+      if (cycles < 0) begin
+        fail("transfer length: STATUS stays pending");
+        continue;
+      end
+      config_pclk = (cycles > config_pclk) ? cycles : config_pclk;
+      wait_arrival(200, cycles);
+      if (cycles < 0) begin
+        fail("transfer length: no snapshot arrives after a write");
+        continue;
+      end
+      arrival_first = (cycles < arrival_first) ? cycles : arrival_first;
+      arrival_last = (cycles > arrival_last) ? cycles : arrival_last;
+    end
+    config_pclk += 2;
+    config_clk = int'($ceil(config_pclk * PCLK_PERIOD / period_ns));
+    status_pclk = 2 * config_pclk;
+    status_clk = 2 * config_clk;
+  endtask
+
+  // ONE SCENARIO
+  // kind 0 resets the core, 1 the APB side and 2 both. origin 0 counts the offset from a restarting
+  // write, 1 from the snapshot arrival after it. access picks the first APB transfer after presetn:
+  // 0 reads CONFIG with its setup at edge 1, 1 writes HYPOTHESIS at edge 1, 2 reads STATUS at edge 3.
+  task automatic crossing_scenario(input int kind, input int origin, input int offset, input int access,
+                                   input int core_cycles, input int apb_cycles, input logic [31:0] origin_value,
+                                   input string group);
+    logic [31:0] value;
+    logic [31:0] first_value;
+    bit slverr;
+    bit ready_early;
+    int cycles;
+    realtime released;
+    scenario = $sformatf("%s: %s reset %0d %s cycles after %s", group, kind_name(kind), offset,
+                         choose(kind == 1, "pclk", "clk"), choose(origin, "a snapshot arrival", "a restarting write"));
+    scenario_misses = 0;
+    ready_cycles = 0;
+    released = $realtime;
+
+    // ORIGIN
+    crossing_write(REG_HYPOTHESIS, origin_value);
+    if (origin == 1) begin
+      wait_arrival(4 * status_pclk + 40, cycles);
+      if (cycles < 0) begin
+        scenario_fail($sformatf("%s: no snapshot arrives after the write", scenario));
+      end
+    end
+
+    // RESET
+    if (kind == 0) begin
+      watch_start();
+      repeat (offset) @(negedge clk);
+      fork
+        pulse_core_reset(core_cycles);
+        begin
+          @(negedge rst_n);
+          reset_fell(0);
+          core_reset_taken();
+        end
+      join
+      released = $realtime;
+      rise_edge = pclk_edges;
+      fork
+        time_ready(CORE_ARRIVAL_NS + 2 * period_ns);
+      join_none
+    end else begin
+      if (kind == 1) begin
+        repeat (offset) @(negedge pclk);
+      end else begin
+        repeat (offset) @(negedge clk);
+      end
+      u_apb.zero_wait = 1'b0;
+      fork
+        begin
+          if (kind == 1) begin
+            pulse_apb_reset(apb_cycles);
+          end else begin
+            pulse_both_resets(core_cycles, apb_cycles);
+          end
+        end
+        begin
+          @(negedge presetn);
+          ready_early = 1'b0;
+          while (presetn !== 1'b1) begin
+            @(negedge clk);
+            ready_early |= (kind == 2 && sym_ready !== 1'b0);
+          end
+          if (ready_early) begin
+            scenario_fail($sformatf("%s: sym_ready is high before presetn ends", scenario));
+          end
+          released = $realtime;
+          if (kind == 2) begin
+            fork
+              time_ready(APB_ARRIVAL_NS + 2 * period_ns);
+            join_none
+          end
+        end
+        begin
+          @(posedge presetn);
+          rise_edge = pclk_edges;
+        end
+        begin
+          @(negedge presetn);
+          reset_fell(kind);
+          if (kind == 2) begin
+            core_reset_taken();
+          end
+          apb_reset_taken();
+          repeat (apb_cycles - 1 + ((access == 2) ? 2 : 0)) @(negedge pclk);
+          if (access == 1) begin
+            first_value = random_hypothesis();
+            u_apb.transfer(1'b1, REG_HYPOTHESIS, first_value, 4'hF, value, slverr);
+            hypothesis_written = first_value;
+            restart_written();
+            table_kind = -1;
+          end else if (access == 2) begin
+            u_apb.transfer(1'b0, REG_STATUS, '0, 4'h0, value, slverr);
+            if (value !== 32'h0000_0002) begin
+              scenario_fail($sformatf("%s: STATUS reads %08h at edge 3", scenario, value));
+            end
+          end else begin
+            u_apb.transfer(1'b0, REG_CONFIG, '0, 4'h0, value, slverr);
+            if ((value & CONFIG_MASK) !== config_reset()) begin
+              scenario_fail($sformatf("%s: the first read after presetn gives CONFIG %08h", scenario, value));
+            end
+          end
+          if (slverr || u_apb.last_wait != ((access == 2) ? 0 : LATE_WAITS)) begin
+            scenario_fail($sformatf("%s: the first %s after presetn took %0d wait states, apb_slverr %b", scenario,
+                                    choose(access, "write", "read"), u_apb.last_wait, slverr));
+          end
+        end
+      join
+      u_apb.zero_wait = 1'b1;
+      watch_start();
+    end
+
+    // THE TRANSFER THAT FOLLOWS
+    // The watch runs past edge 24, where the reset table has settled.
+    repeat (status_pclk + 8) @(negedge pclk);
+    watch_stop();
+    if (kind != 1) begin
+      while ($realtime - released < CORE_ARRIVAL_NS + 4 * period_ns) begin
+        @(negedge clk);
+      end
+      if (ready_cycles < 0) begin
+        scenario_fail($sformatf("%s: sym_ready still low %0.0f ns after the release", scenario,
+                                (kind == 0) ? CORE_ARRIVAL_NS : APB_ARRIVAL_NS));
+      end else if (ready_cycles > ready_worst) begin
+        ready_worst = ready_cycles;
+      end
+    end
+    crossing_later();
+  endtask
+
+  // A later write is applied, the snapshots after it arrive, and every register reads as it should.
+  task automatic crossing_later();
+    logic [31:0] value;
+    bit slverr;
+    bit probe_write;
+    int cycles;
+    table_kind = -1;
+    if (enable_written != 32'h3 && irq_quiet) begin
+      u_apb.write(REG_IRQ_ENABLE, 32'h3);
+      enable_written = 32'h3;
+    end
+    crossing_write(REG_HYPOTHESIS, next_hypothesis());
+    wait_not_pending(4 * config_pclk + 40, cycles);
+    if (cycles < 0) begin
+      scenario_fail($sformatf("%s: the write after the reset is never acknowledged", scenario));
+    end
+    wait_arrival(4 * status_pclk + 40, cycles);
+    if (cycles < 0) begin
+      scenario_fail($sformatf("%s: no snapshot of the write after the reset arrives", scenario));
+    end
+    u_apb.expect_read(REG_CONFIG, config_written, CONFIG_MASK, scenario);
+    u_apb.expect_read(REG_HYPOTHESIS, hypothesis_written, HYPOTHESIS_MASK, scenario);
+    u_apb.expect_read(REG_THRESHOLDS, thresholds_written, 32'hFFFF, scenario);
+    u_apb.expect_read(REG_NODE_THRESHOLD, node_written, 32'hFFFF, scenario);
+    u_apb.expect_read(REG_IRQ_ENABLE, enable_written, 32'h3, scenario);
+    if (irq_quiet) begin
+      u_apb.expect_read(REG_IRQ_STATUS, 32'h0, 32'h3, scenario);
+    end
+    for (int index = 0; index < WATCHED_COUNTERS; index++) begin
+      u_apb.read(watched_register(index), value);
+      if (value != count_held[index]) begin
+        scenario_fail($sformatf("%s: %03h settles at %0d, the core holds %0d", scenario, watched_register(index),
+                                value, count_held[index]));
+      end
+      count_old[index] = count_held[index];
+    end
+    probe_write = 1'($urandom);
+    if (probe_write) begin
+      u_apb.transfer(1'b1, REG_ID, $urandom, 4'hF, value, slverr);
+      u_apb.expect_read(REG_ID, 32'h4D46_0300 | num_passes, 32'hFFFF_FFFF, scenario);
+    end else begin
+      u_apb.transfer(1'b0, REG_UNMAPPED, '0, 4'h0, value, slverr);
+    end
+    if (!slverr || (!probe_write && value != 0)) begin
+      scenario_fail($sformatf("%s: %s gives apb_slverr %b and data %08h", scenario,
+                              choose(probe_write, "a write to ID", "an unmapped read"), slverr, value));
+    end
+    if (scenario_misses > 1) begin
+      $display("ERROR %0.1f ns: %s: %0d more misses in this scenario", $realtime, scenario, scenario_misses - 1);
+    end
+  endtask
+
+  // LOCK RESTARTING
+  // The core locks on the stream's own hypothesis, a reset lands at a random cycle, and the lock must
+  // drop and come back under the same hypothesis. No lock can be shown within one superframe of the
+  // restart.
+  task automatic wait_status_lock(input longint limit, output bit locked);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    locked = 1'b0;
+    while (cycle - start < limit) begin
+      repeat (8) @(negedge pclk);
+      u_apb.read(REG_STATUS, value);
+      check_status(value);
+      if (value[0]) begin
+        locked = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic lock_scenario(input int kind, input logic [31:0] lock_config, input logic [31:0] lock_hypothesis,
+                               input logic [31:0] lock_thresholds, input string group);
+    logic [31:0] value;
+    logic [31:0] enable;
+    bit locked;
+    bit slverr;
+    longint limit;
+    scenario = $sformatf("%s: %s reset", group, kind_name(kind));
+    scenario_misses = 0;
+    limit = 4 * SUPERFRAME_STEPS + 20_000;
+    if (!status_locked_seen) begin
+      wait_status_lock(limit, locked);
+      if (!locked) begin
+        scenario_fail($sformatf("%s: no lock before the reset", scenario));
+        return;
+      end
+    end
+    enable = 1 + $urandom_range(2);
+    u_apb.write(REG_IRQ_ENABLE, enable);
+    enable_written = enable;
+    u_apb.write(REG_IRQ_STATUS, 32'h3);
+    repeat ($urandom_range(40)) @(negedge clk);
+
+    if (kind == 0) begin
+      watch_start();
+      fork
+        pulse_core_reset(CORE_MINIMUM);
+        begin
+          @(negedge rst_n);
+          reset_fell(0);
+          core_reset_taken();
+          u_source.jump(0);
+        end
+      join
+      rise_edge = pclk_edges;
+      repeat (status_pclk + 8) @(negedge pclk);
+      watch_stop();
+      table_kind = -1;
+    end else begin
+      u_apb.zero_wait = 1'b0;
+      fork
+        begin
+          if (kind == 1) begin
+            pulse_apb_reset(APB_MINIMUM);
+          end else begin
+            pulse_both_resets(CORE_MINIMUM, APB_MINIMUM);
+          end
+        end
+        begin
+          @(negedge presetn);
+          u_source.running = 1'b0;
+          if (kind == 2) begin
+            core_reset_taken();
+          end
+          apb_reset_taken();
+          repeat (APB_MINIMUM - 1) @(negedge pclk);
+          u_apb.transfer(1'b1, REG_HYPOTHESIS, lock_hypothesis, 4'hF, value, slverr);
+          hypothesis_written = lock_hypothesis;
+          restart_written();
+          table_kind = -1;
+          if (slverr || u_apb.last_wait != LATE_WAITS) begin
+            scenario_fail($sformatf("%s: the first write after presetn took %0d wait states, apb_slverr %b", scenario,
+                                    u_apb.last_wait, slverr));
+          end
+        end
+      join
+      u_apb.zero_wait = 1'b1;
+      u_apb.write(REG_THRESHOLDS, lock_thresholds);
+      thresholds_written = lock_thresholds;
+      crossing_write(REG_CONFIG, lock_config);
+      u_apb.write(REG_IRQ_ENABLE, enable);
+      enable_written = enable;
+      wait_acknowledged(scenario);
+      u_source.start(0);
+    end
+
+    // THE LOCK COMES BACK
+    wait_status_lock(limit, locked);
+    if (!locked) begin
+      scenario_fail($sformatf("%s: no lock within %0d cycles of the reset", scenario, limit));
+    end else if (!status_unlocked_seen) begin
+      scenario_fail($sformatf("%s: STATUS never showed the lock dropped", scenario));
+    end
+    u_apb.read(REG_IRQ_STATUS, value);
+    repeat (2) @(negedge pclk);
+    if (value[0] !== 1'b1 || irq !== |(value[1:0] & enable[1:0])) begin
+      scenario_fail($sformatf("%s: IRQ_STATUS %0b and irq %b after the lock came back, IRQ_ENABLE %0b", scenario,
+                              value[1:0], irq, enable[1:0]));
+    end
+    u_apb.write(REG_IRQ_STATUS, 32'h3);
+    repeat (2) @(negedge pclk);
+    if (irq !== 1'b0) begin
+      scenario_fail($sformatf("%s: irq stays high after IRQ_STATUS is cleared", scenario));
+    end
+    check_registers_hold(lock_config, lock_hypothesis, lock_thresholds, scenario);
+    if (scenario_misses > 1) begin
+      $display("ERROR %0.1f ns: %s: %0d more misses in this scenario", $realtime, scenario, scenario_misses - 1);
+    end
+  endtask
+
+  // SETUP
+  // The core decodes a noisy DSS case until pass 1 has counted a dozen codewords and then runs a
+  // hypothesis that does not fit, so that the counters hold values other than zero.
+  task automatic crossing_setup();
+    logic [31:0] first [0:WATCHED_COUNTERS-1];
+    logic [31:0] value;
+    longint start;
+    bit locked;
+    load_case("dss_pinning");
+    u_source.wrap = 1'b1;
+    u_source.idle_percent = 0;
+    u_source.running = 1'b0;
+    clear_counters();
+    apply_case_writes(0);
+    node_written = NODE_RESET;
+    for (int entry = 0; entry < 16 && case_writes[2 * entry] != NOT_RUN; entry++) begin
+      if (case_writes[2 * entry][11:0] == REG_NODE_THRESHOLD) begin
+        node_written = case_writes[2 * entry + 1];
+      end
+    end
+    enable_written = 32'h0;
+    u_source.start(0);
+    restart_written();
+    status_lock_possible = 1'b1;
+    wait_status_lock(4 * SUPERFRAME_STEPS + 20_000, locked);
+    if (!locked) begin
+      fail("setup: dss_pinning does not lock");
+    end
+    start = cycle;
+    value = 0;
+    while (value < HELD_CODEWORDS && cycle - start < 60_000) begin
+      repeat (64) @(negedge pclk);
+      u_apb.read(pass_register(1, 0), value);
+    end
+    if (value < HELD_CODEWORDS) begin
+      fail($sformatf("setup: pass 1 counts %0d codewords", value));
+    end
+
+    status_lock_possible = 1'b0;
+    u_source.idle_percent = 5;
+    crossing_write(REG_HYPOTHESIS, next_hypothesis());
+    repeat (400) @(negedge pclk);
+    for (int index = 0; index < WATCHED_COUNTERS; index++) begin
+      u_apb.read(watched_register(index), first[index]);
+    end
+    repeat (200) @(negedge pclk);
+    for (int index = 0; index < WATCHED_COUNTERS; index++) begin
+      u_apb.read(watched_register(index), count_held[index]);
+      count_old[index] = count_held[index];
+      if (count_held[index] != first[index]) begin
+        fail($sformatf("setup: %03h still counts after the restart", watched_register(index)));
+      end
+    end
+    $display("NOTE counters held: codewords %0d, corrected %0d, uncorrectable %0d, bytes %0d, bit errors %0d",
+             count_held[0], count_held[1], count_held[2], count_held[3], count_held[4]);
+  endtask
+
+  // COUNTER CLEAR IN FLIGHT
+  // presetn falls 11 ns or 71 ns after the access phase of a clear completes. The first never reaches
+  // the core and the second has, so the snapshot after the restart shows the totals or zero.
+  task automatic clear_then_apb_reset(input int offset, input bit cleared);
+    scenario = $sformatf("counter clear: APB reset %0d pclk cycles after it", offset);
+    scenario_misses = 0;
+    repeat (20) @(negedge pclk);
+    u_apb.write(REG_COUNTER_CLEAR, 32'h1);
+    repeat (offset) @(negedge pclk);
+    u_apb.zero_wait = 1'b0;
+    fork
+      pulse_apb_reset(APB_MINIMUM);
+      begin
+        @(negedge presetn);
+        reset_fell(1);
+        apb_reset_taken();
+        if (cleared) begin
+          for (int index = 0; index < WATCHED_COUNTERS; index++) begin
+            count_held[index] = 0;
+          end
+        end
+      end
+      begin
+        @(posedge presetn);
+        rise_edge = pclk_edges;
+      end
+    join
+    u_apb.zero_wait = 1'b1;
+    repeat (2) @(negedge pclk);
+    watch_start();
+    repeat (status_pclk + 8) @(negedge pclk);
+    watch_stop();
+    crossing_later();
+  endtask
+
+  // Each reset alone after 1 to 17 restarting writes, each acknowledged before the next one
+  task automatic writes_then_reset(input int kind, output int count);
+    int errors_at_start;
+    int cycles;
+    errors_at_start = total_errors();
+    count = 0;
+    for (int writes = 1; writes <= 17; writes++) begin
+      for (int write = 1; write < writes; write++) begin
+        crossing_write(REG_HYPOTHESIS, next_hypothesis());
+        wait_not_pending(4 * config_pclk + 40, cycles);
+      end
+      crossing_scenario(kind, 0, (kind == 1) ? $urandom_range(config_pclk) : $urandom_range(config_clk), writes % 3,
+                        CORE_MINIMUM, APB_MINIMUM, next_hypothesis(), $sformatf("%0d writes", writes));
+      count++;
+    end
+    report_group($sformatf("%s reset after 1 to 17 writes", kind_name(kind)), errors_at_start,
+                 $sformatf("%0d scenarios", count));
+  endtask
+
+  task automatic test_reset_crossing();
+    int errors_at_start;
+    int count;
+    int accesses [0:2];
+    logic [31:0] lock_config;
+    logic [31:0] lock_hypothesis;
+    logic [31:0] lock_thresholds;
+    hypotheses[0] = make_hypothesis(1'b1, 1, 2, 3);
+    hypotheses[1] = make_hypothesis(1'b1, 4, 5, 6);
+    hypotheses[2] = make_hypothesis(1'b1, 3, 4, 7);
+    hypotheses[3] = make_hypothesis(1'b1, 2, 1, 2);
+    hypothesis_turn = 0;
+    watch_on = 1'b0;
+    watch_busy = 1'b0;
+    watch_turn = 0;
+    status_reads = 0;
+    ready_worst = 0;
+    scenario = "setup";
+    scenario_misses = 0;
+    status_kept_valid = 1'b0;
+    status_last = 0;
+    status_lock_possible = 1'b0;
+    irq_quiet = 1'b0;
+    ts_quiet = 1'b1;
+    table_kind = -1;
+    rise_edge = 0;
+    poll_stop();
+
+    errors_at_start = total_errors();
+    crossing_setup();
+    lock_config = config_written;
+    lock_thresholds = thresholds_written;
+    lock_hypothesis = make_hypothesis(1'b1, cfg[CFG_RATE], cfg[CFG_PHASE], cfg[CFG_MAPPING]);
+    measure_transfers();
+    report_group("crossing setup", errors_at_start,
+                 $sformatf("counters held at %0d codewords, write to acknowledge within %0d pclk, then %0d to %0d pclk to the snapshot",
+                           count_held[0], config_pclk - 2, arrival_first, arrival_last));
+
+    u_apb.write(REG_IRQ_STATUS, 32'h3);
+    u_apb.write(REG_IRQ_ENABLE, 32'h3);
+    enable_written = 32'h3;
+    irq_quiet = 1'b1;
+    accesses = '{0, 0, 0};
+
+    // APB RESET ALONE, WHILE THE COUNTERS HOLD
+    for (int origin = 0; origin < 2; origin++) begin
+      errors_at_start = total_errors();
+      count = 0;
+      for (int offset = 0; offset <= (origin ? status_pclk : config_pclk); offset++) begin
+        crossing_scenario(1, origin, offset, count % 3, CORE_MINIMUM, APB_MINIMUM, next_hypothesis(),
+                          choose(origin, "status transfer", "configuration transfer"));
+        accesses[count % 3]++;
+        count++;
+      end
+      report_group($sformatf("APB reset over a %s transfer", choose(origin, "status", "configuration")), errors_at_start,
+                   $sformatf("%0d scenarios, pclk offsets 0 to %0d", count, origin ? status_pclk : config_pclk));
+    end
+    writes_then_reset(1, count);
+    errors_at_start = total_errors();
+    clear_then_apb_reset(0, 1'b0);
+    clear_then_apb_reset(3, 1'b1);
+    report_group("APB reset over a counter clear", errors_at_start, "2 scenarios, the totals kept and then cleared");
+
+    // CORE RESET ALONE
+    for (int origin = 0; origin < 2; origin++) begin
+      errors_at_start = total_errors();
+      count = 0;
+      for (int offset = 0; offset <= (origin ? status_clk : config_clk); offset++) begin
+        crossing_scenario(0, origin, offset, 0, CORE_MINIMUM, APB_MINIMUM, next_hypothesis(),
+                          choose(origin, "status transfer", "configuration transfer"));
+        count++;
+      end
+      report_group($sformatf("core reset over a %s transfer", choose(origin, "status", "configuration")), errors_at_start,
+                   $sformatf("%0d scenarios, clk offsets 0 to %0d, sym_ready back within %0d clk cycles", count,
+                             origin ? status_clk : config_clk, ready_worst));
+    end
+    writes_then_reset(0, count);
+
+    // BOTH RESETS
+    for (int origin = 0; origin < 2; origin++) begin
+      errors_at_start = total_errors();
+      count = 0;
+      for (int offset = 0; offset <= (origin ? status_clk : config_clk); offset++) begin
+        crossing_scenario(2, origin, offset, count % 3, CORE_MINIMUM, APB_MINIMUM, next_hypothesis(),
+                          choose(origin, "status transfer", "configuration transfer"));
+        accesses[count % 3]++;
+        count++;
+      end
+      report_group($sformatf("both resets over a %s transfer", choose(origin, "status", "configuration")), errors_at_start,
+                   $sformatf("%0d scenarios, clk offsets 0 to %0d", count, origin ? status_clk : config_clk));
+    end
+
+    // RANDOM START STATES
+    errors_at_start = total_errors();
+    count = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      int kind;
+      int origin;
+      int rate_mask;
+      logic [31:0] config_value;
+      kind = trial % 3;
+      origin = $urandom_range(1);
+      thresholds_written = make_thresholds(1 + $urandom_range(14), 1 + $urandom_range(14), 1 + $urandom_range(254));
+      node_written = 32'($urandom_range(16'hFFFF));
+      enable_written = 32'($urandom_range(3));
+      rate_mask = 1 + $urandom_range(6'h3E);
+      config_value = make_config(1'($urandom), 1'($urandom), 1 + $urandom_range(num_passes - 1), 6'(rate_mask),
+                                 8'($urandom));
+      u_apb.write(REG_THRESHOLDS, thresholds_written);
+      u_apb.write(REG_NODE_THRESHOLD, node_written);
+      u_apb.write(REG_IRQ_ENABLE, enable_written);
+      crossing_write(REG_CONFIG, config_value);
+      u_source.idle_percent = $urandom_range(20);
+      repeat ($urandom_range(400)) @(negedge clk);
+      crossing_scenario(kind, origin, (kind == 1) ? $urandom_range(origin ? status_pclk : config_pclk)
+                                                  : $urandom_range(origin ? status_clk : config_clk),
+                        $urandom_range(2), CORE_MINIMUM + $urandom_range(3), APB_MINIMUM + $urandom_range(3),
+                        random_hypothesis(), "random start");
+      count++;
+    end
+    u_source.idle_percent = 5;
+    report_group("minimum and longer resets from random states", errors_at_start, $sformatf("%0d scenarios", count));
+
+    // LOCK RESTARTING
+    errors_at_start = total_errors();
+    irq_quiet = 1'b0;
+    status_lock_possible = 1'b1;
+    u_apb.write(REG_THRESHOLDS, lock_thresholds);
+    thresholds_written = lock_thresholds;
+    u_source.running = 1'b0;
+    crossing_write(REG_CONFIG, lock_config);
+    crossing_write(REG_HYPOTHESIS, lock_hypothesis);
+    wait_acknowledged("lock restarting");
+    u_source.start(0);
+    for (int kind = 0; kind < 3; kind++) begin
+      lock_scenario(kind, lock_config, lock_hypothesis, lock_thresholds, "lock restarting");
+    end
+    report_group("lock restarting", errors_at_start,
+                 $sformatf("3 scenarios, the lock dropped and came back as %s",
+                           hypothesis_text(lock_hypothesis[6:4], lock_hypothesis[10:8], lock_hypothesis[14:12])));
+    ts_quiet = 1'b0;
+    $display("NOTE reset crossing: %0d STATUS reads checked, %0d CONFIG reads and %0d writes at edge 1, %0d STATUS reads at edge 3",
+             status_reads, accesses[0], accesses[1], accesses[2]);
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     int errors_at_start;
@@ -1798,7 +2823,13 @@ module muscari_fec_tb;
       "group_sync": test_group_sync();
       "config_change": test_config_change();
       "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
+      "reset_sweep": begin
+        test_reset_sweep();
+        if ($test$plusargs("crossing")) begin
+          test_reset_crossing();
+        end
+      end
+      "reset_crossing": test_reset_crossing();
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
