@@ -79,9 +79,12 @@ check-layout: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.def
 	exit $$status
 
 # SIGN-OFF
-# The whole run takes most of an hour; the timing groups alone serve between layouts.
+# The whole run takes most of an hour; the timing groups alone serve between layouts. SIGNOFF_FLAGS
+# passes --record on the run whose figures runs/signoff.csv is to keep.
+SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --out build/signoff/$(DESIGN) -j $(FLOW_THREADS)
+	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --out build/signoff/$(DESIGN) -j $(FLOW_THREADS) \
+	$(SIGNOFF_FLAGS)
 
 signoff-timing: $(BUILD)/6_final.def
 	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --only slack,electrical \

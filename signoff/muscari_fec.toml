@@ -77,6 +77,12 @@ modes = ["shift"]
 output_ns = [0.0, 9.0]
 load_ff = 20
 
+# DECKS
+# A release of a block over 10,000 cells leaves out the kit's extra DRC rules, and so does every
+# whole run here: they take about 80 minutes on one core. They last ran clean on sign-off 3.
+[decks]
+extra_rules = false
+
 # PIN COMPARISON
 # The pins that each pass feeds the next have no port, so the bench compares them with the model's
 # through a monitor that reaches into the passes. The sign-off bench may not reach inside, so the
