@@ -40,6 +40,11 @@ $(BUILD)/routed.png: $(BUILD)/6_final.def flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/6_final.def FLOW_IMAGE=$@ \
 	openroad -exit -no_init flow/route_picture.tcl > $(LOGS)/route_picture.log 2>&1 || { tail -20 $(LOGS)/route_picture.log; exit 1; }
 
+# The small picture at the head of the README.
+$(BUILD)/routed_small.png: $(BUILD)/6_final.def flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/6_final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=640 \
+	openroad -exit -no_init flow/route_picture.tcl > $(LOGS)/route_picture_small.log 2>&1 || { tail -20 $(LOGS)/route_picture_small.log; exit 1; }
+
 # LAYOUT CHECKS
 # Insertion delay at the slow corner after the tree and on the extracted final layout, clock slew in
 # every mode and corner, hold-buffer area, and the room that the ECO needs.

@@ -8,7 +8,11 @@ foreach lef [layout_lefs] {
 read_def $::env(FLOW_DEF)
 
 # Signal wires, with the clock tree drawn over them and the supply grid left out.
-save_image -width 1400 \
+set width 1400
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+    set width $::env(FLOW_IMAGE_WIDTH)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(FLOW_IMAGE)

@@ -84,3 +84,29 @@ extraction, wire length 5.40 m). The whole sign-off run on this layout is sign-o
 
 The floorplan check (checks/floorplan.py) passed all seven items on placement 8. Not judged
 here: DRC, LVS, IR drop and power, which the whole run covers.
+
+Later placements
+----------------
+
+Placement 9 reordered the north row so that the APB channel lies over the channel between the first
+two columns and the reinterleaver into pass 2 over pass 2 (design review F5, F6). Its first global
+route left one gcell edge over, at the west corner of pass 3's bank B pin edge (x 2188.8 um, y
+633.6 um, 23 tracks against 22), and the route after repair none. Placement 10 holds the cells
+beside both corners of every bank B pin edge to 40% density over 40 um, and its first global route
+ended with no overflow, the tightest gcell at 98% in the east column channel.
+
+.. list-table:: Placements 9 and 10
+   :header-rows: 1
+
+   * - figure
+     - placement 9
+     - placement 10
+   * - placed WNS (ns)
+     - +1.335
+     - +1.206
+   * - edges over capacity at the first global route
+     - 1
+     - 0
+   * - setup, hold after routing (ns)
+     - +1.392, +0.081
+     - +1.076, +0.067

@@ -190,3 +190,48 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      - 3,891,901
      - A 1.5:1 floorplan
+   * - sign-off 3, placement 8
+     - sign-off (whole, extra DRC rules)
+     - +1.000
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 3,891,901
+     - Sign-off 3: the 1.5:1 floorplan
+   * - routing, placement 9, APB channel over the first column channel
+     - fill and GDS
+     - +1.392
+     - 0
+     - +0.081
+     - 1 at the first global route, 0 after repair
+     - 0
+     - 3,907,742
+     - A 1.5:1 floorplan
+   * - routing, placement 10, bank B corners at 40% density
+     - fill and GDS
+     - +1.076
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 3,905,489
+     - A 1.5:1 floorplan
+   * - routing, placement 11, RTL of the node test and crossing fixes
+     - fill and GDS
+     - +1.189
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 3,910,678
+     - Release 1.0
+   * - ECO on placement 11
+     - ECO, fill and GDS
+     - +1.189
+     - 0
+     - +0.070 at 60 ps
+     - 0
+     - 0
+     - 3,911,527
+     - Release 1.0
