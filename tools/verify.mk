@@ -5,7 +5,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_THREADS := 4
 PROOF_THREADS := 8
 
-.PHONY: unit unit-results xcheck xcheck-netlist equivalence scan-sim scan-sim-toy
+.PHONY: unit unit-results xcheck xcheck-netlist pins equivalence scan-sim scan-sim-toy
 
 # A run passes only if the simulator exits 0 and its status file says that $finish ended it
 run_ended = sed -n 2p $(1) | grep -q '^finish '
@@ -179,6 +179,41 @@ equivalence:
 	grep -E 'Verdict|Found difference|diagnosis: points' run.log | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c1-400; \
 	echo "eqcheck: exit $$code after $$(( $$(date +%s) - start )) s, log $(EQCHECK_DIR)/run.log"; \
 	test $$code -eq 0
+
+# PIN COMPARISON
+# The pins that each pass feeds the next have no port, so a monitor that reaches into the passes
+# compares them with the model's pin files. The sign-off bench may not reach inside the design, so
+# the two multipass runs are repeated here with the monitor built in. A run passes only with BENCH
+# PASS and a PASS pins line for each of its cases.
+PIN_BENCH = tb/tb_apb_master.sv tb/tb_symbol_source.sv tb/tb_ts_scoreboard.sv tb/tb_pin_monitor.sv tb/muscari_fec_tb.sv
+PIN_RUNS ?= "+test=multipass +cases=pinning_gain,erasure_s1_dvbs,erasure_s1_dss +idle=10" \
+    "+test=multipass +cases=dss_pinning,erasure_r34,erasure_r4_dvbs,erasure_r4_dss"
+PIN_TIMEOUT ?= 600
+
+pins:
+	@rm -rf $(CHECKS)/pins
+	@mkdir -p $(CHECKS)/pins
+	@status=0; index=0; \
+	for run in $(PIN_RUNS); do \
+	    index=$$((index + 1)); \
+	    log=$(CHECKS)/pins/run$$index.log; \
+	    cases=$$(echo "$$run" | sed -n 's/.*+cases=\([^ ]*\).*/\1/p' | tr ',' ' '); \
+	    timeout $(PIN_TIMEOUT) $(SIMULATE) -f tb/xcheck/models.f $(RTL_FILES) $(PIN_BENCH) +define+PIN_MONITOR --top muscari_fec_tb \
+	        --threads 1 --build-threads $(CHECK_THREADS) --status $(CHECKS)/pins/run$$index.status --status-ended \
+	        $$run > $$log 2>&1; \
+	    code=$$?; \
+	    missing=; \
+	    for name in $$cases; do grep -q "^PASS pins $$name:" $$log || missing="$$missing $$name"; done; \
+	    if [ $$code -eq 0 ] && $(call run_ended,$(CHECKS)/pins/run$$index.status) && [ -z "$$missing" ] \
+	        && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	        echo "PASS pins run $$index: $$cases"; \
+	    else \
+	        echo "FAIL pins run $$index: exit $$code, cases without a PASS pins line:$${missing:- none}, see $$log"; \
+	        grep -E '^(ERROR|FAIL)' $$log | head -5; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 # SCAN SHIFT
 # Shifts a pattern through every chain of the stitched netlist in shift mode at 20 MHz. The chain
