@@ -7,6 +7,7 @@ steps=(
     "function"
     "unit"
     "xcheck"
+    "pins"
     "place"
     "early"
     "check-floorplan"

@@ -88,16 +88,6 @@ load_ff = 20
 [decks]
 extra_rules = false
 
-# PIN COMPARISON
-# The pins that each pass feeds the next have no port, so the bench compares them with the model's
-# through a monitor that reaches into the passes. The sign-off bench may not reach inside, so the
-# multipass runs are repeated with the monitor built in.
-[[extra_bench]]
-top = "muscari_fec_tb"
-files = ["tb/tb_apb_master.sv", "tb/tb_symbol_source.sv", "tb/tb_ts_scoreboard.sv", "tb/tb_pin_monitor.sv", "tb/muscari_fec_tb.sv"]
-defines = ["PIN_MONITOR"]
-plusargs = ["+test=multipass +cases=pinning_gain,erasure_s1_dvbs,erasure_s1_dss +idle=10", "+test=multipass +cases=dss_pinning,erasure_r34,erasure_r4_dvbs,erasure_r4_dss"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/eco/func.sdc"]
