@@ -49,7 +49,8 @@ not exist yet, or fails, is listed in the README's open items.
      - high
      - Erasure decode only with 1 to 12 flags, a locator degree equal to its roots inside the valid
        positions, and 2e + f <= 12 (case S1).
-     - ``tb/unit/fec_rs_tb.sv`` (12 to 17 flags plus one unflagged error)
+     - ``tb/unit/fec_rs_tb.sv`` (12 to 17 flags plus one unflagged error), ``test=multipass``
+       (``erasure_r4_dvbs``, ``erasure_r4_dss``) and ``make pins``
    * - R5
      - Erasure flags mark exactly the bytes that pins repaired. Eleven such flags and three unflagged
        errors give 17 for the erasure decode, where errors-only decoding corrects the codeword.
@@ -120,7 +121,8 @@ not exist yet, or fails, is listed in the README's open items.
        hypothesis starts at the first symbol the old one did not use. The mapping ``m ^ 5`` at 5/6 and
        6/7 fits the code as well as the right one and is left to the dwell.
      - ``tb/unit/fec_sync_tb.sv`` (excess, decision step and search order against a reference),
-       the model's node test self-tests, ``test=acquisition`` (``+search_order``)
+       the model's node test self-tests, ``test=acquisition`` (``+search_order`` and the mid-stream
+       searches ``search_r23`` to ``search_r78`` and ``search_dss67``)
    * - R14
      - A reset of one side in the middle of a transfer could let the other side load a changing bus.
        ``rst_n`` cleared the held snapshot while the registers captured it, so a generation taken
@@ -133,7 +135,7 @@ not exist yet, or fails, is listed in the README's open items.
        while a synchronized level shows the APB side in reset. Generations skip 0, the status
        acknowledge rises with the first capture, and the first snapshot after a core reset waits four
        cycles.
-     - ``test=reset_sweep``, ``tb/unit/muscari_fec_smoke_tb.sv`` (crossing resets)
+     - ``test=reset_sweep +crossing``, ``tb/unit/muscari_fec_smoke_tb.sv`` (crossing resets)
    * - S1
      - With 12 flags and 7 unflagged errors the erasure decode has four syndromes left for two errors,
        and about 28% of random syndromes give two valid roots (7% with 10 flags). The codeword leaves
@@ -141,7 +143,8 @@ not exist yet, or fails, is listed in the README's open items.
      - high
      - The second decode is accepted only when 2e + f <= 12 in every pass. Otherwise the received bytes
        are kept and the codeword counts as uncorrectable.
-     - ``tb/unit/fec_rs_tb.sv`` (15 wrong bytes, 12 flagged)
+     - ``tb/unit/fec_rs_tb.sv`` (15 wrong bytes, 12 flagged), ``test=multipass`` (``erasure_s1_dvbs``,
+       ``erasure_s1_dss``) and ``make pins``
    * - S2
      - The DSS offsets are multiples of 554 modulo 876, so a phase shifted by 554 matches five of six
        sync bytes with misses never consecutive, and a DVB-S group phase one packet off matches six of
