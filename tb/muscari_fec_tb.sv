@@ -820,16 +820,21 @@ module muscari_fec_tb;
   endtask
 
   // SEARCH ON A CONSTANT SYMBOL
-  // The symbol (1, 1) costs 1 for a code bit 0 and 6 for a 1. Under the first hypothesis (rate 1/2,
-  // phase 0, mapping 0) the all-zero path is the best into state 0, and its metric grows by exactly
-  // 2 a step whatever the window's offset. The node test then sums exactly 512: a threshold of 511
-  // rejects the hypothesis after 320 steps, and 512 keeps it until HUNT_DWELL runs out. Every other
-  // hypothesis also sums more than 0, so a threshold of 0 rejects each in turn and STATUS shows the
-  // search order.
-  localparam logic [5:0] NODE_SYMBOL      = 6'o11;
-  localparam int         NODE_EXACT_SUM   = 512;
-  localparam int         REJECT_CYCLES    = 700;    // 320 steps, the restart and a snapshot crossing
-  localparam int         DWELL_MIN_CYCLES = 1200;   // HUNT_DWELL of 1 is 1024 steps after the 320
+  // Under the first hypothesis (rate 1/2, phase 0, mapping 0) the symbol (1, 1) follows the all-zero
+  // path at exactly its hard-decision cost, so its excess is 0 at every step. A threshold of 511
+  // (limit -8) rejects the hypothesis on the first step of the window, and 512 (limit 0) keeps it until
+  // HUNT_DWELL runs out. Every other hypothesis has a positive excess, so a threshold of 0 rejects each
+  // in turn and STATUS shows the search order.
+  // The symbol (7, 1) climbs to an excess of exactly 675 on the last step of the window. A threshold of
+  // 602 gives that limit, which is odd, so the hypothesis is kept only while the limit's bit 0 works.
+  // 601 (limit 667) rejects it.
+  localparam logic [5:0] NODE_SYMBOL         = 6'o11;
+  localparam int         NODE_ZERO_THRESHOLD = 512;
+  localparam logic [5:0] ODD_SYMBOL          = 6'o71;
+  localparam int         ODD_THRESHOLD       = 602;
+  localparam int         ODD_EXCESS          = 675;
+  localparam int         REJECT_CYCLES       = 700;    // 576 steps, the restart and a snapshot crossing
+  localparam int         DWELL_MIN_CYCLES    = 1200;   // HUNT_DWELL of 1 is 1024 steps after the 577
 
   // Restarts on a configuration and returns once STATUS has shown a hypothesis other than (0, 0, 0)
   // or after limit cycles; cycles tells how long it took.
@@ -850,37 +855,49 @@ module muscari_fec_tb;
     cycles = cycle - start;
   endtask
 
+  task automatic node_decision(input logic [31:0] config_value, input logic [5:0] symbol, input int threshold,
+                               input int excess, input bit keep, output longint cycles);
+    u_source.constant_symbol = symbol;
+    u_apb.write(REG_NODE_THRESHOLD, threshold);
+    first_change(config_value, 4 * DWELL_MIN_CYCLES, cycles);
+    if (keep && cycles < DWELL_MIN_CYCLES) begin
+      fail($sformatf("node test on symbol %02o with threshold %0d left the first hypothesis after %0d cycles; its excess is %0d",
+                     symbol, threshold, cycles, excess));
+    end
+    if (!keep && cycles >= REJECT_CYCLES) begin
+      fail($sformatf("node test on symbol %02o with threshold %0d kept the first hypothesis for %0d cycles; its excess is %0d",
+                     symbol, threshold, cycles, excess));
+    end
+  endtask
+
   task automatic node_test_length();
     int errors_at_start;
     longint rejected;
     longint kept;
+    longint odd_rejected;
+    longint odd_kept;
     logic [31:0] config_value;
     errors_at_start = total_errors();
     poll_enable = 1'b0;
     u_source.constant = 1'b1;
-    u_source.constant_symbol = NODE_SYMBOL;
     u_source.running = 1'b1;
     u_apb.write(REG_THRESHOLDS, make_thresholds(1, 3, 1));
     thresholds_written = make_thresholds(1, 3, 1);
     restarting_write(REG_HYPOTHESIS, make_hypothesis(1'b0, 0, 0, 0));
     config_value = make_config(1'b0, 1'b1, 1, 6'h01, 8'h1D);
 
-    u_apb.write(REG_NODE_THRESHOLD, NODE_EXACT_SUM - 1);
-    first_change(config_value, 4 * DWELL_MIN_CYCLES, rejected);
-    if (rejected >= REJECT_CYCLES) begin
-      fail($sformatf("node test with threshold %0d kept the first hypothesis for %0d cycles; its sum is %0d",
-                     NODE_EXACT_SUM - 1, rejected, NODE_EXACT_SUM));
-    end
+    node_decision(config_value, NODE_SYMBOL, NODE_ZERO_THRESHOLD - 1, 0, 1'b0, rejected);
+    node_decision(config_value, NODE_SYMBOL, NODE_ZERO_THRESHOLD, 0, 1'b1, kept);
 
-    u_apb.write(REG_NODE_THRESHOLD, NODE_EXACT_SUM);
-    first_change(config_value, 4 * DWELL_MIN_CYCLES, kept);
-    if (kept < DWELL_MIN_CYCLES) begin
-      fail($sformatf("node test with threshold %0d left the first hypothesis after %0d cycles; its sum is %0d",
-                     NODE_EXACT_SUM, kept, NODE_EXACT_SUM));
-    end
+    // odd limit
+    node_decision(config_value, ODD_SYMBOL, ODD_THRESHOLD - 1, ODD_EXCESS, 1'b0, odd_rejected);
+    node_decision(config_value, ODD_SYMBOL, ODD_THRESHOLD, ODD_EXCESS, 1'b1, odd_kept);
+    u_source.constant_symbol = NODE_SYMBOL;
+
     report_group("node test length", errors_at_start,
-                 $sformatf("sum %0d rejected after %0d cycles at threshold %0d, kept %0d cycles at %0d", NODE_EXACT_SUM,
-                           rejected, NODE_EXACT_SUM - 1, kept, NODE_EXACT_SUM));
+                 $sformatf("excess 0 rejected after %0d cycles at threshold %0d, kept %0d cycles at %0d; excess %0d rejected after %0d cycles at %0d, kept %0d cycles at %0d",
+                           rejected, NODE_ZERO_THRESHOLD - 1, kept, NODE_ZERO_THRESHOLD,
+                           ODD_EXCESS, odd_rejected, ODD_THRESHOLD - 1, odd_kept, ODD_THRESHOLD));
   endtask
 
   // Every hypothesis of the rate mask in the order of the specification, seen in STATUS, and the
