@@ -235,3 +235,21 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      - 3,911,527
      - Release 1.0
+   * - release run, base (placement 11), commit 60ecd1d
+     - sign-off (whole), SIGNOFF PASS
+     - +1.154
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 3,910,678
+     - Release 1.0
+   * - release run, ECO on placement 11, commit 60ecd1d
+     - sign-off (whole), SIGNOFF PASS
+     - +1.154
+     - 0
+     - +0.057 at 60 ps
+     - 0
+     - 0
+     - 3,911,527
+     - Release 1.0
