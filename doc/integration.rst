@@ -230,11 +230,11 @@ Clock insertion
 
 The insertion delay is the late arrival of the rising edge, with the 5% late derate, from the clock
 port to the clock pin of each register and SRAM. The chip's limit is 3.0 ns at the slow corner.
-The figures below come from the layout checks (``make check-layout``) on the routed base layout of
-placement 7, which sign-off run 2 judged, with the flow's nominal extraction. They are the same in
-``func`` and ``shift`` mode.
+The figures below come from the layout checks (``make check-layout``) of the release run, on the
+routed base layout of placement 11, with the flow's nominal extraction. They are the same in
+``func`` and ``shift`` mode, and the ECO revision keeps this tree unchanged (its frozen check).
 
-.. list-table:: Insertion delay, base revision, layout checks on placement 7 (ns)
+.. list-table:: Insertion delay, layout checks of the release run (ns)
    :header-rows: 1
 
    * - clock and sinks
@@ -244,35 +244,36 @@ placement 7, which sign-off run 2 judged, with the flow's nominal extraction. Th
      - fast min
      - fast mean
      - fast max
-   * - ``clk``, 13,970 registers
-     - 1.963
-     - 2.065
-     - 2.161
-     - 0.905
-     - 0.943
-     - 0.989
+   * - ``clk``, 14,007 registers
+     - 1.957
+     - 2.118
+     - 2.244
+     - 0.892
+     - 0.934
+     - 0.996
    * - ``clk``, 22 SRAMs
-     - 1.218
-     - 1.313
-     - 1.429
-     - 0.584
-     - 0.624
-     - 0.683
-   * - ``pclk``, 649 registers
-     - 1.319
-     - 1.327
-     - 1.346
-     - 0.583
-     - 0.588
-     - 0.596
+     - 1.191
+     - 1.325
+     - 1.442
+     - 0.580
+     - 0.607
+     - 0.653
+   * - ``pclk``, 655 registers
+     - 1.112
+     - 1.142
+     - 1.163
+     - 0.490
+     - 0.501
+     - 0.509
 
-The SRAM clock pins are taken early on purpose, by 0.64 to 0.85 ns against the register mean at the
+The SRAM clock pins are taken early on purpose, by 0.68 to 0.93 ns against the register mean at the
 slow corner, which the block's own timing accounts for. The chip balances against the registers.
 
-Sign-off run 2 measured the mean arrival at the registers with its own extraction (1.12 times the
-nominal capacitance at slow). Its worst register skew was 0.185 ns and its worst port skew 0.054 ns.
+The release run's sign-off measured the mean arrival at the registers with its own extraction (1.12
+times the nominal capacitance at slow). Its worst register skew was 0.269 ns (0.271 ns in the ECO
+revision) and its worst port skew 0.105 ns.
 
-.. list-table:: Mean clock arrival at the registers, sign-off run 2 (ns)
+.. list-table:: Mean clock arrival at the registers, sign-off of the release run (ns)
    :header-rows: 1
 
    * - clock
@@ -280,50 +281,55 @@ nominal capacitance at slow). Its worst register skew was 0.185 ns and its worst
      - typical
      - fast
    * - ``clk``
-     - 2.142
-     - 1.405
-     - 0.982
+     - 2.130
+     - 1.364
+     - 0.935
    * - ``pclk``
-     - 1.332
-     - 0.857
-     - 0.593
-
-The ECO revision keeps the clock tree of the base. Its insertion delay is not measured yet.
+     - 1.136
+     - 0.729
+     - 0.503
 
 Power and IR drop
 -----------------
 
-Sign-off run 2 computed power at the typical corner from the testbench workload, with activity from a
-simulation without cell delays, so glitch power is left out. IR drop is static, with ideal supplies at
-the 47 ``VDD`` and 50 ``VSS`` pin shapes on TopMetal1.
+The release run's sign-off computed power at the typical corner from the testbench workload, with
+activity from a simulation without cell delays, so glitch power is left out. IR drop is static,
+with ideal supplies at the 43 ``VDD`` and 42 ``VSS`` pin shapes on TopMetal1.
 
-.. list-table:: Power and static IR drop, base revision, sign-off run 2
+.. list-table:: Power and static IR drop, sign-off of the release run
    :header-rows: 1
 
    * - figure
-     - value
+     - base
+     - ECO
    * - total power
-     - 156.4 mW
+     - 155.0 mW
+     - 155.0 mW
    * - internal, switching, leakage
-     - 123.5 mW, 32.8 mW, 0.03 mW
+     - 123.2 mW, 31.8 mW, 0.03 mW
+     - as the base within 0.1 mW
    * - of which clock network
-     - 35.2 mW
+     - 34.7 mW
+     - 34.7 mW
    * - of which SRAMs
      - 30.5 mW
+     - 30.5 mW
    * - worst drop on ``VDD``
-     - 0.10% (1.23 mV)
+     - 0.12% (1.45 mV)
+     - 0.12% (1.45 mV)
    * - worst rise on ``VSS``
-     - 0.13% (1.54 mV)
+     - 0.11% (1.38 mV)
+     - 0.11% (1.38 mV)
 
 The chip has 3% per rail for both levels together. Its grid must feed the TopMetal1 pins so that its
-own drop and the block's stay within that. Power and IR drop of the ECO revision are not measured yet.
+own drop and the block's stay within that.
 
 Pins and layers
 ---------------
 
-The floorplan script places the pins by edge, and the die size and the SRAM places follow from the
-floorplan, which is being reworked. For their figures see the SRAM list and the LEF written by
-``make handoff``.
+The floorplan script places the pins by edge. The die of the release is 3044.48 x 2038.52 um in
+both revisions; the SRAM list and the LEF written by ``make handoff`` give the places and the pin
+shapes.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -398,8 +404,8 @@ Liberty and GDS differ.
      - as signed off
      - buffers added or resized only, with under 3% of the instances added or moved as its target
    * - sign-off
-     - run 2, open on the port-buffer item of ``electrical``
-     - not run yet
+     - SIGNOFF PASS in the release run
+     - SIGNOFF PASS in the release run, frozen check included
 
 The two SDC pairs differ only in the hold uncertainty and the transition limit. A Liberty view of one
 revision must not be mixed with the netlist or SPEF of the other.
