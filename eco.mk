@@ -42,6 +42,7 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_STAMPS)/eco_gds $(ECO_BUILD)/7_eco.def
 	--out $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 
 # ECO TARGETS
+# The ECO's constraints must stay the base's but for the hold uncertainty and the transition limit.
 # Added and moved instances, hold-buffer area, macros and clock tree against the base's DEF, and the
 # worst setup slack of each mode and corner, one session each. A setup session that fails leaves no
 # report, which the target check counts as a failure.
@@ -57,6 +58,8 @@ $(ECO_CHECKS)/targets/setup_%.rpt: $(ECO_BUILD)/7_eco.odb checks/eco_setup.tcl $
 	$(LAYOUT) checks/eco_setup.tcl > $(@:.rpt=.log) 2>&1
 
 check-eco: $(ECO_OUTPUTS) $(ECO_SETUP_REPORTS)
+	python3 checks/eco_sdc.py --pair constraints/func.sdc constraints/eco/func.sdc \
+	--pair constraints/shift.sdc constraints/eco/shift.sdc
 	python3 checks/eco_targets.py --base-def $(ECO_BASE)/6_final.def --eco-def $(ECO_BUILD)/7_eco.def \
 	--lef $(ECO_LEFS) --setup-report $(ECO_SETUP_REPORTS) --report $(ECO_REPORTS)/eco_targets.rpt
 
