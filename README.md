@@ -86,7 +86,9 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
 - DRC. Both whole runs of the release left out the kit's extra rules, as a release of a block over
   10,000 cells does; they ran clean on sign-off 3 (placement 8), not on the release layout.
 - ECO. The ECO constraints are copies of the base's with the hold uncertainty and the transition
-  limit changed, and nothing checks that the copies stay in step. The flow's extraction has one RC
+  limit changed. Since commit 1a899e4, `make check-eco` fails if they differ in anything else (seen
+  failing on an added space, a changed command and a hold uncertainty of 0.04); the release run
+  predates that check. The flow's extraction has one RC
   model, so the ECO's slow and fast SPEF are the same and sign-off's corner scaling (1.12 and 0.88)
   is covered by the ECO's 15% transition margin.
 - Hand-off. The timing models leave out path exceptions with `-to` or `-through`, so they can be
