@@ -88,3 +88,7 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.45
 max = 1.55
+
+[[goal]]
+figure = "power_mw"
+max = 139.5

@@ -89,6 +89,10 @@ value = "die_width_um / die_height_um"
 min = 1.45
 max = 1.55
 
+[[goal]]
+figure = "power_mw"
+max = 139.5
+
 [frozen]
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the hold and transition ECO changes no function and leaves the floorplan, pins and clock tree of the base revision as they are"
