@@ -12,6 +12,7 @@ HANDOFF_ECO_SDC ?= constraints/eco
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SRAMS := 22
+HANDOFF_CHECK_JOBS ?= 6
 HANDOFF_SETUP := flow/config.tcl flow/views.tcl flow/handoff.tcl
 HANDOFF_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -40,11 +41,22 @@ define flatten_sdc
 	@mv $@.partial $@
 endef
 
+# PLAIN SDC OF ONE MODE AND CORNER
+# Arguments 1 to 3 as for a revision, 4 the mode and 5 the corner.
+define plain_sdc
+$(HANDOFF_DIR)/$(1)/$(4)_$(5).sdc: $(HANDOFF_DIR)/work/$(1)/stamps/plain_sdc $(HANDOFF_DIR)/$(1)/$(DESIGN)_$(5).spef
+	@mkdir -p $(HANDOFF_DIR)/work/$(1)/logs
+	FLOW_THREADS=$(FLOW_THREADS) HANDOFF_VIEWS=sdc HANDOFF_CORNER=$(5) HANDOFF_DATABASE=$(2).odb \
+	HANDOFF_SDC=$(3)/$(4).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN)_$(5).spef HANDOFF_OUTPUT=$$@ \
+	$(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/work/$(1)/logs/sdc_$(4)_$(5).log 2>&1 \
+	|| { tail -30 $(HANDOFF_DIR)/work/$(1)/logs/sdc_$(4)_$(5).log; exit 1; }
+endef
+
 # ONE REVISION
 # Argument 1 names the revision, argument 2 is its layout without the extension (build folder and
 # name) and argument 3 its SDC folder.
 define handoff_revision
-handoff-$(1): check-handoff-$(1)
+handoff-$(1): check-handoff-$(1) check-handoff-sdc-$(1) check-handoff-sdc-bad-$(1)
 
 $(HANDOFF_DIR)/work/$(1)/stamps/database: $(2).odb FORCE
 	$$(call stamp)
@@ -62,12 +74,20 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN).gds: $(HANDOFF_DIR)/work/$(1)/stamps/gds
 	@mv $$@.partial $$@
 
 # SDC
-# The modes as signed off, and the functional mode without its input drivers for the timing models.
-$(HANDOFF_DIR)/$(1)/%.sdc: $(HANDOFF_DIR)/work/$(1)/stamps/sdc
+# Each mode is handed off for each corner as plain commands, written by the timer from the SDC as
+# signed off (see flow/handoff.tcl). The flattened copies serve the checks, and the functional mode
+# without its input drivers serves the timing models.
+$(HANDOFF_DIR)/work/$(1)/%_flat.sdc: $(HANDOFF_DIR)/work/$(1)/stamps/sdc
 	$$(call flatten_sdc,$(3)/$$*.sdc,)
 
 $(HANDOFF_DIR)/work/$(1)/func_views.sdc: $(HANDOFF_DIR)/work/$(1)/stamps/sdc
 	$$(call flatten_sdc,$(3)/func.sdc,^[[:space:]]*set_driving_cell[[:space:]])
+
+$(HANDOFF_DIR)/work/$(1)/stamps/plain_sdc: $(HANDOFF_SETUP) tools/tools.mk $(HANDOFF_DIR)/work/$(1)/stamps/database \
+		$(HANDOFF_DIR)/work/$(1)/stamps/sdc FORCE
+	$$(call stamp)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call plain_sdc,$(1),$(2),$(3),$(mode),$(corner)))))
 
 # ABSTRACT AND NETLISTS
 $(HANDOFF_DIR)/work/$(1)/stamps/abstract: $(HANDOFF_SETUP) tools/tools.mk $(HANDOFF_DIR)/work/$(1)/stamps/database FORCE
@@ -104,14 +124,32 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN)_srams.csv: $(HANDOFF_DIR)/work/$(1)/stamps/srams
 # CHECK
 # Runs on every call, on whatever the folder holds.
 HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).pg.v \
-	$(DESIGN)_srams.csv $(foreach mode,$(HANDOFF_MODES),$(mode).sdc) \
+	$(DESIGN)_srams.csv $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef))
 
 .PHONY: check-handoff-$(1)
-check-handoff-$(1): $$(HANDOFF_FILES_$(1)) $(HANDOFF_DIR)/work/$(1)/func_views.sdc
+check-handoff-$(1): $$(HANDOFF_FILES_$(1)) $(HANDOFF_DIR)/work/$(1)/func_views.sdc $(HANDOFF_DIR)/work/$(1)/func_flat.sdc
 	python3 checks/handoff_views.py --views $(HANDOFF_DIR)/$(1) --design $(DESIGN) --def $(2).def \
 	--gds $(2).gds --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --srams $(HANDOFF_SRAMS) \
-	--views-sdc $(HANDOFF_DIR)/work/$(1)/func_views.sdc --report $(HANDOFF_DIR)/work/$(1)/check.rpt
+	--views-sdc $(HANDOFF_DIR)/work/$(1)/func_views.sdc --flat-sdc $(HANDOFF_DIR)/work/$(1)/func_flat.sdc \
+	--report $(HANDOFF_DIR)/work/$(1)/check.rpt
+
+# SDC COMPARISON
+# The handed-off SDC against the revision's own, on the handed-off netlist and parasitics; and once
+# with one input delay raised by 0.1 ns, which the comparison must find.
+.PHONY: check-handoff-sdc-$(1) check-handoff-sdc-bad-$(1)
+check-handoff-sdc-$(1): $$(HANDOFF_FILES_$(1))
+	python3 checks/handoff_sdc.py --views $(HANDOFF_DIR)/$(1) --design $(DESIGN) --project-sdc $(3) \
+	--modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --work $(HANDOFF_DIR)/work/$(1)/sdc_compare \
+	--jobs $(HANDOFF_CHECK_JOBS)
+
+check-handoff-sdc-bad-$(1): $$(HANDOFF_FILES_$(1))
+	python3 checks/handoff_sdc.py --views $(HANDOFF_DIR)/$(1) --design $(DESIGN) --project-sdc $(3) \
+	--modes func --corners slow fast --work $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad \
+	--jobs $(HANDOFF_CHECK_JOBS) --bad; test $$$$? = 1
+	grep -Eq '^FAIL  func slow port sym_valid max: .*difference -(99\.9|100\.0)' $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad/compare.rpt
+	grep -Eq '^FAIL  func fast port sym_valid max: .*difference -(99\.9|100\.0)' $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad/compare.rpt
+	@echo "check-handoff-sdc-bad-$(1): the raised input delay was found at both corners"
 endef
 
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE)/$(HANDOFF_BASE_LAYOUT),$(HANDOFF_BASE_SDC)))

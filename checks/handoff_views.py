@@ -296,6 +296,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--srams", type=int, required=True)
     parser.add_argument("--views-sdc", required=True)
+    parser.add_argument("--flat-sdc", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     report = Report()
@@ -307,7 +308,7 @@ def main():
 
     # FILES
     expected = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}.pg.v", f"{design}_srams.csv"]
-    expected += [f"{mode}.sdc" for mode in args.modes]
+    expected += [f"{mode}_{corner}.sdc" for mode in args.modes for corner in args.corners]
     expected += [f"{design}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
     missing = [name for name in expected if not os.path.isfile(view(name)) or os.path.getsize(view(name)) == 0]
     report.item("files", not missing, f"missing or empty: {', '.join(missing)}" if missing else f"{len(expected)} present")
@@ -472,20 +473,26 @@ def main():
                     f"nets {[spef[corner][1] for corner in ('fast', 'typical', 'slow')]}")
 
     # SDC
-    for mode in args.modes:
-        path = view(f"{mode}.sdc")
+    # The handed-off SDC is plain: nothing sourced, no Tcl variable or list expansion, and every
+    # port budget on a written reference pin.
+    for mode, corner in [(mode, corner) for mode in args.modes for corner in args.corners]:
+        path = view(f"{mode}_{corner}.sdc")
         if not os.path.isfile(path):
-            report.item(f"sdc {mode}", False, "no file")
+            report.item(f"sdc {mode} {corner}", False, "no file")
             continue
         with open(path) as constraints:
             text = constraints.read()
-        unresolved = re.findall(r"^\s*source\s+\S+\.sdc\s*$", text, flags=re.M)
-        report.item(f"sdc {mode}", "create_clock" in text and not unresolved,
-                    f"{text.count(chr(10))} lines, {text.count('create_clock')} clocks, unresolved sources {unresolved}")
-    if os.path.isfile(args.views_sdc) and os.path.isfile(view("func.sdc")):
+        sourced = re.findall(r"^\s*source\s.*$", text, flags=re.M)
+        tcl = re.findall(r"(?:^|[\s\[\"])\$[A-Za-z_:{]|\{\*\}|^\s*(?:set|if|foreach|proc)\s", text, flags=re.M)
+        budgets = re.findall(r"^set_(?:input|output)_delay\s.*$", text, flags=re.M)
+        unreferenced = [line for line in budgets if "-reference_pin" not in line]
+        report.item(f"sdc {mode} {corner}", "create_clock" in text and not sourced and not tcl and budgets and not unreferenced,
+                    f"{text.count(chr(10))} lines, {text.count('create_clock')} clocks, {len(budgets)} port budgets "
+                    f"({len(unreferenced)} without a reference pin), sourced {sourced[:2]}, Tcl {tcl[:3]}")
+    if os.path.isfile(args.views_sdc) and os.path.isfile(args.flat_sdc):
         with open(args.views_sdc) as constraints:
             stripped = constraints.read().splitlines()
-        with open(view("func.sdc")) as constraints:
+        with open(args.flat_sdc) as constraints:
             signed_off = constraints.read().splitlines()
         drivers = [line for line in signed_off if re.match(r"\s*set_driving_cell\s", line)]
         kept = [line for line in signed_off if line not in drivers]
@@ -493,7 +500,7 @@ def main():
                     f"{len(drivers)} set_driving_cell lines left out, the rest "
                     f"{'as signed off' if stripped == kept else 'unlike the signed-off SDC'}")
     else:
-        report.item("sdc for the views", False, f"no {args.views_sdc}")
+        report.item("sdc for the views", False, f"no {args.views_sdc} or {args.flat_sdc}")
 
     # GDS
     path = view(f"{design}.gds")

@@ -19,7 +19,7 @@ proc finish_file {path} {
 # LIBRARIES
 # Exactly one corner is loaded. With two, the fast model takes some of the slow corner's figures
 # (its minimum period), which would hide misses at the chip.
-if {$views eq "timing"} {
+if {$views in {timing sdc}} {
     set corner $::env(HANDOFF_CORNER)
     if {![info exists corner_cells($corner)]} {
         error "unknown corner $corner"
@@ -62,8 +62,37 @@ if {$views eq "abstract"} {
     exit 0
 }
 
+# PLAIN SDC
+# The mode's SDC as the timer reads it at this corner, written out in plain commands, so that a chip
+# timer needs neither the sign-off helper nor Tcl variables. Port budgets count from the register
+# clock pin nearest the mean arrival at this corner, as in sign-off. No single pin serves every
+# corner, because the registers' arrivals do not scale alike from corner to corner. The driving
+# cell is named without its library.
+if {$views eq "sdc"} {
+    read_spef $::env(HANDOFF_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(HANDOFF_SDC)
+    write_sdc -no_timestamp $output.written
+
+    set written [open $output.written]
+    set text [read $written]
+    close $written
+    file delete $output.written
+    set text [regsub -all -- {-library \S+ } $text {}]
+    set text [regsub -all -line -- {^# (generated-by|libraries): .*\n} $text {}]
+    if {[regexp -- {-library |\$core_arrival|\{\*\}|source } $text found]} {
+        error "the written SDC still holds '$found'"
+    }
+    set plain [open $output.partial w]
+    puts $plain "# Written by make handoff from [file tail $::env(HANDOFF_SDC)] of this revision, on its routed layout, for the $corner corner."
+    puts -nonewline $plain $text
+    close $plain
+    finish_file $output
+    exit 0
+}
+
 if {$views ne "timing"} {
-    error "HANDOFF_VIEWS must be abstract or timing, not $views"
+    error "HANDOFF_VIEWS must be abstract, sdc or timing, not $views"
 }
 
 # PARASITICS
