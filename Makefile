@@ -132,4 +132,5 @@ clean-flow:
 include route.mk
 include eco.mk
 include handoff.mk
+include drc.mk
 include tools/verify.mk
