@@ -25,7 +25,7 @@ Base
     eco_margin slow: PASS                       (and fast)
     hold buffers 506, 5082.1 um2, 0.305% of cell area, limit 2.0%
     XCHECK PASS                                 (four-state netlist run, four reset phases)
-    eqcheck: exit 0 after 14 s
+    equivalence proof of the routed netlist: proved, 14 s
     SCAN PASS: 17 chains flushed
     PASS  drc          3 of 3 items passed, 2076 s
     PASS  lvs          13 of 13 items passed, 1723 s
@@ -101,7 +101,7 @@ nets. The stage report (``build/muscari_fec_eco/reports/eco.rpt``), flow extract
     macros 22 in the base, 22 in the ECO
     clock tree cells 2658 in the base, 2658 in the ECO; sinks 14684 and 14684
     bad inputs: 6 of 6 failed as they must                           (check-eco-bad)
-    eqcheck: exit 0 after 12 s
+    equivalence proof of the ECO netlist: proved, 12 s
     SCAN PASS: 17 chains flushed
     PASS  frozen       6 of 6 items passed, 516 s
     PASS  drc          3 of 3 items passed, 1898 s

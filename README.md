@@ -95,7 +95,7 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
   tighter than sign-off on the crossing bounds. On the earlier layout of placement 7 the hand-off
   timing read setup 0.10 ns under sign-off's, and the cause was not found.
 - Four-state runs. The RTL run is X-optimistic; the netlist run in `make signoff` is the strong one.
-  In a Poppy random start the SRAM wrappers' access assertion can fire on the first clock edge,
+  In a random start of the simulator the SRAM wrappers' access assertion can fire on the first clock edge,
   before the reset acts; no test depends on that start.
 
 ## Building, testing and hand-off
