@@ -34,8 +34,9 @@ used for the timing models and the check report go to ``build/handoff/work/REVIS
      - final netlist without the fill cells, for timing with the SPEF and for simulation
    * - ``muscari_fec.pg.v``
      - final netlist with supply connections and every instance, fill included, for LVS
-   * - ``func.sdc``, ``shift.sdc``
-     - the constraints of each mode as the block was signed off
+   * - ``func_slow.sdc``, ``func_typical.sdc``, ``func_fast.sdc``, and the same for ``shift``
+     - the constraints of each mode as the block was signed off, one file per corner in plain SDC
+       commands (see Clocks and port budgets)
    * - ``muscari_fec_srams.csv``
      - one row per SRAM: instance, kit macro, width and height as placed (um), orientation, lower-left
        corner (um) and placement status
@@ -111,8 +112,16 @@ unreadable file. It checks that:
 - both netlists are complete, the full one has every instance of the DEF and the other fewer,
 - each SPEF is complete, the three have the same nets, and their capacitance units rise from fast to
   slow,
-- each mode's SDC is read whole, the SDC of the models differs from the ``func`` SDC only by the
-  ``set_driving_cell`` line, and the GDS is a copy of the revision's GDS.
+- each handed-off SDC is plain (no ``source``, no Tcl variable or list expansion, every port delay
+  on a written reference pin), the SDC of the models differs from the flattened ``func`` SDC only by
+  the ``set_driving_cell`` line, and the GDS is a copy of the revision's GDS.
+
+It then compares each handed-off SDC with the project's own (``checks/handoff_sdc.py``). Two timer
+sessions per mode and corner read the hand-off netlist and that corner's SPEF, one with each SDC, and
+report the worst setup and hold slack of every port group (one per bus) and of both clock crossings.
+They must agree within 1 ps, and a group timed under one SDC must be timed under the other. A
+second run raises the maximum input delay of ``sym_valid`` by 0.1 ns in a copy of the handed-off SDC
+and must fail at the slow and fast corners.
 
 Clocks and port budgets
 -----------------------
@@ -134,9 +143,14 @@ Both SDC files set 230 ps of setup uncertainty. Hold uncertainty is 40 ps in the
 60 ps in the ECO revision.
 
 Port budgets count from the mean arrival of the clock at the block's registers, not from the edge at
-the clock port. The SDC finds that arrival by the helper ``at_mean_arrival`` of the sign-off command
-(``/opt/signoff/sdc.tcl``), which it sources, and refers each delay to the register clock pin nearest
-the mean. An input delay of 3.1 ns on ``clk`` therefore means an arrival 3.1 ns after the edge at
+the clock port. The project's SDC finds that arrival by the helper ``at_mean_arrival`` of the sign-off
+command, which it sources, and refers each delay to the register clock pin nearest the mean. The
+handed-off SDC needs neither the helper nor Tcl. It is written by the timer from the project's SDC,
+one corner at a time as in sign-off, so each port delay names the reference pin that the helper chose
+at that corner (``-reference_pin``), and the driving cell is named without its library. One file per
+corner is needed because the registers' arrivals do not scale alike between corners: the single pin
+nearest the mean at all three corners together is still 2.3 ps off the slow corner's mean arrival of
+``clk`` (release layout), which would move every ``clk`` port budget by that much. An input delay of 3.1 ns on ``clk`` therefore means an arrival 3.1 ns after the edge at
 the ``clk`` port plus the block's mean insertion delay (2.142 ns at the slow corner in sign-off run
 2). The maximum is the share of the period that the chip takes outside the block, and the minimum of
 0.0 ns means that the chip may change an input, or sample an output, right at the mean register

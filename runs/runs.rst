@@ -253,3 +253,30 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      - 3,911,527
      - Release 1.0
+   * - whole DRC deck, base of release 1.0
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Whole DRC deck on both released layouts
+   * - whole DRC deck, ECO of release 1.0
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Whole DRC deck on both released layouts
+   * - plain hand-off SDC, both revisions
+     - hand-off SDC comparison, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - Plain hand-off SDC against the project's SDC
