@@ -17,8 +17,8 @@ typical (0.31 ps) and fast (0.12 ps). Hence one file per corner.
 The comparison (``checks/handoff_sdc.py``) runs two timer sessions per mode and corner on the
 release build's hand-off netlist and SPEF, one with the project's SDC and one with the handed-off
 file, and compares the worst setup and hold slack of 22 port groups and both clock crossings. The
-runs below are on the build of the release run (commit 60ecd1d), with the views rebuilt by the new
-``make handoff``.
+runs below are on the build of the release run (commit 60ecd1d). The SDC files were written by the
+new ``make handoff``, and the other views are those that the release build made.
 
 ::
 
