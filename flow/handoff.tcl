@@ -70,6 +70,28 @@ if {$views ne "timing"} {
 # The kit's rules are nominal only. As in sign-off, the slow corner takes 1.12 times the capacitance
 # and the fast one 0.88, by the unit in the file's header, with resistance left as extracted.
 set capacitance_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+
+# The database carries the platform's via resistance for estimates, a tenth of the kit's (2 ohm a
+# cut against 20), and extraction would take it. Each cut layer gets the technology LEF's value
+# first, as in sign-off's extraction.
+set tech [ord::get_db_tech]
+set tech_lef [open [kit_view lef sg13g2_tech.lef]]
+set layer ""
+while {[gets $tech_lef line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set layer $name
+        set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        [$tech findLayer $layer] setResistance $ohms
+        puts "cut resistance $layer $ohms"
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+        set layer ""
+    }
+}
+close $tech_lef
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $output.nominal.spef
@@ -106,5 +128,63 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # TIMING MODEL
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $output.lib.partial
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $output.model.partial
+
+# The setup and hold arcs come with the SDC's derates, but the clock-to-output arcs and the clock
+# tree tables come without them. Their delays are scaled here by the late derate (the latest arc and
+# max_clock_tree_path) and the early one (the arc with sdf_cond and min_clock_tree_path), which is
+# exact as long as cells and nets share one factor.
+set derates {}
+set sdc_file [open $::env(HANDOFF_SDC)]
+foreach line [split [read $sdc_file] \n] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-(cell|net)_delay\s+([0-9.]+)\s*$} $line -> side kind factor]} {
+        dict set derates $side $kind $factor
+    }
+}
+close $sdc_file
+foreach side {early late} {
+    if {![dict exists $derates $side]} {
+        dict set derates $side {cell 1.0 net 1.0}
+    }
+    if {[dict get $derates $side cell] != [dict get $derates $side net]} {
+        error "the $side derate differs between cells and nets, which one factor on the model cannot give"
+    }
+}
+
+set model [open $output.model.partial]
+set scaled [open $output.lib.partial w]
+set factor 1.0
+set scaling 0
+set scaled_tables 0
+while {[gets $model line] >= 0} {
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set timing_type ""
+        set early 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> timing_type]} {
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+        set early 1
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line]} {
+        set scaling 1
+        if {$timing_type in {rising_edge falling_edge}} {
+            set factor [dict get $derates [expr {$early ? "early" : "late"}] cell]
+        } elseif {$timing_type eq "max_clock_tree_path"} {
+            set factor [dict get $derates late cell]
+        } elseif {$timing_type eq "min_clock_tree_path"} {
+            set factor [dict get $derates early cell]
+        } else {
+            set scaling 0
+        }
+        incr scaled_tables $scaling
+    } elseif {[regexp {^\s*\}} $line]} {
+        set scaling 0
+    } elseif {$scaling && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        set numbers [lmap value [split $numbers ,] { format %.5f [expr {$value * $factor}] }]
+        set line $head[join $numbers ,]$tail
+    }
+    puts $scaled $line
+}
+close $model
+close $scaled
+file delete $output.model.partial
+puts "derated tables: $scaled_tables, early [dict get $derates early cell], late [dict get $derates late cell]"
 finish_file $output.lib
