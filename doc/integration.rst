@@ -54,8 +54,10 @@ written with several corners loaded takes figures of the slow corner into the fa
 minimum period). The models come from the ``func`` SDC with its ``set_driving_cell`` line left out,
 because the model would otherwise count the block's assumed input driver into every arc from an
 input. The chip's own drivers are therefore timed once, at the chip. The block's 5% early and late
-derates are inside the arcs. The model leaves out path exceptions with ``-to`` or ``-through`` (the
-clock-crossing bounds), so it can be tighter than the block's sign-off on those paths.
+derates are inside the arcs, those of the clock-to-output arcs and clock tree tables by a scaling
+after the model is written. Clock uncertainty is not. The model leaves out path exceptions with
+``-to`` or ``-through`` (the clock-crossing bounds), so it can be tighter than the block's sign-off
+on those paths.
 
 Every arc counts from the edge at the ``clk`` or ``pclk`` port, with the block's clock tree inside it.
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of each clock pin give the insertion
@@ -113,6 +115,112 @@ unreadable file. It checks that:
   slow,
 - each mode's SDC is read whole, the SDC of the models differs from the ``func`` SDC only by the
   ``set_driving_cell`` line, and the GDS is a copy of the revision's GDS.
+
+Timing models against sign-off
+------------------------------
+
+We time every port of the release build in OpenSTA as sign-off does (one corner, the corner's cell
+and SRAM views, sign-off's database and SPEF) with the SDC that the models are written from, so that
+the inputs see no driving cell on either side. For an input, the sign-off figure is the data path to
+the register plus the library setup or hold and the uncertainty, less the clock path to the register,
+with the 5% derates, counted from the edge at the clock port. For an output it is the latest and the
+earliest arrival after that edge. The model is read at the same point (0 ns at the input and clock
+ports, 20 fF on outputs). ``make check-handoff-timing`` runs the comparison, and
+``HANDOFF_TIMING_BUILD`` names the build folder that holds the views and the sign-off run.
+
+Each revision and corner is also timed with the views' own SPEF, which splits a difference into its
+extraction share and the rest. An arc fails when model minus sign-off is over 10 ps once the causes
+below are taken out. The APB decode hold arcs get 25 ps (see the timer cause). CRPR is 0 ps on every
+input arc, because the arrival starts at the port, and an output arc has no capture in the block.
+
+.. list-table:: Worst model minus sign-off, release views (ps)
+   :header-rows: 1
+
+   * - revision, corner
+     - setup
+     - hold
+     - clock to output, late
+     - clock to output, early
+   * - base, slow
+     - -249 (``apb_addr[10]``)
+     - -127 (``sym_q[2]``)
+     - -319 (``scan_out[15]``)
+     - +123 (``ts_data[6]``)
+   * - base, typical
+     - -230
+     - -139
+     - -251
+     - +45
+   * - base, fast
+     - -222
+     - -143
+     - -208
+     - -57
+   * - ECO, slow
+     - -250
+     - -147
+     - -319
+     - +123
+   * - ECO, typical
+     - -232
+     - -159
+     - -251
+     - +45
+   * - ECO, fast
+     - -223
+     - -163
+     - -208
+     - -57
+
+The causes, largest first:
+
+- Clock uncertainty. The setup and hold arcs leave out the SDC's uncertainty, 230 ps for setup and
+  40 ps (base) or 60 ps (ECO) for hold, which is exactly the difference once extraction is taken out.
+  We leave it so, because the chip's own uncertainty applies at the model's checks. The chip must set
+  at least these figures on the clocks that drive ``clk`` and ``pclk``.
+- Derates on clock-to-output arcs. The model carries the derates in its setup and hold arcs but writes
+  its clock-to-output arcs and its ``min_clock_tree_path`` and ``max_clock_tree_path`` tables without
+  them. The late arc was therefore 5% short (up to 201 ps at slow, 121 ps at typical, 77 ps at fast)
+  and the early arc 5% long. ``flow/handoff.tcl`` now scales those tables by the SDC's late and early
+  derates, which is exact because cells and nets share one factor. The chip must not derate the
+  block's instance again.
+- Via resistance. The layout database carries the platform's estimate of 2 ohm per cut, a tenth of
+  the technology LEF's 20 ohm, and the views' extraction took it, where sign-off extracts with the
+  LEF's values. The views' SPEF and models were up to 103 ps fast on input arcs and 142 ps on
+  clock-to-output arcs. ``flow/handoff.tcl`` now sets each cut layer's resistance from the LEF before
+  extraction. What remains is the two extractors' capacitance, up to 39 ps on inputs and 28 ps on
+  outputs at slow, and it is counted as extraction.
+- Timer. On the hold arcs of ``apb_addr[3:0]`` and ``apb_strb[2:0]`` the model's timer ranks a
+  different decode path worst than OpenSTA does on the same SPEF, by up to 20 ps, which makes the
+  model up to 20 ps more pessimistic there.
+
+The fixes show only in views written again by ``make handoff``. We wrote the base views again from
+the release layout, and then every arc was within 10 ps of sign-off once uncertainty and the
+extractors' capacitance were taken out. Clock-to-output came within 25 ps of sign-off, and setup
+within 267 ps, of which 230 ps is uncertainty. The ECO views were not written again.
+
+The input drivers stay out of the models. The chip's driver sets the transition at the port, which
+the arcs take as their index (0 to 1.5 ns). We have not compared the models with sign-off's own
+``sg13g2_buf_4`` driver at the ports.
+
+What the chip must add
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models leave out exceptions with ``-to`` or ``-through``, and they carry no internal path, so the
+block's clock-crossing bounds do not reach the chip. No port path crosses between ``clk`` and
+``pclk`` (every port's paths end on its own clock), so the block needs nothing more at its ports.
+The chip must still constrain its own paths that go from one of these clocks into a port of the
+other in the same way as the block, with ``set_max_delay 7.0 -ignore_clock_latency`` in both
+directions and ``set_false_path -hold`` between the two.
+
+``rst_n`` and ``presetn`` have no hold arc and a single setup arc each, to ``clk`` and to ``pclk``.
+That arc is the recovery check of the first synchronizer flop (-1.438 ns and -0.240 ns at slow in the
+release models), so a chip timer will check it only when the chip gives the reset an input delay on
+that clock. Otherwise the pin goes unchecked. The block's 7.0 ns bound from each pin is met inside
+(0.249 ns and 0.515 ns at slow, 6.5 ns and 6.3 ns of slack) and is not in the model. The chip must
+bound its own path to each reset pin with ``set_max_delay`` to its budget, counted from its reset
+source, and add ``set_false_path -hold`` to both pins, because the release is taken through the
+block's synchronizers.
 
 Clocks and port budgets
 -----------------------
