@@ -1,5 +1,7 @@
 .PHONY: handoff handoff-base handoff-eco
 
+include handoff_timing.mk
+
 # HAND-OFF VIEWS
 # A revision's database, DEF and GDS share one name in its build folder (6_final for the base).
 HANDOFF_DIR ?= build/handoff
