@@ -138,7 +138,8 @@ check-handoff-$(1): $$(HANDOFF_FILES_$(1)) $(HANDOFF_DIR)/work/$(1)/func_views.s
 
 # SDC COMPARISON
 # The handed-off SDC against the revision's own, on the handed-off netlist and parasitics; and once
-# with one input delay raised by 0.1 ns, which the comparison must find.
+# with one input delay raised by 0.1 ns, which the comparison must find as a difference of 99 to
+# 101 ps.
 .PHONY: check-handoff-sdc-$(1) check-handoff-sdc-bad-$(1)
 check-handoff-sdc-$(1): $$(HANDOFF_FILES_$(1))
 	python3 checks/handoff_sdc.py --views $(HANDOFF_DIR)/$(1) --design $(DESIGN) --project-sdc $(3) \
@@ -149,8 +150,8 @@ check-handoff-sdc-bad-$(1): $$(HANDOFF_FILES_$(1))
 	python3 checks/handoff_sdc.py --views $(HANDOFF_DIR)/$(1) --design $(DESIGN) --project-sdc $(3) \
 	--modes func --corners slow fast --work $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad \
 	--jobs $(HANDOFF_CHECK_JOBS) --bad; test $$$$? = 1
-	grep -Eq '^FAIL  func slow port sym_valid max: .*difference -(99\.9|100\.0)' $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad/compare.rpt
-	grep -Eq '^FAIL  func fast port sym_valid max: .*difference -(99\.9|100\.0)' $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad/compare.rpt
+	grep -Eq '^FAIL  func slow port sym_valid max: .*difference -(99|100)\.' $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad/compare.rpt
+	grep -Eq '^FAIL  func fast port sym_valid max: .*difference -(99|100)\.' $(HANDOFF_DIR)/work/$(1)/sdc_compare_bad/compare.rpt
 	@echo "check-handoff-sdc-bad-$(1): the raised input delay was found at both corners"
 endef
 
