@@ -5,7 +5,7 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_THREADS := 4
 PROOF_THREADS := 8
 
-.PHONY: unit unit-results xcheck xcheck-netlist pins equivalence scan-sim scan-sim-toy
+.PHONY: unit unit-results xcheck xcheck-netlist pins equivalence scan-sim scan-sim-toy power-probe
 
 # A run passes only if the simulator exits 0 and its status file says that $finish ended it
 run_ended = sed -n 2p $(1) | grep -q '^finish '
@@ -255,3 +255,20 @@ scan-sim:
 scan-sim-toy:
 	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory scan-sim SCAN_NETLIST=tb/scan/scan_toy.v SCAN_CHAINS=tb/scan/scan_toy_chains.txt \
 	    SCAN_CHAIN_COUNT=3 SCAN_DEFINES=+define+SCAN_DUT=scan_toy
+
+# LOAD SHARES
+# The top bench's workload run with the probe beside it as a second top. The probe reads the design
+# by hierarchical names, so the locked bench stays untouched.
+PROBE_BENCH = tb/tb_apb_master.sv tb/tb_symbol_source.sv tb/tb_ts_scoreboard.sv tb/muscari_fec_tb.sv
+PROBE_RUN ?= +test=workload
+
+power-probe:
+	@rm -rf $(CHECKS)/power_probe
+	@mkdir -p $(CHECKS)/power_probe
+	@timeout 600 $(SIMULATE) -f tb/xcheck/models.f $(RTL_FILES) $(PROBE_BENCH) tb/power/power_probe.sv \
+	    --top muscari_fec_tb --top power_probe --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	    $(PROBE_RUN) > $(CHECKS)/power_probe/run.log 2>&1; \
+	code=$$?; \
+	grep -E '^(BENCH|PROBE)' $(CHECKS)/power_probe/run.log; \
+	echo "power-probe: exit $$code, log $(CHECKS)/power_probe/run.log"; \
+	test $$code -eq 0 && grep -q '^BENCH PASS' $(CHECKS)/power_probe/run.log
