@@ -156,6 +156,7 @@ module fec_pass
     .clk             (clk),
     .rst_n           (rst_n),
     .restart         (restart),
+    .test_mode       (test_mode),
     .std             (std),
     .byte_step       (byte_step),
     .in_byte         (deint_byte),

@@ -3,6 +3,7 @@ module fec_rs_decoder (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             restart,
+  input  logic             test_mode,
   input  logic             std,
   input  logic             load,            // take the codeword below, only while idle
   input  logic [15:0][7:0] syndromes,
@@ -84,6 +85,20 @@ module fec_rs_decoder (
   logic             old_valid;
   logic [7:0]       old_byte;
   logic [4:0]       changed;
+
+  // CLOCK GATE
+  // Every register below changes only on a load, while busy, on the clock after done and on a
+  // restart, so the whole decoder sits behind one gate that is closed between codewords.
+  logic decoder_clk;
+
+  assign busy = (state != IDLE);
+
+  fec_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (load | busy | done | restart),
+    .test_enable (test_mode),
+    .gated_clk   (decoder_clk)
+  );
 
   // CODEWORD CONSTANTS
   logic [3:0] top;
@@ -264,7 +279,7 @@ module fec_rs_decoder (
   assign all_zero        = (syndrome == '0);
 
   // CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       pass_kind     <= ITERATE;
@@ -478,7 +493,7 @@ module fec_rs_decoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       locator            <= '0;
       auxiliary          <= '0;
@@ -523,7 +538,7 @@ module fec_rs_decoder (
   end
 
   // PRODUCT PIPELINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_valid     <= 1'b0;
       term_first     <= 1'b0;
@@ -550,7 +565,7 @@ module fec_rs_decoder (
   end
 
   // ERROR VALUE AND BUFFER UPDATE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decoder_clk or negedge rst_n) begin
     if (!rst_n) begin
       dividing     <= 1'b0;
       handled      <= 1'b0;
@@ -620,7 +635,6 @@ module fec_rs_decoder (
     end
   end
 
-  assign busy = (state != IDLE);
 
   // LOAD ONLY WHEN IDLE
   always_ff @(posedge clk) begin

@@ -1,7 +1,10 @@
 +define+FUNCTIONAL
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+-y ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/fec_pkg.sv
+rtl/fec_clock_gate.sv
 rtl/sram_256x16.sv
 rtl/fec_rs_gf_mul.sv
 rtl/fec_rs_gf_square.sv

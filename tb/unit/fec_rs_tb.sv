@@ -23,6 +23,7 @@ module fec_rs_tb;
   logic       clk;
   logic       rst_n;
   logic       restart;
+  logic       test_mode;
   logic       std;
   logic       byte_step;
   logic [7:0] in_byte;
@@ -42,6 +43,7 @@ module fec_rs_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .restart         (restart),
+    .test_mode       (test_mode),
     .std             (std),
     .byte_step       (byte_step),
     .in_byte         (in_byte),
@@ -578,6 +580,20 @@ module fec_rs_tb;
     end
   end
 
+  // RESULTS AFTER A RESTART
+  // The decoder sits behind a clock gate while idle, and a restart must still reach its verdict.
+  logic [1:0] restart_seen;
+
+  always @(posedge clk) begin
+    restart_seen <= {restart_seen[0], restart & rst_n};
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && restart_seen[1] && (result_accepted || result_bytes != 5'd0)) begin
+      fail("result_accepted or result_bytes kept across a restart");
+    end
+  end
+
   // DECODER OCCUPANCY
   always @(posedge clk) begin
     if (dut.u_decoder.busy) begin
@@ -671,6 +687,7 @@ module fec_rs_tb;
 
     rst_n      = 1'b0;
     restart    = 1'b0;
+    test_mode  = 1'b0;
     std        = 1'b0;
     byte_step  = 1'b0;
     in_byte    = 8'h00;
@@ -688,6 +705,9 @@ module fec_rs_tb;
     run_phase("DSS mixed, random spacing", 1'b1, 150, 6, 0, -1);
     run_phase("DSS back to back, twelve flagged errors", 1'b1, 120, 0, 1, -1);
     run_phase("DVB-S back to back, twelve flagged errors", 1'b0, 60, 0, 1, -1);
+    test_mode = 1'b1;
+    run_phase("DVB-S mixed, clock gates held open", 1'b0, 60, 0, 0, -1);
+    test_mode = 1'b0;
 
     $display("categories (total / accepted): clean %0d/%0d, 1-8 errors %0d/%0d, 9-12 errors %0d/%0d, erasures %0d/%0d, 11 repaired + 3 %0d/%0d, 12-17 flags + 1 %0d/%0d, 15 wrong 12 flagged %0d/%0d, 12 flagged %0d/%0d, pass-through %0d/%0d, 2e + f of 13 or 14 %0d/%0d",
              category_total[0], category_accepted[0], category_total[1], category_accepted[1], category_total[2], category_accepted[2],
