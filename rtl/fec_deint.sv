@@ -3,6 +3,7 @@ module fec_deint (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       restart,
+  input  logic       test_mode,
   input  logic       byte_step,
   input  logic [3:0] branch,
   input  logic [7:0] in_byte,
@@ -174,14 +175,15 @@ module fec_deint (
   assign memory_wmask   = 32'h1FF << (9 * write_slot);
 
   sram_512x32 u_memory (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (memory_enable),
-    .write  (write_due),
-    .addr   (memory_address),
-    .wdata  (memory_wdata),
-    .wmask  (memory_wmask),
-    .rdata  (memory_rdata)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (memory_enable),
+    .write     (write_due),
+    .addr      (memory_address),
+    .wdata     (memory_wdata),
+    .wmask     (memory_wmask),
+    .rdata     (memory_rdata)
   );
 
   // OUTPUT

@@ -160,14 +160,15 @@ module fec_delay_segment #(
   assign wdata = {write_nibble, pack[71:12]};
 
   sram_512x64 u_memory (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enable(stepped & access),
-    .write (write),
-    .addr  (addr),
-    .wdata (wdata),
-    .wmask (wmask),
-    .rdata (rdata)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (stepped & access),
+    .write     (write),
+    .addr      (addr),
+    .wdata     (wdata),
+    .wmask     (wmask),
+    .rdata     (rdata)
   );
 
   // CAPTURE REGISTERS

@@ -238,14 +238,15 @@ module fec_feedback
   end
 
   sram_512x32 u_memory (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .enable (read_due | write_due),
-    .write  (write_due),
-    .addr   (addr),
-    .wdata  ({5'd0, {3{held_pinned, held_byte}}}),
-    .wmask  (wmask),
-    .rdata  (rdata)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (read_due | write_due),
+    .write     (write_due),
+    .addr      (addr),
+    .wdata     ({5'd0, {3{held_pinned, held_byte}}}),
+    .wmask     (wmask),
+    .rdata     (rdata)
   );
 
   always_comb begin

@@ -144,6 +144,7 @@ module fec_pass
     .clk         (clk),
     .rst_n       (rst_n),
     .restart     (restart),
+    .test_mode   (test_mode),
     .byte_step   (byte_step),
     .branch      (branch),
     .in_byte     (decisions),

@@ -242,25 +242,27 @@ module fec_viterbi (
   assign write_b = write_enable && write_bank;
 
   sram_256x64 u_bank_a (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enable(write_a || read_a),
-    .write (write_a),
-    .addr  (write_a ? write_address : read_address),
-    .wdata (write_data),
-    .wmask ('1),
-    .rdata (rdata_a)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (write_a || read_a),
+    .write     (write_a),
+    .addr      (write_a ? write_address : read_address),
+    .wdata     (write_data),
+    .wmask     ('1),
+    .rdata     (rdata_a)
   );
 
   sram_256x64 u_bank_b (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .enable(write_b || read_b),
-    .write (write_b),
-    .addr  (write_b ? write_address : read_address),
-    .wdata (write_data),
-    .wmask ('1),
-    .rdata (rdata_b)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (write_b || read_b),
+    .write     (write_b),
+    .addr      (write_b ? write_address : read_address),
+    .wdata     (write_data),
+    .wmask     ('1),
+    .rdata     (rdata_b)
   );
 
   // TRACEBACK

@@ -1,7 +1,10 @@
 +define+FUNCTIONAL
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+-y ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/fec_pkg.sv
+rtl/fec_clock_gate.sv
 rtl/sram_512x32.sv
 rtl/fec_deint.sv
 tb/unit/fec_deint_tb.sv

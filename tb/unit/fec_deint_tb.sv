@@ -21,6 +21,7 @@ module fec_deint_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .restart     (restart),
+    .test_mode   (1'b0),
     .byte_step   (byte_step),
     .branch      (branch),
     .in_byte     (in_byte),
