@@ -61,8 +61,18 @@ module fec_rs (
   logic [11:0][7:0] erasure_locators;
   logic [3:0]       erasure_count;
 
+  // The syndromes and the erasure list change only on a codeword byte or a restart
+  logic accumulate_clk;
+
+  fec_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (accumulate | restart),
+    .test_enable (test_mode),
+    .gated_clk   (accumulate_clk)
+  );
+
   fec_rs_syndrome u_syndrome (
-    .clk        (clk),
+    .clk        (accumulate_clk),
     .rst_n      (rst_n),
     .restart    (restart),
     .accumulate (accumulate),
@@ -72,7 +82,7 @@ module fec_rs (
   );
 
   fec_rs_erasure_list u_erasures (
-    .clk        (clk),
+    .clk        (accumulate_clk),
     .rst_n      (rst_n),
     .restart    (restart),
     .std        (std),
