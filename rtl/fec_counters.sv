@@ -4,6 +4,7 @@ module fec_counters #(
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             test_mode,
   input  logic                             clear,
   input  logic [NUM_PASSES-1:0]            result_valid,
   input  logic [NUM_PASSES-1:0]            result_accepted,
@@ -40,7 +41,16 @@ module fec_counters #(
   end
 
   // CHANNEL BIT ERRORS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic error_clk;
+
+  fec_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      ((errors != 2'd0) | clear),
+    .test_enable (test_mode),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_error_count <= '0;
     end else if (clear) begin
@@ -51,8 +61,17 @@ module fec_counters #(
   end
 
   // PER PASS
+  // Each pass's counters move only on a result of that pass, so they share a gate
   for (genvar pass = 0; pass < NUM_PASSES; pass++) begin : gen_pass
     logic [3:0][31:0] increment;
+    logic             count_clk;
+
+    fec_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (valid[pass] | clear),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk)
+    );
 
     always_comb begin
       increment                        = '0;
@@ -63,7 +82,7 @@ module fec_counters #(
     end
 
     for (genvar kind = 0; kind < 4; kind++) begin : gen_kind
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
           pass_counts[pass][kind] <= '0;
         end else if (clear) begin

@@ -401,6 +401,7 @@ module muscari_fec
   ) u_counters (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .clear           (counter_clear),
     .result_valid    (result_valid),
     .result_accepted (result_accepted),
