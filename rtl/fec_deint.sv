@@ -137,7 +137,16 @@ module fec_deint (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pointer_clk;
+
+  fec_clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (write_due | restart),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < DIRECT_BRANCH; j++) begin
         pointer[j] <= 9'(branch_base(j));
