@@ -215,15 +215,14 @@ module fec_rs (
   end
 
   sram_256x16 u_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .enable    (buffer_enable),
-    .write     (buffer_write),
-    .addr      (buffer_addr),
-    .wdata     (buffer_wdata),
-    .wmask     (buffer_wmask),
-    .rdata     (buffer_rdata)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (buffer_enable),
+    .write  (buffer_write),
+    .addr   (buffer_addr),
+    .wdata  (buffer_wdata),
+    .wmask  (buffer_wmask),
+    .rdata  (buffer_rdata)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

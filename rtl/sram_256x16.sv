@@ -2,7 +2,6 @@
 module sram_256x16 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -44,20 +43,10 @@ module sram_256x16 (
     end
   end
 
-  // The read register loads only after a read, so its clock is gated by the read flag
-  logic read_clk;
-
-  fec_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_issued),
-    .test_enable (test_mode),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata <= '0;
-    end else begin
+    end else if (read_issued) begin
       rdata <= macro_dout;
     end
   end
