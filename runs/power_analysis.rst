@@ -172,8 +172,13 @@ tree builder gains only if it places those leaves behind the gate.
      - 0.26
      -
 
-P1 to P4 add up to 19.2 mW, above the 15.5 mW that the goal needs. The Viterbi metrics, segments,
-``pending`` and the delay packs load in 74% to 96% of the cycles and are left as they are.
+P1 to P4 add up to 19.2 mW, above the 15.5 mW that the goal needs. P2 was later taken without the
+codeword buffers (48 flops, 0.23 mW), whose wrapper strip no longer fit at global placement, so P1
+to P5 were done for an estimate of 20.5 mW. The record of the changes and the layout's figures is
+``runs/power_rtl.rst``.
+
+The Viterbi metrics, segments, ``pending`` and the delay packs load in 74% to 96% of the cycles and
+are left as they are.
 
 The shares hold for this workload only. A channel with byte errors keeps the decoder busy for a few
 hundred cycles a codeword and lowers the P1 saving accordingly.
