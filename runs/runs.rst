@@ -280,3 +280,21 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Plain hand-off SDC against the project's SDC
+   * - smaller clock buffers allowed, release 1.0 RTL
+     - routing, power 149.41 mW
+     - +1.129
+     - 0
+     - +0.055
+     - 0
+     -
+     -
+     - Smaller clock buffers in the tree (not adopted)
+   * - clock gates in the RTL
+     - routing, power 123.76 mW
+     - +1.256
+     - 0
+     - +0.055
+     - 0
+     -
+     -
+     - Power recovery in the RTL
