@@ -17,29 +17,34 @@ typical (0.31 ps) and fast (0.12 ps). Hence one file per corner.
 The comparison (``checks/handoff_sdc.py``) runs two timer sessions per mode and corner on the
 release build's hand-off netlist and SPEF, one with the project's SDC and one with the handed-off
 file, and compares the worst setup and hold slack of 22 port groups and both clock crossings. The
-runs below are on the build of the release run (commit 60ecd1d). The SDC files were written by the
-new ``make handoff``, and the other views are those that the release build made.
+runs below are on the build of the release 1.0 run (commit 60ecd1d), with every view written again
+by ``make handoff`` of release 1.0.1 (plain SDC, and the views' extraction with the LEF's via
+resistance, see ``runs/handoff_timing.rst``).
 
 ::
 
-    base                                                    ECO
-    PASS  func slow: 44 group checks timed, worst 0.060 ps   PASS  func slow: ... worst 0.056 ps
-    PASS  func typical: ...                 worst 0.103 ps   PASS  func typical: ... worst 0.117 ps
-    PASS  func fast: ...                    worst 0.021 ps   PASS  func fast: ... worst 0.054 ps
-    PASS  shift slow: ...                   worst 0.061 ps   PASS  shift slow: ... worst 0.057 ps
-    PASS  shift typical: ...                worst 0.103 ps   PASS  shift typical: ... worst 0.119 ps
-    PASS  shift fast: ...                   worst 0.023 ps   PASS  shift fast: ... worst 0.054 ps
+    base                                          ECO
+    PASS  func slow     worst difference 0.089 ps  PASS  func slow     worst difference 0.204 ps
+    PASS  func typical  worst difference 0.489 ps  PASS  func typical  worst difference 0.084 ps
+    PASS  func fast     worst difference 0.224 ps  PASS  func fast     worst difference 0.080 ps
+    PASS  shift slow    worst difference 0.092 ps  PASS  shift slow    worst difference 0.206 ps
+    PASS  shift typical worst difference 0.492 ps  PASS  shift typical worst difference 0.088 ps
+    PASS  shift fast    worst difference 0.225 ps  PASS  shift fast    worst difference 0.081 ps
+    (44 group checks timed in each, 0 differences over 1 ps or unmatched)
 
-With the maximum input delay of ``sym_valid`` raised by 0.1 ns in a copy of the handed-off SDC, the
-comparison failed as it must, on that group alone:
+An earlier pass on the release build's own views (before the via resistance fix) gave at most
+0.12 ps.
+
+With the maximum input delay of ``sym_valid`` raised by 0.1 ns in a copy of the handed-off SDC,
+the comparison failed as it must, on that group alone:
 
 ::
 
-    FAIL  func slow port sym_valid max: project 3.452942, hand-off 3.353002, difference -99.940 ps
-    FAIL  func fast port sym_valid max: project 3.979502, hand-off 3.879522, difference -99.980 ps
+    FAIL  func slow port sym_valid max: project 3.440973, hand-off 3.340903, difference -100.070 ps
+    FAIL  func fast port sym_valid max: project 3.967639, hand-off 3.867863, difference -99.776 ps
     FAIL 2 differences over 1 ps or unmatched
 
-The ECO revision gave -99.956 and -100.053 ps. The crossing bounds (``set_max_delay 7.0
+The ECO revision gave -100.204 and -100.079 ps. The crossing bounds (``set_max_delay 7.0
 -ignore_clock_latency`` between ``clk`` and ``pclk``) and the reset bounds are in the plain files and
 were compared with the rest. The handed-off SPEF is the layout flow's extraction, scaled as in
 sign-off, and not sign-off's own, so these slacks differ from sign-off's by the extraction; both
