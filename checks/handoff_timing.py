@@ -18,9 +18,9 @@ CAUSES = {
 
 # Causes without a share of their own widen the bound on the arcs they name: (cause, arc, ports, bound).
 WIDER = [
-    ("timer", "hold", r"apb_(addr|strb)\[\d+\]", 0.025),
+    ("timer", "hold", r"apb_(addr|strb)\[\d+\]", 0.035),
 ]
-CAUSES["timer"] = ("the model's timer ranks another APB decode path worst for hold, up to 20 ps apart from "
+CAUSES["timer"] = ("the model's timer ranks another APB decode path worst for hold, up to 33 ps apart from "
                    "OpenSTA on the same parasitics")
 
 

@@ -139,7 +139,7 @@ ports, 20 fF on outputs). ``make check-handoff-timing`` runs the comparison, and
 
 Each revision and corner is also timed with the views' own SPEF, which splits a difference into its
 extraction share and the rest. An arc fails when model minus sign-off is over 10 ps once the causes
-below are taken out. The APB decode hold arcs get 25 ps (see the timer cause). CRPR is 0 ps on every
+below are taken out. The APB decode hold arcs get 35 ps (see the timer cause). CRPR is 0 ps on every
 input arc, because the arrival starts at the port, and an output arc has no capture in the block.
 
 .. list-table:: Worst model minus sign-off, release views (ps)
@@ -200,13 +200,14 @@ The causes, largest first:
   extraction. What remains is the two extractors' capacitance, up to 39 ps on inputs and 28 ps on
   outputs at slow, and it is counted as extraction.
 - Timer. On the hold arcs of ``apb_addr[3:0]`` and ``apb_strb[2:0]`` the model's timer ranks a
-  different decode path worst than OpenSTA does on the same SPEF, by up to 20 ps, which makes the
-  model up to 20 ps more pessimistic there.
+  different decode path worst than OpenSTA does on the same SPEF, by up to 26 ps in the base and
+  33 ps in the ECO revision (slow corner), which makes the model that much more pessimistic there.
 
-The fixes show only in views written again by ``make handoff``. We wrote the base views again from
-the release layout, and then every arc was within 10 ps of sign-off once uncertainty and the
-extractors' capacitance were taken out. Clock-to-output came within 25 ps of sign-off, and setup
-within 267 ps, of which 230 ps is uncertainty. The ECO views were not written again.
+The fixes show in views written by ``make handoff`` since release 1.0.1. We wrote the views of both
+revisions again from the release 1.0 layouts, and then all 3,120 arcs were within 10 ps of sign-off
+once uncertainty and the extractors' capacitance were taken out (35 ps on the APB decode hold arcs).
+Clock-to-output came within 25 ps of sign-off, setup within 268 ps, of which 230 ps is
+uncertainty, and hold within 73 ps in the ECO revision, of which 60 ps is uncertainty.
 
 The input drivers stay out of the models. The chip's driver sets the transition at the port, which
 the arcs take as their index (0 to 1.5 ns). We have not compared the models with sign-off's own

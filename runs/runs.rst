@@ -298,3 +298,12 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Power recovery in the RTL
+   * - hand-off models against sign-off, views of release 1.0.1
+     - hand-off timing comparison, PASS (3,120 arcs)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Hand-off timing models against sign-off
