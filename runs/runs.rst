@@ -306,4 +306,4 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      -
-     - Hand-off timing models against sign-off
+     - Hand-off models against sign-off
