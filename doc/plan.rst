@@ -818,6 +818,70 @@ the slow one). The SRAM data and mask inputs need about 0.4 ns of hold at the fa
 flop's 0.15 to 0.2 ns clock-to-output, so without that skew their 1567 logic-driven input pins would
 each need a delay cell. The skew also helps every read path, and SRAM write setup keeps about 5 ns.
 
+Power
+-----
+
+The power goal is 139.5 mW at the testbench workload, computed by sign-off at the typical corner
+from the final netlist and its parasitics. The workload decodes a clean stream, so the
+Reed-Solomon decoders have nothing to correct and stay idle almost all the time, while the Viterbi
+arrays and the delay lines work on every symbol.
+
+Most of the power goes into clock pins and the tree that drives them, so a register group that
+loads rarely sits behind a clock gate (``fec_clock_gate``). The rules for a gate are:
+
+- It covers at least 16 flops, so that the gate and its buffer cost less than they save.
+- Its enable is a superset of every load condition of the group, built from flops through a few
+  gates, and every register keeps its own enable behind it. A register therefore loads on exactly
+  the same edges as without the gate, and no port moves by a cycle.
+- Its test input is ``test_mode``, so scan shift clocks every flop.
+
+.. list-table:: Clock gates of the power recovery
+   :header-rows: 1
+
+   * - unit
+     - group behind the gate
+     - share of cycles open at the workload
+   * - Reed-Solomon decoder, each pass
+     - the whole decoder
+     - under 0.2%
+   * - Reed-Solomon syndromes and erasure list, each pass
+     - syndrome and erasure registers
+     - 5 to 10%
+   * - SRAM wrappers (survivor banks, delay segments, deinterleavers, feedback)
+     - read data register
+     - 9 to 18%
+   * - counters
+     - each pass's codeword counts, bit error count
+     - under 0.1%, 5.6%
+   * - deinterleaver, each pass
+     - branch pointers and fill state
+     - 11%
+
+The release 1.1 run gives 123.8 mW in both revisions, against 155.0 mW in release 1.0. A channel with
+errors keeps the decoders busy for longer, so its power lies higher than the workload's.
+
+.. list-table:: Power at the workload by class, release 1.0 and 1.1 (mW)
+   :header-rows: 1
+
+   * - class
+     - release 1.0
+     - release 1.1
+   * - flops
+     - 73.6
+     - 52.6
+   * - clock tree and clock gates
+     - 33.5
+     - 23.2
+   * - SRAMs
+     - 30.5
+     - 30.5
+   * - other logic
+     - 17.4
+     - 17.4
+   * - total
+     - 155.0
+     - 123.8
+
 Timing
 ------
 

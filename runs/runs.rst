@@ -307,3 +307,30 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Hand-off models against sign-off
+   * - release 1.1, base (make signoff on commit 0608fc5)
+     - sign-off (whole), SIGNOFF PASS
+     - +1.256
+     - 0
+     - +0.055 at 40 ps
+     - 0
+     - 0
+     - 3,895,569
+     - Release 1.1: make signoff from a clean checkout
+   * - release 1.1, ECO
+     - sign-off (whole), SIGNOFF PASS
+     - +1.256
+     - 0
+     - +0.072 at 60 ps
+     - 0
+     - 0
+     -
+     - Release 1.1: make signoff from a clean checkout
+   * - release 1.1, whole DRC deck, base
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.1: make signoff from a clean checkout

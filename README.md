@@ -16,61 +16,89 @@ edge, a head macro stands over each pass column, and each column holds its Viter
 (survivor banks above and below the add-compare-select array) with the deinterleaver and codeword
 buffer at its foot.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0. Two revisions ship: the base, signed off against
+This is release 1.1: release 1.0's design with clock gates on the register groups that load
+rarely, which cut the power at the workload from 155.0 mW to 123.8 mW against the goal of
+139.5 mW, and with release 1.0.1's hand-off. Two revisions ship: the base, signed off against
 `signoff/muscari_fec.limits.toml`, and the hold and transition ECO (`muscari_fec_eco`), the base's
 routed database repaired for 60 ps of hold uncertainty and a 1.0 ns transition limit and signed off
 against `signoff/muscari_fec_eco.limits.toml`. Every figure below comes from the release run of
-`make signoff` on a clean checkout of commit 60ecd1d (`runs/release_1.rst`), which built both
-revisions and ran the project's checks and the sign-off command on each.
+`make signoff` on a clean checkout of commit 0608fc5 beside the locked limits (`runs/release_1_1.rst`),
+which built both revisions and ran the project's checks and the sign-off command on each, with
+`make drc-full` (the kit's whole DRC deck, extra rules included) beside it on both GDS.
 
-Both revisions give **SIGNOFF PASS**: `muscari_fec` with 28 checks passed and `muscari_fec_eco`
-with 29, the frozen check among them. The project's own checks passed on both (pin comparison,
+Both revisions give **SIGNOFF PASS**: `muscari_fec` with 29 checks passed and `muscari_fec_eco`
+with 30, lock and frozen among them. The project's own checks passed on both (pin comparison,
 floorplan and scan, clock insertion and slew, the ECO's room, hold-buffer area, the four-state
 netlist run, the equivalence proof, the scan shift through all 17 chains, and the ECO's targets
-with their six bad-input runs). The kit's extra DRC rules were left out of the release runs, as a
-release of a block over 10,000 cells does; they ran clean on sign-off 3 (`runs/signoff_3.rst`).
+with their six bad-input runs). The whole run took 97 minutes.
 
 | target | required | base | ECO |
 |---|---|---|---|
 | decoded throughput (testbench workload, last pass) | at least 129 Mbit/s | 130.01 Mbit/s | same RTL |
-| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +1.154 ns | +1.154 ns |
-| setup, func, fast corner; shift, slow corner | 0 or better | +3.227 ns; +3.590 ns | +3.227 ns; +3.590 ns |
-| hold, every mode and corner | 0 or better at 40 ps (base), 60 ps (ECO) | +0.039 ns (fast) at 40 ps | +0.057 ns (fast) at 60 ps |
-| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | 1.049 ns worst, one net over 1.0 ns | 0.939 ns worst |
-| clock insertion, slow corner | at most 3.0 ns | registers 1.96 to 2.24 ns, SRAMs 1.19 to 1.44 ns | unchanged (frozen tree) |
-| hold buffers | under 2% of cell area | 0.305% (506 cells) | 0.353% (618 cells) |
-| ECO changes | under 3% of instances added or moved |  | 116 added, 4 resized, 0 moved (0.128%) |
-| macros and clock tree in the ECO | unchanged |  | 22 macros, 2658 tree cells unchanged |
-| die area | at most 6,300,000 um2 | 6,206,233 um2 (3044.48 x 2038.52 um) | same outline |
-| die aspect | 1.45 to 1.55 | 1.493 | 1.493 |
-| starting utilization | 58% | 58.05% (64.19% as routed) |  |
-| static IR drop | at most 3% a rail | 0.12% (1.45 mV) | 0.12% |
-| DRC (main rules), LVS, antennas | clean | clean | clean |
-| power (workload, typical corner) | reported | 155.0 mW | 155.0 mW |
-| cells | about 100,000 | 74,999 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 90,839 placed | 90,955 placed |
+| power (workload, typical corner) | at most 139.5 mW | 123.8 mW (155.0 in release 1.0) | 123.8 mW |
+| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +1.256 ns | +1.256 ns |
+| setup, func, typical / fast corner | 0 or better | +2.881 ns / +3.271 ns | +2.881 ns / +3.271 ns |
+| setup, shift, slow / typical / fast | 0 or better | +3.016 / +4.529 / +5.366 ns | +3.016 / +4.529 / +5.366 ns |
+| hold, func and shift, slow / typical / fast | 0 or better at 40 ps (base), 60 ps (ECO) | +0.226 / +0.137 / +0.055 ns at 40 ps | +0.224 / +0.134 / +0.072 ns at 60 ps |
+| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | no net over 1.0 ns | 0.924 ns worst |
+| clock insertion, slow corner | at most 3.0 ns | registers 2.07 to 2.37 ns, SRAMs 1.33 to 1.58 ns | unchanged (frozen tree) |
+| register skew | no wider than release 1.0 | sign-off's clock skew 0.261 ns (0.269); register arrivals spread 0.306 ns (0.287) | unchanged |
+| hold buffers | under 2% of cell area | 0.544% (811 cells) | 0.635% (1019 cells) |
+| ECO changes | under 3% of instances added or moved |  | 213 added, 3 resized, 0 moved (0.241%) |
+| macros and clock tree in the ECO | unchanged |  | 22 macros, 2854 tree cells unchanged |
+| die area | at most 6,300,000 um2 | 6,195,470 um2 (3039.20 x 2038.52 um) | same outline |
+| outline | as released (3044.48 x 2038.52 um) | 5.28 um narrower, see What is open | same as the base |
+| die aspect | 1.45 to 1.55 | 1.491 | 1.491 |
+| starting utilization | 58% | 57.94% (64.05% as routed) |  |
+| static IR drop | at most 3% a rail | 0.12% (1.47 mV) | 0.12% |
+| DRC (main and extra rules), LVS, antennas | clean | clean (862 rules, `make drc-full`) | @@EDRCFULL@@ |
+| cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 88,509 placed | 88,722 placed |
 | SRAMs | 22 | 22 | 22 |
 | pins | symbols west, stream east, APB north | as required, every port but the clocks buffered at its pin | unchanged |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | unchanged |
-| coverage | 90% of lines and branches | 98.7% and 98.8% | same RTL |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 (29 of 30 with commit 9c4fe3c) | same RTL |
+| coverage | 90% of lines and branches | 98.7% and 98.5% | same RTL |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same RTL |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+### Earlier releases
+
+- Release 1.0.1 (commit c8a0a74) kept release 1.0's layouts and changed the hand-off. The SDC is
+  handed off per mode and corner in plain commands, with the reference pins that sign-off's helper
+  chose written out (`runs/handoff_sdc.rst`: within 0.5 ps of the project's SDC on every port group
+  and crossing). The views are extracted with the LEF's via resistance, and the Liberty models'
+  clock-to-output arcs carry the 5% derates (`runs/handoff_timing.rst`: all 3,120 arcs within 10 ps
+  of sign-off once the stated causes are taken out). The kit's whole DRC deck found no marker in 862
+  rules on either GDS of release 1.0 (`runs/drc_full_1.rst`). Its other figures are release 1.0's.
+- Release 1.0 (commit c5173f8, figures from commit 60ecd1d, `runs/release_1.rst`): both revisions
+  SIGNOFF PASS at 155.0 mW.
 
 ## What is open
 
 Nothing is pending in `signoff/pending`. These are known and listed, and none of them fails a check:
 
+- Outline. The outline did not stay as released: the die is 3039.20 x 2038.52 um against release
+  1.0's 3044.48 x 2038.52 um. The floorplan sizes the core from the cell area at the starting
+  utilization of 58%, and the gated design has fewer cells, so the die came out 5.28 um narrower.
+  Holding the released outline would need the floorplan to take a fixed die, at 57.5% starting
+  utilization; it was not done in this release.
+- Power work not done. The clock tree was not redesigned for power, and the logic of the design
+  review's F1, F3 and F4 was not placed by region, because the clock gates alone met the goal with
+  15.7 mW to spare. A trial that let the tree builder use smaller buffers saved 5.6 mW on release
+  1.0 but spread the register arrivals wider, and was not adopted (`runs/tree_buffers.rst`). With
+  the gated branches, the register arrivals spread by 0.306 ns at the slow corner against 0.287 ns
+  in release 1.0 (project check), while sign-off's clock skew fell from 0.269 to 0.261 ns. The
+  workload is a clean stream, so the Reed-Solomon decoders are idle almost all the time; a channel
+  with errors draws more.
 - Node test. At 5/6 and 6/7 the mapping `m ^ 5` at the right phase fits the code exactly as well as
   the right one, so no node test can reject it. It passes, the hunt finds no sync byte and the
   dwell drops it, which costs one dwell (65,536 steps at the reset value) when the stream's mapping
   is 4 to 7. The model's acquisition times from a mid-stream start with every rate enabled reach
   307,386 steps (DSS 6/7); most of the time is the hunt on false sync candidates (specification,
   Node sync and lock).
-- Mutants. The release run's mutant draw left two survivors within the bars (28 of 30 and 20 of
-  20). Bit 0 of the node limit register stuck at 0 has since got a test of its own (commit 9c4fe3c,
-  run by sign-off's bench and mutants checks, 29 of 30 and 20 of 20 caught, but not by a repeat of
-  the release run). The other, a restart condition in pass 1's framing, was shown unreachable.
+- Mutants. The release run's draw caught 29 of 30 and 20 of 20. The survivor, a restart condition
+  in pass 1's framing, was shown unreachable.
 - Pin comparison. The pins are compared by the project's own run (`make pins`), because the monitor
   reaches inside the passes, which the sign-off bench may not. The model does not pin the sync bytes
   of codewords before its first decoded one, which the RTL pins as the specification says; those
@@ -83,20 +111,19 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
   the deinterleavers, of pass 3's Reed-Solomon decoder and of the reinterleaver into pass 3 lies up to
   1.5 mm from its macro, and the far SRAM clock taps hang on 2.3 mm relay wires. The die has 1.7%
   headroom under its area goal (F11).
-- DRC. Both whole runs of the release left out the kit's extra rules, as a release of a block over
-  10,000 cells does; they ran clean on sign-off 3 (placement 8), not on the release layout.
-- ECO. The ECO constraints are copies of the base's with the hold uncertainty and the transition
-  limit changed. Since commit 1a899e4, `make check-eco` fails if they differ in anything else (seen
-  failing on an added space, a changed command and a hold uncertainty of 0.04); the release run
-  predates that check. The flow's extraction has one RC
-  model, so the ECO's slow and fast SPEF are the same and sign-off's corner scaling (1.12 and 0.88)
-  is covered by the ECO's 15% transition margin.
-- Hand-off. The timing models leave out path exceptions with `-to` or `-through`, so they can be
-  tighter than sign-off on the crossing bounds. On the earlier layout of placement 7 the hand-off
-  timing read setup 0.10 ns under sign-off's, and the cause was not found.
+- ECO. The flow's extraction has one RC model, so the ECO's slow and fast SPEF are the same and
+  sign-off's corner scaling (1.12 and 0.88) is covered by the ECO's 15% transition margin.
+- Flow extraction. The layout database carries the platform's via resistance of 2 ohm per cut, a
+  tenth of the technology LEF's, and the flow's own final and ECO extractions take it, so their
+  slack reads up to about 0.1 ns better than sign-off's. Sign-off extracts on its own, and the
+  hand-off views now set the LEF's values; the flow's stages were left as they are.
+- Hand-off. The timing models leave out path exceptions with `-to` or `-through` and the clock
+  uncertainty, and on the APB decode hold arcs the model's timer reads up to 33 ps more pessimistic
+  than OpenSTA (`runs/handoff_timing.rst`). The integration notes say what the chip must add. The
+  models were not compared with sign-off's own input driver at the ports.
 - Four-state runs. The RTL run is X-optimistic; the netlist run in `make signoff` is the strong one.
-  In a random start of the simulator the SRAM wrappers' access assertion can fire on the first clock edge,
-  before the reset acts; no test depends on that start.
+  In a random start of the simulator the SRAM wrappers' access assertion can fire on the first clock
+  edge, before the reset acts; no test depends on that start.
 
 ## Building, testing and hand-off
 
@@ -122,10 +149,16 @@ and for the ECO its targets against the base with their bad-input runs) and the 
 command's whole run. It takes about an hour and a half at 8 threads. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`.
 
+`make drc-full` runs the kit's whole DRC deck, extra rules included, on both revisions' GDS, each in
+a sign-off session of its own; a release runs it beside `make signoff` (about 70 minutes at 3
+threads a revision).
+
 `make handoff` writes the views for chip integration into `build/handoff/base/` and
 `build/handoff/eco/`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlists,
-SPEF per corner, SDC per mode and the list of SRAM shapes. `doc/integration.rst` says how to use
-them.
+SPEF per corner, a plain SDC per mode and corner and the list of SRAM shapes. It compares each
+handed-off SDC with the project's own on the handed-off netlist and SPEF. `make
+check-handoff-timing` compares the Liberty models with sign-off's port timing. `doc/integration.rst`
+says how to use them.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `eco`,
 `eco-gds`, `check-eco`, `check-layout`, `layout-signoff`, `picture`, `unit`, `xcheck`,
