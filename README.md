@@ -10,7 +10,7 @@ counters sit behind 32-bit APB4. The block is one flat level, `muscari_fec`, wit
 
 ![Routed layout](runs/routed_small.png)
 
-The routed base layout, 3044 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
+The routed base layout of release 1.1, 3039 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
 `runs/routed.png`, both drawn by `flow/route_picture.tcl`). Three delay-line macros line each long
 edge, a head macro stands over each pass column, and each column holds its Viterbi sandwich
 (survivor banks above and below the add-compare-select array) with the deinterleaver and codeword
