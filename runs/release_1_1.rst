@@ -179,7 +179,7 @@ none, which is 0.241% of the base's 88,531 instances. The stage report, flow ext
     PASS  gatesim      24 of 24 items passed, 2584 s
     PASS  mutants      2 of 2 items passed, 2726 s
     SIGNOFF PASS muscari_fec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-@@ECODRC@@
+    PASS  drc          3 of 3 items passed, 4250 s   (make drc-full: 862 rules, extra rules included)
 
 Sign-off's frozen check found ports, logic, clock tree, pins, pin order and outline unchanged
 against the base. The whole make signoff took 97 minutes.

@@ -334,3 +334,12 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      -
      - Release 1.1: make signoff from a clean checkout
+   * - release 1.1, whole DRC deck, ECO
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.1: make signoff from a clean checkout

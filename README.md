@@ -53,7 +53,7 @@ with their six bad-input runs). The whole run took 97 minutes.
 | die aspect | 1.45 to 1.55 | 1.491 | 1.491 |
 | starting utilization | 58% | 57.94% (64.05% as routed) |  |
 | static IR drop | at most 3% a rail | 0.12% (1.47 mV) | 0.12% |
-| DRC (main and extra rules), LVS, antennas | clean | clean (862 rules, `make drc-full`) | @@EDRCFULL@@ |
+| DRC (main and extra rules), LVS, antennas | clean | clean (862 rules, `make drc-full`) | clean (862 rules, `make drc-full`) |
 | cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 88,509 placed | 88,722 placed |
 | SRAMs | 22 | 22 | 22 |
 | pins | symbols west, stream east, APB north | as required, every port but the clocks buffered at its pin | unchanged |
