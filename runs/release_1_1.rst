@@ -6,8 +6,9 @@ the locked limits, with an empty build folder, at 8 threads. It rebuilt the base
 the clock gates of the power recovery (``runs/power_rtl.rst``), ran the project's checks and the
 sign-off command's whole run on it, then built the ECO revision on the routed base and did the same
 for it. ``make drc-full`` ran beside it on spare cores (3 threads a revision), once each GDS was
-built, and ran the kit's main and extra DRC rules on both. A clean clone of the same commit passed
-``make ci`` (17 of 17 steps, 26 minutes) while the release run went on.
+built, and ran the kit's main and extra DRC rules on both. Clean clones of commits 7aefa29 and
+25e1de8, which add only records and documents to it, passed ``make ci`` (17 of 17 steps, 26 minutes
+each), the first while the release run went on.
 
 The run wrote runs/signoff.csv, so the command's ``record`` check reads N/A here. ``lock`` passed,
 since the clone stood beside the locked limits.
