@@ -20,7 +20,8 @@ set corner_srams(fast) fast_1p32V_m55C
 
 # FLOORPLAN
 set core_utilization 0.58
-set core_aspect 1.5
+set core_utilization_tolerance 0.005
+set die_size {3044.48 2038.52}          ;# release 1.0's outline, held since
 set die_margin 10.0
 set macro_keepout 10.0
 set column_edge_gap 50.0
@@ -31,6 +32,7 @@ set corner_density 40
 set edge_logic_band 40.0
 set array_density 0.45
 set wrapper_density 0.50
+set logic_regions 0
 set array_height_min 200.0
 set array_height_max 700.0
 

@@ -152,23 +152,25 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
 # OUTLINE
-# The core takes the starting utilization at the aspect ratio of the specification. Each edge row
-# then holds three 512x64 macros and the narrow ones beside them.
+# The outline is held as released, so that the chip's floorplan keeps its slot. The core inside it
+# must still start near the target utilization. Each edge row holds three 512x64 macros and the
+# narrow ones beside them.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
 }
-set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
-puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.3f" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
-
-set die_width [expr {$core_width + 2 * $die_margin}]
-set die_height [expr {$core_height + 2 * $die_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $die_margin}]
+set core_height [expr {$die_height - 2 * $die_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.3f, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
+if {abs($utilization - $core_utilization) > $core_utilization_tolerance} {
+    error [format "the outline gives %.2f%% starting utilization, the target is %.1f%%" \
+        [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
@@ -329,6 +331,7 @@ foreach pass $pass_indexes column {0 1 2} {
     }
     set array_bottom [snap [expr {$stack_bottom + $bank_height + $macro_keepout + $strip_b + $channel}] $row_height]
     set array_top [expr {$array_bottom + $array_height}]
+    set column_array_bottom($column) $array_bottom
     group_region array_$pass [list $column_x $array_bottom [expr {$column_x + $bank_width}] $array_top] $array_cells
     place_fixed $bank_a $column_x [expr {$stack_top - $bank_height}] R0
     place_fixed $bank_b $column_x $stack_bottom MX
@@ -368,6 +371,59 @@ foreach inst $macros {
     if {[$inst getId] ni $stripped} {
         wrapper_strip $inst [wrapper_cells $inst]
     }
+}
+
+# DECODER AND REINTERLEAVER REGIONS
+# With logic_regions set, the deinterleaver logic of the outer columns is held below its array, near
+# the foot macros that it reads and writes. So is the last pass's Reed-Solomon logic, which may also
+# use the column channels on either side up to half the die's height. The reinterleaver into the last
+# pass takes the head-row gaps beside its macro and the band below it. The middle column's
+# deinterleaver and the other decoders already sit beside their foot macros, and holding them there
+# too overflowed the routing at the foot of the middle column. The regions cut the switching power of
+# that logic by about 0.1 mW but cost more in the clock tree, so they are off.
+if {$logic_regions} {
+    set die_middle [expr {($core_y0 + $core_y1) / 2.0}]
+    foreach pass $pass_indexes column {0 1 2} {
+        set column_x [lindex $bank_x $column]
+        set left [expr {$column == 0 ? $core_x0 : ([lindex $bank_x [expr {$column - 1}]] + $bank_width + $column_x) / 2.0}]
+        set right [expr {$column == 2 ? $core_x1 : ($column_x + $bank_width + [lindex $bank_x [expr {$column + 1}]]) / 2.0}]
+        set last [expr {$pass == [lindex $pass_indexes end]}]
+        if {$column == 1} continue
+        set cells {}
+        foreach unit [expr {$last ? {u_deint u_rs} : {u_deint}}] {
+            foreach inst [unit_cells "gen_pass\[$pass\].u_pass.$unit." {}] {
+                if {[$inst getGroup] eq "NULL"} {
+                    lappend cells $inst
+                }
+            }
+        }
+        group_region decoder_$pass [list $column_x $foot_y [expr {$column_x + $bank_width}] $column_array_bottom($column)] $cells
+        set region [$block findRegion decoder_$pass]
+        if {!$last} {
+            puts [format "FLOORPLAN pass %d deinterleaver %d cells %.0f um2 below the array" $pass [llength $cells] [cell_area $cells]]
+            continue
+        }
+        foreach box [list [list $left $foot_y $column_x $die_middle] [list [expr {$column_x + $bank_width}] $foot_y $right $die_middle]] {
+            lassign $box x0 y0 x1 y1
+            odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        }
+        puts [format "FLOORPLAN pass %d decoder %d cells %.0f um2 below the array and to %.1f um in the channels" \
+            $pass [llength $cells] [cell_area $cells] $die_middle]
+    }
+
+    set last_feedback [lindex $feedback_indexes end]
+    set cells {}
+    foreach inst [unit_cells "gen_feedback\[$last_feedback\].u_feedback." {}] {
+        if {[$inst getGroup] eq "NULL"} {
+            lappend cells $inst
+        }
+    }
+    set column_x [lindex $bank_x 2]
+    group_region reinterleaver_$last_feedback [list $column_x [expr {$head_y - $macro_keepout - $edge_logic_band}] \
+        [expr {$column_x + $bank_width}] [expr {$head_y + $row_macro_height}]] $cells
+    puts [format "FLOORPLAN reinterleaver %d: %d cells %.0f um2 at the head of the last column" \
+        $last_feedback [llength $cells] [cell_area $cells]]
 }
 
 # KEEP-OUTS
