@@ -102,8 +102,9 @@ estimate_parasitics -placement
 
 # SRAM TAPS
 # Each SRAM clock pin gets its own buffer beside the pin, because the macros allow only 0.38 ns of
-# clock slew at the fast corner. The buffer is driven from the tree net whose arrival comes nearest
-# to the register mean less sram_advance. A net beyond sram_tap_reach is reached through a relay
+# clock slew at the fast corner. The buffer is driven from the nearest tree net whose predicted
+# arrival lies within half of sram_tap_tolerance of the register mean less sram_advance, or, where
+# none does, from the net that comes nearest to that arrival. A net beyond sram_tap_reach is reached through a relay
 # buffer that stands at its driver, so that the long wire loads no other branch. Each tap keeps
 # within the fanout limit. The stage delay is predicted by distance, and each SRAM keeps the error
 # of its last round as an offset for the next.
@@ -282,11 +283,13 @@ for {set round 1} {$round <= $sram_tap_rounds} {incr round} {
             set relayed [expr {$reach > $sram_tap_reach}]
             set delay [expr {$tap_fixed + $tap_per_mm * $reach / 1000.0 + $offset($index) + $relayed * $tap_relay}]
             set miss [expr {abs($net_arrival + $delay - $sram_target)}]
-            if {$best eq "" || $miss < [lindex $best 0]} {
-                set best [list $miss $net $relayed $location [expr {$net_arrival + $delay}]]
+            # Within half the tolerance the nearest net wins, since its wire is the tap's power.
+            set rank [expr {$miss <= $sram_tap_tolerance / 2 ? $reach / 1e6 : 1.0 + $miss}]
+            if {$best eq "" || $rank < [lindex $best 0]} {
+                set best [list $rank $net $relayed $location [expr {$net_arrival + $delay}]]
             }
         }
-        lassign $best miss net relayed location predicted($index)
+        lassign $best rank net relayed location predicted($index)
         connect_tap $index $net $relayed $location
         set choice($index) [list $net $relayed $location]
     }
@@ -348,7 +351,16 @@ for {set index 0} {$index < $sram_count} {incr index} {
         error "SRAM tap $index leaves [plain_name $net] with fanout [fanout $net]"
     }
 }
-puts [format "SRAM TAPS final: target %.3f ns, worst error %.3f ns" $sram_target $worst]
+set tap_wire 0.0
+for {set index 0} {$index < $sram_count} {incr index} {
+    set tap [$block findInst sram_clock_buffer_$index]
+    set relay [$block findInst sram_relay_buffer_$index]
+    set net [[[expr {$relay ne "NULL" ? $relay : $tap}] findITerm A] getNet]
+    lassign [net_driver $net] kind driver
+    set tap_wire [expr {$tap_wire + [distance [box_centre [$driver getBBox]] [box_centre [$tap getBBox]]]}]
+}
+puts [format "SRAM TAPS final: target %.3f ns, worst error %.3f ns, %.1f mm from tree nets to taps" \
+    $sram_target $worst [expr {$tap_wire / 1000.0}]]
 
 # TIMING REPAIR
 estimate_parasitics -placement
