@@ -203,7 +203,8 @@ LVS or sign-off. The cases are F1 to F17.
      - text fault, weakness
      - Text corrected. A region for each pass's deinterleaver and Reed-Solomon logic at the foot
        level would shorten these nets.
-     - text fixed, layout listed (slack on these paths over +1.5 ns)
+     - text fixed, layout listed (slack on these paths over +1.5 ns). Regions were tried in
+       release 1.1.1 and left off (``runs/logic_regions.rst``)
    * - F2
      - The bank channels, meant as routing room for bank B's pins, are 39 to 50% filled with logic
        of the feedback paths, deinterleavers, node sync and Reed-Solomon decoders.
@@ -216,13 +217,13 @@ LVS or sign-off. The cases are F1 to F17.
        mm before (90th percentile 675 um), and the head-row gaps beside it are 8 to 21% used.
      - weakness
      - A region for its logic in those gaps.
-     - listed
+     - listed; tried as regions in release 1.1.1, left off (``runs/logic_regions.rst``)
    * - F4
      - Pass 3's Reed-Solomon logic sits in the east column channel, 1559 um from its codeword buffer,
        and shares that channel with pass 2's. The east edge gap is 50 um.
      - weakness
      - A region for each decoder at the foot of its own column, or column 3 moved west.
-     - listed
+     - listed; tried as regions in release 1.1.1, left off (``runs/logic_regions.rst``)
    * - F5
      - The APB channel opened onto the back of the head macro of pass 2, so every APB wire turned west
        in the 40 um band. Metal3 there was at 93% of its tracks after derating.
@@ -249,7 +250,8 @@ LVS or sign-off. The cases are F1 to F17.
      - text fault, weakness
      - Text and budget corrected. Hanging each SRAM tap on a tree net near its macro would cut the
        relay wire.
-     - text fixed, relay listed (insertion within 2.7 ns)
+     - text fixed; from release 1.1.1 each tap hangs on the nearest tree net within half the
+       tolerance, 11.4 mm of tap and relay wire (``runs/clock_tree_power.rst``)
    * - F9
      - The insertion check after the tree had not been run on placement 8.
      - note

@@ -693,8 +693,10 @@ Floorplan
 
 Synthesis gives 1.28 mm2 of cells (74,000 at three passes, scan flops not yet swapped in) and the
 SRAMs take 2.243 mm2. At the starting utilization of 58% the core is 6.08 mm2, and at 1.5:1 it is
-about 3020 x 2013 um. The floorplan script derives both sides from these areas, so the outline
-follows the netlist.
+about 3020 x 2013 um. Release 1.0 fixed the die at 3044.48 x 2038.52 um (core 3024.48 x 2018.52 um),
+and the floorplan script holds that outline, so that the chip's slot stays as released. It stops
+when the netlist would start more than half a point from 58% in it. The gated netlist of release
+1.1 starts at 57.72%.
 
 .. list-table:: Macro sizes and pin edges
    :header-rows: 1
@@ -817,6 +819,13 @@ Every SRAM clock pin is taken early on purpose, by about 0.3 ns at the fast corn
 the slow one). The SRAM data and mask inputs need about 0.4 ns of hold at the fast corner against a
 flop's 0.15 to 0.2 ns clock-to-output, so without that skew their 1567 logic-driven input pins would
 each need a delay cell. The skew also helps every read path, and SRAM write setup keeps about 5 ns.
+
+Each SRAM tap hangs on the nearest tree net whose arrival lies within 40 ps of the SRAM target, and
+a net beyond 300 um is reached through a relay buffer at its driver. The tree builder gives every
+leaf a ``sg13g2_buf_8``. On the global routes each leaf then takes a ``sg13g2_buf_4`` unless a
+register behind it would be clocked later than the latest register before, which saves about 4 mW
+and narrows the register arrival spread, since the early leaves slow down and the late ones keep
+their size.
 
 Power
 -----

@@ -182,3 +182,32 @@ are left as they are.
 
 The shares hold for this workload only. A channel with byte errors keeps the decoder busy for a few
 hundred cycles a codeword and lowers the P1 saving accordingly.
+
+Clock tree and wire, release 1.1
+--------------------------------
+
+After the gates of P1 to P5, release 1.1 draws 123.8 mW, of which 23.2 mW are the clock tree and its
+gates. Of the tree builder's buffers, 1,817 leaves are ``sg13g2_buf_8`` and 180 are ``sg13g2_buf_16``
+(20.2 mW with their nets), the clock gates' own buffers and their clones 2.7 mW, and the SRAM taps and
+relays 1.1 mW on 23.6 mm of routed tap and relay wire. The logic of the design review's F1, F3 and F4
+switches 0.75 mW on its nets (``runs/logic_regions.rst`` counts the units).
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - opportunity
+     - estimate (mW)
+   * - T1
+     - leaves sized by their sinks instead of ``sg13g2_buf_8`` throughout; a free choice of the
+       builder saved 5.6 mW on release 1.0 (``runs/tree_buffers.rst``)
+     - 4 to 5
+   * - T2
+     - SRAM taps on tree nets near their macros, about half the relay wire
+     - 0.4
+   * - W1
+     - the F1, F3 and F4 logic placed near its macros, a third of its net switching
+     - 0.25
+
+T1 and T2 were done in release 1.1.1 (``runs/clock_tree_power.rst``). W1 was tried and left off
+(``runs/logic_regions.rst``).

@@ -343,3 +343,57 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      -
      - Release 1.1: make signoff from a clean checkout
+   * - tree trial 1: leaves sized at the tree stage, release 1.1 placement
+     - routing; sign-off power 119.45 mW
+     - +1.197
+     - 0
+     - +0.060
+     - 0
+     -
+     -
+     - Clock tree sized for power
+   * - tree trial 2: leaves sized on the global routes, release 1.1 placement
+     - routing; sign-off power 119.04 mW
+     - +1.251
+     - 0
+     - +0.058
+     - 0
+     -
+     -
+     - Clock tree sized for power
+   * - region trial 1: all decoders and the reinterleaver into pass 3
+     - global route, 7 edges over
+     -
+     -
+     -
+     - 7
+     -
+     -
+     - Regions for the decoders' logic (not adopted)
+   * - region trial 2: pass 2's decoder left free
+     - global route, 2 edges over
+     -
+     -
+     -
+     - 2
+     -
+     -
+     - Regions for the decoders' logic (not adopted)
+   * - region trial 3: outer deinterleavers, pass 3's decoder, reinterleaver
+     - routing; sign-off power 120.00 mW
+     - +1.290
+     - 0
+     - +0.075
+     - 0
+     -
+     -
+     - Regions for the decoders' logic (not adopted)
+   * - trial 4: outline held, leaves sized on the global routes, no regions
+     - routing; sign-off power 119.16 mW
+     - +1.318
+     - 0
+     - +0.050
+     - 0
+     -
+     -
+     - Clock tree sized for power
