@@ -353,11 +353,11 @@ Clock insertion
 
 The insertion delay is the late arrival of the rising edge, with the 5% late derate, from the clock
 port to the clock pin of each register and SRAM. The chip's limit is 3.0 ns at the slow corner.
-The figures below come from the layout checks (``make check-layout``) of the release 1.1 run, on the
+The figures below come from the layout checks (``make check-layout``) of the release 1.1.1 run, on the
 routed base layout, with the flow's nominal extraction. They are the same in ``func`` and ``shift``
 mode, and the ECO revision keeps this tree unchanged (its frozen check).
 
-.. list-table:: Insertion delay, layout checks of the release 1.1 run (ns)
+.. list-table:: Insertion delay, layout checks of the release 1.1.1 run (ns)
    :header-rows: 1
 
    * - clock and sinks
@@ -368,35 +368,35 @@ mode, and the ECO revision keeps this tree unchanged (its frozen check).
      - fast mean
      - fast max
    * - ``clk``, 14,007 registers
-     - 2.065
-     - 2.272
-     - 2.371
-     - 0.948
-     - 1.020
-     - 1.076
+     - 2.018
+     - 2.157
+     - 2.267
+     - 0.887
+     - 0.951
+     - 1.042
    * - ``clk``, 22 SRAMs
-     - 1.330
-     - 1.482
-     - 1.577
-     - 0.644
-     - 0.692
-     - 0.753
+     - 1.327
+     - 1.420
+     - 1.505
+     - 0.601
+     - 0.640
+     - 0.712
    * - ``pclk``, 655 registers
-     - 1.151
-     - 1.170
-     - 1.204
-     - 0.513
+     - 1.159
+     - 1.177
+     - 1.198
+     - 0.508
      - 0.517
-     - 0.528
+     - 0.525
 
-The SRAM clock pins are taken early on purpose, by 0.69 to 0.94 ns against the register mean at the
+The SRAM clock pins are taken early on purpose, by 0.65 to 0.83 ns against the register mean at the
 slow corner, which the block's own timing accounts for. The chip balances against the registers.
 
-The release 1.1 run's sign-off measured the mean arrival at the registers with its own extraction
-(1.12 times the nominal capacitance at slow). Its worst register skew was 0.261 ns (0.261 ns in the
-ECO revision) and its worst port skew 0.104 ns.
+The release 1.1.1 run's sign-off measured the mean arrival at the registers with its own extraction
+(1.12 times the nominal capacitance at slow). Its worst register skew was 0.264 ns (0.264 ns in the
+ECO revision) and its worst port skew 0.118 ns.
 
-.. list-table:: Mean clock arrival at the registers, sign-off of the release 1.1 run (ns)
+.. list-table:: Mean clock arrival at the registers, sign-off of the release 1.1.1 run (ns)
    :header-rows: 1
 
    * - clock
@@ -404,47 +404,47 @@ ECO revision) and its worst port skew 0.104 ns.
      - typical
      - fast
    * - ``clk``
-     - 2.302
-     - 1.496
-     - 1.043
+     - 2.180
+     - 1.398
+     - 0.957
    * - ``pclk``
-     - 1.169
-     - 0.752
-     - 0.522
+     - 1.176
+     - 0.754
+     - 0.520
 
 Power and IR drop
 -----------------
 
-The release 1.1 run's sign-off computed power at the typical corner from the testbench workload,
+The release 1.1.1 run's sign-off computed power at the typical corner from the testbench workload,
 with activity from a simulation without cell delays, so glitch power is left out. The workload is a
 clean stream, in which the gated Reed-Solomon decoders stay idle, so a channel with errors draws
 more. IR drop is static, with ideal supplies at the 43 ``VDD`` and 42 ``VSS`` pin shapes on
 TopMetal1.
 
-.. list-table:: Power and static IR drop, sign-off of the release 1.1 run
+.. list-table:: Power and static IR drop, sign-off of the release 1.1.1 run
    :header-rows: 1
 
    * - figure
      - base
      - ECO
    * - total power
-     - 123.8 mW (155.0 mW in release 1.0)
-     - 123.8 mW
+     - 119.2 mW (155.0 mW in release 1.0, 123.8 mW in release 1.1)
+     - 119.2 mW
    * - internal, switching, leakage
-     - 96.6 mW, 27.1 mW, 0.03 mW
-     - 96.7 mW, 27.1 mW, 0.03 mW
+     - 93.1 mW, 26.0 mW, 0.03 mW
+     - 93.1 mW, 26.1 mW, 0.03 mW
    * - of which clock network
-     - 24.4 mW
-     - 24.4 mW
+     - 19.9 mW
+     - 19.9 mW
    * - of which SRAMs
      - 30.5 mW
      - 30.5 mW
    * - worst drop on ``VDD``
-     - 0.10% (1.16 mV)
-     - 0.10% (1.16 mV)
+     - 0.12% (1.43 mV)
+     - 0.12% (1.46 mV)
    * - worst rise on ``VSS``
-     - 0.12% (1.47 mV)
-     - 0.12% (1.47 mV)
+     - 0.08% (1.01 mV)
+     - 0.08% (1.00 mV)
 
 The chip has 3% per rail for both levels together. Its grid must feed the TopMetal1 pins so that its
 own drop and the block's stay within that.
@@ -452,9 +452,9 @@ own drop and the block's stay within that.
 Pins and layers
 ---------------
 
-The floorplan script places the pins by edge. The die of release 1.1 is 3039.20 x 2038.52 um in
-both revisions, 5.28 um narrower than release 1.0's; the SRAM list and the LEF written by ``make handoff`` give the places and the pin
-shapes.
+The floorplan script places the pins by edge. The die of release 1.1.1 is 3044.48 x 2038.52 um in
+both revisions, as in release 1.0 (release 1.1 was 5.28 um narrower). The SRAM list and the LEF
+written by ``make handoff`` give the places and the pin shapes.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -529,8 +529,8 @@ Liberty and GDS differ.
      - as signed off
      - buffers added or resized only, with under 3% of the instances added or moved as its target
    * - sign-off
-     - SIGNOFF PASS in the release 1.1 run
-     - SIGNOFF PASS in the release 1.1 run, frozen check included
+     - SIGNOFF PASS in the release 1.1.1 run
+     - SIGNOFF PASS in the release 1.1.1 run, frozen check included
 
 The two SDC pairs differ only in the hold uncertainty and the transition limit. A Liberty view of one
 revision must not be mixed with the netlist or SPEF of the other.

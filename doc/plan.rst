@@ -696,7 +696,7 @@ SRAMs take 2.243 mm2. At the starting utilization of 58% the core is 6.08 mm2, a
 about 3020 x 2013 um. Release 1.0 fixed the die at 3044.48 x 2038.52 um (core 3024.48 x 2018.52 um),
 and the floorplan script holds that outline, so that the chip's slot stays as released. It stops
 when the netlist would start more than half a point from 58% in it. The gated netlist of release
-1.1 starts at 57.72%.
+1.1 starts at 57.84% of the core as made (the core snaps inwards to the site grid).
 
 .. list-table:: Macro sizes and pin edges
    :header-rows: 1
@@ -866,30 +866,38 @@ loads rarely sits behind a clock gate (``fec_clock_gate``). The rules for a gate
      - branch pointers and fill state
      - 11%
 
-The release 1.1 run gives 123.8 mW in both revisions, against 155.0 mW in release 1.0. A channel with
-errors keeps the decoders busy for longer, so its power lies higher than the workload's.
+The release 1.1 run gave 123.8 mW in both revisions, against 155.0 mW in release 1.0. Release 1.1.1
+sizes the clock tree's leaves by their registers' arrival (see Clock tree) and gives 119.2 mW. A
+channel with errors keeps the decoders busy for longer, so its power lies higher than the
+workload's.
 
-.. list-table:: Power at the workload by class, release 1.0 and 1.1 (mW)
+.. list-table:: Power at the workload by class, releases 1.0, 1.1 and 1.1.1 (mW)
    :header-rows: 1
 
    * - class
      - release 1.0
      - release 1.1
+     - release 1.1.1
    * - flops
      - 73.6
      - 52.6
+     - 52.4
    * - clock tree and clock gates
      - 33.5
      - 23.2
+     - 19.1
    * - SRAMs
+     - 30.5
      - 30.5
      - 30.5
    * - other logic
      - 17.4
      - 17.4
+     - 17.1
    * - total
      - 155.0
      - 123.8
+     - 119.2
 
 Timing
 ------

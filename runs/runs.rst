@@ -397,3 +397,39 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Clock tree sized for power
+   * - release 1.1.1, base (make signoff on commit 9ba00ed)
+     - sign-off (whole), SIGNOFF PASS
+     - +1.318
+     - 0
+     - +0.050 at 40 ps
+     - 0
+     - 0
+     - 3,884,247
+     - Release 1.1.1: make signoff from a clean checkout
+   * - release 1.1.1, ECO
+     - sign-off (whole), SIGNOFF PASS
+     - +1.318
+     - 0
+     - +0.063 at 60 ps
+     - 0
+     - 0
+     -
+     - Release 1.1.1: make signoff from a clean checkout
+   * - release 1.1.1, whole DRC deck, base
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.1.1: make signoff from a clean checkout
+   * - release 1.1.1, whole DRC deck, ECO
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.1.1: make signoff from a clean checkout

@@ -10,51 +10,54 @@ counters sit behind 32-bit APB4. The block is one flat level, `muscari_fec`, wit
 
 ![Routed layout](runs/routed_small.png)
 
-The routed base layout of release 1.1, 3039 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
+The routed base layout of release 1.1.1, 3044 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
 `runs/routed.png`, both drawn by `flow/route_picture.tcl`). Three delay-line macros line each long
 edge, a head macro stands over each pass column, and each column holds its Viterbi sandwich
 (survivor banks above and below the add-compare-select array) with the deinterleaver and codeword
 buffer at its foot.
 
-## Release 1.1
+## Release 1.1.1
 
-This is release 1.1: release 1.0's design with clock gates on the register groups that load
-rarely, which cut the power at the workload from 155.0 mW to 123.8 mW against the goal of
-139.5 mW, and with release 1.0.1's hand-off. Two revisions ship: the base, signed off against
-`signoff/muscari_fec.limits.toml`, and the hold and transition ECO (`muscari_fec_eco`), the base's
-routed database repaired for 60 ps of hold uncertainty and a 1.0 ns transition limit and signed off
-against `signoff/muscari_fec_eco.limits.toml`. Every figure below comes from the release run of
-`make signoff` on a clean checkout of commit 0608fc5 beside the locked limits (`runs/release_1_1.rst`),
-which built both revisions and ran the project's checks and the sign-off command on each, with
-`make drc-full` (the kit's whole DRC deck, extra rules included) beside it on both GDS.
+This is release 1.1.1: release 1.1's RTL, with its clock gates on the register groups that load
+rarely, on release 1.0's outline again, and with a clock tree sized for power. The tree's leaves are
+sized by the arrival at their registers and the SRAM taps hang on the nearest tree net that meets
+their arrival (`runs/clock_tree_power.rst`). The power at the workload is 119.2 mW against the goal
+of 139.5 mW (155.0 mW in release 1.0, 123.8 mW in release 1.1). Two revisions ship: the base,
+signed off against `signoff/muscari_fec.limits.toml`, and the hold and transition ECO
+(`muscari_fec_eco`), the base's routed database repaired for 60 ps of hold uncertainty and a 1.0 ns
+transition limit and signed off against `signoff/muscari_fec_eco.limits.toml`. Every figure below
+comes from the release run of `make signoff` on a clean checkout of commit 9ba00ed beside the
+locked limits (`runs/release_1_1_1.rst`), which built both revisions and ran the project's checks
+and the sign-off command on each, with `make drc-full` (the kit's whole DRC deck, extra rules
+included) beside it on both GDS. Later commits add records and documents only.
 
 Both revisions give **SIGNOFF PASS**: `muscari_fec` with 29 checks passed and `muscari_fec_eco`
 with 30, lock and frozen among them. The project's own checks passed on both (pin comparison,
 floorplan and scan, clock insertion and slew, the ECO's room, hold-buffer area, the four-state
 netlist run, the equivalence proof, the scan shift through all 17 chains, and the ECO's targets
-with their six bad-input runs). The whole run took 97 minutes.
+with their six bad-input runs). The whole run took 100 minutes.
 
 | target | required | base | ECO |
 |---|---|---|---|
 | decoded throughput (testbench workload, last pass) | at least 129 Mbit/s | 130.01 Mbit/s | same RTL |
-| power (workload, typical corner) | at most 139.5 mW | 123.8 mW (155.0 in release 1.0) | 123.8 mW |
-| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +1.256 ns | +1.256 ns |
-| setup, func, typical / fast corner | 0 or better | +2.881 ns / +3.271 ns | +2.881 ns / +3.271 ns |
-| setup, shift, slow / typical / fast | 0 or better | +3.016 / +4.529 / +5.366 ns | +3.016 / +4.529 / +5.366 ns |
-| hold, func and shift, slow / typical / fast | 0 or better at 40 ps (base), 60 ps (ECO) | +0.226 / +0.137 / +0.055 ns at 40 ps | +0.224 / +0.134 / +0.072 ns at 60 ps |
-| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | no net over 1.0 ns | 0.924 ns worst |
-| clock insertion, slow corner | at most 3.0 ns | registers 2.07 to 2.37 ns, SRAMs 1.33 to 1.58 ns | unchanged (frozen tree) |
-| register skew | no wider than release 1.0 | sign-off's clock skew 0.261 ns (0.269); register arrivals spread 0.306 ns (0.287) | unchanged |
-| hold buffers | under 2% of cell area | 0.544% (811 cells) | 0.635% (1019 cells) |
-| ECO changes | under 3% of instances added or moved |  | 213 added, 3 resized, 0 moved (0.241%) |
-| macros and clock tree in the ECO | unchanged |  | 22 macros, 2854 tree cells unchanged |
-| die area | at most 6,300,000 um2 | 6,195,470 um2 (3039.20 x 2038.52 um) | same outline |
-| outline | as released (3044.48 x 2038.52 um) | 5.28 um narrower, see What is open | same as the base |
-| die aspect | 1.45 to 1.55 | 1.491 | 1.491 |
-| starting utilization | 58% | 57.94% (64.05% as routed) |  |
-| static IR drop | at most 3% a rail | 0.12% (1.47 mV) | 0.12% |
+| power (workload, typical corner) | at most 139.5 mW | 119.2 mW (155.0 in release 1.0) | 119.2 mW |
+| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +1.318 ns | +1.318 ns |
+| setup, func, typical / fast corner | 0 or better | +2.846 ns / +3.237 ns | +2.846 ns / +3.237 ns |
+| setup, shift, slow / typical / fast | 0 or better | +2.882 / +4.442 / +5.298 ns | +2.882 / +4.442 / +5.298 ns |
+| hold, func and shift, slow / typical / fast | 0 or better at 40 ps (base), 60 ps (ECO) | +0.117 / +0.085 / +0.050 ns at 40 ps | +0.156 / +0.108 / +0.063 ns at 60 ps |
+| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | one net at 1.004 ns (flow extraction) | 0.963 ns worst |
+| clock insertion, slow corner | at most 3.0 ns | registers 2.02 to 2.27 ns, SRAMs 1.33 to 1.51 ns | unchanged (frozen tree) |
+| register skew | no wider than release 1.0 | register arrivals spread 0.249 ns (0.287); sign-off's clock skew 0.264 ns (0.269) | unchanged |
+| hold buffers | under 2% of cell area | 0.696% (1215 cells) | 0.753% (1343 cells) |
+| ECO changes | under 3% of instances added or moved |  | 135 added, 24 resized, 0 moved (0.152%) |
+| macros and clock tree in the ECO | unchanged |  | 22 macros, 2839 tree cells unchanged |
+| die area | at most 6,300,000 um2 | 6,206,233 um2 (3044.48 x 2038.52 um) | same outline |
+| outline | as released (3044.48 x 2038.52 um) | as released | as released |
+| die aspect | 1.45 to 1.55 | 1.493 | 1.493 |
+| starting utilization | 58% | 57.84% (63.75% as routed) |  |
+| static IR drop | at most 3% a rail | 0.12% (1.43 mV) | 0.12% (1.46 mV) |
 | DRC (main and extra rules), LVS, antennas | clean | clean (862 rules, `make drc-full`) | clean (862 rules, `make drc-full`) |
-| cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 88,509 placed | 88,722 placed |
+| cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 88,713 placed | 88,848 placed |
 | SRAMs | 22 | 22 | 22 |
 | pins | symbols west, stream east, APB north | as required, every port but the clocks buffered at its pin | unchanged |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | unchanged |
@@ -62,8 +65,14 @@ with their six bad-input runs). The whole run took 97 minutes.
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same RTL |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
+The port skew of `clk` is 0.118 ns against 0.105 ns in release 1.0 (bar 0.5 ns), and the clock slew
+at the registers 73 ps at typical (bar 150 ps).
+
 ### Earlier releases
 
+- Release 1.1 (commit 0608fc5, `runs/release_1_1.rst`): the clock gates of the power recovery
+  (`runs/power_rtl.rst`), both revisions SIGNOFF PASS at 123.8 mW, on a die 5.28 um narrower than
+  release 1.0's and with the register arrivals spread by 0.306 ns.
 - Release 1.0.1 (commit c8a0a74) kept release 1.0's layouts and changed the hand-off. The SDC is
   handed off per mode and corner in plain commands, with the reference pins that sign-off's helper
   chose written out (`runs/handoff_sdc.rst`: within 0.5 ps of the project's SDC on every port group
@@ -78,19 +87,12 @@ with their six bad-input runs). The whole run took 97 minutes.
 
 Nothing is pending in `signoff/pending`. These are known and listed, and none of them fails a check:
 
-- Outline. The outline did not stay as released: the die is 3039.20 x 2038.52 um against release
-  1.0's 3044.48 x 2038.52 um. The floorplan sizes the core from the cell area at the starting
-  utilization of 58%, and the gated design has fewer cells, so the die came out 5.28 um narrower.
-  Holding the released outline would need the floorplan to take a fixed die, at 57.5% starting
-  utilization; it was not done in this release.
-- Power work not done. The clock tree was not redesigned for power, and the logic of the design
-  review's F1, F3 and F4 was not placed by region, because the clock gates alone met the goal with
-  15.7 mW to spare. A trial that let the tree builder use smaller buffers saved 5.6 mW on release
-  1.0 but spread the register arrivals wider, and was not adopted (`runs/tree_buffers.rst`). With
-  the gated branches, the register arrivals spread by 0.306 ns at the slow corner against 0.287 ns
-  in release 1.0 (project check), while sign-off's clock skew fell from 0.269 to 0.261 ns. The
-  workload is a clean stream, so the Reed-Solomon decoders are idle almost all the time; a channel
-  with errors draws more.
+- Power work. The clock gates were not moved toward the root of their fanout and the leaves were not
+  clustered anew (`runs/clock_tree_power.rst`). Regions for the logic of the design review's F1, F3
+  and F4 cut the switching of those nets by 0.1 mW but cost 0.8 mW overall and widened the clock
+  skew in the one layout tried, so they are off (`runs/logic_regions.rst`). The workload is a clean
+  stream, so the Reed-Solomon decoders are idle almost all the time; a channel with errors draws
+  more.
 - Node test. At 5/6 and 6/7 the mapping `m ^ 5` at the right phase fits the code exactly as well as
   the right one, so no node test can reject it. It passes, the hunt finds no sync byte and the
   dwell drops it, which costs one dwell (65,536 steps at the reset value) when the stream's mapping
@@ -107,9 +109,9 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
   sweep with a margin, not from a proof. Two mutants of the handshake requests (not cleared by their
   reset) change nothing at the ports and are not caught by the reset sweep. The pending bit of
   STATUS is checked only up to edge 4 and from edge 17 after a reset.
-- Floorplan. The design review's F1, F3, F4 and F8 remain as weaknesses with positive slack: logic of
+- Floorplan. The design review's F1, F3 and F4 remain as weaknesses with positive slack: logic of
   the deinterleavers, of pass 3's Reed-Solomon decoder and of the reinterleaver into pass 3 lies up to
-  1.5 mm from its macro, and the far SRAM clock taps hang on 2.3 mm relay wires. The die has 1.7%
+  1.5 mm from its macro. The SRAM taps' relay wire (F8) fell from 23.6 to 11.4 mm. The die has 1.5%
   headroom under its area goal (F11).
 - ECO. The flow's extraction has one RC model, so the ECO's slow and fast SPEF are the same and
   sign-off's corner scaling (1.12 and 0.88) is covered by the ECO's 15% transition margin.
