@@ -308,3 +308,9 @@ revisions (37 items each), and the plain SDC per mode and corner matched the pro
 handed-off netlist and SPEF within 0.17 ps at slow, 0.28 ps at typical and 0.03 ps at fast (44
 group checks a mode and corner, base and ECO). The bad input (``sym_valid`` max input delay raised
 by 0.1 ns) failed at slow and fast with 99.94 to 99.98 ps, as it must.
+
+``make check-handoff-timing`` compared the Liberty models of both revisions with sign-off's port
+timing at every corner: all 3,120 arcs are explained within 10 ps by the stated causes (worst setup
+difference -270 ps at slow, of which 230 ps is the clock uncertainty that the models leave out, and
+hold up to -62 ps at 60 ps of uncertainty). Its bad input (a setup arc of ``sym_valid`` moved by
+50 ps) was caught.
