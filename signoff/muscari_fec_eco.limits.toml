@@ -94,5 +94,6 @@ figure = "power_mw"
 max = 139.5
 
 [frozen]
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the hold and transition ECO changes no function and leaves the floorplan, pins and clock tree of the base revision as they are"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["TopVia1", "TopMetal1"]
+reason = "the hold and transition ECO is metal-only: it changes no function, uses only the spare cells placed in the base revision, and leaves every base layer, the floorplan, pins, clock tree and the power grid's top layers of the base revision as they are"
