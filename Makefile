@@ -11,7 +11,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-FLOW_SETUP := flow/config.tcl flow/views.tcl flow/setup.tcl constraints/func.sdc
+FLOW_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc
 
 .PHONY: synth floorplan place early picture check-floorplan clean-flow function signoff ci FORCE
 FORCE:
@@ -66,7 +66,7 @@ $(STAMPS)/grid: $(FLOW_SETUP) flow/grid.tcl $(STAMPS)/scan_replace FORCE
 $(BUILD)/2_3_grid.odb: $(STAMPS)/grid $(BUILD)/2_2_scan.odb
 	$(call layout_stage,grid,$(BUILD)/2_2_scan.odb,$(BUILD)/2_3_grid.odb)
 
-# PLACEMENT AND SCAN CHAINS
+# PLACEMENT, SPARE CELLS AND SCAN CHAINS
 place: $(BUILD)/3_placed.def
 
 $(STAMPS)/global_place: $(FLOW_SETUP) flow/global_place.tcl $(STAMPS)/grid FORCE
@@ -74,10 +74,15 @@ $(STAMPS)/global_place: $(FLOW_SETUP) flow/global_place.tcl $(STAMPS)/grid FORCE
 $(BUILD)/3_1_global.odb: $(STAMPS)/global_place $(BUILD)/2_3_grid.odb
 	$(call layout_stage,global_place,$(BUILD)/2_3_grid.odb,$(BUILD)/3_1_global.odb)
 
-$(STAMPS)/scan_stitch: $(FLOW_SETUP) flow/scan_stitch.tcl $(STAMPS)/global_place FORCE
+$(STAMPS)/spares: $(FLOW_SETUP) flow/spares.tcl $(STAMPS)/global_place FORCE
 	$(call stamp)
-$(BUILD)/3_2_stitch.odb: $(STAMPS)/scan_stitch $(BUILD)/3_1_global.odb
-	$(call layout_stage,scan_stitch,$(BUILD)/3_1_global.odb,$(BUILD)/3_2_stitch.odb)
+$(BUILD)/3_1_spares.odb: $(STAMPS)/spares $(BUILD)/3_1_global.odb
+	$(call layout_stage,spares,$(BUILD)/3_1_global.odb,$(BUILD)/3_1_spares.odb)
+
+$(STAMPS)/scan_stitch: $(FLOW_SETUP) flow/scan_stitch.tcl $(STAMPS)/spares FORCE
+	$(call stamp)
+$(BUILD)/3_2_stitch.odb: $(STAMPS)/scan_stitch $(BUILD)/3_1_spares.odb
+	$(call layout_stage,scan_stitch,$(BUILD)/3_1_spares.odb,$(BUILD)/3_2_stitch.odb)
 
 $(STAMPS)/detail_place: $(FLOW_SETUP) flow/detail_place.tcl $(STAMPS)/scan_stitch FORCE
 	$(call stamp)

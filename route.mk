@@ -23,7 +23,7 @@ finish: $(BUILD)/6_final.def
 
 $(STAMPS)/finish: $(FLOW_SETUP) flow/finish.tcl $(STAMPS)/route FORCE
 	$(call stamp)
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.views &: $(STAMPS)/finish $(BUILD)/5_2_route.odb
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(BUILD)/6_final.views &: $(STAMPS)/finish $(BUILD)/5_2_route.odb
 	$(call layout_stage,finish,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb)
 
 # GDS
@@ -62,20 +62,20 @@ check-clock-tree: $(BUILD)/4_cts.odb
 	|| { tail -20 $(REPORTS)/clock_insertion_cts.rpt $(LOGS)/clock_insertion_cts.log; exit 1; }
 	@sed -n '/^clock /,/^$$/p' $(REPORTS)/clock_insertion_cts.rpt
 
-check-layout: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.def
+check-layout: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(BUILD)/6_final.def
 	@mkdir -p $(LOGS) $(REPORTS)
 	@status=0; \
 	for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 	    limit=; [ $$corner = slow ] && limit=$(CLOCK_INSERTION_LIMIT); \
 	    CHECK_DATABASE=$(BUILD)/6_final.odb CHECK_SDC=constraints/$$mode.sdc CHECK_CORNER=$$corner \
-	    CHECK_SPEF=$(BUILD)/6_final.spef CHECK_INSERTION_LIMIT=$$limit \
+	    CHECK_SPEF=$(BUILD)/6_final_$$corner.spef CHECK_INSERTION_LIMIT=$$limit \
 	    CHECK_REPORT=$(REPORTS)/clock_insertion_$${mode}_$$corner.rpt \
 	    $(LAYOUT) checks/clock_insertion.tcl > $(LOGS)/clock_insertion_$${mode}_$$corner.log 2>&1 || status=1; \
 	    tail -1 $(REPORTS)/clock_insertion_$${mode}_$$corner.rpt | sed "s/^/clock_insertion $$mode $$corner: /"; \
 	done; done; \
 	for corner in $(CHECK_CORNERS); do \
 	    CHECK_DATABASE=$(BUILD)/6_final.odb CHECK_SDC=constraints/func.sdc CHECK_CORNER=$$corner \
-	    CHECK_SPEF=$(BUILD)/6_final.spef CHECK_REPORT=$(REPORTS)/eco_margin_$$corner.rpt \
+	    CHECK_SPEF=$(BUILD)/6_final_$$corner.spef CHECK_REPORT=$(REPORTS)/eco_margin_$$corner.rpt \
 	    $(LAYOUT) checks/eco_margin.tcl > $(LOGS)/eco_margin_$$corner.log 2>&1 || status=1; \
 	    tail -1 $(REPORTS)/eco_margin_$$corner.rpt | sed "s/^/eco_margin $$corner: /"; \
 	done; \

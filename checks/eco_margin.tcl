@@ -101,6 +101,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^hold\d+$} [$inst getName]] || [string match sg13g2_dlygate* [$master getName]]} {
         set hold_area [expr {$hold_area + $area}]
     }

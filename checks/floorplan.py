@@ -386,7 +386,8 @@ def trace_chains(design, settings):
         domains[root] += 1
     if dict(domains) != CHAINS:
         fail(f"chains by clock {dict(domains)}, the target is {CHAINS}")
-    scan_flops = sum(1 for c in comps.values() if c[0].startswith("sg13g2_sdf"))
+    # Spare flops stay off the chains.
+    scan_flops = sum(1 for name, c in comps.items() if c[0].startswith("sg13g2_sdf") and not name.startswith("spare_"))
     plain_flops = sum(1 for c in comps.values() if re.match(r"sg13g2_df", c[0]))
     stitched = sum(n for _, n in chains.values())
     if plain_flops:

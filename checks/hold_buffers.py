@@ -73,6 +73,8 @@ def main():
         if kind is None or not kind.startswith("CORE") or kind in ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP"):
             continue
         cell_area += area
+        if name.startswith("spare_"):
+            continue
         if hold_name.match(name) or master.startswith("sg13g2_dlygate"):
             hold_area += area
             hold_count += 1

@@ -17,6 +17,7 @@ set corner_cells(slow) sg13g2_stdcell_slow_1p08V_125C
 set corner_cells(fast) sg13g2_stdcell_fast_1p32V_m40C
 set corner_srams(slow) slow_1p08V_125C
 set corner_srams(fast) fast_1p32V_m55C
+set capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
 
 # FLOORPLAN
 set core_utilization 0.58
@@ -79,3 +80,19 @@ set tree_buffer sg13g2_buf_8
 set tree_buffer_upper sg13g2_buf_16
 set place_density 0.62
 set setup_margin 0.0
+
+# SPARE CELLS
+# Sites lie on a diamond lattice, rows half a pitch apart and every other row offset by half a
+# pitch, so that no point of the core is more than half a pitch from a site along x plus y.
+set spare_prefix spare_
+set spare_pitch 200.0                   ;# um between sites of one row
+set spare_reach 120.0                   ;# um along x plus y, from a cell to a delay site
+set spare_search 40.0                   ;# um around a site for the least crowded spot
+set spare_window 20.0                   ;# um, side of the window whose cell area is compared
+set spare_strip_pitch 80.0              ;# um between sites along a delay-line macro's read strip
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+set spare_site_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+set spare_strip_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set spare_kit_cells {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1}
+set spare_flop sg13g2_sdfrbp_1

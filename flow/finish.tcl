@@ -38,10 +38,10 @@ puts $views "map $platform_dir/sg13g2.map"
 close $views
 
 # PARASITICS AND TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $output_root.spef
-read_spef $output_root.spef
+extract_corners $output_root $corners
+foreach corner $corners {
+    read_spef -corner $corner ${output_root}_$corner.spef
+}
 report_worst_slack -max -digits 3 > $reports/final_slack.rpt
 report_worst_slack -min -digits 3 >> $reports/final_slack.rpt
 report_tns -digits 3 >> $reports/final_slack.rpt

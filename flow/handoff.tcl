@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
 source $flow_dir/views.tcl
+source $flow_dir/parasitics.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set views $::env(HANDOFF_VIEWS)
@@ -96,55 +97,8 @@ if {$views ne "timing"} {
 }
 
 # PARASITICS
-# The kit's rules are nominal only. As in sign-off, the slow corner takes 1.12 times the capacitance
-# and the fast one 0.88, by the unit in the file's header, with resistance left as extracted.
-set capacitance_scale [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
-
-# The database carries the platform's via resistance for estimates, a tenth of the kit's (2 ohm a
-# cut against 20), and extraction would take it. Each cut layer gets the technology LEF's value
-# first, as in sign-off's extraction.
-set tech [ord::get_db_tech]
-set tech_lef [open [kit_view lef sg13g2_tech.lef]]
-set layer ""
-while {[gets $tech_lef line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer $name
-        set cut 0
-    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-        [$tech findLayer $layer] setResistance $ohms
-        puts "cut resistance $layer $ohms"
-    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-        set layer ""
-    }
-}
-close $tech_lef
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $output.nominal.spef
-
-set nominal [open $output.nominal.spef]
-set scaled [open $output.spef.partial w]
-fconfigure $nominal -buffersize 1000000
-fconfigure $scaled -buffersize 1000000
-set unit_found 0
-while {[gets $nominal line] >= 0} {
-    if {!$unit_found && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-        set line "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
-        set unit_found 1
-    }
-    puts $scaled $line
-    if {$unit_found} break
-}
-fcopy $nominal $scaled
-close $nominal
-close $scaled
-file delete $output.nominal.spef
-if {!$unit_found} {
-    error "no C_UNIT line in the extracted SPEF"
-}
+extract_corners $output.work [list $corner]
+file rename -force $output.work_$corner.spef $output.spef.partial
 finish_file $output.spef
 read_spef $output.spef
 

@@ -35,7 +35,7 @@ proc clock_port {iterm} {
 set scan_masters [dict values $scan_flops]
 set flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_prefix* [$inst getName]]} continue
     set port [clock_port [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
     dict lappend flops $port [list $inst [microns $x] [microns $y]]

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/config.tcl
 source $flow_dir/views.tcl
+source $flow_dir/parasitics.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # LIBRARIES
@@ -31,6 +32,7 @@ set dbu [$block getDefUnits]
 set scan_free 1
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
+set_cut_resistance
 set_dont_use $dont_use_cells
 
 file mkdir $::env(FLOW_REPORTS)

@@ -1,0 +1,37 @@
+# Hold endpoints of a routed layout at one corner, with the hold slack of each and the place of its
+# cell, as CSV for the spare-cell plan: endpoint,x_um,y_um,slack_ns. Only endpoints under the
+# threshold are written.
+source flow/config.tcl
+source flow/views.tcl
+
+set corner $::env(CHECK_CORNER)
+set threshold $::env(CHECK_THRESHOLD)
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
+read_db $::env(CHECK_DATABASE)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+read_spef $::env(CHECK_SPEF)
+
+set out [open $::env(CHECK_REPORT) w]
+puts $out "endpoint,x_um,y_um,slack_ns"
+set count 0
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || ![string is double -strict $slack] || $slack > 1e20} continue
+    if {$slack >= $threshold} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    puts $out [format "%s,%.1f,%.1f,%.4f" [get_full_name $pin] $x $y $slack]
+    incr count
+}
+close $out
+puts "HOLD ENDPOINTS $count under $threshold ns at $corner"
+if {$count == 0} {
+    error "no endpoint under $threshold ns: nothing to map"
+}
