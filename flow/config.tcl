@@ -96,3 +96,11 @@ set spare_site_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 set spare_strip_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set spare_kit_cells {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1}
 set spare_flop sg13g2_sdfrbp_1
+
+# CLOCK TREE
+set leaf_buffer sg13g2_buf_4
+
+# GLOBAL ROUTE
+# Metal2 gives up the most capacity, because the cells' and the macros' pins land on it.
+set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
+set congestion_iterations 100

@@ -371,6 +371,113 @@ detailed_placement
 connect_supplies
 check_placement -verbose
 
+# CLOCK LEAVES
+# The tree builder gives every leaf a large buffer, whose internal power is most of the tree's. On
+# global routes each leaf of clk takes leaf_buffer instead, and goes back to its own size where a
+# register behind it would then be clocked later than the latest register before. The SRAM taps,
+# the trunk and the clock gates' buffers keep their sizes.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations
+estimate_parasitics -global_routing
+
+proc is_clock_buffer {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc is_clock_gate {iterm} {
+    expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+proc registers_below {net} {
+    set pins {}
+    set work [list $net]
+    while {[llength $work]} {
+        set net [lindex $work 0]
+        set work [lrange $work 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst] || [is_clock_gate $iterm]} {
+                lappend work [output_net $inst]
+            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                lappend pins [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+
+proc latest {pins} {
+    set late -1.0
+    foreach pin $pins {
+        set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+    return $late
+}
+
+proc register_range {pins} {
+    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
+    list [lindex $arrivals 0] [lindex $arrivals end]
+}
+
+set leaves {}
+set work [list $port_net]
+while {[llength $work]} {
+    set net [lindex $work 0]
+    set work [lrange $work 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {!([is_clock_buffer $inst] || [is_clock_gate $iterm])} continue
+        set output [output_net $inst]
+        lappend work $output
+        if {![is_clock_buffer $inst] || ![regexp {^clkbuf_} [plain_name $inst]]} continue
+        set drives_buffer 0
+        foreach load [$output getITerms] {
+            if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
+                set drives_buffer 1
+            }
+        }
+        if {!$drives_buffer} {
+            lappend leaves $inst
+        }
+    }
+}
+set all_registers {}
+foreach leaf $leaves {
+    set leaf_registers($leaf) [registers_below [output_net $leaf]]
+    lappend all_registers {*}$leaf_registers($leaf)
+}
+lassign [register_range $all_registers] earliest_before latest_before
+set resized {}
+foreach leaf $leaves {
+    set master [[$leaf getMaster] getName]
+    if {$master in $clock_buffers} {
+        replace_cell [get_cells [plain_name $leaf]] $leaf_buffer
+        lappend resized [list $leaf $master]
+    }
+}
+set kept 0
+foreach entry $resized {
+    lassign $entry leaf master
+    if {[latest $leaf_registers($leaf)] > $latest_before} {
+        replace_cell [get_cells [plain_name $leaf]] $master
+    } else {
+        incr kept
+    }
+}
+lassign [register_range $all_registers] earliest_after latest_after
+puts [format "CLOCK LEAVES %d, %d of %d resized to %s; registers clocked at %.3f-%.3f ns before, %.3f-%.3f ns after" \
+    [llength $leaves] $kept [llength $resized] $leaf_buffer $earliest_before $latest_before $earliest_after $latest_after]
+
+# The route stage routes globally again from scratch, so the guides are not saved.
+foreach net [$block getNets] {
+    $net clearGuides
+}
+connect_supplies
+
 # RESULTS
 estimate_parasitics -placement
 report_worst_slack -max -digits 3 > $reports/cts_slack.rpt

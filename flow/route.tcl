@@ -2,15 +2,9 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
 # GLOBAL ROUTE SETTINGS
-# Metal2 gives up the most capacity, because the cells' and the macros' pins land on it.
-set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
-set congestion_iterations 100
 set hold_margin 0.1
 set setup_gate -0.1                     ;# ns, worst setup slack at global route to go on with
 set hold_gate 0.0                       ;# ns, worst hold slack at global route to go on with
-
-# CLOCK LEAF SETTINGS
-set leaf_buffer sg13g2_buf_4
 
 # ANTENNA SETTINGS
 set antenna_diode sg13g2_antennanp
@@ -62,116 +56,11 @@ set overflow [route_globally $reports/groute.log]
 estimate_parasitics -global_routing
 puts [slack_line "GLOBAL ROUTE"]
 
-# CLOCK LEAVES
-# The tree builder gives every leaf a large buffer, whose internal power is most of the tree's. On
-# the global routes each leaf of clk takes leaf_buffer instead, and goes back to its own size where
-# a register behind it would then be clocked later than the latest register before. The SRAM taps,
-# the trunk and the clock gates' buffers keep their sizes. The router follows these and the repairs
-# below incrementally.
-global_route -start_incremental
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc is_clock_buffer {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-
-proc is_clock_gate {iterm} {
-    expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}
-}
-
-proc registers_below {net} {
-    set pins {}
-    set work [list $net]
-    while {[llength $work]} {
-        set net [lindex $work 0]
-        set work [lrange $work 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_clock_buffer $inst] || [is_clock_gate $iterm]} {
-                lappend work [output_net $inst]
-            } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-                lappend pins [get_pins "[plain_name $inst]/[[$iterm getMTerm] getName]"]
-            }
-        }
-    }
-    return $pins
-}
-
-proc latest {pins} {
-    set late -1.0
-    foreach pin $pins {
-        set late [expr {max($late, [get_property $pin arrival_max_rise])}]
-    }
-    return $late
-}
-
-set leaves {}
-set work [list [[$block findBTerm clk] getNet]]
-while {[llength $work]} {
-    set net [lindex $work 0]
-    set work [lrange $work 1 end]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {!([is_clock_buffer $inst] || [is_clock_gate $iterm])} continue
-        set output [output_net $inst]
-        lappend work $output
-        if {![is_clock_buffer $inst] || ![regexp {^clkbuf_} [plain_name $inst]]} continue
-        set drives_buffer 0
-        foreach load [$output getITerms] {
-            if {[$load isInputSignal] && [is_clock_buffer [$load getInst]]} {
-                set drives_buffer 1
-            }
-        }
-        if {!$drives_buffer} {
-            lappend leaves $inst
-        }
-    }
-}
-set all_registers {}
-foreach leaf $leaves {
-    set leaf_registers($leaf) [registers_below [output_net $leaf]]
-    lappend all_registers {*}$leaf_registers($leaf)
-}
-proc register_range {pins} {
-    set arrivals [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]]
-    list [lindex $arrivals 0] [lindex $arrivals end]
-}
-lassign [register_range $all_registers] earliest_before latest_before
-set resized {}
-foreach leaf $leaves {
-    set master [[$leaf getMaster] getName]
-    if {$master in {sg13g2_buf_8 sg13g2_buf_16}} {
-        replace_cell [get_cells [plain_name $leaf]] $leaf_buffer
-        lappend resized [list $leaf $master]
-    }
-}
-set kept 0
-foreach entry $resized {
-    lassign $entry leaf master
-    if {[latest $leaf_registers($leaf)] > $latest_before} {
-        replace_cell [get_cells [plain_name $leaf]] $master
-    } else {
-        incr kept
-    }
-}
-lassign [register_range $all_registers] earliest_after latest_after
-puts [format "CLOCK LEAVES %d, %d of %d resized to %s; registers clocked at %.3f-%.3f ns before, %.3f-%.3f ns after" \
-    [llength $leaves] $kept [llength $resized] $leaf_buffer $earliest_before $latest_before $earliest_after $latest_after]
-
 # TIMING REPAIR ON GLOBAL ROUTES
 # Setup reads worse here than after the tree, and hold repair on these wires keeps its margin
-# toward the ECO's larger uncertainty. Where the new wires leave overflow, the whole net list is
-# routed again.
+# toward the ECO's larger uncertainty. The router follows the repairs incrementally, and where the
+# new wires leave overflow, the whole net list is routed again.
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
