@@ -101,7 +101,8 @@ function:
 SIGNOFF_BASE_STEPS = pins gds check-floorplan check-clock-tree check-layout xcheck-netlist \
     "equivalence PLACED_DATABASE=$(BUILD)/6_final.odb" "scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb" signoff-run
 SIGNOFF_ECO_STEPS = eco-gds check-eco check-eco-bad eco-equivalence \
-    "scan-sim PLACED_DATABASE=$(ECO_BUILD)/7_eco.odb CHECKS=$(ECO_BUILD)/checks" eco-signoff-run
+    "scan-sim PLACED_DATABASE=$(ECO_BUILD)/7_eco.odb CHECKS=$(ECO_BUILD)/checks" eco-signoff-run \
+    check-eco-correlation check-eco-correlation-bad
 
 signoff:
 	@status=0; \

@@ -1,6 +1,5 @@
-include tools/eco.mk
-
-.PHONY: eco eco-gds check-eco check-eco-bad eco-equivalence eco-early eco-layout-signoff eco-signoff-run
+.PHONY: eco eco-gds check-eco check-eco-bad check-eco-correlation check-eco-correlation-bad eco-equivalence eco-early \
+    eco-layout-signoff eco-signoff-run
 
 ECO_BASE ?= build/muscari_fec
 ECO_BUILD ?= build/muscari_fec_eco
@@ -11,15 +10,17 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_CHECKS := $(ECO_BUILD)/checks
 ECO_SDC := constraints/eco/func.sdc constraints/eco/shift.sdc
+ECO_HOLD_ENDPOINTS := $(ECO_REPORTS)/eco_endpoints_func_fast_1p32V_m40C.tsv
+ECO_SETUP_ENDPOINTS := $(ECO_REPORTS)/eco_endpoints_func_slow_1p08V_125C.tsv
 ECO_OUTPUTS := $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.views \
-    $(ECO_BUILD)/7_eco_slow.spef $(ECO_BUILD)/7_eco_fast.spef
+    $(ECO_BUILD)/7_eco_slow.spef $(ECO_BUILD)/7_eco_fast.spef $(ECO_HOLD_ENDPOINTS) $(ECO_SETUP_ENDPOINTS)
 
 # ECO STAGE
 # The stage reads the routed base and writes its own database, DEF, netlist, views and one SPEF a
 # corner. The thread count is part of the stamp, because the router's result follows it.
 eco: $(ECO_BUILD)/7_eco.def
 
-$(ECO_STAMPS)/eco: flow/config.tcl flow/views.tcl flow/setup.tcl flow/eco.tcl $(ECO_SDC) tools/eco.mk \
+$(ECO_STAMPS)/eco: flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/setup.tcl flow/eco.tcl $(ECO_SDC) \
     $(ECO_BASE)/6_final.odb FORCE
 	$(call stamp,threads=$(ECO_THREADS))
 
@@ -27,7 +28,6 @@ $(ECO_OUTPUTS) &: $(ECO_STAMPS)/eco
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	FLOW_THREADS=$(ECO_THREADS) FLOW_INPUT=$(ECO_BASE)/6_final.odb FLOW_OUTPUT=$(ECO_BUILD)/7_eco.odb \
 	FLOW_SDC=constraints/eco/func.sdc FLOW_SHIFT_SDC=constraints/eco/shift.sdc FLOW_REPORTS=$(ECO_REPORTS) \
-	FLOW_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" \
 	$(LAYOUT) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
 	@sed -n '3,$$p' $(ECO_REPORTS)/eco.rpt
 
@@ -75,6 +75,19 @@ check-eco-bad: $(ECO_OUTPUTS) $(ECO_SETUP_REPORTS)
 eco-equivalence: $(ECO_BUILD)/7_eco.odb
 	$(MAKE) --no-print-directory equivalence PLACED_DATABASE=$(ECO_BUILD)/7_eco.odb BUILD=$(ECO_BUILD) \
 	CHECKS=$(ECO_CHECKS) PROOF_THREADS=$(ECO_THREADS)
+
+# CORRELATION
+# The ECO's own timer against sign-off's on the worst endpoints: hold at the fast corner, setup at
+# the slow one, in the func mode of the ECO's sign-off run.
+ECO_CORRELATION_TIMING ?= $(ECO_SIGNOFF_OUT)/timing
+check-eco-correlation: $(ECO_OUTPUTS)
+	python3 checks/eco_correlation.py --signoff-timing $(ECO_CORRELATION_TIMING) --eco-hold $(ECO_HOLD_ENDPOINTS) \
+	--eco-setup $(ECO_SETUP_ENDPOINTS) --count 20 --tolerance-ns 0.020 --report $(ECO_REPORTS)/eco_correlation.rpt
+
+# A shifted endpoint, a missing one and an unparsed line, each of which the comparison must fail.
+check-eco-correlation-bad: $(ECO_OUTPUTS)
+	python3 checks/eco_correlation_bad.py --signoff-timing $(ECO_CORRELATION_TIMING) --eco-hold $(ECO_HOLD_ENDPOINTS) \
+	--eco-setup $(ECO_SETUP_ENDPOINTS) --work $(ECO_CHECKS)/correlation_bad
 
 # SIGN-OFF
 # Constraints and taps first, then the layout groups of the landing checks, then the whole run.

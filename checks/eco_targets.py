@@ -2,132 +2,30 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\S+)?(?:\s+\+\s+(PLACED|FIXED|COVER|UNPLACED|FIRM|LOCKED)(?:\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?)?")
-CLOCK_PORTS = ("clk", "pclk")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_def import DefError, inputs_of, outputs_of, place_point, read_def, read_masters, wire_length  # noqa: E402
+
+SPARE = "spare_"
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
+FILL = re.compile(r"^sg13g2_fill_(1|2|4|8)$")
+COLUMNS = 10
+ROWS = 6
+SHOWN = 5
 
 
-def read_masters(paths):
-    masters = {}
-    for path in paths:
-        name = None
-        pin = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    name = words[1]
-                    masters[name] = {"class": None, "outputs": set()}
-                elif name is None:
-                    continue
-                elif words[0] == "CLASS" and pin is None:
-                    masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
-                elif words[0] == "PIN":
-                    pin = words[1]
-                elif pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
-                    masters[name]["outputs"].add(pin)
-                elif pin and words[:2] == ["END", pin]:
-                    pin = None
-                elif words[:2] == ["END", name]:
-                    name = None
-    return masters
+def names(items, key=None):
+    items = sorted(items, key=key)
+    more = f" and {len(items) - SHOWN} more" if len(items) > SHOWN else ""
+    return ", ".join(items[:SHOWN]) + more
 
 
-def read_layout(path):
-    """Components with master and place, and each net's connections, from a DEF."""
-    components = {}
-    nets = {}
-    section = None
-    declared = {}
-    header = None
-    with open(path) as layout:
-        for line in layout:
-            if section is None:
-                words = line.split()
-                if words and words[0] in ("COMPONENTS", "NETS"):
-                    section = words[0]
-                    declared[section] = int(words[1])
-                continue
-            if line.startswith("END "):
-                section = None
-                header = None
-                continue
-            if section == "COMPONENTS":
-                match = COMPONENT.match(line)
-                if match:
-                    name, master, status, x, y, orient = match.groups()
-                    if status is None:
-                        sys.exit(f"{path}: unread component line: {line.rstrip()}")
-                    place = (int(x), int(y), orient) if x is not None else None
-                    components[name] = (master, status, place)
-                elif line.strip().startswith("-"):
-                    sys.exit(f"{path}: unread component line: {line.rstrip()}")
-                continue
-            stripped = line.lstrip()
-            if stripped.startswith("- "):
-                name = stripped.split()[1]
-                header = nets.setdefault(name, [])
-                text = stripped[2 + len(name) + 1:]
-            elif header is not None:
-                text = stripped
-            else:
-                continue
-            end = min([index for index in (text.find(" + "), text.find("+ "), text.find(";")) if index >= 0],
-                      default=-1)
-            body = text if end < 0 else text[:end]
-            header.extend(CONNECTION.findall(body))
-            if end >= 0:
-                header = None
-    for section, count in declared.items():
-        found = len(components) if section == "COMPONENTS" else len(nets)
-        if found != count:
-            sys.exit(f"{path}: {found} {section.lower()} read, {count} declared")
-    if "COMPONENTS" not in declared or "NETS" not in declared:
-        sys.exit(f"{path}: no COMPONENTS or NETS section")
-    return components, nets
-
-
-def passes_clock(master):
-    return re.match(r"^sg13g2_(buf|inv)_|^sg13g2_s?lgcp_", master) is not None
-
-
-def clock_tree(components, nets, masters):
-    """Cells that pass the clock on from the clock ports, and the sink pins that the clock reaches."""
-    pins_of = {}
-    for net, connections in nets.items():
-        for inst, pin in connections:
-            if inst != "PIN":
-                pins_of.setdefault(inst, []).append((pin, net))
-    work = [net for net, connections in nets.items()
-            if any(inst == "PIN" and pin in CLOCK_PORTS for inst, pin in connections)]
-    seen = set()
-    cells = set()
-    sinks = set()
-    while work:
-        net = work.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for inst, pin in nets[net]:
-            if inst == "PIN":
-                continue
-            master = components[inst][0]
-            outputs = masters.get(master, {"outputs": set()})["outputs"]
-            if pin in outputs:
-                continue
-            if not passes_clock(master) or ("lgcp" in master and pin != "CLK"):
-                sinks.add(f"{inst}/{pin}")
-                continue
-            cells.add(inst)
-            for other, other_net in pins_of.get(inst, []):
-                if other in outputs:
-                    work.append(other_net)
-    return cells, sinks
+def counts(items):
+    tally = {}
+    for item in items:
+        tally[item] = tally.get(item, 0) + 1
+    return ", ".join(f"{key} {value}" for key, value in sorted(tally.items())) or "none"
 
 
 def read_setup(path):
@@ -148,97 +46,238 @@ def read_setup(path):
     return (constraints, slack), None
 
 
+def finish(lines, failures, path):
+    lines.append("")
+    lines.append(f"FAIL {len(failures)} items" if failures else "PASS")
+    lines += [f"  {failure}" for failure in failures[:50]]
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if path:
+        with open(path, "w") as report:
+            report.write(text)
+    return 1 if failures else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="ECO targets of a layout against its routed base.")
+    parser = argparse.ArgumentParser(description="Metal-only ECO targets of a layout against its routed base.")
     parser.add_argument("--base-def", required=True)
     parser.add_argument("--eco-def", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--change-limit-pct", type=float, default=3.0)
-    parser.add_argument("--hold-limit-pct", type=float, default=2.0)
     parser.add_argument("--setup-report", nargs="+", required=True)
+    parser.add_argument("--detour-limit-um", type=float, default=150.0)
     parser.add_argument("--report")
     args = parser.parse_args()
 
-    masters = read_masters(args.lef)
-    base, base_nets = read_layout(args.base_def)
-    eco, eco_nets = read_layout(args.eco_def)
+    lines = [f"base {args.base_def}", f"eco {args.eco_def}"]
     failures = []
-    lines = [f"base {args.base_def}", f"eco {args.eco_def}", ""]
+    try:
+        masters = read_masters(args.lef)
+        base = read_def(args.base_def)
+        base_nets = base["nets"]
+        eco = read_def(args.eco_def, keep_wires=lambda name, members: base_nets.get(name, (None,))[0] != members)
+    except (OSError, DefError, ValueError, IndexError) as error:
+        failures.append(f"cannot read the inputs: {error}")
+        return finish(lines, failures, args.report)
+    units = eco["units"]
+    components = eco["components"]
+    eco_nets = eco["nets"]
 
-    def kind(master):
-        return (masters.get(master) or {}).get("class") or ""
+    unknown = sorted({cell[0] for cell in list(base["components"].values()) + list(components.values())}
+                     - set(masters))
+    if unknown:
+        failures.append(f"masters without LEF {len(unknown)}: {names(unknown)}")
 
-    for name in sorted({master for master, _, _ in list(base.values()) + list(eco.values())} - set(masters)):
-        failures.append(f"master {name} has no LEF")
+    # COMPONENTS
+    # Every component, fill included, must keep its name, master, place and orientation.
+    before = base["components"]
+    added = set(components) - set(before)
+    removed = set(before) - set(components)
+    common = set(before) & set(components)
+    moved = {name for name in common
+             if (before[name][2] or (None,) * 3)[:2] != (components[name][2] or (None,) * 3)[:2]}
+    turned = {name for name in common
+              if (before[name][2] or (None,) * 3)[2] != (components[name][2] or (None,) * 3)[2]}
+    resized = {name for name in common if before[name][0] != components[name][0]}
+    status = {name for name in common if before[name][1] != components[name][1]}
 
-    # ADDED AND MOVED
-    # Fill is placed anew by every run and is not counted.
-    base_cells = {name: cell for name, cell in base.items() if kind(cell[0]) != "CORE SPACER"}
-    eco_cells = {name: cell for name, cell in eco.items() if kind(cell[0]) != "CORE SPACER"}
-    added = sorted(set(eco_cells) - set(base_cells))
-    removed = sorted(set(base_cells) - set(eco_cells))
-    common = set(base_cells) & set(eco_cells)
-    moved = sorted(name for name in common if base_cells[name][2] != eco_cells[name][2])
-    resized = sorted(name for name in common if base_cells[name][0] != eco_cells[name][0])
-    share = 100.0 * (len(added) + len(moved)) / max(len(base_cells), 1)
-    lines.append(f"instances of the base {len(base_cells)} (no fill)")
-    lines.append(f"added {len(added)}, moved {len(moved)}, resized {len(resized)}, removed {len(removed)}")
-    lines.append(f"added or moved {share:.3f}% of the base's instances, limit {args.change_limit_pct}%")
-    if share >= args.change_limit_pct:
-        failures.append(f"{len(added)} added and {len(moved)} moved instances are {share:.3f}% of the base's, "
-                        f"limit {args.change_limit_pct}%")
+    def cells_first(name):
+        return (name in before and FILL.match(before[name][0]) is not None, name)
 
-    # HOLD BUFFERS
-    hold = subprocess.run([sys.executable, os.path.join(os.path.dirname(__file__), "hold_buffers.py"),
-                           "--def", args.eco_def, "--lef", *args.lef, "--limit-pct", str(args.hold_limit_pct)],
-                          capture_output=True, text=True)
-    hold_lines = [line for line in hold.stdout.splitlines() if line.startswith("hold buffers")]
-    lines += hold_lines or ["hold buffers: no figure"]
-    if hold.returncode != 0 or not hold_lines:
-        reasons = [line.strip() for line in hold.stdout.splitlines() if line.startswith("  ")]
-        reasons += hold.stderr.splitlines()
-        failures.append("hold buffers: " + ("; ".join(reasons) or f"exit {hold.returncode}"))
+    def fill(group, layout):
+        return sum(1 for name in group if FILL.match(layout[name][0]))
 
-    # MACROS
-    base_macros = {name: cell for name, cell in base.items() if kind(cell[0]) == "BLOCK"}
-    eco_macros = {name: cell for name, cell in eco.items() if kind(cell[0]) == "BLOCK"}
-    lines.append(f"macros {len(base_macros)} in the base, {len(eco_macros)} in the ECO")
-    if not base_macros:
-        failures.append("no macro in the base")
-    for name in sorted(set(base_macros) | set(eco_macros)):
-        before = base_macros.get(name)
-        after = eco_macros.get(name)
-        if before is None or after is None:
-            failures.append(f"macro {name} {'added' if before is None else 'removed'}")
-        elif before[0] != after[0]:
-            failures.append(f"macro {name} resized from {before[0]} to {after[0]}")
-        elif before[1:] != after[1:]:
-            failures.append(f"macro {name} moved from {before[1:]} to {after[1:]}")
+    lines.append("")
+    lines.append("COMPONENTS")
+    lines.append(f"base {len(before)} (fill {fill(before, before)}), ECO {len(components)} "
+                 f"(fill {fill(components, components)})")
+    for label, group, layout in (("added", added, components), ("removed", removed, before),
+                                 ("moved", moved, components), ("re-oriented", turned, components),
+                                 ("resized", resized, components)):
+        lines.append(f"{label} {len(group)} (fill {fill(group, layout)})"
+                     + (f": {names(group, cells_first)}" if group else ""))
+        if group:
+            failures.append(f"components {label} {len(group)} (fill {fill(group, layout)}): "
+                            f"{names(group, cells_first)}")
+    if status:
+        lines.append(f"placement status changed {len(status)}: {names(status)}")
 
-    # CLOCK TREE
-    base_tree, base_sinks = clock_tree(base, base_nets, masters)
-    eco_tree, eco_sinks = clock_tree(eco, eco_nets, masters)
-    lines.append(f"clock tree cells {len(base_tree)} in the base, {len(eco_tree)} in the ECO; "
-                 f"sinks {len(base_sinks)} and {len(eco_sinks)}")
-    if not base_tree or not base_sinks:
-        failures.append("no clock tree found in the base")
-    tree_changes = []
-    for name in sorted(base_tree | eco_tree):
-        before = base.get(name) if name in base_tree else None
-        after = eco.get(name) if name in eco_tree else None
-        if before is None:
-            tree_changes.append(f"clock tree cell {name} added")
-        elif after is None:
-            tree_changes.append(f"clock tree cell {name} removed")
-        elif before[0] != after[0]:
-            tree_changes.append(f"clock tree cell {name} resized from {before[0]} to {after[0]}")
-        elif before[2] != after[2]:
-            tree_changes.append(f"clock tree cell {name} moved from {before[2]} to {after[2]}")
-    for pin in sorted(base_sinks ^ eco_sinks):
-        tree_changes.append(f"clock sink {pin} {'added' if pin in eco_sinks else 'removed'}")
-    failures += tree_changes
+    # SPARE CELLS
+    x0, y0, x1, y1 = (value / units for value in eco["die"])
+
+    def region(name):
+        place = components[name][2]
+        if place is None:
+            return "unplaced"
+        column = min(COLUMNS - 1, max(0, int((place[0] / units - x0) / ((x1 - x0) / COLUMNS))))
+        row = min(ROWS - 1, max(0, int((place[1] / units - y0) / ((y1 - y0) / ROWS))))
+        return f"{chr(ord('A') + column)}{row + 1}"
+
+    def master_of(name):
+        return masters.get(components.get(name, ("",))[0])
+
+    ties = {name for name in components if name.startswith(SPARE) and components[name][0] in TIES}
+    spares = {name for name in components
+              if name.startswith(SPARE) and name not in ties and master_of(name) is not None}
+    pins_of = {}
+    tie_nets = set()
+    for net, (members, _, _) in eco_nets.items():
+        for instance, pin in members:
+            if instance in spares:
+                pins_of.setdefault(instance, {})[pin] = net
+            elif instance in ties and pin in outputs_of(master_of(instance)):
+                tie_nets.add(net)
+
+    def role(instance, pin):
+        """driver, load or other, for a net member."""
+        if instance == "PIN":
+            direction = eco["ports"].get(pin, ("",))[0]
+            return {"INPUT": "driver", "OUTPUT": "load"}.get(direction, "other")
+        record = (master_of(instance) or {"pins": {}})["pins"].get(pin)
+        if record is None:
+            return "other"
+        return {"OUTPUT": "driver", "INPUT": "load", "INOUT": "load"}.get(record["direction"], "other")
+
+    used = set()
+    for name in sorted(spares):
+        master = master_of(name)
+        nets = pins_of.get(name, {})
+        outputs = [pin for pin in outputs_of(master) if pin in nets]
+        if not outputs:
+            for pin in inputs_of(master):
+                if nets.get(pin) not in tie_nets:
+                    where = f"on net {nets[pin]}" if pin in nets else "open"
+                    failures.append(f"unused spare {name} input {pin} {where}, not on a tie net")
+            continue
+        used.add(name)
+        for pin in inputs_of(master):
+            if pin not in nets:
+                failures.append(f"used spare {name} input {pin} open")
+            elif nets[pin] in tie_nets:
+                failures.append(f"used spare {name} input {pin} still on tie net {nets[pin]}")
+        loads = 0
+        for pin in outputs:
+            members = eco_nets[nets[pin]][0] - {(name, pin)}
+            loads += sum(1 for member in members if role(*member) == "load")
+            drivers = [f"{instance}/{other}" for instance, other in members if role(instance, other) == "driver"]
+            if drivers:
+                failures.append(f"used spare {name} output {pin} shares net {nets[pin]} with {names(drivers)}")
+        if loads == 0:
+            failures.append(f"used spare {name} drives no load")
+
+    left = spares - used
+    lines.append("")
+    lines.append("SPARE CELLS")
+    lines.append(f"spare gates {len(spares)}, tie cells {len(ties)}, tie nets {len(tie_nets)}; "
+                 f"used {len(used)}, left {len(left)}")
+    lines.append(f"used by kind: {counts(components[name][0] for name in used)}")
+    lines.append(f"used by region: {counts(region(name) for name in used)}")
+    lines.append(f"left by kind: {counts(components[name][0] for name in left)}")
+    lines.append("left (used) by region, north at the top:")
+    lines.append("    " + "".join(f"{chr(ord('A') + column):>8}" for column in range(COLUMNS)))
+    regions_left = [region(name) for name in left]
+    regions_used = [region(name) for name in used]
+    for row in reversed(range(ROWS)):
+        cells = []
+        for column in range(COLUMNS):
+            tile = f"{chr(ord('A') + column)}{row + 1}"
+            cells.append(f"{regions_left.count(tile):>4} ({regions_used.count(tile)})")
+        lines.append(f"{row + 1:>4}" + "".join(f"{cell:>8}" for cell in cells))
+    if not spares:
+        failures.append("no spare cells in the base")
+    if not ties:
+        failures.append("no spare tie cells in the base")
+
+    # NETS
+    # Nets are compared by name, members as sets of instance and pin (PIN for a port).
+    changed = {name for name in set(base_nets) | set(eco_nets)
+               if base_nets.get(name, (None,))[0] != eco_nets.get(name, (None,))[0]}
+    rerouted = {name for name in set(base_nets) | set(eco_nets)
+                if base_nets.get(name, (None, None))[1] != eco_nets.get(name, (None, None))[1]}
+    unrouted = {name for name in changed if name in eco_nets
+                and len(eco_nets[name][0]) >= 2 and eco_nets[name][2] == 0}
+    lines.append("")
+    lines.append("NETS")
+    lines.append(f"nets {len(base_nets)} in the base, {len(eco_nets)} in the ECO")
+    lines.append(f"changed {len(changed)} (new {len(changed - set(base_nets))}, "
+                 f"gone {len(changed - set(eco_nets))})" + (f": {names(changed)}" if changed else ""))
+    lines.append(f"rerouted {len(rerouted)}: changed {len(rerouted & changed)}, "
+                 f"others the router touched {len(rerouted - changed)}"
+                 + (f" ({names(rerouted - changed)})" if rerouted - changed else ""))
+    if unrouted:
+        failures.append(f"changed nets unrouted {len(unrouted)}: {names(unrouted)}")
+
+    # DETOUR
+    # Pins sit at their LEF shapes' centre; a pin without shapes is taken at its instance's origin.
+    detours = []
+    origins = 0
+    for name in sorted(changed - unrouted):
+        if name not in eco_nets or len(eco_nets[name][0]) < 2:
+            continue
+        points = []
+        for instance, pin in eco_nets[name][0]:
+            if instance == "PIN":
+                point = eco["ports"].get(pin, (None, None))[1]
+            elif instance not in components or components[instance][2] is None:
+                point = None
+            else:
+                master = master_of(instance)
+                record = master["pins"].get(pin) if master else None
+                if record and record["centre"] and master["size"]:
+                    point = place_point(components[instance][2], [value * units for value in master["size"]],
+                                        [value * units for value in record["centre"]])
+                else:
+                    point = components[instance][2][:2]
+                    origins += 1
+            if point is None:
+                failures.append(f"net {name} member {instance}/{pin} has no place")
+                continue
+            points.append(point)
+        if not points:
+            continue
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        try:
+            length = wire_length(eco["wires"][name]) / units
+        except (DefError, ValueError) as error:
+            failures.append(f"net {name}: {error}")
+            continue
+        span = (max(xs) - min(xs) + max(ys) - min(ys)) / units
+        detours.append((length - span, name, length, span))
+    detours.sort(reverse=True)
+    lines.append("")
+    lines.append("DETOUR")
+    lines.append(f"routed length less pin half-perimeter, changed nets {len(detours)}, "
+                 f"limit {args.detour_limit_um:g} um" + (f"; {origins} pins at their origin" if origins else ""))
+    for detour, name, length, span in detours[:SHOWN]:
+        lines.append(f"  {round(detour, 1) + 0.0:9.1f} um  {name} "
+                     f"(wire {length:.1f} um, half-perimeter {span:.1f} um)")
+    if detours and detours[0][0] > args.detour_limit_um:
+        failures.append(f"longest detour {detours[0][0]:.1f} um on net {detours[0][1]}, "
+                        f"limit {args.detour_limit_um:g} um")
 
     # SETUP
+    lines.append("")
+    lines.append("SETUP")
     for path in args.setup_report:
         result, error = read_setup(path)
         if error:
@@ -249,15 +288,7 @@ def main():
         if slack < 0.0:
             failures.append(f"setup slack {slack:.3f} ns with {constraints}")
 
-    lines.append("")
-    lines.append(f"FAIL {len(failures)} items" if failures else "PASS")
-    lines += [f"  {failure}" for failure in failures[:50]]
-    text = "\n".join(lines) + "\n"
-    sys.stdout.write(text)
-    if args.report:
-        with open(args.report, "w") as report:
-            report.write(text)
-    return 1 if failures else 0
+    return finish(lines, failures, args.report)
 
 
 if __name__ == "__main__":

@@ -2,33 +2,31 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
 # ECO SETTINGS
-# The platform's rules hold a single model, so both corners are extracted with it. Sign-off scales
-# wire capacitance by 1.12 at the slow corner and 0.88 at the fast one, and read the base's worst
-# hold 7 ps under this extraction. The slew margin covers the larger load, and the hold margin that
-# gap with room for the rerouted wires.
-set extraction_rules $platform_dir/rcx_patterns.rules
-set extraction_model(slow) 0
-set extraction_model(fast) 0
+# The ECO connects spare cells of the base into nets and reroutes those nets; it adds, removes,
+# moves and resizes no cell, fill included. A hold endpoint takes a delay cell where its setup
+# slack at the slow corner leaves room for one, and a buffer otherwise.
 set mode_sdc(free) $::env(FLOW_SDC)
 set mode_sdc(func) $::env(FLOW_SDC)
 set mode_sdc(shift) $::env(FLOW_SHIFT_SDC)
 set modes {func shift free}
-set slew_margin 15                      ;# percent under the 1.0 ns limit
+set slew_limit 1.0                      ;# ns
+set slew_margin 0.15                    ;# part of the limit kept free
 set hold_margin 0.02                    ;# ns of hold slack kept at 60 ps of uncertainty
-set setup_margin 0.0
-set hold_cell sg13g2_dlygate4sd3_1
-set repair_options $::env(FLOW_REPAIR_OPTIONS)
-
-# ANTENNA, ROUTE AND FILL SETTINGS
-set antenna_diode sg13g2_antennanp
-set antenna_margin 10                   ;# percent under the rule's ratio
-set antenna_rounds 3
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_cell_setup 1.0                ;# ns of slow setup slack that a delay cell needs
+set buffer_cell sg13g2_buf_4
+set buffer_cell_setup 0.3               ;# ns of slow setup slack that a buffer needs
+set spare_reach_limit 200.0             ;# um, farthest spare taken
+# A long net's buffer is sought halfway first and then nearer either end, since the midpoint may lie
+# over a macro: share of the way from the driver, and reach.
+set split_points {0.5 120 0.4 120 0.6 120 0.3 120 0.7 120 0.2 150 0.8 150 0.5 200}
+set eco_rounds 3
+set endpoint_count 2000                 ;# worst endpoints a check written for correlation
 set route_iterations 64
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set reports $::env(FLOW_REPORTS)
 set output_root [file rootname $::env(FLOW_OUTPUT)]
-set base_root [file dirname $::env(FLOW_OUTPUT)]/base
+set work_root [file dirname $::env(FLOW_OUTPUT)]/work
 set report_lines {}
 
 proc note {line} {
@@ -36,16 +34,13 @@ proc note {line} {
     puts "ECO $line"
 }
 
-# CLOCK TREE
-# Every net from a clock port through buffers, inverters and clock gates, the cells that pass the
-# clock and the sinks that it reaches are kept as they are. A resized sink would move its clock pin
-# and have its tree wire routed again.
+# CLOCK NETS
+# Every net from a clock port through buffers, inverters and clock gates is left alone.
 proc passes_clock {master} {
     regexp {^sg13g2_(buf|inv)_|^sg13g2_s?lgcp_} [$master getName]
 }
 
 set clock_nets [dict create]
-set clock_cells [dict create]
 foreach port {clk pclk} {
     set work [list [[$block findBTerm $port] getNet]]
     while {[llength $work]} {
@@ -57,7 +52,6 @@ foreach port {clk pclk} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            dict set clock_cells $inst 1
             if {[$master isBlock] || ![passes_clock $master]} continue
             if {[string match *lgcp* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
             foreach output [$inst getITerms] {
@@ -68,19 +62,12 @@ foreach port {clk pclk} {
         }
     }
 }
-foreach net [dict keys $clock_nets] {
-    $net setDoNotTouch 1
-}
-foreach inst [dict keys $clock_cells] {
-    $inst setDoNotTouch 1
-}
-note "clock tree held: [dict size $clock_nets] nets, [dict size $clock_cells] cells and sinks"
+note "clock nets left alone: [dict size $clock_nets]"
 
 # MODES
 # The func and shift modes hold scan enable and test mode by case analysis, which leaves the nets of
 # both pins untimed. Sign-off still judges their transitions, so a third mode, free, reads the func
-# constraints with both pins open, as the flow does. Every mode is timed at both corners. The func
-# mode keeps the corners of the setup, and the others get scenes of their own.
+# constraints with both pins open, as the flow does.
 foreach mode $modes {
     set scan_free [expr {$mode eq "free"}]
     read_sdc -mode $mode $mode_sdc($mode)
@@ -92,7 +79,9 @@ foreach mode $modes {
     }
 }
 
+# Sign-off's parasitics: the LEF's cut resistance and the corners' capacitance scale.
 proc load_parasitics {root} {
+    extract_corners $root $::corners
     foreach corner $::corners {
         read_spef -corner $corner ${root}_$corner.spef
         foreach mode $::modes {
@@ -107,17 +96,7 @@ proc load_parasitics {root} {
     set ::scenes_defined 1
 }
 
-proc extract_corners {root} {
-    foreach corner $::corners {
-        define_process_corner -ext_model_index $::extraction_model($corner) $corner
-        extract_parasitics -ext_model_file $::extraction_rules
-        write_spef ${root}_$corner.spef
-    }
-}
-
 # TIMING COUNTS
-# Slacks and violations are read from the end-format reports of each scene, which stay in the
-# reports folder.
 proc report_to {file command} {
     eval $command > $file
     set channel [open $file]
@@ -169,7 +148,7 @@ proc count_timing {label} {
                 $label $mode $corner $setup $hold $short [dict size $slow_nets]]
             dict incr totals slew [dict size $slow_nets]
             dict incr totals hold $short
-            if {$setup < $::setup_margin} {
+            if {$setup < 0.0} {
                 dict incr totals setup
             }
         }
@@ -178,13 +157,11 @@ proc count_timing {label} {
     return $totals
 }
 
-# BASE PARASITICS AND COUNTS
-extract_corners $base_root
-load_parasitics $base_root
+# BASE
+file mkdir [file dirname $work_root]
+load_parasitics ${work_root}_base
 count_timing base
 
-# INSTANCES OF THE BASE
-remove_fillers
 set base_cells [dict create]
 foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
@@ -196,164 +173,300 @@ foreach net [$block getNets] {
     dict set base_wires [$net getName] [[$net getWire] getLength]
 }
 
-# The cells that the ECO added or resized, each by name.
-proc changed_cells {} {
-    set changed {}
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $::base_cells $name]
-            || [lindex [dict get $::base_cells $name] 0] ne [[$inst getMaster] getName]} {
-            lappend changed $inst
-        }
-    }
-    return $changed
+# SPARES
+# The free spares of each kind with their places. A spare is free while its output is open.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Places the added and resized cells with every other instance locked, and then gives the others
-# their former status back.
-proc place_changed {} {
-    set changed [dict create]
-    foreach inst [changed_cells] {
-        dict set changed $inst 1
-    }
-    set locked {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $changed $inst]} continue
-        set status [$inst getPlacementStatus]
-        if {$status ne "LOCKED" && $status ne "FIRM" && $status ne "COVER"} {
-            lappend locked $inst $status
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach {inst status} $locked {
-        $inst setPlacementStatus $status
-    }
-    connect_supplies
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The signal nets on cells that were added, resized or moved lose their wires, so that the router
-# draws them anew from their pins.
-proc destroy_touched_wires {} {
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq $spare_tie || [[output_of $inst] getNet] ne "NULL"} continue
+    dict lappend free_spares $master [list $inst {*}[centre $inst]]
+}
+dict for {master entries} $free_spares {
+    note "free spares $master: [llength $entries]"
+}
+
+proc take_spare {master x y {limit ""}} {
+    if {$limit eq ""} {
+        set limit $::spare_reach_limit
+    }
+    set best -1
+    set best_distance 1e30
+    set index 0
+    foreach entry [dict get $::free_spares $master] {
+        lassign $entry inst sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    if {$best < 0 || $best_distance > $limit} {
+        return {}
+    }
+    set entry [lindex [dict get $::free_spares $master] $best]
+    dict set ::free_spares $master [lreplace [dict get $::free_spares $master] $best $best]
+    return [list [lindex $entry 0] $best_distance]
+}
+
+# A spare's inputs leave its tie net for the driving net, and its output drives a new net. Tie
+# nets and spares are dont_touch in the base, which odb enforces on connection.
+set changed_nets [dict create]
+set used_spares {}
+
+proc connect_spare {spare input_net output_net} {
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set tie [$iterm getNet]
+        if {$tie ne "NULL"} {
+            $tie setDoNotTouch 0
+            $iterm disconnect
+            $tie setDoNotTouch 1
+            dict set ::changed_nets $tie 1
+        }
+        $iterm connect $input_net
+    }
+    [output_of $spare] connect $output_net
+    $spare setDoNotTouch 1
+    dict set ::changed_nets $input_net 1
+    dict set ::changed_nets $output_net 1
+    lappend ::used_spares $spare
+}
+
+proc move_load {iterm net} {
+    set old [$iterm getNet]
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    dict set ::changed_nets $old 1
+}
+
+# SETUP ROOM
+# The worst setup slack at a pin over every mode, at the slow corner.
+proc setup_room {pin} {
+    set room 1e30
+    foreach mode $::modes {
+        set_mode $mode
+        foreach path [find_timing_paths -path_delay max -to $pin -scenes $::scene($mode,slow) \
+                          -group_path_count 1 -endpoint_path_count 1] {
+            set room [expr {min($room, [get_property $path slack])}]
+        }
+    }
+    set_mode func
+    return $room
+}
+
+# TRANSITION
+# A net whose slew comes within the margin of the limit keeps its loads nearest the driver, and a
+# spare buffer halfway to the far half takes the rest, or the only load of a long net. A spare that
+# lies beyond those loads would lengthen the driver's wire, so such a net is left.
+proc fix_transitions {round} {
+    set limit [expr {$::slew_limit * (1.0 - $::slew_margin)}]
     set nets [dict create]
-    foreach inst [$::block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::base_cells $name]} {
-            lassign [dict get $::base_cells $name] master location orient
-            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
-                && $orient eq [$inst getOrient]} continue
+    foreach mode $::modes {
+        set_mode $mode
+        set_max_transition $limit [current_design]
+        foreach corner $::corners {
+            set text [report_to $::reports/eco_round${round}_${mode}_${corner}.slew.rpt \
+                "report_check_types -max_slew -violators -scenes $::scene($mode,$corner)"]
+            foreach line [split $text "\n"] {
+                if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)$} $line -> pin slew]} continue
+                if {[catch {get_pins [string map {[ \\[ ] \\]} $pin]} sta_pin] || $sta_pin eq ""} continue
+                set net [sta::sta_to_db_net [get_nets -of_objects $sta_pin]]
+                if {[dict exists $::clock_nets $net]} continue
+                if {![dict exists $nets $net] || [dict get $nets $net] < $slew} {
+                    dict set nets $net $slew
+                }
+            }
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            dict set nets $net 1
+        set_max_transition $::slew_limit [current_design]
+    }
+    set_mode func
+    set fixed 0
+    dict for {net slew} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] == 0} {
+            note [format "round %d: net %s at %.3f ns has no driver or load to split" $round [$net getName] $slew]
+            continue
+        }
+        lassign [pin_centre $driver] dx dy
+        set ranked [lsort -real -index 1 [lmap load $loads {
+            lassign [pin_centre $load] lx ly
+            list $load [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly
+        }]]
+        set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set cx 0.0
+        set cy 0.0
+        foreach entry $far {
+            set cx [expr {$cx + [lindex $entry 2] / [llength $far]}]
+            set cy [expr {$cy + [lindex $entry 3] / [llength $far]}]
+        }
+        set taken {}
+        foreach {share limit} $::split_points {
+            set taken [take_spare $::buffer_cell [expr {$dx + $share * ($cx - $dx)}] \
+                [expr {$dy + $share * ($cy - $dy)}] $limit]
+            if {$taken ne ""} break
+        }
+        if {$taken eq ""} {
+            note [format "round %d: no free %s within %.0f um of net %s" $round $::buffer_cell $::spare_reach_limit [$net getName]]
+            continue
+        }
+        lassign $taken spare distance
+        lassign [centre $spare] sx sy
+        if {abs($sx - $dx) + abs($sy - $dy) >= abs($cx - $dx) + abs($cy - $dy)} {
+            dict lappend ::free_spares $::buffer_cell [list $spare $sx $sy]
+            note [format "round %d: net %s at %.3f ns left, no free %s between its driver and its far loads" \
+                $round [$net getName] $slew $::buffer_cell]
+            continue
+        }
+        set branch [odb::dbNet_create $::block "eco_split_[$net getId]_$round"]
+        foreach entry $far {
+            move_load [lindex $entry 0] $branch
+        }
+        connect_spare $spare $net $branch
+        note [format "round %d: net %s at %.3f ns split, %d loads behind %s (%.0f um from its point)" \
+            $round [$net getName] $slew [llength $far] [$spare getName] $distance]
+        incr fixed
+    }
+    return $fixed
+}
+
+# HOLD
+# Every endpoint under the hold margin in any mode and corner gets a spare ahead of its pin.
+proc fix_hold {round} {
+    set endpoints [dict create]
+    foreach mode $::modes {
+        set_mode $mode
+        foreach corner $::corners {
+            foreach path [find_timing_paths -path_delay min -scenes $::scene($mode,$corner) \
+                              -slack_max $::hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                if {[get_property $pin direction] ne "input"} continue
+                set name [get_full_name $pin]
+                set slack [get_property $path slack]
+                if {![dict exists $endpoints $name] || [lindex [dict get $endpoints $name] 1] > $slack} {
+                    dict set endpoints $name [list $pin $slack]
+                }
+            }
         }
     }
+    set_mode func
+    set fixed 0
+    dict for {name entry} $endpoints {
+        lassign $entry pin slack
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set room [setup_room $pin]
+        if {$room >= $::delay_cell_setup} {
+            set master $::delay_cell
+        } elseif {$room >= $::buffer_cell_setup} {
+            set master $::buffer_cell
+        } else {
+            note [format "round %d: %s hold %.3f ns, setup room %.3f ns too small for a spare" $round $name $slack $room]
+            continue
+        }
+        set taken [take_spare $master {*}[pin_centre $iterm]]
+        if {$taken eq ""} {
+            note [format "round %d: no free %s within %.0f um of %s" $round $master $::spare_reach_limit $name]
+            continue
+        }
+        lassign $taken spare distance
+        set net [$iterm getNet]
+        set delayed [odb::dbNet_create $::block "eco_hold_[$net getId]_[$iterm getId]"]
+        move_load $iterm $delayed
+        connect_spare $spare $net $delayed
+        note [format "round %d: %s hold %.3f ns, setup room %.3f ns: %s %s at %.0f um" \
+            $round $name $slack $room $master [$spare getName] $distance]
+        incr fixed
+    }
+    return $fixed
+}
+
+# INCREMENTAL ROUTE
+# The changed nets lose their wires and are routed anew; antennas on them are cured by jumpers, since
+# a diode would be a new cell.
+proc route_changes {} {
     set count 0
-    foreach net [dict keys $nets] {
+    foreach net [dict keys $::changed_nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-            incr count
         }
-        dict set ::destroyed_wires [$net getName] 1
+        incr count
+    }
+    tee -quiet -file $::reports/eco_groute.log [list global_route -end_incremental -verbose]
+    detailed_route -bottom_routing_layer $::signal_layer_min -top_routing_layer $::signal_layer_max \
+        -droute_end_iter $::route_iterations -output_drc $::reports/eco_drc.rpt -verbose 1
+    if {[check_antennas] > 0} {
+        repair_antennas "" -jumper_only
+        detailed_route -bottom_routing_layer $::signal_layer_min -top_routing_layer $::signal_layer_max \
+            -droute_end_iter $::route_iterations -output_drc $::reports/eco_drc.rpt -verbose 1
     }
     return $count
 }
-set destroyed_wires [dict create]
 
-# REPAIR
-# Transition and hold are repaired in each mode, and setup only where hold cells took it below zero.
-global_route -start_incremental
-foreach mode $modes {
-    set_mode $mode
-    repair_design -slew_margin $slew_margin
-    repair_timing -hold -hold_margin $hold_margin {*}$repair_options
-}
-set_mode func
-if {[sta::worst_slack -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-}
-
-# LEFTOVER HOLD ENDPOINTS
-# Hold repair can leave a few endpoints in a round. Each gets a delay cell ahead of its pin. The
-# sink's dont_touch is lifted for that one insertion, which the tool refuses at a held cell's pin.
-set leftovers 0
-foreach mode $modes {
-    set_mode $mode
-    foreach corner $corners {
-        foreach path [find_timing_paths -path_delay min -scenes $scene($mode,$corner) -slack_max 0 \
-                          -group_path_count 1000 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            if {[get_property $pin direction] ne "input"} continue
-            set cell [get_cells -of_objects $pin]
-            set held [[sta::sta_to_db_inst $cell] isDoNotTouch]
-            if {$held} {
-                unset_dont_touch $cell
-            }
-            insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -buffer_name eco_hold \
-                -net_name eco_hold
-            if {$held} {
-                set_dont_touch $cell
-            }
-            incr leftovers
-        }
+# ROUNDS
+# Each round fixes on the extracted wires of the round before, routes and extracts again.
+set totals [dict create slew 1 hold 1 setup 0]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    global_route -start_incremental
+    set split [fix_transitions $round]
+    set padded [fix_hold $round]
+    note "round $round: $split nets split, $padded hold endpoints padded"
+    if {$split == 0 && $padded == 0} {
+        global_route -end_incremental
+        break
     }
+    set routed [route_changes]
+    note "round $round: $routed nets routed anew"
+    load_parasitics ${work_root}_round$round
+    set totals [count_timing round$round]
 }
-set_mode func
-note "leftover hold endpoints buffered: $leftovers"
-
-# PLACEMENT
-place_changed
-check_placement -verbose
-
-# INCREMENTAL ROUTE
-set destroyed [destroy_touched_wires]
-note "nets whose pins changed or moved: [dict size $destroyed_wires], of which $destroyed still had wires"
-tee -quiet -file $reports/eco_groute.log [list global_route -end_incremental -verbose]
-
-set drc_report $reports/eco_drc.rpt
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
-
-# ANTENNAS
-# Rerouted nets can break the rule again, so diodes and routes take turns until none is left.
-set antenna_round 0
-while {[check_antennas] > 0 && $antenna_round < $antenna_rounds} {
-    incr antenna_round
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    place_changed
-    destroy_touched_wires
-    detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-        -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
-}
-note "antenna rounds: $antenna_round"
-
-# FILL
-filler_placement $fill_cells
-connect_supplies
-check_placement -verbose
-
-# FINAL CHECKS
-check_power_grid -net VDD
-check_power_grid -net VSS
-set antenna_faults [check_antennas]
-check_antennas > $reports/eco_antennas.rpt
-report_design_area > $reports/eco_area.rpt
 
 # CHANGES
+# Every cell of the base, fill included, must stand as it stood.
 set added 0
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} continue
     set name [$inst getName]
     if {![dict exists $base_cells $name]} {
         incr added
         continue
     }
     lassign [dict get $base_cells $name] base_master location orient
-    if {$base_master ne [$master getName]} {
+    if {$base_master ne [[$inst getMaster] getName]} {
         incr resized
     }
     if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
@@ -375,16 +488,22 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-set instances [llength [dict keys $base_cells]]
-note "cells of the base (no fill): $instances"
+set kinds [dict create]
+foreach spare $used_spares {
+    dict incr kinds [[$spare getMaster] getName]
+}
+note "cells of the base, fill included: [dict size $base_cells]"
 note "cells added $added, resized $resized, moved $moved, removed $removed"
-note "nets rerouted (new or changed wire length): $rerouted"
+note "spares used: [llength $used_spares] ([join [lmap {k v} $kinds {format "%s %d" $k $v}] {, }])"
+note "nets whose connections changed: [dict size $changed_nets]; nets rerouted (new or changed wire length): $rerouted"
+set antenna_faults [check_antennas]
+check_antennas > $reports/eco_antennas.rpt
 note "antenna violations left: $antenna_faults"
 
 # LAYOUT
 save_stage
 write_def $output_root.def
-write_verilog -remove_cells $fill_cells $output_root.v
+write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $output_root.v
 
 set views [open $output_root.views w]
 foreach lef [layout_lefs] {
@@ -399,10 +518,28 @@ puts $views "map $platform_dir/sg13g2.map"
 close $views
 
 # PARASITICS AND TIMING OF THE ECO
-extract_corners $output_root
 load_parasitics $output_root
 set totals [count_timing eco]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+
+# ENDPOINTS
+# The worst endpoints of each check in the func mode, for the comparison with sign-off.
+foreach corner $corners {
+    set library_corner [string map {sg13g2_stdcell_ {}} $corner_cells($corner)]
+    set out [open $reports/eco_endpoints_func_$library_corner.tsv w]
+    puts $out "endpoint\tcheck\tslack_ns"
+    foreach {delay check} {max setup min hold} {
+        set seen [dict create]
+        foreach path [find_timing_paths -path_delay $delay -scenes $scene(func,$corner) \
+                          -group_path_count $endpoint_count -endpoint_path_count 1] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            puts $out [format "%s\t%s\t%.6f" $name $check [get_property $path slack]]
+        }
+    }
+    close $out
+}
 
 set out [open $reports/eco.rpt w]
 puts $out "base $::env(FLOW_INPUT)"
@@ -411,6 +548,10 @@ puts $out ""
 puts $out [join $report_lines "\n"]
 close $out
 
-if {[dict get $totals slew] || [dict get $totals hold] || [dict get $totals setup] || $antenna_faults} {
-    error "the ECO leaves $totals and $antenna_faults antenna violations, see $reports/eco.rpt"
+# Nets still over the transition limit are written above and judged by sign-off; a weak driver
+# beside its load can only be mended by a new or larger cell, which a metal-only change cannot add.
+if {[dict get $totals hold] || [dict get $totals setup] || $antenna_faults || $added || $resized || $moved
+    || $removed} {
+    error "the ECO leaves $totals, $antenna_faults antenna violations and $added added, $resized resized,\
+        $moved moved, $removed removed cells, see $reports/eco.rpt"
 }

@@ -170,7 +170,7 @@ proc add_cluster {kind x y cells} {
             if {$loads % $::spare_tie_fanout == 0} {
                 set tie [spare_cell $::spare_tie ${name}_tie[llength $ties] $cx $y]
                 set cx [expr {$cx + [microns [[$tie getMaster] getWidth]]}]
-                set net [odb::dbNet_create $::block ${name}_tie[llength $ties]]
+                set net [odb::dbNet_create $::block ${name}_tied[llength $ties]]
                 [$tie findITerm L_LO] connect $net
                 $tie setDoNotTouch 1
                 lappend ties $net
