@@ -11,7 +11,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-FLOW_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/setup.tcl constraints/func.sdc
+FLOW_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc
 
 .PHONY: synth floorplan place early picture check-floorplan clean-flow function signoff ci FORCE
 FORCE:

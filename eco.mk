@@ -20,7 +20,7 @@ ECO_OUTPUTS := $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.
 # corner. The thread count is part of the stamp, because the router's result follows it.
 eco: $(ECO_BUILD)/7_eco.def
 
-$(ECO_STAMPS)/eco: flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/setup.tcl flow/eco.tcl $(ECO_SDC) \
+$(ECO_STAMPS)/eco: flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/setup.tcl flow/eco.tcl $(ECO_SDC) \
     $(ECO_BASE)/6_final.odb FORCE
 	$(call stamp,threads=$(ECO_THREADS))
 

@@ -15,7 +15,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SRAMS := 22
 HANDOFF_CHECK_JOBS ?= 6
-HANDOFF_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/handoff.tcl
+HANDOFF_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/handoff.tcl
 HANDOFF_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 

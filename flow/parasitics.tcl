@@ -38,12 +38,23 @@ proc set_cut_resistance {{estimates 1}} {
 # CORNER SPEF
 # The kit's extraction rules are nominal only. The slow corner takes 1.12 times the capacitance and
 # the fast one 0.88 (maximum and minimum RC), by the unit in the file's header, with resistance left
-# as extracted.
-proc extract_corners {root corners} {
+# as extracted. The layout router's own extraction gave about 5% more capacitance than OpenROAD's
+# on the same layout, which read setup 60 to 90 ps short of sign-off, so OpenROAD extracts from the
+# DEF in a session of its own.
+proc extract_nominal {spef} {
     set_cut_resistance 0
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $root.nominal.spef
+    write_spef $spef
+}
+
+proc extract_corners {root corners {def ""}} {
+    if {$def eq ""} {
+        set def $root.def
+        write_def $def
+    }
+    exec env EXTRACT_DEF=$def EXTRACT_OUTPUT=$root.nominal.spef \
+        openroad -exit -no_init [file join $::flow_dir extract.tcl] > $root.extract.log 2>@1
     foreach corner $corners {
         set scale [dict get $::capacitance_scale $corner]
         set nominal [open $root.nominal.spef]
