@@ -4,7 +4,8 @@ source [file dirname [info script]]/setup.tcl
 # ECO SETTINGS
 # The ECO connects spare cells of the base into nets and reroutes those nets; it adds, removes,
 # moves and resizes no cell, fill included. A hold endpoint takes a delay cell where its setup
-# slack at the slow corner leaves room for one, and a buffer otherwise.
+# slack at the slow corner leaves room for one, and a buffer otherwise or where no delay cell is in
+# reach.
 set mode_sdc(free) $::env(FLOW_SDC)
 set mode_sdc(func) $::env(FLOW_SDC)
 set mode_sdc(shift) $::env(FLOW_SHIFT_SDC)
@@ -16,11 +17,12 @@ set delay_cell sg13g2_dlygate4sd3_1
 set delay_cell_setup 1.0                ;# ns of slow setup slack that a delay cell needs
 set buffer_cell sg13g2_buf_4
 set buffer_cell_setup 0.3               ;# ns of slow setup slack that a buffer needs
-set spare_reach_limit 200.0             ;# um, farthest spare taken
+set spare_reach_limit 150.0             ;# um, farthest spare taken
 # A long net's buffer is sought halfway first and then nearer either end, since the midpoint may lie
 # over a macro: share of the way from the driver, and reach.
-set split_points {0.5 120 0.4 120 0.6 120 0.3 120 0.7 120 0.2 150 0.8 150 0.5 200}
-set eco_rounds 3
+set split_points {0.5 120 0.4 120 0.6 120 0.3 120 0.7 120 0.2 150 0.8 150}
+set eco_rounds 4
+set detour_limit 150.0                  ;# um of routed length over a changed net's pin half-perimeter
 set endpoint_count 2000                 ;# worst endpoints a check written for correlation
 set route_iterations 64
 
@@ -240,6 +242,7 @@ proc connect_spare {spare input_net output_net} {
         if {![$iterm isInputSignal]} continue
         set tie [$iterm getNet]
         if {$tie ne "NULL"} {
+            dict set ::spare_ties $spare $iterm $tie
             $tie setDoNotTouch 0
             $iterm disconnect
             $tie setDoNotTouch 1
@@ -252,6 +255,72 @@ proc connect_spare {spare input_net output_net} {
     dict set ::changed_nets $input_net 1
     dict set ::changed_nets $output_net 1
     lappend ::used_spares $spare
+}
+
+# A change whose route detours too far is taken back, and its spare is not offered again.
+set spare_ties [dict create]
+set insertions {}
+
+proc take_back {record} {
+    lassign $record net branch spare loads
+    foreach iterm $loads {
+        move_load $iterm $net
+    }
+    $spare setDoNotTouch 0
+    [output_of $spare] disconnect
+    dict for {iterm tie} [dict get $::spare_ties $spare] {
+        $iterm disconnect
+        $tie setDoNotTouch 0
+        $iterm connect $tie
+        $tie setDoNotTouch 1
+        dict set ::changed_nets $tie 1
+    }
+    $spare setDoNotTouch 1
+    set ::used_spares [lsearch -all -inline -not -exact $::used_spares $spare]
+    dict unset ::changed_nets $branch
+    odb::dbNet_destroy $branch
+    dict set ::changed_nets $net 1
+}
+
+proc detour_of {net} {
+    if {[$net getWire] eq "NULL"} {
+        return 0.0
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    expr {[microns [[$net getWire] getLength]] - $span}
+}
+
+proc check_detours {round} {
+    set kept {}
+    set taken 0
+    foreach record $::insertions {
+        lassign $record net branch spare loads
+        set detour [expr {max([detour_of $net], [detour_of $branch])}]
+        if {$detour > $::detour_limit} {
+            note [format "round %d: %s behind %s detours %.0f um, taken back" $round [$net getName] \
+                [$spare getName] $detour]
+            take_back $record
+            incr taken
+        } else {
+            lappend kept $record
+        }
+    }
+    set ::insertions $kept
+    return $taken
 }
 
 proc move_load {iterm net} {
@@ -356,6 +425,7 @@ proc fix_transitions {round} {
             move_load [lindex $entry 0] $branch
         }
         connect_spare $spare $net $branch
+        lappend ::insertions [list $net $branch $spare [lmap entry $far {lindex $entry 0}]]
         note [format "round %d: net %s at %.3f ns split, %d loads behind %s (%.0f um from its point)" \
             $round [$net getName] $slew [llength $far] [$spare getName] $distance]
         incr fixed
@@ -398,6 +468,10 @@ proc fix_hold {round} {
             continue
         }
         set taken [take_spare $master {*}[pin_centre $iterm]]
+        if {$taken eq "" && $master eq $::delay_cell} {
+            set master $::buffer_cell
+            set taken [take_spare $master {*}[pin_centre $iterm]]
+        }
         if {$taken eq ""} {
             note [format "round %d: no free %s within %.0f um of %s" $round $master $::spare_reach_limit $name]
             continue
@@ -407,6 +481,7 @@ proc fix_hold {round} {
         set delayed [odb::dbNet_create $::block "eco_hold_[$net getId]_[$iterm getId]"]
         move_load $iterm $delayed
         connect_spare $spare $net $delayed
+        lappend ::insertions [list $net $delayed $spare [list $iterm]]
         note [format "round %d: %s hold %.3f ns, setup room %.3f ns: %s %s at %.0f um" \
             $round $name $slack $room $master [$spare getName] $distance]
         incr fixed
@@ -437,7 +512,8 @@ proc route_changes {} {
 }
 
 # ROUNDS
-# Each round fixes on the extracted wires of the round before, routes and extracts again.
+# Each round fixes on the extracted wires of the round before, routes, takes back the changes whose
+# wires detour too far, routes those nets again, and extracts.
 set totals [dict create slew 1 hold 1 setup 0]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
@@ -450,6 +526,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     set routed [route_changes]
     note "round $round: $routed nets routed anew"
+    if {[check_detours $round]} {
+        global_route -start_incremental
+        route_changes
+    }
     load_parasitics ${work_root}_round$round
     set totals [count_timing round$round]
 }
@@ -495,7 +575,7 @@ foreach spare $used_spares {
 note "cells of the base, fill included: [dict size $base_cells]"
 note "cells added $added, resized $resized, moved $moved, removed $removed"
 note "spares used: [llength $used_spares] ([join [lmap {k v} $kinds {format "%s %d" $k $v}] {, }])"
-note "nets whose connections changed: [dict size $changed_nets]; nets rerouted (new or changed wire length): $rerouted"
+note "nets whose connections changed: [dict size $changed_nets]; nets new or with a changed wire length: $rerouted"
 set antenna_faults [check_antennas]
 check_antennas > $reports/eco_antennas.rpt
 note "antenna violations left: $antenna_faults"
