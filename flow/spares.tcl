@@ -115,7 +115,24 @@ proc crowding {x y} {
     return $total
 }
 
-proc best_spot {x y search {band {}}} {
+# A cluster stands in a row from its spot, so both of its ends must be allowed.
+proc cluster_width {cells} {
+    set width 0.0
+    set inputs 0
+    foreach master_name $cells {
+        set master [[ord::get_db] findMaster $master_name]
+        set width [expr {$width + [microns [$master getWidth]]}]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+                incr inputs
+            }
+        }
+    }
+    set ties [expr {($inputs + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+    expr {$width + $ties * [microns [[[ord::get_db] findMaster $::spare_tie] getWidth]]}
+}
+
+proc best_spot {x y search width {band {}}} {
     set best {}
     set best_area 1e30
     for {set dx [expr {-$search}]} {$dx <= $search} {set dx [expr {$dx + $::bin}]} {
@@ -123,7 +140,7 @@ proc best_spot {x y search {band {}}} {
             set sx [expr {$x + $dx}]
             set sy [expr {$y + $dy}]
             if {$band ne "" && ($sy < [lindex $band 0] || $sy > [lindex $band 1])} continue
-            if {![allowed $sx $sy]} continue
+            if {![allowed $sx $sy] || ![allowed [expr {$sx + $width}] $sy]} continue
             set crowd [expr {[crowding $sx $sy] + 0.01 * (abs($dx) + abs($dy))}]
             if {$crowd < $best_area} {
                 set best_area $crowd
@@ -204,7 +221,7 @@ foreach entry $macros {
     }
     set y [expr {([lindex $band 0] + [lindex $band 1]) / 2.0}]
     for {set x [expr {$x0 + $spare_strip_pitch / 2}]} {$x < $x1} {set x [expr {$x + $spare_strip_pitch}]} {
-        set spot [best_spot $x $y $spare_window $band]
+        set spot [best_spot $x $y $spare_window [cluster_width $spare_strip_cells] $band]
         if {$spot eq ""} continue
         add_cluster h {*}$spot $spare_strip_cells
         incr strips
@@ -227,18 +244,20 @@ for {set row 0} {$core_y0 + $half / 2 + $row * $half < $core_y1} {incr row} {
         if {$row % 2 == 0 && $column % 2 == ($row / 2) % 2} {
             set kit_due 1
         }
-        set spot [best_spot $x $y $spare_search]
-        if {$spot eq ""} {
-            incr dropped
-            continue
-        }
         set cells $spare_site_cells
         if {$kit_due} {
-            set kit_due 0
             lappend cells {*}$spare_kit_cells
             if {$kits % 2 == 0} {
                 lappend cells $spare_flop
             }
+        }
+        set spot [best_spot $x $y $spare_search [cluster_width $cells]]
+        if {$spot eq ""} {
+            incr dropped
+            continue
+        }
+        if {$kit_due} {
+            set kit_due 0
             incr kits
         }
         add_cluster s {*}$spot $cells
@@ -288,7 +307,7 @@ foreach key [lsort [array names area]] {
     set x [expr {$core_x0 + ($i + 0.5) * $bin}]
     set y [expr {$core_y0 + ($j + 0.5) * $bin}]
     if {[reach_of $x $y delays] <= $spare_reach} continue
-    set spot [best_spot $x $y [expr {$spare_reach / 2}]]
+    set spot [best_spot $x $y [expr {$spare_reach / 2}] [cluster_width $spare_site_cells]]
     if {$spot eq ""} continue
     add_cluster g {*}$spot $spare_site_cells
     lappend buckets([bucket_of {*}$spot]) [lindex $sites end]
@@ -333,8 +352,8 @@ dict for {master count} $counts {
 }
 set lines [list \
     "sites: $strips read strip, $lattice lattice ($kits with the kit), $gaps gap, $dropped lattice points dropped" \
-    [format "spare cells %d (%.2f%% of %d placed), %.0f um2" $total [expr {100.0 * $total / ($cells + $total)}] \
-        [expr {$cells + $total}] $spare_area] \
+    [format "spare cells %d (%.2f%% of the %d cells placed so far, before the tree and repair), %.0f um2" \
+        $total [expr {100.0 * $total / ($cells + $total)}] [expr {$cells + $total}] $spare_area] \
     [format "reach to a delay site: worst %.1f um, %d of %d bins of %.0f um beyond %.0f um" $worst $beyond $bins $bin $spare_reach] \
     [format "reach to a kit: worst %.1f um" $worst_kit]]
 foreach line $lines {
