@@ -1,6 +1,6 @@
-# Hold endpoints of a routed layout at one corner, with the hold slack of each and the place of its
-# cell, as CSV for the spare-cell plan: endpoint,x_um,y_um,slack_ns. Only endpoints under the
-# threshold are written.
+# Hold endpoints of a routed layout at one corner (register and macro pins), with the hold slack of
+# each and the place of its pin, as CSV for the spare-cell plan: endpoint,x_um,y_um,slack_ns. Only
+# endpoints under the threshold are written.
 source flow/config.tcl
 source flow/views.tcl
 
@@ -19,15 +19,15 @@ read_spef $::env(CHECK_SPEF)
 set out [open $::env(CHECK_REPORT) w]
 puts $out "endpoint,x_um,y_um,slack_ns"
 set count 0
-foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack eq "INF" || ![string is double -strict $slack] || $slack > 1e20} continue
-    if {$slack >= $threshold} continue
+foreach path [find_timing_paths -path_delay min -slack_max $threshold -group_path_count 1000000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$inst getBBox]
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    puts $out [format "%s,%.1f,%.1f,%.4f" [get_full_name $pin] $x $y $slack]
+    puts $out [format "%s,%.1f,%.1f,%.4f" [get_full_name $pin] $x $y [get_property $path slack]]
     incr count
 }
 close $out
