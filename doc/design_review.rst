@@ -311,3 +311,94 @@ Checked and found sound: outline and utilization (core 3018.72 x 2014.74 um at 5
 against their tracks, the worst path (the add-compare-select loop, not the floorplan), the ECO's
 room, the grid over every macro, pins and port buffers (each within 42 um of its pin), and the scan
 chains.
+
+Spare pool review
+-----------------
+
+The Spare cells and Post-route ECO sections of the specification were read against the requirements,
+the spare stage, the ECO stage and their reports, by a reading independent of their derivation. The
+cases are P1 to P12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - state
+   * - P1
+     - The pool's share (2.05%) was counted against the cells placed before the tree and repair, and
+       the specification left the share open.
+     - fault
+     - The share is given against the routed base's placed instances, from the release run.
+     - fixed; release 1.2 run
+   * - P2
+     - In the ECO's own timer two nets stayed over 1.0 ns in the shift and free modes, and one split
+       had made a net worse (0.91 to 1.18 ns) by putting a spare far from a weak driver.
+     - fault
+     - A spare beyond a net's far loads is not taken; the base's transitions are left to sign-off's
+       electrical check, which reads those pins at 0.89 ns. The nets cannot be mended by metal.
+     - listed (``runs/eco_metal_only.rst``, attempts 5 to 7)
+   * - P3
+     - The logic kit and the spare flops cannot be used under the ECO revision's sign-off, which
+       freezes logic and the clock tree.
+     - note
+     - They serve a later functional ECO with a sign-off set-up of its own; the integration notes say so.
+     - listed
+   * - P4
+     - The hold capacity at the delay-line macros, where the worst hold endpoints are, was unproven.
+     - weakness
+     - Trial at a 70 ps margin: 84 endpoints padded, 42 found no delay cell within 150 um at three
+       macro edges; the ECO now falls back to a spare buffer.
+     - measured (``runs/eco_metal_only.rst``, hold capacity)
+   * - P5
+     - Sites move to the spot with the least cell area, which does not measure routing demand.
+     - weakness
+     - The ECO takes back any change whose route detours over 150 um (two in attempt 7).
+     - listed
+   * - P6
+     - Sign-off had not run on a base with spares (equivalence, LVS, DRC, gatesim).
+     - risk
+     - Whole sign-off run on both revisions.
+     - release 1.2 run
+   * - P7
+     - Only a cluster's first cell was kept out of the keep-outs; three tie cells stood in macro halos.
+     - fault
+     - Both ends of a cluster must be allowed.
+     - fixed (spare stage)
+   * - P8
+     - The pool promises 120 um, but the ECO took spares up to 200 um away.
+     - fault
+     - The ECO's reach is 150 um.
+     - fixed (ECO stage)
+   * - P9
+     - "Reroutes only the changed nets" did not match the counts: the ECO counted new nets apart
+       and the check found one net that the router touched beside them.
+     - text fault
+     - The ECO check reports changed nets and other nets the router touched apart.
+     - fixed; ECO check in the release 1.2 run
+   * - P10
+     - A rerouted net can break the antenna rule, and no diode can be added.
+     - risk
+     - Jumpers only; no violation in any attempt.
+     - listed
+   * - P11
+     - Used spare delay cells are not counted by the hold-buffer check, which reads the base.
+     - note
+     - The ECO check lists spares used by kind; even all 495 delay cells would keep hold cells near 1.2%
+       of cell area.
+     - listed
+   * - P12
+     - The spare plan cited a record that did not exist, and the integration notes said nothing of
+       the pool.
+     - text fault
+     - ``runs/spare_plan.rst``; integration notes, Spare cells.
+     - fixed
+
+Checked and found sound: the lattice covers the core within 100 um along x plus y with half the
+sites of a square grid, the pool table matches the stage's report, the tie-off (eight inputs to a tie
+at most, outputs open, gates and ties dont_touch, flops held in reset and off the chains), no spare
+in a relief box, the ACS channels found by query, and the metal-only result (no cell added, removed,
+resized or moved; TopVia1 and TopMetal1 unchanged).

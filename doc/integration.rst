@@ -4,7 +4,7 @@ Muscari-FEC integration notes
 Muscari-FEC is delivered as one hard block, ``muscari_fec``, in IHP SG13G2. It is flat, holds 22 of
 the kit's single-port SRAMs and runs ``clk`` at 130 MHz and ``pclk`` at 50 MHz. Two revisions ship.
 The base revision is the routed layout as signed off, and the ECO revision is the same layout with
-hold and transition repair for the chip's tighter limits. Ports and registers are specified in the
+hold and transition repair for the chip's tighter limits, made on the metal layers alone. Ports and registers are specified in the
 Muscari-FEC interface specification.
 
 Hand-off views
@@ -501,11 +501,13 @@ straight from their pins.
 Revisions
 ---------
 
-The ECO revision changes no function. It adds or resizes buffers on the routed base, and its sign-off
-limits keep the ports, logic, clock tree, pins, pin order and outline of the base. The SRAM list and
-the LEF's outline, pins and obstructions are therefore the same in both revisions. The antenna areas
-of a pin in the LEF can differ where the ECO changed the net behind it, and the netlists, SPEF,
-Liberty and GDS differ.
+The ECO revision changes no function and is metal-only. It connects spare cells that the base
+already carries into nets and reroutes those nets, so its base layers (every cell and fill cell in
+the same place and size) are the base revision's, and only Metal1 to Metal5 and Via1 to Via4 differ.
+TopVia1 and TopMetal1 (the top of the power grid), the ports, logic, clock tree, pins, pin order and
+outline are held by its sign-off limits. The SRAM list and the LEF's outline, pins and obstructions
+are therefore the same in both revisions. The antenna areas of a pin in the LEF can differ where the
+ECO changed the net behind it, and the netlists, SPEF, Liberty and GDS differ.
 
 .. list-table:: What differs between the revisions
    :header-rows: 1
@@ -526,11 +528,52 @@ Liberty and GDS differ.
      - 1.5 ns
      - 1.0 ns
    * - cells
-     - as signed off
-     - buffers added or resized only, with under 3% of the instances added or moved as its target
+     - as signed off, spare pool included
+     - the same cells in the same places, some spare buffers connected
+   * - masks
+     - all
+     - Metal1 to Metal5 and Via1 to Via4 only
    * - sign-off
-     - SIGNOFF PASS in the release 1.1.1 run
-     - SIGNOFF PASS in the release 1.1.1 run, frozen check included
+     - SIGNOFF PASS in the release 1.2 run
+     - SIGNOFF PASS in the release 1.2 run, frozen check included
 
 The two SDC pairs differ only in the hold uncertainty and the transition limit. A Liberty view of one
 revision must not be mixed with the netlist or SPEF of the other.
+
+Spare cells
+-----------
+
+The base carries a pool of spare cells for changes after its masks (specification, Spare cells). All
+spare instances and their tie nets are named ``spare_*``. Every input of a spare is tied low through
+its cluster's ``sg13g2_tielo`` cells and every output is open, so the spares draw leakage only.
+
+.. list-table:: Spare pool of release 1.2
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - use
+   * - ``sg13g2_dlygate4sd3_1``
+     - 494
+     - hold pads
+   * - ``sg13g2_buf_4``
+     - 334
+     - hold pads where setup is short, transition splits
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_a21oi_1``
+     - 57 of each
+     - a later logic fix
+   * - ``sg13g2_sdfrbp_1``
+     - 29
+     - a later logic fix; clock and reset tied, off the scan chains
+   * - ``sg13g2_tielo``
+     - 500
+     - ties of the spares' inputs
+
+A metal-only change may connect any spare into a net and may change Metal1 to Metal5 and Via1 to
+Via4. It must not add, remove, move or resize a cell, fill included, and must leave TopVia1 and
+TopMetal1 as they are. A used spare loses its tie on every input. Using a kit gate or a spare flop
+changes the logic or the clock tree, which the ECO revision's sign-off holds frozen, so such a
+change needs a sign-off set-up of its own (a functional ECO) with the changed netlist as its
+reference. The spares' own faults cannot be tested by scan, so a test coverage figure for the chip
+should leave them out.
