@@ -353,11 +353,12 @@ Clock insertion
 
 The insertion delay is the late arrival of the rising edge, with the 5% late derate, from the clock
 port to the clock pin of each register and SRAM. The chip's limit is 3.0 ns at the slow corner.
-The figures below come from the layout checks (``make check-layout``) of the release 1.1.1 run, on the
-routed base layout, with the flow's nominal extraction. They are the same in ``func`` and ``shift``
+The figures below come from the layout checks (``make check-layout``) of the release 1.2 run, on the
+routed base layout, with the flow's extraction (as sign-off's, 1.12 and 0.88 times the nominal
+capacitance at slow and fast). They are the same in ``func`` and ``shift``
 mode, and the ECO revision keeps this tree unchanged (its frozen check).
 
-.. list-table:: Insertion delay, layout checks of the release 1.1.1 run (ns)
+.. list-table:: Insertion delay, layout checks of the release 1.2 run (ns)
    :header-rows: 1
 
    * - clock and sinks
@@ -368,35 +369,35 @@ mode, and the ECO revision keeps this tree unchanged (its frozen check).
      - fast mean
      - fast max
    * - ``clk``, 14,007 registers
-     - 2.018
-     - 2.157
-     - 2.267
-     - 0.887
-     - 0.951
+     - 2.389
+     - 2.483
+     - 2.576
      - 1.042
+     - 1.086
+     - 1.141
    * - ``clk``, 22 SRAMs
-     - 1.327
-     - 1.420
-     - 1.505
-     - 0.601
-     - 0.640
-     - 0.712
+     - 1.607
+     - 1.731
+     - 1.826
+     - 0.743
+     - 0.776
+     - 0.807
    * - ``pclk``, 655 registers
-     - 1.159
-     - 1.177
-     - 1.198
-     - 0.508
-     - 0.517
-     - 0.525
+     - 1.217
+     - 1.231
+     - 1.254
+     - 0.526
+     - 0.536
+     - 0.544
 
-The SRAM clock pins are taken early on purpose, by 0.65 to 0.83 ns against the register mean at the
+The SRAM clock pins are taken early on purpose, by 0.66 to 0.88 ns against the register mean at the
 slow corner, which the block's own timing accounts for. The chip balances against the registers.
 
-The release 1.1.1 run's sign-off measured the mean arrival at the registers with its own extraction
-(1.12 times the nominal capacitance at slow). Its worst register skew was 0.264 ns (0.264 ns in the
-ECO revision) and its worst port skew 0.118 ns.
+The release 1.2 run's sign-off measured the mean arrival at the registers with its own extraction
+(1.12 times the nominal capacitance at slow). Its worst register skew was 0.179 ns (0.180 ns in the
+ECO revision) and its worst port skew 0.064 ns.
 
-.. list-table:: Mean clock arrival at the registers, sign-off of the release 1.1.1 run (ns)
+.. list-table:: Mean clock arrival at the registers, sign-off of the release 1.2 run (ns)
    :header-rows: 1
 
    * - clock
@@ -404,47 +405,47 @@ ECO revision) and its worst port skew 0.118 ns.
      - typical
      - fast
    * - ``clk``
-     - 2.180
-     - 1.398
-     - 0.957
+     - 2.365
+     - 1.510
+     - 1.034
    * - ``pclk``
-     - 1.176
-     - 0.754
-     - 0.520
+     - 1.173
+     - 0.746
+     - 0.511
 
 Power and IR drop
 -----------------
 
-The release 1.1.1 run's sign-off computed power at the typical corner from the testbench workload,
+The release 1.2 run's sign-off computed power at the typical corner from the testbench workload,
 with activity from a simulation without cell delays, so glitch power is left out. The workload is a
 clean stream, in which the gated Reed-Solomon decoders stay idle, so a channel with errors draws
 more. IR drop is static, with ideal supplies at the 43 ``VDD`` and 42 ``VSS`` pin shapes on
 TopMetal1.
 
-.. list-table:: Power and static IR drop, sign-off of the release 1.1.1 run
+.. list-table:: Power and static IR drop, sign-off of the release 1.2 run
    :header-rows: 1
 
    * - figure
      - base
      - ECO
    * - total power
-     - 119.2 mW (155.0 mW in release 1.0, 123.8 mW in release 1.1)
-     - 119.2 mW
+     - 120.0 mW (155.0 mW in release 1.0, 123.8 mW in release 1.1, 119.2 mW in release 1.1.1)
+     - 120.0 mW
    * - internal, switching, leakage
-     - 93.1 mW, 26.0 mW, 0.03 mW
-     - 93.1 mW, 26.1 mW, 0.03 mW
+     - 93.5 mW, 26.4 mW, 0.03 mW
+     - 93.5 mW, 26.4 mW, 0.03 mW
    * - of which clock network
-     - 19.9 mW
-     - 19.9 mW
+     - 20.9 mW
+     - 20.9 mW
    * - of which SRAMs
      - 30.5 mW
      - 30.5 mW
    * - worst drop on ``VDD``
-     - 0.12% (1.43 mV)
-     - 0.12% (1.46 mV)
+     - 0.08% (0.93 mV)
+     - 0.08% (0.93 mV)
    * - worst rise on ``VSS``
-     - 0.08% (1.01 mV)
-     - 0.08% (1.00 mV)
+     - 0.10% (1.24 mV)
+     - 0.10% (1.24 mV)
 
 The chip has 3% per rail for both levels together. Its grid must feed the TopMetal1 pins so that its
 own drop and the block's stay within that.
@@ -452,7 +453,7 @@ own drop and the block's stay within that.
 Pins and layers
 ---------------
 
-The floorplan script places the pins by edge. The die of release 1.1.1 is 3044.48 x 2038.52 um in
+The floorplan script places the pins by edge. The die of release 1.2 is 3044.48 x 2038.52 um in
 both revisions, as in release 1.0 (release 1.1 was 5.28 um narrower). The SRAM list and the LEF
 written by ``make handoff`` give the places and the pin shapes.
 

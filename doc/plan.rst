@@ -822,8 +822,9 @@ each need a delay cell. The skew also helps every read path, and SRAM write setu
 
 Each SRAM tap hangs on the nearest tree net whose arrival lies within 40 ps of the SRAM target, and
 a net beyond 300 um is reached through a relay buffer at its driver. The tree builder gives every
-leaf a ``sg13g2_buf_8``. On the global routes each leaf then takes a ``sg13g2_buf_4`` unless a
-register behind it would be clocked later than the latest register before, which saves about 4 mW
+leaf a ``sg13g2_buf_8``. At the end of the tree stage, on a global route of its own, each leaf then
+takes a ``sg13g2_buf_4`` unless a register behind it would be clocked later than the latest register
+before, which saves about 4 mW
 and narrows the register arrival spread, since the early leaves slow down and the late ones keep
 their size.
 
@@ -867,7 +868,8 @@ loads rarely sits behind a clock gate (``fec_clock_gate``). The rules for a gate
      - 11%
 
 The release 1.1 run gave 123.8 mW in both revisions, against 155.0 mW in release 1.0. Release 1.1.1
-sizes the clock tree's leaves by their registers' arrival (see Clock tree) and gives 119.2 mW. A
+sizes the clock tree's leaves by their registers' arrival (see Clock tree) and gives 119.2 mW, and
+release 1.2, with the spare pool and sign-off's extraction in the flow, 120.0 mW. A
 channel with errors keeps the decoders busy for longer, so its power lies higher than the
 workload's.
 
@@ -912,11 +914,103 @@ Timing
   its fast corner. Hold is repaired in the base with margin toward 60 ps, since hold buffers must stay
   under 2% of cell area in both revisions.
 
+Spare cells
+-----------
+
+The hold and transition ECO after the base masks is metal-only, so the base carries a pool of spare
+cells for it. We sized the pool from release 1.1.1's ECO, which added 135 hold buffers and resized 24
+drivers. Of the 135 buffers, 107 stood in one band of the die along the pin edges of the head and
+north-row macros, and the resized drivers stood in the same band. Of the 329 hold endpoints within
+0.1 ns of failing at the fast corner (60 ps of uncertainty), 244 were data inputs of the delay-line
+macros, along the pin edges of the north, head and south rows. The map is in the spare plan record
+(``runs/spare_plan.rst``).
+
+The pool is placed after global placement by a stage of its own, which finds every site by query
+(core, macros and their halo, the relief boxes at the banks' pin corners, the array and wrapper
+regions):
+
+- Lattice sites on a diamond lattice, 200 um apart in a row and rows 100 um apart, every other row
+  offset by half a pitch. This covers the core within 100 um along x plus y with half the sites of a
+  square grid.
+- Read-strip sites every 80 um along the pin edge of each delay-line macro, within 40 um beyond its
+  keep-out.
+- Gap sites wherever a bin of cells is still more than 120 um from a delay cell, mostly beside
+  macros and keep-outs.
+
+Each lattice site moves to the least crowded spot within 40 um, a read-strip site within 20 um and a
+gap site within 60 um (cell area from global placement in a 20 um window), with both ends of its
+cluster outside the keep-outs. No site may lie in a macro's halo, in the relief boxes, or in the channels between an ACS
+array and the read strips of its banks, which carry the banks' read and write buses. These were the
+most crowded routing of the die, with the pass column feet, where the relief boxes stand.
+
+.. list-table:: Spare cluster contents
+   :header-rows: 1
+
+   * - site
+     - cells
+     - count
+   * - lattice and gap
+     - ``sg13g2_dlygate4sd3_1``, ``sg13g2_buf_4``
+     - 334
+   * - read strip
+     - two ``sg13g2_dlygate4sd3_1``
+     - 80
+   * - every fourth lattice site, in addition
+     - ``sg13g2_inv_2``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_a21oi_1``
+     - 57
+   * - every other kit, in addition
+     - ``sg13g2_sdfrbp_1`` (scan flop with reset)
+     - 29
+
+Every input of a spare is tied low through ``sg13g2_tielo`` cells of its own cluster, eight inputs
+to a tie cell at most, and every output is open. Gates and tie cells are dont_touch, so that no
+repair sizes or removes them. The spare flops are not, because the tree builder stops on a
+dont_touch flop. Their clock and reset are tied, and they stay off the scan chains.
+
+.. list-table:: Spare pool
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - delay cells, buffers, tie cells
+     - 494, 334, 500
+   * - kit gates, scan flops
+     - 342, 29
+   * - all spare cells
+     - 1,699
+   * - share of placed instances
+     - 1.88% of the routed base's 90,416 placed instances
+   * - area, share of cell area
+     - 22,163 um2, 1.33% of the cell area
+   * - reach to a delay cell or buffer
+     - 120 um along x plus y from every 10 um bin of cells but one (130 um)
+   * - reach to a whole kit
+     - 700 um at worst
+
 Post-route ECO
 --------------
 
-After netlist freeze the hold uncertainty rises to 60 ps and the transition limit falls to 1.0 ns. The
-ECO is a script on the routed base database that adds or resizes cells only, with under 3% of
-instances added or moved, and keeps floorplan, macros and clock tree. The clock tree is therefore built
-to meet 1.0 ns, and each routed base run counts the nets between 1.0 and 1.5 ns and the hold endpoints
-short of 60 ps.
+After the base masks the hold uncertainty rises to 60 ps and the transition limit falls to 1.0 ns.
+The ECO is metal-only: it may change Metal1 to Metal5 and Via1 to Via4, and it adds, removes, moves
+or resizes no cell, fill included. It keeps the floorplan, macros, pins, clock tree, TopVia1 and
+TopMetal1 of the base.
+
+The ECO is a script on the routed base database. It connects spare cells into nets and reroutes only
+the nets that change:
+
+- A hold endpoint under 20 ps of slack at 60 ps, in any mode at either corner, gets a spare delay
+  cell ahead of its pin, or a spare ``sg13g2_buf_4`` where its setup slack at the slow corner is
+  under 1.0 ns. Under 0.3 ns it gets neither and is reported.
+- A net within 15% of the transition limit keeps its loads nearest the driver, and a spare
+  ``sg13g2_buf_4`` takes the far half, or the only load of a long net. The buffer is sought on the
+  line from the driver to those loads, within 150 um. A spare beyond the loads would lengthen the
+  driver's wire, so such a net is left and reported.
+- Antennas on the rerouted nets are cured by jumpers, never by diodes.
+
+Each round is timed on parasitics extracted as sign-off extracts them: OpenROAD's extraction from
+the DEF, with the technology LEF's cut resistance (20 ohm a via, not the platform's 2) and 1.12 and
+0.88 times the capacitance at the slow and fast corners. A weak driver next to its load can only be
+mended by a new or larger cell, so the base repairs transitions before routing and the ECO leaves
+such nets as they are.
+

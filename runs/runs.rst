@@ -433,3 +433,75 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      -
      - Release 1.1.1: make signoff from a clean checkout
+   * - spare plan, release 1.1.1's ECO mapped
+     - density map
+     -
+     -
+     - +0.047 at 60 ps, fast
+     -
+     -
+     -
+     - Spare plan: where release 1.1.1's ECO needed cells
+   * - metal-only ECO, attempts 1 to 7
+     - ECO, routed
+     - +1.200
+     - 0
+     - +0.030 at 60 ps (ECO timer)
+     - 0
+     - 0
+     -
+     - Metal-only ECO: attempts
+   * - metal-only ECO, hold trial at a 70 ps margin
+     - ECO, routed
+     - +1.200
+     - 0
+     - +0.050 at 60 ps (ECO timer)
+     - 0
+     - 0
+     -
+     - Metal-only ECO: attempts
+   * - extraction as sign-off's, ECO of trial 6
+     - ECO, sign-off timing
+     - +1.201
+     - 0
+     - +0.034 at 60 ps
+     -
+     -
+     -
+     - Extraction and the ECO's timer against sign-off
+   * - release 1.2, base
+     - sign-off (whole), SIGNOFF PASS
+     - +1.201
+     - 0
+     - +0.054 at 40 ps
+     - 0
+     - 0
+     - 3,909,090
+     - Release 1.2: make signoff from a clean checkout
+   * - release 1.2, ECO
+     - sign-off (whole), SIGNOFF PASS
+     - +1.201
+     - 0
+     - +0.034 at 60 ps
+     - 0
+     - 0
+     -
+     - Release 1.2: make signoff from a clean checkout
+   * - release 1.2, whole DRC deck, base
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.2: make signoff from a clean checkout
+   * - release 1.2, whole DRC deck, ECO
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.2: make signoff from a clean checkout

@@ -10,66 +10,76 @@ counters sit behind 32-bit APB4. The block is one flat level, `muscari_fec`, wit
 
 ![Routed layout](runs/routed_small.png)
 
-The routed base layout of release 1.1.1, 3044 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
+The routed base layout of release 1.2, 3044 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
 `runs/routed.png`, both drawn by `flow/route_picture.tcl`). Three delay-line macros line each long
 edge, a head macro stands over each pass column, and each column holds its Viterbi sandwich
 (survivor banks above and below the add-compare-select array) with the deinterleaver and codeword
-buffer at its foot.
+buffer at its foot. The spare pool and the spares that the ECO uses are drawn in `runs/spares.png`
+(`checks/spare_picture.py`).
 
-## Release 1.1.1
+## Release 1.2
 
-This is release 1.1.1: release 1.1's RTL, with its clock gates on the register groups that load
-rarely, on release 1.0's outline again, and with a clock tree sized for power. The tree's leaves are
-sized by the arrival at their registers and the SRAM taps hang on the nearest tree net that meets
-their arrival (`runs/clock_tree_power.rst`). The power at the workload is 119.2 mW against the goal
-of 139.5 mW (155.0 mW in release 1.0, 123.8 mW in release 1.1). Two revisions ship: the base,
-signed off against `signoff/muscari_fec.limits.toml`, and the hold and transition ECO
-(`muscari_fec_eco`), the base's routed database repaired for 60 ps of hold uncertainty and a 1.0 ns
-transition limit and signed off against `signoff/muscari_fec_eco.limits.toml`. Every figure below
-comes from the release run of `make signoff` on a clean checkout of commit 9ba00ed beside the
-locked limits (`runs/release_1_1_1.rst`), which built both revisions and ran the project's checks
-and the sign-off command on each, with `make drc-full` (the kit's whole DRC deck, extra rules
-included) beside it on both GDS. Later commits add records and documents only.
+This is release 1.2: release 1.1.1's RTL, with a pool of spare cells in the base and the hold and
+transition ECO made metal-only. Two revisions ship: the base, signed off against
+`signoff/muscari_fec.limits.toml`, and the ECO (`muscari_fec_eco`), signed off against
+`signoff/muscari_fec_eco.limits.toml` for 60 ps of hold uncertainty and a 1.0 ns transition limit.
+The ECO changes Metal1 to Metal5 and Via1 to Via4 only: it connects spare buffers and delay cells of
+the base into nets and reroutes those nets, and every cell, fill cell, TopVia1 and TopMetal1 stays as
+in the base (`runs/eco_metal_only.rst`). The pool holds 1,699 cells, 1.88% of the placed instances
+and 1.33% of the cell area, with a delay cell or buffer within 120 um (x plus y) of every cell bin but
+one (specification, Spare cells; `runs/spare_plan.rst`). The flow now extracts as sign-off does, and
+the ECO's timer agrees with sign-off within 1.3 ps on the 20 worst hold and setup endpoints
+(`runs/extraction_correlation.rst`).
+
+Every figure below comes from the release run of `make signoff` on a clean checkout of commit
+7abe3d4 beside the locked limits (`runs/release_1_2.rst`), which built both revisions and ran the
+project's checks and the sign-off command on each, with `make drc-full` (the kit's whole DRC deck,
+extra rules included) beside it on both GDS. Later commits add records and documents only.
 
 Both revisions give **SIGNOFF PASS**: `muscari_fec` with 29 checks passed and `muscari_fec_eco`
 with 30, lock and frozen among them. The project's own checks passed on both (pin comparison,
 floorplan and scan, clock insertion and slew, the ECO's room, hold-buffer area, the four-state
-netlist run, the equivalence proof, the scan shift through all 17 chains, and the ECO's targets
-with their six bad-input runs). The whole run took 100 minutes.
+netlist run, the equivalence proof, the scan shift through all 17 chains, the ECO's targets with
+their ten bad-input runs, and the ECO's correlation with sign-off with its four). The whole run took
+112 minutes.
 
 | target | required | base | ECO |
 |---|---|---|---|
 | decoded throughput (testbench workload, last pass) | at least 129 Mbit/s | 130.01 Mbit/s | same RTL |
-| power (workload, typical corner) | at most 139.5 mW | 119.2 mW (155.0 in release 1.0) | 119.2 mW |
-| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +1.318 ns | +1.318 ns |
-| setup, func, typical / fast corner | 0 or better | +2.846 ns / +3.237 ns | +2.846 ns / +3.237 ns |
-| setup, shift, slow / typical / fast | 0 or better | +2.882 / +4.442 / +5.298 ns | +2.882 / +4.442 / +5.298 ns |
-| hold, func and shift, slow / typical / fast | 0 or better at 40 ps (base), 60 ps (ECO) | +0.117 / +0.085 / +0.050 ns at 40 ps | +0.156 / +0.108 / +0.063 ns at 60 ps |
-| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | one net at 1.004 ns (flow extraction) | 0.963 ns worst |
-| clock insertion, slow corner | at most 3.0 ns | registers 2.02 to 2.27 ns, SRAMs 1.33 to 1.51 ns | unchanged (frozen tree) |
-| register skew | no wider than release 1.0 | register arrivals spread 0.249 ns (0.287); sign-off's clock skew 0.264 ns (0.269) | unchanged |
-| hold buffers | under 2% of cell area | 0.696% (1215 cells) | 0.753% (1343 cells) |
-| ECO changes | under 3% of instances added or moved |  | 135 added, 24 resized, 0 moved (0.152%) |
-| macros and clock tree in the ECO | unchanged |  | 22 macros, 2839 tree cells unchanged |
+| power (workload, typical corner) | at most 139.5 mW | 120.0 mW (119.2 in release 1.1.1) | 120.0 mW |
+| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +1.201 ns | +1.201 ns |
+| setup, func, typical / fast corner | 0 or better | +2.877 ns / +3.246 ns | +2.877 ns / +3.246 ns |
+| setup, shift, slow / typical / fast | 0 or better | +3.019 / +4.562 / +5.404 ns | +3.013 / +4.559 / +5.402 ns |
+| hold, func and shift, slow / typical / fast | 0 or better at 40 ps (base), 60 ps (ECO) | +0.112 / +0.084 / +0.054 ns at 40 ps | +0.092 / +0.063 / +0.034 ns at 60 ps |
+| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | within 1.5 ns (sign-off) | 0.891 ns worst (sign-off) |
+| clock insertion, slow corner | at most 3.0 ns | registers 2.39 to 2.58 ns, SRAMs 1.61 to 1.83 ns | unchanged (frozen tree) |
+| register skew | no wider than release 1.0 | register arrivals spread 0.187 ns (0.287); sign-off's clock skew 0.179 ns (0.269) | 0.180 ns |
+| hold buffers | under 2% of cell area | 0.765% (1314 cells) | the base's (no spare delay cell used) |
+| ECO is metal-only | no cell added, removed, moved or resized; TopVia1, TopMetal1 held |  | none; 27 spare `sg13g2_buf_4` connected, 77 nets changed, 81 rerouted, longest detour 141 um |
+| spare pool | at most 2% of placed instances | 1,699 cells, 1.88% of 90,416 | 1,172 spare gates left |
+| macros and clock tree in the ECO | unchanged |  | unchanged (sign-off frozen) |
 | die area | at most 6,300,000 um2 | 6,206,233 um2 (3044.48 x 2038.52 um) | same outline |
 | outline | as released (3044.48 x 2038.52 um) | as released | as released |
 | die aspect | 1.45 to 1.55 | 1.493 | 1.493 |
-| starting utilization | 58% | 57.84% (63.75% as routed) |  |
-| static IR drop | at most 3% a rail | 0.12% (1.43 mV) | 0.12% (1.46 mV) |
+| starting utilization | 58% | 57.84% (64.16% as routed) |  |
+| static IR drop | at most 3% a rail | 0.10% (1.24 mV) | 0.10% (1.24 mV) |
 | DRC (main and extra rules), LVS, antennas | clean | clean (862 rules, `make drc-full`) | clean (862 rules, `make drc-full`) |
-| cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 88,713 placed | 88,848 placed |
+| cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 90,416 placed with the spares | 90,416 placed |
 | SRAMs | 22 | 22 | 22 |
 | pins | symbols west, stream east, APB north | as required, every port but the clocks buffered at its pin | unchanged |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | unchanged |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5 changed only |
 | coverage | 90% of lines and branches | 98.7% and 98.5% | same RTL |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same RTL |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The port skew of `clk` is 0.118 ns against 0.105 ns in release 1.0 (bar 0.5 ns), and the clock slew
-at the registers 73 ps at typical (bar 150 ps).
+The port skew of `clk` is 0.064 ns (bar 0.5 ns), and the clock slew at the registers 75 ps at
+typical (bar 150 ps).
 
 ### Earlier releases
 
+- Release 1.1.1 (commit 9ba00ed, `runs/release_1_1_1.rst`): release 1.0's outline held again, the
+  clock leaves sized by their registers' arrival, both revisions SIGNOFF PASS at 119.2 mW, with an
+  ECO that added 135 cells and resized 24.
 - Release 1.1 (commit 0608fc5, `runs/release_1_1.rst`): the clock gates of the power recovery
   (`runs/power_rtl.rst`), both revisions SIGNOFF PASS at 123.8 mW, on a die 5.28 um narrower than
   release 1.0's and with the register arrivals spread by 0.306 ns.
@@ -111,14 +121,19 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
   STATUS is checked only up to edge 4 and from edge 17 after a reset.
 - Floorplan. The design review's F1, F3 and F4 remain as weaknesses with positive slack: logic of
   the deinterleavers, of pass 3's Reed-Solomon decoder and of the reinterleaver into pass 3 lies up to
-  1.5 mm from its macro. The SRAM taps' relay wire (F8) fell from 23.6 to 11.4 mm. The die has 1.5%
+  1.5 mm from its macro. The SRAM taps' relay wire (F8) fell from 23.6 to 11.4 mm in release 1.1.1 and is 11.2 mm now. The die has 1.5%
   headroom under its area goal (F11).
-- ECO. The flow's extraction has one RC model, so the ECO's slow and fast SPEF are the same and
-  sign-off's corner scaling (1.12 and 0.88) is covered by the ECO's 15% transition margin.
-- Flow extraction. The layout database carries the platform's via resistance of 2 ohm per cut, a
-  tenth of the technology LEF's, and the flow's own final and ECO extractions take it, so their
-  slack reads up to about 0.1 ns better than sign-off's. Sign-off extracts on its own, and the
-  hand-off views now set the LEF's values; the flow's stages were left as they are.
+- ECO transitions. Two nets stay over 1.0 ns in the ECO's own timer (shift and free modes, slow
+  corner, 1.09 and 1.15 ns): outputs of `sg13g2_a221oi_1` gates in the add-compare-select arrays of
+  passes 2 and 3, each next to its only load. The kit has no larger a221oi and a spare buffer would
+  only lengthen the driver's wire, so a metal-only change cannot mend them (seven attempts in
+  `runs/eco_metal_only.rst`). Sign-off reads those pins at 0.891 ns on the same SPEF, and its
+  electrical check passes; the cause of the difference is not found.
+- Spare pool. Its capacity was tried at a 70 ps hold margin: 42 endpoints at three delay-line macro
+  edges found no delay cell within 150 um (`runs/eco_metal_only.rst`). Sites are chosen by cell
+  area, not by routing demand, and the kit is 700 um away at worst. The logic kit and the spare
+  flops can only serve a functional ECO, whose sign-off would release the frozen logic and clock tree.
+- Power. The base rose by 0.8 mW against release 1.1.1, in the clock tree (`runs/release_1_2.rst`).
 - Hand-off. The timing models leave out path exceptions with `-to` or `-through` and the clock
   uncertainty, and on the APB decode hold arcs the model's timer reads up to 33 ps more pessimistic
   than OpenSTA (`runs/handoff_timing.rst`). The integration notes say what the chip must add. The
@@ -148,7 +163,8 @@ early sign-off. It closes with a line `ci: N passed, N failed`.
 `make signoff` rebuilds both revisions from the sources, base and then ECO, and runs on each the
 project's checks (pins, floorplan, clock tree, layout, four-state netlist, equivalence, scan shift,
 and for the ECO its targets against the base with their bad-input runs) and the sign-off
-command's whole run. It takes about an hour and a half at 8 threads. `make signoff SIGNOFF_FLAGS=--record` renews
+command's whole run, and then compares the ECO's own timer with that run on the worst endpoints
+(`check-eco-correlation`, with its bad-input run). It takes about two hours at 8 threads. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`.
 
 `make drc-full` runs the kit's whole DRC deck, extra rules included, on both revisions' GDS, each in
@@ -163,7 +179,7 @@ check-handoff-timing` compares the Liberty models with sign-off's port timing. `
 says how to use them.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `eco`,
-`eco-gds`, `check-eco`, `check-layout`, `layout-signoff`, `picture`, `unit`, `xcheck`,
+`eco-gds`, `check-eco`, `check-eco-correlation`, `check-layout`, `layout-signoff`, `picture`, `unit`, `xcheck`,
 `xcheck-netlist`, `pins`, `equivalence`, `scan-sim`, `early`, `check-floorplan`, `function`.
 `python3 -m model.cases` regenerates the cases.
 
@@ -176,9 +192,9 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gd
 | `model/` | reference model (Python 3, numpy); `tests/model/` its self-tests |
 | `tests/cases/` | testbench cases generated by `model/cases.py` |
 | `constraints/` | SDC of the base by mode; `constraints/eco/` those of the ECO |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and hand-off scripts |
+| `flow/` | floorplan, scan, power grid, placement, spare cells, clock tree, routing, extraction, ECO and hand-off scripts |
 | `tools/` | everything tied to the team's own synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the open items |
-| `checks/` | the project's own checks (floorplan and scan, layout, ECO targets, hand-off views, landing checks) |
+| `checks/` | the project's own checks (floorplan and scan, layout, ECO targets and correlation, hand-off views, landing checks) and the spare plan's map and picture |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | table and records of the layout, ECO and sign-off runs |
