@@ -142,7 +142,7 @@ extraction share and the rest. An arc fails when model minus sign-off is over 10
 below are taken out. The APB decode hold arcs get 35 ps (see the timer cause). CRPR is 0 ps on every
 input arc, because the arrival starts at the port, and an output arc has no capture in the block.
 
-.. list-table:: Worst model minus sign-off, release views (ps)
+.. list-table:: Worst model minus sign-off, release 1.2 views (ps)
    :header-rows: 1
 
    * - revision, corner
@@ -151,35 +151,35 @@ input arc, because the arrival starts at the port, and an output arc has no capt
      - clock to output, late
      - clock to output, early
    * - base, slow
-     - -249 (``apb_addr[10]``)
-     - -127 (``sym_q[2]``)
-     - -319 (``scan_out[15]``)
-     - +123 (``ts_data[6]``)
+     - -231 (``scan_in[3]``)
+     - -41 (``scan_in[2]``)
+     - -7 (``apb_rdata[30]``)
+     - -7 (``apb_rdata[20]``)
    * - base, typical
-     - -230
-     - -139
-     - -251
-     - +45
+     - -231
+     - -40
+     - -4
+     - -4
    * - base, fast
-     - -222
-     - -143
-     - -208
-     - -57
+     - -231
+     - -40
+     - -3
+     - -3
    * - ECO, slow
-     - -250
-     - -147
-     - -319
-     - +123
+     - -231
+     - -61
+     - -7
+     - -7
    * - ECO, typical
-     - -232
-     - -159
-     - -251
-     - +45
+     - -231
+     - -60
+     - -4
+     - -4
    * - ECO, fast
-     - -223
-     - -163
-     - -208
-     - -57
+     - -231
+     - -60
+     - -3
+     - -3
 
 The causes, largest first:
 
@@ -193,21 +193,20 @@ The causes, largest first:
   and the early arc 5% long. ``flow/handoff.tcl`` now scales those tables by the SDC's late and early
   derates, which is exact because cells and nets share one factor. The chip must not derate the
   block's instance again.
-- Via resistance. The layout database carries the platform's estimate of 2 ohm per cut, a tenth of
-  the technology LEF's 20 ohm, and the views' extraction took it, where sign-off extracts with the
-  LEF's values. The views' SPEF and models were up to 103 ps fast on input arcs and 142 ps on
-  clock-to-output arcs. ``flow/handoff.tcl`` now sets each cut layer's resistance from the LEF before
-  extraction. What remains is the two extractors' capacitance, up to 39 ps on inputs and 28 ps on
-  outputs at slow, and it is counted as extraction.
+- Extraction. The views were once extracted with the platform's 2 ohm per cut and later with the
+  layout tool's own extractor, which gave up to 103 ps and then up to 39 ps of difference. The views
+  are now extracted by OpenROAD from the DEF with the LEF's cut resistance (``flow/extract.tcl``), as
+  sign-off is, and no arc of release 1.2 differs by extraction.
 - Timer. On the hold arcs of ``apb_addr[3:0]`` and ``apb_strb[2:0]`` the model's timer ranks a
   different decode path worst than OpenSTA does on the same SPEF, by up to 26 ps in the base and
   33 ps in the ECO revision (slow corner), which makes the model that much more pessimistic there.
 
-The fixes show in views written by ``make handoff`` since release 1.0.1. We wrote the views of both
-revisions again from the release 1.0 layouts, and then all 3,120 arcs were within 10 ps of sign-off
-once uncertainty and the extractors' capacitance were taken out (35 ps on the APB decode hold arcs).
-Clock-to-output came within 25 ps of sign-off, setup within 268 ps, of which 230 ps is
-uncertainty, and hold within 73 ps in the ECO revision, of which 60 ps is uncertainty.
+In the release 1.2 build all 3,120 arcs were within 10 ps of sign-off once the uncertainty is taken
+out (35 ps on the APB decode hold arcs, where the timer cause left up to 29 ps).
+Clock-to-output came within 7 ps of sign-off, setup within 231 ps, of which 230 ps is uncertainty,
+and hold within 61 ps in the ECO revision, of which 60 ps is uncertainty. ``make
+check-handoff-timing-bad`` shifts the setup arc of ``sym_valid`` by 50 ps in a copy of the slow model,
+and the comparison fails on it.
 
 The input drivers stay out of the models. The chip's driver sets the transition at the port, which
 the arcs take as their index (0 to 1.5 ns). We have not compared the models with sign-off's own

@@ -124,6 +124,23 @@ What the pool and the flow changes did:
   because the base's worst hold at 60 ps (+0.034 ns at sign-off, +0.030 ns in the ECO's timer) is
   above the ECO's 20 ps margin.
 
+Hand-off
+--------
+
+``make handoff`` and ``make check-handoff-timing`` ran on the release build after the run. A first
+``make handoff`` was started with 4 threads while the run was still going. The ECO stage's stamp
+holds its thread count, so that call built the ECO again at 4 threads (a different route), and the
+run's correlation step then built it once more at 8. The ECO's DEF in the build is the one that was
+signed off (line for line but for the date), its GDS was written again from it, and the hand-off was
+made again at 8 threads::
+
+    PASS 0 of 37 items failed                     (views of each revision)
+    PASS 0 differences over 1 ps or unmatched     (handed-off SDC against the project's, every mode and corner)
+    PASS 0 of 3120 arcs unexplained beyond 10 ps  (models against sign-off's port timing)
+    PASS the comparison caught the shifted arc     (check-handoff-timing-bad)
+
+With extraction now as sign-off's, no arc differs by extraction; the remaining differences are the
+uncertainty the models leave to the chip and, on the APB decode hold arcs, the timer (up to 29 ps).
+
 Not run or not clean: the ECO's own timer still reads two nets over 1.0 ns in its shift and free
-modes at the slow corner, which sign-off reads at 0.891 ns (correlation record). The handoff views
-were written after the run from the same build.
+modes at the slow corner, which sign-off reads at 0.891 ns (correlation record).

@@ -41,7 +41,9 @@ with 30, lock and frozen among them. The project's own checks passed on both (pi
 floorplan and scan, clock insertion and slew, the ECO's room, hold-buffer area, the four-state
 netlist run, the equivalence proof, the scan shift through all 17 chains, the ECO's targets with
 their ten bad-input runs, and the ECO's correlation with sign-off with its four). The whole run took
-112 minutes.
+112 minutes. On the release build `make handoff` wrote and checked the views of both revisions (37
+of 37 items each, handed-off SDC within 1 ps of the project's), and `make check-handoff-timing` found
+all 3,120 model arcs within 10 ps of sign-off once the uncertainty is taken out.
 
 | target | required | base | ECO |
 |---|---|---|---|
