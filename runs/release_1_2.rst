@@ -109,6 +109,11 @@ ECO
 
 What the pool and the flow changes did:
 
+- Leaf sizing. Moved from the routing stage to the end of the tree stage, on commit 9bb4af8 (before
+  the pool and the extraction change), it gave the same result: 1,365 of 1,368 leaves resized and
+  registers clocked at 2.134 to 2.406 ns on the global routes in both places, and the routed
+  register spread 0.240 ns against 0.249.
+
 - Utilization. The 1,699 spares (22,163 um2, 1.33% of the cell area) add 0.36 points of the core;
   routed utilization is 64.16% against 63.75%.
 - Routing. Global routing left no edge over capacity, as before, and the detailed router no
