@@ -9,19 +9,30 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts $(BUILD)/3_3_placed.odb
 	$(call layout_stage,cts,$(BUILD)/3_3_placed.odb,$@)
 
 # ROUTING
-# One session routes globally, repairs antennas and routes in detail. It keeps the global route as
-# 5_1_groute.odb and stops there when overflow or timing says that detailed routing would not close.
+# Global routing with its repairs and antenna diodes, then the decaps, then detailed routing. The
+# global stage stops with an error when overflow or timing says that detailed routing would not
+# close, and keeps that layout as 5_1_groute.odb.rejected.
 route: $(BUILD)/5_2_route.odb
 
 $(STAMPS)/route: $(FLOW_SETUP) flow/route.tcl $(STAMPS)/cts FORCE
 	$(call stamp)
-$(BUILD)/5_2_route.odb $(BUILD)/5_1_groute.odb &: $(STAMPS)/route $(BUILD)/4_cts.odb
-	$(call layout_stage,route,$(BUILD)/4_cts.odb,$(BUILD)/5_2_route.odb)
+$(BUILD)/5_1_groute.odb: $(STAMPS)/route $(BUILD)/4_cts.odb
+	$(call layout_stage,route,$(BUILD)/4_cts.odb,$@)
+
+$(STAMPS)/decap: $(FLOW_SETUP) flow/decap.tcl flow/decap_demand.csv $(STAMPS)/route FORCE
+	$(call stamp)
+$(BUILD)/5_1_decap.odb: $(STAMPS)/decap $(BUILD)/5_1_groute.odb
+	$(call layout_stage,decap,$(BUILD)/5_1_groute.odb,$@)
+
+$(STAMPS)/detail_route: $(FLOW_SETUP) flow/detail_route.tcl $(STAMPS)/decap FORCE
+	$(call stamp)
+$(BUILD)/5_2_route.odb: $(STAMPS)/detail_route $(BUILD)/5_1_decap.odb
+	$(call layout_stage,detail_route,$(BUILD)/5_1_decap.odb,$@)
 
 # FILL AND FINAL LAYOUT
 finish: $(BUILD)/6_final.def
 
-$(STAMPS)/finish: $(FLOW_SETUP) flow/finish.tcl $(STAMPS)/route FORCE
+$(STAMPS)/finish: $(FLOW_SETUP) flow/finish.tcl $(STAMPS)/detail_route FORCE
 	$(call stamp)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef $(BUILD)/6_final.views &: $(STAMPS)/finish $(BUILD)/5_2_route.odb
 	$(call layout_stage,finish,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb)
@@ -101,3 +112,24 @@ LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack,clocks,electrical,s
 layout-signoff: $(BUILD)/6_final.def
 	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --only $(LAYOUT_CHECKS) \
 	--out build/signoff/$(DESIGN).layout -j $(FLOW_THREADS)
+
+# DECAP PLAN
+# The plan's demand table is generated from a routed build and its sign-off run, whose power check
+# leaves each instance's power at the workload; the table is committed, so that the flow reads it
+# without a sign-off run of its own.
+DECAP_PLAN_BUILD ?= $(BUILD)
+DECAP_PLAN_SIGNOFF ?= build/signoff/$(DESIGN)
+DECAP_LEFS = $(CELL_LEFS) $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef)
+
+decap-plan:
+	@mkdir -p $(LOGS)
+	FLOW_INPUT=$(DECAP_PLAN_BUILD)/3_1_global.odb FLOW_OUTPUT=$(LOGS)/regions.txt $(LAYOUT) flow/regions.tcl \
+	    > $(LOGS)/regions.log 2>&1 || { tail -20 $(LOGS)/regions.log; exit 1; }
+	python3 flow/decap_plan.py --instances $(DECAP_PLAN_SIGNOFF)/power/instances.tsv \
+	    --def $(DECAP_PLAN_BUILD)/6_final.def $(foreach lef,$(DECAP_LEFS),--lef $(lef)) \
+	    --regions $(LOGS)/regions.txt --output flow/decap_demand.csv
+
+# DECAP PICTURE
+$(BUILD)/decaps.png: $(BUILD)/6_final.def flow/decap_picture.py
+	python3 flow/decap_picture.py --def $(BUILD)/6_final.def --tiles $(REPORTS)/decap_tiles.tsv \
+	    --lef $(DECAP_LEFS) --out $@

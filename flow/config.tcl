@@ -100,6 +100,17 @@ set spare_flop sg13g2_sdfrbp_1
 # CLOCK TREE
 set leaf_buffer sg13g2_buf_4
 
+# DECAPS
+# Capacitance of each cell at the slow corner (1.08 V, 125 C), from an AC run of the kit's cell
+# netlist, in pF. Cell margins are in sites.
+set decap_plan decap_demand.csv
+set decap_tile 100.0
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance {sg13g2_decap_8 0.0338 sg13g2_decap_4 0.0171}
+set decap_prefix decap_
+set decap_cell_margin 1
+set decap_spare_margin 4
+
 # GLOBAL ROUTE
 # Metal2 gives up the most capacity, because the cells' and the macros' pins land on it.
 set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}

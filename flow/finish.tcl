@@ -2,7 +2,7 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
 # FILL SETTINGS
-# Decap cells break the kit's M1.b rule beside routed wires, so the rows get plain fill only.
+# The decaps stand before detailed routing; what they leave gets plain fill.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set reports $::env(FLOW_REPORTS)

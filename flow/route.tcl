@@ -10,11 +10,7 @@ set hold_gate 0.0                       ;# ns, worst hold slack at global route 
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10                   ;# percent under the rule's ratio
 
-# DETAILED ROUTE SETTINGS
-set route_iterations 64
-
 set reports $::env(FLOW_REPORTS)
-set stage_dir [file dirname $::env(FLOW_OUTPUT)]
 
 proc slack_line {label} {
     format "%s setup %.3f ns, hold %.3f ns, tns %.3f ns" $label [sta::worst_slack -max] \
@@ -88,31 +84,17 @@ foreach corner $corners {
     report_checks -path_delay max -group_path_count 1 -format end -corner $corner > $reports/groute_setup_$corner.rpt
     report_checks -path_delay min -group_path_count 1 -format end -corner $corner > $reports/groute_hold_$corner.rpt
 }
-write_db $stage_dir/5_1_groute.odb
-
-if {$overflow != 0} {
-    error "global route left $overflow edges over capacity, see $congestion_report"
-}
+# A layout that fails a gate is kept beside the stage's output for a look, never as it.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup < $setup_gate || $hold < $hold_gate} {
-    error [format "timing at global route (setup %.3f ns, hold %.3f ns) is short of the gate" $setup $hold]
+set failure ""
+if {$overflow != 0} {
+    set failure "global route left $overflow edges over capacity, see $congestion_report"
+} elseif {$setup < $setup_gate || $hold < $hold_gate} {
+    set failure [format "timing at global route (setup %.3f ns, hold %.3f ns) is short of the gate" $setup $hold]
 }
-
-# DETAILED ROUTE
-set drc_report $reports/route_drc.rpt
-detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-    -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
-
-# A second antenna round, only where the detailed wires still break the rule.
-if {[check_antennas] > 0} {
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
-    detailed_placement
-    connect_supplies
-    detailed_route -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-        -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
+if {$failure ne ""} {
+    write_db $::env(FLOW_OUTPUT).rejected
+    error $failure
 }
-
-# RESULTS
-check_antennas > $reports/route_antennas.rpt
 save_stage
