@@ -99,10 +99,12 @@ function:
 # Both revisions from their sources, base and then ECO: each layout with the project's own checks
 # and the sign-off command's whole run. A failed step does not stop the later ones.
 SIGNOFF_BASE_STEPS = pins gds check-floorplan check-clock-tree check-layout xcheck-netlist \
-    "equivalence PLACED_DATABASE=$(BUILD)/6_final.odb" "scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb" signoff-run
+    "equivalence PLACED_DATABASE=$(BUILD)/6_final.odb" "scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb" signoff-run \
+    check-current-density check-current-density-bad
 SIGNOFF_ECO_STEPS = eco-gds check-eco check-eco-bad eco-equivalence \
     "scan-sim PLACED_DATABASE=$(ECO_BUILD)/7_eco.odb CHECKS=$(ECO_BUILD)/checks" eco-signoff-run \
-    check-eco-correlation check-eco-correlation-bad
+    check-eco-correlation check-eco-correlation-bad \
+    "check-current-density CURRENT_RUN=$(ECO_SIGNOFF_OUT) CURRENT_DEF=$(ECO_BUILD)/7_eco.def CURRENT_REPORT=$(ECO_REPORTS)/current_density.rpt"
 
 signoff:
 	@status=0; \

@@ -1,4 +1,5 @@
-.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout layout-signoff
+.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout layout-signoff \
+    decap-plan check-current-density check-current-density-bad
 
 # CLOCK TREE
 cts: $(BUILD)/4_cts.odb
@@ -133,3 +134,21 @@ decap-plan:
 $(BUILD)/decaps.png: $(BUILD)/6_final.def flow/decap_picture.py
 	python3 flow/decap_picture.py --def $(BUILD)/6_final.def --tiles $(REPORTS)/decap_tiles.tsv \
 	    --lef $(DECAP_LEFS) --out $@
+
+# GRID CURRENT DENSITY
+# Every wire segment and via of VDD and VSS in the sign-off run's current reports, at the workload's
+# power, against the technology LEF's average current limits.
+CURRENT_RUN ?= build/signoff/$(DESIGN)
+CURRENT_DEF ?= $(BUILD)/6_final.def
+CURRENT_REPORT ?= $(REPORTS)/current_density.rpt
+CURRENT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(DECAP_LEFS)
+
+check-current-density:
+	@mkdir -p $(dir $(CURRENT_REPORT))
+	python3 checks/current_density.py --ir-dir $(CURRENT_RUN)/ir --def $(CURRENT_DEF) \
+	    $(addprefix --lef ,$(CURRENT_LEFS)) --nets VDD VSS --report $(CURRENT_REPORT)
+
+check-current-density-bad:
+	@mkdir -p $(BUILD)
+	python3 checks/current_density_bad.py --ir-dir $(CURRENT_RUN)/ir --def $(CURRENT_DEF) \
+	    $(addprefix --lef ,$(CURRENT_LEFS)) --nets VDD VSS --work $(BUILD)
