@@ -18,6 +18,7 @@ parser.add_argument("--frequency", type=float, default=130e6)
 parser.add_argument("--power-volts", type=float, default=1.20, help="supply of the power run's corner")
 parser.add_argument("--droop", type=float, default=0.054, help="V, the block's own droop budget")
 parser.add_argument("--edge-window", type=float, default=0.5e-9, help="s, the clock edge's burst")
+parser.add_argument("--edge-share", type=float, default=0.5, help="share of the tree's and registers' charge at one edge")
 parser.add_argument("--intrinsic", type=float, default=0.5e-15, help="F per um2 of quiet cell area")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -132,8 +133,9 @@ if missing:
     raise SystemExit(f"{missing} instances of the power run are not in the layout")
 
 # DEMAND
-# The local capacitance must carry the burst's charge less what the supply delivers at its mean
-# rate during the burst, within the droop budget. Quiet cells' own capacitance counts toward it.
+# The rising and the falling clock edge each draw about half of the tree's and the registers'
+# charge. The local capacitance must carry one edge's burst less what the supply delivers at its
+# mean rate during the burst, within the droop budget. Quiet cells' own capacitance counts toward it.
 period = 1.0 / args.frequency
 charge_scale = 1.0 / (args.power_volts * args.frequency)
 with open(args.output, "w", newline="") as output:
@@ -141,7 +143,7 @@ with open(args.output, "w", newline="") as output:
     output.write("# layout of release 1.2; capacitances in pF, charges in pC, areas in um2.\n")
     writer = csv.writer(output)
     writer.writerow(["x0", "y0", "x1", "y1", "region", "cell_um2", "dynamic_mw", "tree_mw", "register_mw",
-                     "sram_mw", "cycle_pc", "edge_pc", "intrinsic_pf", "need_pf"])
+                     "sram_mw", "cycle_pc", "edge_pc", "burst_pc", "intrinsic_pf", "need_pf"])
     for j in range(rows):
         for i in range(columns):
             tile = tiles.get((i, j), {})
@@ -160,12 +162,12 @@ with open(args.output, "w", newline="") as output:
             dynamic = tile.get("dynamic_w", 0.0)
             cycle = dynamic * charge_scale
             edge = tile.get("edge_w", 0.0) * charge_scale
-            burst = max(edge - cycle * args.edge_window / period, 0.0)
+            burst = max(args.edge_share * edge - cycle * args.edge_window / period, 0.0)
             intrinsic = args.intrinsic * max(tile.get("cell_um2", 0.0), 0.0)
             need = max(burst / args.droop - intrinsic, 0.0)
             writer.writerow([f"{box[0]:.2f}", f"{box[1]:.2f}", f"{box[2]:.2f}", f"{box[3]:.2f}", region,
                              f"{tile.get('cell_um2', 0.0):.0f}", f"{dynamic * 1e3:.4f}",
                              f"{tile.get('tree_w', 0.0) * 1e3:.4f}", f"{tile.get('register_w', 0.0) * 1e3:.4f}",
-                             f"{tile.get('sram_w', 0.0) * 1e3:.4f}", f"{cycle * 1e12:.3f}", f"{edge * 1e12:.3f}",
+                             f"{tile.get('sram_w', 0.0) * 1e3:.4f}", f"{cycle * 1e12:.3f}", f"{edge * 1e12:.3f}", f"{burst * 1e12:.3f}",
                              f"{intrinsic * 1e12:.2f}", f"{need * 1e12:.2f}"])
 print(f"tiles {columns} x {rows}, instances placed {len(places)}")
