@@ -82,16 +82,20 @@ foreach mode $modes {
 }
 
 # Sign-off's parasitics: the LEF's cut resistance and the corners' capacitance scale.
+# A file read by name reaches a scene only through define_scene, so every later extraction goes to
+# the shift and free scenes by -corner, or they would keep the base's wires.
 proc load_parasitics {root} {
     extract_corners $root $::corners
     foreach corner $::corners {
         read_spef -corner $corner ${root}_$corner.spef
         foreach mode $::modes {
             if {$mode eq "func"} continue
-            read_spef -name $::scene($mode,$corner) ${root}_$corner.spef
-            if {![info exists ::scenes_defined]} {
-                define_scene $::scene($mode,$corner) -mode $mode -liberty [corner_libs $corner] \
-                    -spef $::scene($mode,$corner)
+            set name $::scene($mode,$corner)
+            if {[info exists ::scenes_defined]} {
+                read_spef -corner $name ${root}_$corner.spef
+            } else {
+                read_spef -name $name ${root}_$corner.spef
+                define_scene $name -mode $mode -liberty [corner_libs $corner] -spef $name
             }
         }
     }
@@ -583,7 +587,7 @@ note "antenna violations left: $antenna_faults"
 # LAYOUT
 save_stage
 write_def $output_root.def
-write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $output_root.v
+write_verilog -remove_cells [concat {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $decap_cells] $output_root.v
 
 set views [open $output_root.views w]
 foreach lef [layout_lefs] {
