@@ -406,24 +406,36 @@ proc fix_transitions {round} {
             set cx [expr {$cx + [lindex $entry 2] / [llength $far]}]
             set cy [expr {$cy + [lindex $entry 3] / [llength $far]}]
         }
+        # A spare no nearer the driver than the far loads are would lengthen the net, so the search
+        # passes over it to the next nearest one.
         set taken {}
+        set passed {}
+        set span [expr {abs($cx - $dx) + abs($cy - $dy)}]
         foreach {share limit} $::split_points {
-            set taken [take_spare $::buffer_cell [expr {$dx + $share * ($cx - $dx)}] \
-                [expr {$dy + $share * ($cy - $dy)}] $limit]
+            while {[set candidate [take_spare $::buffer_cell [expr {$dx + $share * ($cx - $dx)}] \
+                    [expr {$dy + $share * ($cy - $dy)}] $limit]] ne ""} {
+                lassign [centre [lindex $candidate 0]] sx sy
+                if {abs($sx - $dx) + abs($sy - $dy) < $span} {
+                    set taken $candidate
+                    break
+                }
+                lappend passed [list [lindex $candidate 0] $sx $sy]
+            }
             if {$taken ne ""} break
         }
-        if {$taken eq ""} {
+        foreach entry $passed {
+            dict lappend ::free_spares $::buffer_cell $entry
+        }
+        if {$taken eq "" && [llength $passed] == 0} {
             note [format "round %d: no free %s within %.0f um of net %s" $round $::buffer_cell $::spare_reach_limit [$net getName]]
             continue
         }
-        lassign $taken spare distance
-        lassign [centre $spare] sx sy
-        if {abs($sx - $dx) + abs($sy - $dy) >= abs($cx - $dx) + abs($cy - $dy)} {
-            dict lappend ::free_spares $::buffer_cell [list $spare $sx $sy]
+        if {$taken eq ""} {
             note [format "round %d: net %s at %.3f ns left, no free %s between its driver and its far loads" \
                 $round [$net getName] $slew $::buffer_cell]
             continue
         }
+        lassign $taken spare distance
         set branch [odb::dbNet_create $::block "eco_split_[$net getId]_$round"]
         foreach entry $far {
             move_load [lindex $entry 0] $branch
