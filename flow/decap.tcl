@@ -145,9 +145,21 @@ foreach row $plan {
 set order [lsort -real -decreasing -index 2 $order]
 
 set count 0
-set report [open $reports/decap_tiles.tsv w]
-puts $report "tile\tregion\tneed_pf\tcapacity_pf\tplaced_pf\tcells"
 array set placed_by {}
+proc place_decap {master x y orient} {
+    set inst [odb::dbInst_create $::block $master ${::decap_prefix}$::count]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr ::count
+    set name [$master getName]
+    set ::placed_by($name) [expr {[info exists ::placed_by($name)] ? $::placed_by($name) + 1 : 1}]
+}
+
+set leftover [dict create]
+set extra [dict create]
+set extra_cells [dict create]
+set results {}
 foreach entry $order {
     lassign $entry key need density region
     set capacity 0.0
@@ -168,21 +180,52 @@ foreach entry $order {
                     }
                     set capacity [expr {$capacity + $farads}]
                     if {$placed < $need} {
-                        set inst [odb::dbInst_create $block $master ${decap_prefix}$count]
-                        $inst setOrient $orient
-                        $inst setLocation $x $y
-                        $inst setPlacementStatus FIRM
+                        place_decap $master $x $y $orient
                         set placed [expr {$placed + $farads}]
                         incr cells
-                        incr count
-                        set name [$master getName]
-                        set placed_by($name) [expr {[info exists placed_by($name)] ? $placed_by($name) + 1 : 1}]
+                    } else {
+                        dict lappend leftover $key [list $master $x $y $orient $farads]
                     }
                     set x $x1
                     incr sites -$width
                 }
             }
         }
+    }
+    lappend results [list $key $region $need $capacity $placed $cells]
+}
+
+# A tile short of its need draws on its neighbours too, over the rails and straps, so the free
+# sites of every tile beside a short one are filled as well.
+set filled 0
+foreach result $results {
+    lassign $result key region need capacity placed cells
+    if {$placed + 1e-6 >= $need} continue
+    lassign [split $key ,] tile_x tile_y
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set neighbour [expr {$tile_x + $dx}],[expr {$tile_y + $dy}]
+            if {![dict exists $leftover $neighbour]} continue
+            foreach slot [dict get $leftover $neighbour] {
+                lassign $slot master x y orient farads
+                place_decap $master $x $y $orient
+                dict set extra $neighbour [expr {[dict exists $extra $neighbour] ? [dict get $extra $neighbour] + $farads : $farads}]
+                dict set extra_cells $neighbour [expr {[dict exists $extra_cells $neighbour] ? [dict get $extra_cells $neighbour] + 1 : 1}]
+                incr filled
+            }
+            dict unset leftover $neighbour
+        }
+    }
+}
+puts "DECAP $filled cells beside tiles short of their need"
+
+set report [open $reports/decap_tiles.tsv w]
+puts $report "tile\tregion\tneed_pf\tcapacity_pf\tplaced_pf\tcells"
+foreach result $results {
+    lassign $result key region need capacity placed cells
+    if {[dict exists $extra $key]} {
+        set placed [expr {$placed + [dict get $extra $key]}]
+        incr cells [dict get $extra_cells $key]
     }
     puts $report [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%d" $key $region $need $capacity $placed $cells]
 }
