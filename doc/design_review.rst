@@ -402,3 +402,80 @@ sites of a square grid, the pool table matches the stage's report, the tie-off (
 at most, outputs open, gates and ties dont_touch, flops held in reset and off the chains), no spare
 in a relief box, the ACS channels found by query, and the metal-only result (no cell added, removed,
 resized or moved; TopVia1 and TopMetal1 unchanged).
+
+Decap plan review
+-----------------
+
+The Decoupling capacitance part of the specification's Power section and its demand table were
+read against the requirements by a reading independent of their derivation, which recomputed every
+tile of the table and reran the cell capacitances in ngspice. The cases are D1 to D8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - state
+   * - D1
+     - The SRAMs' access charge was left out, though the kit's Liberty puts the whole access energy
+       (68.9 pJ read, 80.0 pJ write for a 512x64) on the clock's rise: 195.8 pC a cycle, more than
+       the logic's burst.
+     - high
+     - Each macro's charge, less the supply's share over its 3.8 ns clock-to-output, goes to the
+       tiles within 100 um of it (99 pC); its own capacitance counts as zero.
+     - fixed; demand table of release 1.3
+   * - D2
+     - The 54 mV budget was not tied to timing, which signs off on the flat 1.08 V library, while
+       the plan's own droop figures were two to four times the budget.
+     - high
+     - The budget is what the slow corner's setup margin absorbs: data cells at +12.4% (54 mV on
+       an FO4 chain) leave +0.095 ns, +24% (95 mV) leaves -0.622 ns. The block's droop with all its
+       decaps stays over the budget, and the integration notes give the chip the 2.9 nF still
+       needed.
+     - open; stated in the specification and integration notes
+   * - D3
+     - The clock buffers' charge was split half to each edge, but the nets they drive charge from
+       VDD only on the rising edge (the register clock pins alone take 7.6 to 8.1 of 17.7 mW).
+     - medium
+     - Half of the internal charge at each edge, all of the driven nets' switching at the rise.
+     - fixed; demand table of release 1.3
+   * - D4
+     - 1.69 nF of free sites stayed plain fill while 1.16 nF was short, although charge flows between
+       tiles.
+     - medium
+     - Every tile beside a short tile is filled as well: 3.09 of 3.26 nF of free sites now hold
+       decaps.
+     - fixed; release 1.3 base
+   * - D5
+     - FIRM decaps in every free site leave no room for an ECO that adds or sizes cells.
+     - medium
+     - The release's ECO is metal-only on the spare pool, which keeps four free sites around each
+       spare; a later change that adds cells may remove decaps in its way.
+     - listed (integration notes)
+   * - D6
+     - The supply's credit in the burst was taken on the whole cycle's charge, though the logic's own
+       draw in the burst takes its share of that supply, so the need read about 145 pF low.
+     - low
+     - The credit counts the edge's charge alone.
+     - fixed; demand table of release 1.3
+   * - D7
+     - Registers were counted as quiet cells (359 to 466 pF of the 833 pF credit), though they switch
+       in the burst.
+     - low
+     - Registers and clock buffers are left out of the quiet-cell credit (345 pF now).
+     - fixed; demand table of release 1.3
+   * - D8
+     - The table's release, the arrays' density (45% against 51% in the tiles) and the corners of
+       each input were not stated consistently.
+     - text fault
+     - The specification names the release of each input, the corners, and the arrays' sizing
+       density against the tiles' density.
+     - fixed
+
+Checked and found sound: the charge per cycle (6.41 pC per mW at 1.20 V and 130 MHz), the region
+sums of the table, the need formula on all 651 tiles, the decap cells' sizes and gate areas, their
+capacitance at the slow corner (33.8 and 17.1 fF, rerun), the quiet-cell density of 0.5 fF/um2
+against fresh AC runs of inv_1, nand2_1 and sdfrbpq_1, and the clock root's buffers being counted.

@@ -901,6 +901,156 @@ workload's.
      - 123.8
      - 119.2
 
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register and clock buffer switches within a short burst after each rising clock edge, and
+every SRAM starts its access there, while the grid is fed from TopMetal1 straps at the block's
+edge. The charge of that burst must come from capacitance near the cells, so the rows carry decap
+cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) in the free sites that the logic leaves. We size
+them from the workload itself. Figures marked (e) rest on an estimate.
+
+Droop budget. The chip gives the block no supply-noise budget, so we take what the block's timing
+can absorb at the slow corner. A 54 mV droop (5% of 1.08 V) slows a two-stage FO4 inverter chain
+from 237 ps to 266 ps (+12.4%, ngspice with the kit's slow models at 125 C), and 95 mV slows it by
+24%. With every data cell's delay raised by 12.4% on top of the 5% OCV, the worst register or SRAM
+setup path of the release 1.3 base reads +0.095 ns at the slow corner (0.861 ns without), and with
+24% it reads -0.622 ns. The budget is therefore 54 mV. Static drop is 0.10% and does not count.
+
+Charge. The per-instance power of the sign-off power run at the workload (release 1.2, typical
+corner, 1.20 V, 130 MHz) gives each cell's charge per cycle as P / (V f). The charge of the burst
+is counted as follows.
+
+- Registers and clock buffers draw half of their internal charge at each clock edge, and the
+  charge of the nets that they drive at the rising edge, when those nets rise (e).
+- The rest of the logic spreads its charge over the cycle.
+- An SRAM draws its whole access charge from the rising edge on (the kit's Liberty puts the read
+  and write energy on the clock's rise), over its clock-to-output time of 3.8 ns (typical). The
+  supply delivers 3.8 / 7.69 of it at the mean rate, and the rest is spread over the non-macro tiles
+  within 100 um of the macro. The macros' own supply capacitance is not known and counts as zero (e).
+- The burst lasts 0.5 ns (e), since the registers' clock arrivals spread over 0.19 ns and their
+  outputs switch within 0.3 to 0.5 ns of the arrival. During it the supply delivers the edge
+  charge's mean-rate share, 0.5 / 7.69. The logic's own draw in the burst takes the rest of the
+  supply's current.
+- Quiet cells hold their outputs through an open transistor and add their own capacitance between
+  the rails. AC runs of the kit's cell netlists with its MOS models at the slow corner (inv_1,
+  nand2_1, a221oi_1, sdfrbpq_1 and buf_8 holding a state) gave 0.18 to 0.83 fF per um2 of cell,
+  and we count 0.5 fF/um2 (e) for cells other than registers and clock buffers, which switch.
+  Wiring and wells are not in these netlists.
+- The same AC runs on the decap cells' netlists (thin-oxide gates of 2.84 um2 and 1.42 um2) give
+  33.8 fF for ``sg13g2_decap_8`` and 17.1 fF for ``sg13g2_decap_4`` at the slow corner, and 35.5 fF
+  and 17.9 fF at the typical one (e). Layout parasitics and the gates' series resistance are not
+  included.
+
+The need of a tile is its burst charge (registers, clock buffers and SRAM share, less the supply's
+credit) over 54 mV, less its quiet cells' capacitance. The charge is taken at the typical corner,
+which is higher than at the slow one, and the capacitance and the budget at the slow corner. The
+die is cut into 100 um tiles (31 x 21), and ``flow/decap_plan.py`` writes each tile's figures into
+the demand table ``flow/decap_demand.csv``, from which the decap stage works. The regions are named
+from the placement's region boxes: the ACS arrays, the survivor write strips (the wrapper strips
+beside the Viterbi banks), the other SRAM wrappers, logic between them, and tiles under macros.
+The clock tree's leaves are counted in the tiles that hold them (17.7 mW of the 70.1 mW of
+registers and clock buffers).
+
+.. list-table:: Decap demand and what the free sites hold, by region (demand from release 1.2's
+   power run, free sites and decaps of the release 1.3 base)
+   :header-rows: 1
+
+   * - region
+     - tiles
+     - logic power (mW)
+     - registers and clock buffers (mW)
+     - SRAM power counted (mW)
+     - burst charge (pC)
+     - need (pF, e)
+     - free sites hold (pF, e)
+     - placed (pF, e)
+     - tiles short
+   * - ACS arrays
+     - 155
+     - 61.2
+     - 47.0
+     - 4.4
+     - 175.7
+     - 3,079
+     - 1,636
+     - 1,636
+     - 121 of 152
+   * - survivor write strips
+     - 42
+     - 6.3
+     - 5.2
+     - 3.6
+     - 29.6
+     - 519
+     - 284
+     - 284
+     - 35 of 42
+   * - other SRAM wrappers
+     - 71
+     - 8.1
+     - 6.2
+     - 5.0
+     - 37.2
+     - 664
+     - 182
+     - 182
+     - 64 of 71
+   * - logic
+     - 194
+     - 11.0
+     - 9.4
+     - 17.5
+     - 89.0
+     - 1,542
+     - 1,053
+     - 888
+     - 135 of 187
+   * - under macros
+     - 189
+     - 2.9
+     - 2.3
+     - 0
+     - 7.8
+     - 138
+     - 107
+     - 102
+     - 34 of 43
+   * - total
+     - 651
+     - 89.4
+     - 70.1
+     - 30.5
+     - 339.4
+     - 5,941
+     - 3,262
+     - 3,092
+     - 389 of 495
+
+The free sites exclude the macros' 10 um halo, the relief boxes, one site beside every cell (room
+for antenna diodes and pin access) and four sites beside every spare cell. Dropping the one-site
+margin would add about 150 pF. The ACS array regions were sized for 45% density and hold 51% of
+cell area per tile after repair.
+
+Where the two do not meet. The need is 5.94 nF (e) and the free sites hold 3.26 nF, so the block
+cannot meet its budget with its own decaps. With everything placed and the quiet cells counted
+(3.44 nF), the whole burst of 339 pC would droop the block by 99 mV if all of it were shared
+freely. Tiles share charge over the Metal1 rails and Metal5 and TopMetal1 straps, about 0.5 ohm
+between neighbouring tiles (e), and pooled over 3 x 3 tiles the droop reads 111 mV at the median
+ACS tile and 242 mV at the worst (e). The SRAMs' share (99 pC) is the least certain part, since
+their own capacitance is left out. A full answer needs capacitance outside the block, on the chip
+grid next to the straps or in the package, of about 2.9 nF (e), or a lower array density, which
+the released outline does not allow. The integration notes pass these figures to the chip.
+
+Placement. The decap stage runs after global routing and its repairs, which are the last steps that
+place, add or size cells, and before detailed routing, so that the router sees the decaps' Metal1.
+It reads the demand table, cuts each row's free sites into runs per tile, and fills tiles in order
+of need per free site, decap_8 first and decap_4 in what is left, until a tile's need is met or
+its runs are full. A tile that stays short draws on its neighbours, so the free sites of every
+tile beside a short one are filled too. Decaps are placed FIRM, and plain fill takes the rest of
+the rows after routing. A later change that adds cells may remove decaps in its way, at 34 fF a
+decap_8.
+
 Timing
 ------
 
