@@ -50,14 +50,17 @@ foreach blockage [$block getBlockages] {
 
 # FREE SITES
 # Every row's occupied spans, in sites; each cell is widened by the margin that keeps room beside
-# it for antenna diodes and the router's access to its pins.
+# it for antenna diodes and the router's access to its pins. Macros split the rows, so one y holds
+# several row segments, each with its own origin.
 set site_width 0
-set rows_by_y [dict create]
+set segments_by_y [dict create]
+set segment_count 0
 foreach row [$block getRows] {
     set site [$row getSite]
     set site_width [$site getWidth]
     lassign [$row getOrigin] x y
-    dict set rows_by_y $y [list $row $x [$row getSiteCount] [$row getOrient]]
+    dict lappend segments_by_y $y [list $segment_count $x [$row getSiteCount] [$row getOrient]]
+    incr segment_count
 }
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
@@ -71,11 +74,14 @@ foreach inst [$block getInsts] {
         set margin 0
     }
     for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-        if {![dict exists $rows_by_y $y]} continue
-        lassign [dict get $rows_by_y $y] row origin count
-        set first [expr {max(0, ([$box xMin] - $origin) / $site_width - $margin)}]
-        set last [expr {min($count, ([$box xMax] - $origin + $site_width - 1) / $site_width + $margin)}]
-        lappend spans($y) [list $first $last]
+        if {![dict exists $segments_by_y $y]} continue
+        foreach segment [dict get $segments_by_y $y] {
+            lassign $segment index origin count
+            if {[$box xMax] <= $origin || [$box xMin] >= $origin + $count * $site_width} continue
+            set first [expr {max(0, ([$box xMin] - $origin) / $site_width - $margin)}]
+            set last [expr {min($count, ([$box xMax] - $origin + $site_width - 1) / $site_width + $margin)}]
+            lappend spans($index) [list $first $last]
+        }
     }
 }
 
@@ -92,27 +98,29 @@ proc allowed {x0 y0 x1 y1} {
 # Free runs of sites, as {tile x y sites orient}, each run cut at tile edges.
 set tile_dbu [expr {round($decap_tile * $dbu)}]
 set runs [dict create]
-dict for {y entry} $rows_by_y {
-    lassign $entry row origin count orient
-    set taken [lsort -integer -index 0 [expr {[info exists spans($y)] ? $spans($y) : {}}]]
-    lappend taken [list $count $count]
-    set next 0
-    foreach span $taken {
-        lassign $span first last
-        set start $next
-        while {$start < $first} {
-            set x [expr {$origin + $start * $site_width}]
-            set tile_x [expr {$x / $tile_dbu}]
-            set edge [expr {($tile_x + 1) * $tile_dbu}]
-            set stop [expr {min($first, ($edge - $origin) / $site_width)}]
-            if {$stop <= $start} {
-                set stop [expr {$start + 1}]
+dict for {y segments} $segments_by_y {
+    foreach segment $segments {
+        lassign $segment index origin count orient
+        set taken [lsort -integer -index 0 [expr {[info exists spans($index)] ? $spans($index) : {}}]]
+        lappend taken [list $count $count]
+        set next 0
+        foreach span $taken {
+            lassign $span first last
+            set start $next
+            while {$start < $first} {
+                set x [expr {$origin + $start * $site_width}]
+                set tile_x [expr {$x / $tile_dbu}]
+                set edge [expr {($tile_x + 1) * $tile_dbu}]
+                set stop [expr {min($first, ($edge - $origin) / $site_width)}]
+                if {$stop <= $start} {
+                    set stop [expr {$start + 1}]
+                }
+                set key $tile_x,[expr {$y / $tile_dbu}]
+                dict lappend runs $key [list $x $y [expr {$stop - $start}] $orient]
+                set start $stop
             }
-            set key $tile_x,[expr {$y / $tile_dbu}]
-            dict lappend runs $key [list $x $y [expr {$stop - $start}] $orient]
-            set start $stop
+            set next [expr {max($next, $last)}]
         }
-        set next [expr {max($next, $last)}]
     }
 }
 
