@@ -433,7 +433,7 @@ tile of the table and reran the cell capacitances in ngspice. The cases are D1 t
      - high
      - The budget is what the slow corner's setup margin absorbs: data cells at +12.4% (54 mV on
        an FO4 chain) leave +0.095 ns, +24% (95 mV) leaves -0.622 ns. The block's droop with all its
-       decaps stays over the budget, and the integration notes give the chip the 2.9 nF still
+       decaps stays over the budget, and the integration notes give the chip the 2.2 nF still
        needed.
      - open; stated in the specification and integration notes
    * - D3
@@ -446,7 +446,7 @@ tile of the table and reran the cell capacitances in ngspice. The cases are D1 t
      - 1.69 nF of free sites stayed plain fill while 1.16 nF was short, although charge flows between
        tiles.
      - medium
-     - Every tile beside a short tile is filled as well: 3.09 of 3.26 nF of free sites now hold
+     - Every tile beside a short tile is filled as well: 3.74 of 3.95 nF of free sites now hold
        decaps.
      - fixed; release 1.3 base
    * - D5

@@ -984,7 +984,7 @@ registers and clock buffers).
      - 29.6
      - 519
      - 284
-     - 284
+     - 283
      - 35 of 42
    * - other SRAM wrappers
      - 71
@@ -993,9 +993,9 @@ registers and clock buffers).
      - 5.0
      - 37.2
      - 664
-     - 182
-     - 182
-     - 64 of 71
+     - 228
+     - 228
+     - 62 of 71
    * - logic
      - 194
      - 11.0
@@ -1003,9 +1003,9 @@ registers and clock buffers).
      - 17.5
      - 89.0
      - 1,542
-     - 1,053
-     - 888
-     - 135 of 187
+     - 1,682
+     - 1,477
+     - 101 of 187
    * - under macros
      - 189
      - 2.9
@@ -1013,9 +1013,9 @@ registers and clock buffers).
      - 0
      - 7.8
      - 138
-     - 107
-     - 102
-     - 34 of 43
+     - 122
+     - 117
+     - 31 of 43
    * - total
      - 651
      - 89.4
@@ -1023,23 +1023,23 @@ registers and clock buffers).
      - 30.5
      - 339.4
      - 5,941
-     - 3,262
-     - 3,092
-     - 389 of 495
+     - 3,953
+     - 3,742
+     - 350 of 495
 
 The free sites exclude the macros' 10 um halo, the relief boxes, one site beside every cell (room
 for antenna diodes and pin access) and four sites beside every spare cell. Dropping the one-site
-margin would add about 150 pF. The ACS array regions were sized for 45% density and hold 51% of
+margin would add 340 pF of free sites. The ACS array regions were sized for 45% density and hold 51% of
 cell area per tile after repair.
 
-Where the two do not meet. The need is 5.94 nF (e) and the free sites hold 3.26 nF, so the block
-cannot meet its budget with its own decaps. With everything placed and the quiet cells counted
-(3.44 nF), the whole burst of 339 pC would droop the block by 99 mV if all of it were shared
+Where the two do not meet. The need is 5.94 nF (e) and the free sites hold 3.95 nF, so the block
+cannot meet its budget with its own decaps. With the 3.74 nF placed and the quiet cells counted
+(4.09 nF), the whole burst of 339 pC would droop the block by 83 mV if all of it were shared
 freely. Tiles share charge over the Metal1 rails and Metal5 and TopMetal1 straps, about 0.5 ohm
 between neighbouring tiles (e), and pooled over 3 x 3 tiles the droop reads 111 mV at the median
 ACS tile and 242 mV at the worst (e). The SRAMs' share (99 pC) is the least certain part, since
 their own capacitance is left out. A full answer needs capacitance outside the block, on the chip
-grid next to the straps or in the package, of about 2.9 nF (e), or a lower array density, which
+grid next to the straps or in the package, of about 2.2 nF (e), or a lower array density, which
 the released outline does not allow. The integration notes pass these figures to the chip.
 
 Placement. The decap stage runs after global routing and its repairs, which are the last steps that
