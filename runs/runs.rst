@@ -505,3 +505,48 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      -
      - Release 1.2: make signoff from a clean checkout
+   * - decap plan 1, base with 66,914 decaps (cb9d9af)
+     - sign-off layout and timing groups, PASS
+     - +0.862
+     - 0
+     - +0.046 at 40 ps
+     - 0
+     - 0
+     - 3,909,090
+     - Decap plan: demand, the first routed base with decaps, and M1.b
+   * - decaps after routing on release 1.2's layout, Metal1 rules
+     - kit DRC, Metal1 table
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Decap plan: demand, the first routed base with decaps, and M1.b
+   * - decap plan 4, base with 118,065 decaps (d7edb3d)
+     - detailed route and sign-off placement, PASS (the Metal1 rules ran on plan 3's 97,639, 0 markers)
+     - +0.861
+     - 0
+     - +0.046 at 40 ps
+     - 0
+     - 0
+     - 3,909,090
+     - Decap plan: demand, the first routed base with decaps, and M1.b
+   * - grid current density, release 1.2
+     - project check, PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - Grid current density
+   * - ECO on plan 3's base (97,639 decaps), shift and free scenes on fresh SPEF, spare search mended
+     - ECO, check-eco PASS
+     - +0.860
+     - 0
+     - +0.030 at 60 ps
+     - 0
+     - 0
+     -
+     - ECO timer transitions: stale parasitics in the shift and free scenes
