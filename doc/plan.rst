@@ -1051,6 +1051,23 @@ tile beside a short one are filled too. Decaps are placed FIRM, and plain fill t
 the rows after routing. A later change that adds cells may remove decaps in its way, at 34 fF a
 decap_8.
 
+Grid current density
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off judges the static drop of each supply net. Its ir check also writes each segment's current
+at the workload, and ``checks/current_density.py`` judges every wire segment of ``VDD`` and ``VSS``
+by its current per um of drawn width, and every via by its current per cut, against the
+``DCCURRENTDENSITY AVERAGE`` limits of the kit's technology LEF (Metal1 1 mA/um, Metal2 to Metal5
+2 mA/um, TopMetal1 15 mA/um, Via1 to Via4 0.4 mA per cut, TopVia1 1.4 mA per cut). ``make signoff``
+runs it after each revision's sign-off run. It fails on any segment or via over its limit, on a
+missing report, and on a line that it cannot read or match to a shape of the grid.
+
+The LEF states no temperature for these limits, and no text file of the kit does. The check leaves
+out signal nets, the current inside a via array (the solver lumps each array into one resistor, so
+the figure is the mean per cut), and the TopMetal1 straps' own current, since the ir check feeds each
+net over whole straps. For those it reports the most that one strap collects, as a bound. The
+workload is a clean stream, and a channel with errors draws more.
+
 Timing
 ------
 
