@@ -1,33 +1,33 @@
 name,figure,value
 muscari_fec,bench_decoded_mbps,130.01
-muscari_fec,cell_area_um2,1.66621e+06
+muscari_fec,cell_area_um2,1.6662e+06
 muscari_fec,core_area_um2,6.09257e+06
 muscari_fec,die_area_um2,6.20623e+06
 muscari_fec,die_aspect,1.49348
 muscari_fec,excepted_endpoints,31684
 muscari_fec,exceptions,18
-muscari_fec,hold_slack_ns,0.053643
+muscari_fec,hold_slack_ns,0.046089
 muscari_fec,max_delays_ns,7
 muscari_fec,multicycles,3
 muscari_fec,period_ns,7.692
-muscari_fec,power_mw,119.985
-muscari_fec,setup_slack_ns,1.20072
+muscari_fec,power_mw,120.131
+muscari_fec,setup_slack_ns,0.861807
 muscari_fec,synth_cells,73007
 muscari_fec,timed_endpoints,91286
-muscari_fec,wire_length_um,5.48346e+06
+muscari_fec,wire_length_um,5.48241e+06
 muscari_fec_eco,bench_decoded_mbps,130.01
-muscari_fec_eco,cell_area_um2,1.66621e+06
+muscari_fec_eco,cell_area_um2,1.6662e+06
 muscari_fec_eco,core_area_um2,6.09257e+06
 muscari_fec_eco,die_area_um2,6.20623e+06
 muscari_fec_eco,die_aspect,1.49348
 muscari_fec_eco,excepted_endpoints,31684
 muscari_fec_eco,exceptions,18
-muscari_fec_eco,hold_slack_ns,0.033574
+muscari_fec_eco,hold_slack_ns,0.025133
 muscari_fec_eco,max_delays_ns,7
 muscari_fec_eco,multicycles,3
 muscari_fec_eco,period_ns,7.692
-muscari_fec_eco,power_mw,120.001
-muscari_fec_eco,setup_slack_ns,1.20072
+muscari_fec_eco,power_mw,120.144
+muscari_fec_eco,setup_slack_ns,0.86181
 muscari_fec_eco,synth_cells,73007
 muscari_fec_eco,timed_endpoints,91286
-muscari_fec_eco,wire_length_um,5.48573e+06
+muscari_fec_eco,wire_length_um,5.48486e+06
