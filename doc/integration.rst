@@ -31,9 +31,9 @@ used for the timing models and the check report go to ``build/handoff/work/REVIS
    * - ``muscari_fec_slow.spef``, ``muscari_fec_typical.spef``, ``muscari_fec_fast.spef``
      - extracted parasitics of the routed layout at the same corners
    * - ``muscari_fec.v``
-     - final netlist without the fill cells, for timing with the SPEF and for simulation
+     - final netlist without the fill cells and decaps, for timing with the SPEF and for simulation
    * - ``muscari_fec.pg.v``
-     - final netlist with supply connections and every instance, fill included, for LVS
+     - final netlist with supply connections and every instance, fill and decaps included, for LVS
    * - ``func_slow.sdc``, ``func_typical.sdc``, ``func_fast.sdc``, and the same for ``shift``
      - the constraints of each mode as the block was signed off, one file per corner in plain SDC
        commands (see Clocks and port budgets)
@@ -92,8 +92,9 @@ Netlists and SRAM list
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The netlists are written from the final database. Cells without any signal pin are taken as
-physical-only, which in this layout are the fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``).
-``muscari_fec.v`` leaves them out and is the one to read with the SPEF. Antenna diodes and tie cells have
+physical-only, which in this layout are the fill cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and
+the decaps (``sg13g2_decap_4`` and ``sg13g2_decap_8``). ``muscari_fec.v`` leaves them out and is the
+one to read with the SPEF. Antenna diodes and tie cells have
 signal pins and stay in both netlists. ``muscari_fec.pg.v`` holds every instance of the DEF.
 
 The SRAM list is read from the DEF. A macro is listed when its LEF class is ``BLOCK``, so no list of
@@ -201,8 +202,8 @@ The causes, largest first:
   different decode path worst than OpenSTA does on the same SPEF, by up to 26 ps in the base and
   33 ps in the ECO revision (slow corner), which makes the model that much more pessimistic there.
 
-In the release 1.2 build all 3,120 arcs were within 10 ps of sign-off once the uncertainty is taken
-out (35 ps on the APB decode hold arcs, where the timer cause left up to 29 ps).
+In the release 1.2 build, and again in the release 1.3 build, all 3,120 arcs were within 10 ps of
+sign-off once the uncertainty is taken out (35 ps on the APB decode hold arcs, where the timer cause left up to 29 ps).
 Clock-to-output came within 7 ps of sign-off, setup within 231 ps, of which 230 ps is uncertainty,
 and hold within 61 ps in the ECO revision, of which 60 ps is uncertainty. ``make
 check-handoff-timing-bad`` shifts the setup arc of ``sym_valid`` by 50 ps in a copy of the slow model,
@@ -352,12 +353,12 @@ Clock insertion
 
 The insertion delay is the late arrival of the rising edge, with the 5% late derate, from the clock
 port to the clock pin of each register and SRAM. The chip's limit is 3.0 ns at the slow corner.
-The figures below come from the layout checks (``make check-layout``) of the release 1.2 run, on the
+The figures below come from the layout checks (``make check-layout``) of the release 1.3 run, on the
 routed base layout, with the flow's extraction (as sign-off's, 1.12 and 0.88 times the nominal
 capacitance at slow and fast). They are the same in ``func`` and ``shift``
 mode, and the ECO revision keeps this tree unchanged (its frozen check).
 
-.. list-table:: Insertion delay, layout checks of the release 1.2 run (ns)
+.. list-table:: Insertion delay, layout checks of the release 1.3 run (ns)
    :header-rows: 1
 
    * - clock and sinks
@@ -368,35 +369,35 @@ mode, and the ECO revision keeps this tree unchanged (its frozen check).
      - fast mean
      - fast max
    * - ``clk``, 14,007 registers
-     - 2.389
-     - 2.483
-     - 2.576
-     - 1.042
-     - 1.086
-     - 1.141
+     - 2.380
+     - 2.474
+     - 2.565
+     - 1.031
+     - 1.079
+     - 1.129
    * - ``clk``, 22 SRAMs
-     - 1.607
-     - 1.731
-     - 1.826
-     - 0.743
-     - 0.776
-     - 0.807
+     - 1.603
+     - 1.725
+     - 1.820
+     - 0.738
+     - 0.770
+     - 0.800
    * - ``pclk``, 655 registers
-     - 1.217
-     - 1.231
-     - 1.254
-     - 0.526
-     - 0.536
-     - 0.544
+     - 1.223
+     - 1.236
+     - 1.256
+     - 0.528
+     - 0.538
+     - 0.545
 
 The SRAM clock pins are taken early on purpose, by 0.66 to 0.88 ns against the register mean at the
 slow corner, which the block's own timing accounts for. The chip balances against the registers.
 
-The release 1.2 run's sign-off measured the mean arrival at the registers with its own extraction
-(1.12 times the nominal capacitance at slow). Its worst register skew was 0.179 ns (0.180 ns in the
-ECO revision) and its worst port skew 0.064 ns.
+The release 1.3 run's sign-off measured the mean arrival at the registers with its own extraction
+(1.12 times the nominal capacitance at slow). Its worst register skew was 0.177 ns (the ECO revision keeps the tree) and its worst port
+skew 0.071 ns.
 
-.. list-table:: Mean clock arrival at the registers, sign-off of the release 1.2 run (ns)
+.. list-table:: Mean clock arrival at the registers, sign-off of the release 1.3 run (ns)
    :header-rows: 1
 
    * - clock
@@ -404,35 +405,36 @@ ECO revision) and its worst port skew 0.064 ns.
      - typical
      - fast
    * - ``clk``
-     - 2.365
-     - 1.510
-     - 1.034
+     - 2.357
+     - 1.503
+     - 1.027
    * - ``pclk``
-     - 1.173
-     - 0.746
-     - 0.511
+     - 1.177
+     - 0.749
+     - 0.513
 
 Power and IR drop
 -----------------
 
-The release 1.2 run's sign-off computed power at the typical corner from the testbench workload,
+The release 1.3 run's sign-off computed power at the typical corner from the testbench workload,
 with activity from a simulation without cell delays, so glitch power is left out. The workload is a
 clean stream, in which the gated Reed-Solomon decoders stay idle, so a channel with errors draws
 more. IR drop is static, with ideal supplies at the 43 ``VDD`` and 42 ``VSS`` pin shapes on
 TopMetal1.
 
-.. list-table:: Power and static IR drop, sign-off of the release 1.2 run
+.. list-table:: Power and static IR drop, sign-off of the release 1.3 run
    :header-rows: 1
 
    * - figure
      - base
      - ECO
    * - total power
-     - 120.0 mW (155.0 mW in release 1.0, 123.8 mW in release 1.1, 119.2 mW in release 1.1.1)
-     - 120.0 mW
+     - 120.1 mW (155.0 mW in release 1.0, 123.8 mW in release 1.1, 119.2 mW in release 1.1.1,
+       120.0 mW in release 1.2)
+     - 120.1 mW
    * - internal, switching, leakage
-     - 93.5 mW, 26.4 mW, 0.03 mW
-     - 93.5 mW, 26.4 mW, 0.03 mW
+     - 93.5 mW, 26.5 mW, 0.11 mW (of which decaps 0.09 mW)
+     - 93.5 mW, 26.5 mW, 0.11 mW
    * - of which clock network
      - 20.9 mW
      - 20.9 mW
@@ -440,14 +442,85 @@ TopMetal1.
      - 30.5 mW
      - 30.5 mW
    * - worst drop on ``VDD``
-     - 0.08% (0.93 mV)
-     - 0.08% (0.93 mV)
+     - 0.12% (1.45 mV)
+     - 0.12% (1.45 mV)
    * - worst rise on ``VSS``
-     - 0.10% (1.24 mV)
-     - 0.10% (1.24 mV)
+     - 0.10% (1.16 mV)
+     - 0.10% (1.16 mV)
 
 The chip has 3% per rail for both levels together. Its grid must feed the TopMetal1 pins so that its
 own drop and the block's stay within that.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base carries 118,065 decap cells (103,204 ``sg13g2_decap_8`` and 14,861 ``sg13g2_decap_4``,
+1.42 mm2, about 3.74 nF at the slow corner by AC runs of the kit's netlists, an estimate) in the
+free sites of its rows, placed before detailed routing by the plan of the specification (Power,
+Decoupling capacitance). Their leakage is 87.5 uW at the typical corner by the Liberty. They are
+FIRM, carry no signal, and are the same in both revisions. The equivalence proofs compare netlists
+in which a decap has no pin, so decaps take no part in them, while sign-off's LVS extracts their
+devices from the GDS and finds them in the database's netlist. ``muscari_fec.v`` leaves them out and
+``muscari_fec.pg.v`` holds them. The LEF abstract already blocks every used layer over the die, and
+the Liberty models carry timing and area only, so neither changes with the decaps.
+
+The plan's need is 5.94 nF for a droop of 54 mV at the slow corner, the most that the block's setup
+margin absorbs, so about 2.2 nF must come from outside the block (an estimate, which counts no
+capacitance inside the SRAM macros). Pooled over 300 um squares, the ACS arrays in the middle band
+of the die would droop by 111 mV at the median and 242 mV at worst on the block's own capacitance.
+The chip's grid or package should hold that capacitance next to the TopMetal1 straps over the
+middle band (y from 650 to 1400 um). A later change that adds cells may remove decaps in its way,
+at 34 fF each.
+
+Grid current density
+~~~~~~~~~~~~~~~~~~~~
+
+The project's check reads sign-off's per-segment currents at the workload and judges every supply
+segment and via against the technology LEF's average limits (``runs/current_density.rst``).
+In the release 1.3 base every layer is well within its limit:
+
+.. list-table:: Worst supply current density, release 1.3 base, at the workload
+   :header-rows: 1
+
+   * - layer
+     - worst
+     - limit
+     - share
+   * - Metal1 rails (0.44 um)
+     - 0.180 mA/um
+     - 1 mA/um
+     - 18.0%
+   * - Metal1 in cell pins
+     - 0.284 mA/um
+     - 1 mA/um
+     - 28.4%
+   * - Via1, Via2, Via3, Via4 (5 cuts)
+     - 0.0118 mA per cut
+     - 0.4 mA per cut
+     - 2.9%
+   * - Metal4 in SRAM pins
+     - 0.021 mA/um
+     - 2 mA/um
+     - 1.1%
+   * - Metal5 straps (2.2 um)
+     - 0.035 mA/um
+     - 2 mA/um
+     - 1.8%
+   * - TopVia1 (4 cuts)
+     - 0.032 mA per cut
+     - 1.4 mA per cut
+     - 2.3%
+   * - TopMetal1 straps (2.2 um), bound
+     - 1.57 mA/um
+     - 15 mA/um
+     - 10.5%
+
+The chip feeds the block over its 43 ``VDD`` and 42 ``VSS`` TopMetal1 pin straps, about 100 mA in
+all at the workload. One strap collects at most 3.45 mA (``VDD``) or 3.38 mA (``VSS``) from its
+vias. Sign-off's solver feeds each strap along its whole length, so the straps' own current is not
+modelled; if the chip fed a strap from one end only, it would carry 1.57 mA/um, 10.5% of the limit.
+The chip's own straps and vias onto these pins carry the same currents. The LEF's limits state no
+temperature.
 
 Pins and layers
 ---------------
@@ -502,7 +575,7 @@ Revisions
 ---------
 
 The ECO revision changes no function and is metal-only. It connects spare cells that the base
-already carries into nets and reroutes those nets, so its base layers (every cell and fill cell in
+already carries into nets and reroutes those nets, so its base layers (every cell, decap and fill cell in
 the same place and size) are the base revision's, and only Metal1 to Metal5 and Via1 to Via4 differ.
 TopVia1 and TopMetal1 (the top of the power grid), the ports, logic, clock tree, pins, pin order and
 outline are held by its sign-off limits. The SRAM list and the LEF's outline, pins and obstructions
@@ -534,8 +607,8 @@ ECO changed the net behind it, and the netlists, SPEF, Liberty and GDS differ.
      - all
      - Metal1 to Metal5 and Via1 to Via4 only
    * - sign-off
-     - SIGNOFF PASS in the release 1.2 run
-     - SIGNOFF PASS in the release 1.2 run, frozen check included
+     - SIGNOFF PASS in the release 1.3 run
+     - SIGNOFF PASS in the release 1.3 run, frozen check included
 
 The two SDC pairs differ only in the hold uncertainty and the transition limit. A Liberty view of one
 revision must not be mixed with the netlist or SPEF of the other.
@@ -571,7 +644,7 @@ its cluster's ``sg13g2_tielo`` cells and every output is open, so the spares dra
      - ties of the spares' inputs
 
 A metal-only change may connect any spare into a net and may change Metal1 to Metal5 and Via1 to
-Via4. It must not add, remove, move or resize a cell, fill included, and must leave TopVia1 and
+Via4. It must not add, remove, move or resize a cell, fill and decaps included, and must leave TopVia1 and
 TopMetal1 as they are. A used spare loses its tie on every input. Using a kit gate or a spare flop
 changes the logic or the clock tree, which the ECO revision's sign-off holds frozen, so such a
 change needs a sign-off set-up of its own (a functional ECO) with the changed netlist as its

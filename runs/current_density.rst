@@ -37,6 +37,28 @@ Release 1.2 (the signed-off layout of 7abe3d4, no decaps), 25 s:
     TopMetal1        19114 VDD    0.0000   2.200 um   0.0000     15 mA/um    0.0%
     PASS
 
+Release 1.3 (the release run on bd2e1b7, base with 118,065 decaps); the ECO revision reads the same
+figures:
+
+::
+
+    layer           judged net        mA width/cuts  density  limit unit    share
+    Metal1         1410480 VDD    0.0791   0.440 um   0.1798      1 mA/um   18.0%
+    Metal1 pins     818176 VSS    0.0739   0.260 um   0.2840      1 mA/um   28.4%
+    Via1             12379 VSS    0.0589     5 cuts   0.0118    0.4 mA/cut   2.9%
+    Via2             12379 VSS    0.0589     5 cuts   0.0118    0.4 mA/cut   2.9%
+    Via3             12379 VSS    0.0589     5 cuts   0.0118    0.4 mA/cut   2.9%
+    Metal4 pins       9760 VDD    0.0596   2.810 um   0.0212      2 mA/um    1.1%
+    Via4             22139 VSS    0.0589     5 cuts   0.0118    0.4 mA/cut   2.9%
+    Metal5           10745 VDD    0.0778   2.200 um   0.0354      2 mA/um    1.8%
+    TopVia1          13908 VDD    0.1286     4 cuts   0.0322    1.4 mA/cut   2.3%
+    TopMetal1        19114 VDD    0.0000   2.200 um   0.0000     15 mA/um    0.0%
+    PASS
+
+The decaps' pins add Metal1 segments (818,176 in cell pins against 105,759), and the worst of those,
+a 0.26 um pin finger, reads 28.4%. The rails and vias carry a little less than before, since the
+decaps' pins now share the rails' current. No layer is over, so the grid was not changed.
+
 The bad-input run: the good copy exits 0, the overloaded one 1 (one segment over the limit), the cut
 line 2 and the missing report 2.
 
@@ -45,7 +67,8 @@ What the check leaves out:
 - Signal nets.
 - TopMetal1's own current. The ir check feeds each net over the whole of its TopMetal1 pin straps,
   so the solver gives them no current. The check reports a bound instead: the most that one strap
-  collects from its vias, 3.47 mA on ``VDD`` and 3.50 mA on ``VSS`` in release 1.2, or 1.58 mA/um
+  collects from its vias, 3.47 mA on ``VDD`` and 3.50 mA on ``VSS`` in release 1.2 (3.45 and 3.38 mA in
+  release 1.3), or 1.58 mA/um
   over its 2.2 um if the strap were fed from one end only (11% of the limit), not judged.
 - Current inside a via array, which the solver lumps into one resistor: the check gives the mean per
   cut, and the end cuts of a 1 x 5 array carry more.

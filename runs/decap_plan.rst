@@ -13,8 +13,9 @@ Demand map
 
 ``runs/decaps.png`` shows the release 1.3 base: decap area per 10 um bin in orange, macros grey,
 spare cells green, and every tile still short of its need outlined in red. The short tiles are the
-ACS arrays, the wrapper strips and the channels beside the macros; the column channels far from any
-macro need little and hold little.
+ACS arrays, the wrapper strips along the macros' pin edges and the channels beside the macros, which
+take the SRAMs' share; the bright rows are free rows filled whole. The third version's picture
+showed the column channels between the macros empty, which the fourth version mended.
 
 .. list-table:: The plan's three versions and what the stage placed
    :header-rows: 1

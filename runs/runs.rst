@@ -550,3 +550,39 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      -
      - ECO timer transitions: stale parasitics in the shift and free scenes
+   * - release 1.3, base
+     - sign-off (whole), SIGNOFF PASS
+     - +0.862
+     - 0
+     - +0.046 at 40 ps
+     - 0
+     - 0
+     - 3,909,084
+     - Release 1.3: make signoff from a clean checkout
+   * - release 1.3, ECO
+     - sign-off (whole), SIGNOFF PASS
+     - +0.862
+     - 0
+     - +0.025 at 60 ps
+     - 0
+     - 0
+     -
+     - Release 1.3: make signoff from a clean checkout
+   * - release 1.3, whole DRC deck, base
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.3: make signoff from a clean checkout
+   * - release 1.3, whole DRC deck, ECO
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.3: make signoff from a clean checkout

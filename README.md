@@ -10,63 +10,76 @@ counters sit behind 32-bit APB4. The block is one flat level, `muscari_fec`, wit
 
 ![Routed layout](runs/routed_small.png)
 
-The routed base layout of release 1.2, 3044 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
+The routed base layout of release 1.3, 3044 x 2039 um die (Metal2 to Metal5 wires; the larger picture is
 `runs/routed.png`, both drawn by `flow/route_picture.tcl`). Three delay-line macros line each long
 edge, a head macro stands over each pass column, and each column holds its Viterbi sandwich
 (survivor banks above and below the add-compare-select array) with the deinterleaver and codeword
-buffer at its foot. The spare pool and the spares that the ECO uses are drawn in `runs/spares.png`
-(`checks/spare_picture.py`).
+buffer at its foot. The decaps are drawn in `runs/decaps.png` (`flow/decap_picture.py`), the spare
+pool and the spares that the ECO uses in `runs/spares.png` (`checks/spare_picture.py`).
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2: release 1.1.1's RTL, with a pool of spare cells in the base and the hold and
-transition ECO made metal-only. Two revisions ship: the base, signed off against
-`signoff/muscari_fec.limits.toml`, and the ECO (`muscari_fec_eco`), signed off against
-`signoff/muscari_fec_eco.limits.toml` for 60 ps of hold uncertainty and a 1.0 ns transition limit.
-The ECO changes Metal1 to Metal5 and Via1 to Via4 only: it connects spare buffers and delay cells of
-the base into nets and reroutes those nets, and every cell, fill cell, TopVia1 and TopMetal1 stays as
-in the base (`runs/eco_metal_only.rst`). The pool holds 1,699 cells, 1.88% of the placed instances
-and 1.33% of the cell area, with a delay cell or buffer within 120 um (x plus y) of every cell bin but
-one (specification, Spare cells; `runs/spare_plan.rst`). The flow now extracts as sign-off does, and
-the ECO's timer agrees with sign-off within 1.3 ps on the 20 worst hold and setup endpoints
-(`runs/extraction_correlation.rst`).
+This is release 1.3: release 1.2's RTL, netlist, placement and clock tree, with decoupling capacitance
+in the rows of the base and the supply grid's current density judged. Two revisions ship: the base,
+signed off against `signoff/muscari_fec.limits.toml`, and the ECO (`muscari_fec_eco`), signed off
+against `signoff/muscari_fec_eco.limits.toml` for 60 ps of hold uncertainty and a 1.0 ns transition
+limit. The ECO is metal-only: it connects spare buffers of the base into nets and reroutes those
+nets, and every cell, decap, fill cell, TopVia1 and TopMetal1 stays as in the base.
+
+- Decaps. A stage between global and detailed routing fills free sites by the specification's decap
+  plan (Power, Decoupling capacitance): 118,065 cells (103,204 `sg13g2_decap_8`, 14,861
+  `sg13g2_decap_4`), 1.42 mm2, about 3.74 nF at the slow corner (an estimate from AC runs of the kit's
+  netlists), 87.5 uW of leakage at the typical corner. The plan asks for 5.94 nF (estimate) for a droop
+  of 54 mV, the most that the slow corner's setup margin absorbs, so it is not met inside the block
+  and about 2.2 nF is left to the chip (`runs/decap_plan.rst`). The kit's M1.b rule, which the flow
+  used to cite against decaps, shows no marker with decaps placed before or after routing, since
+  signals route on Metal2 and above.
+- Current density. `checks/current_density.py` judges every supply segment and via of sign-off's
+  current reports against the technology LEF's average limits, after each revision's sign-off run
+  (`runs/current_density.rst`).
+- ECO timer. The ECO's shift and free scenes now follow each round's extraction; in release 1.2 they
+  kept the base's wires, which made two ACS nets read 1.09 and 1.15 ns where sign-off read 0.891 ns
+  (`runs/eco_transitions.rst`).
 
 Every figure below comes from the release run of `make signoff` on a clean checkout of commit
-7abe3d4 beside the locked limits (`runs/release_1_2.rst`), which built both revisions and ran the
+bd2e1b7 beside the locked limits (`runs/release_1_3.rst`), which built both revisions and ran the
 project's checks and the sign-off command on each, with `make drc-full` (the kit's whole DRC deck,
-extra rules included) beside it on both GDS. Later commits add records and documents only.
+extra rules included) beside it on both GDS. The ECO's sign-off run was stopped by the machine's
+out-of-memory killer when another build ran beside it, and was run again alone on the same release
+build, with the steps after it. Later commits add records and documents only.
 
 Both revisions give **SIGNOFF PASS**: `muscari_fec` with 29 checks passed and `muscari_fec_eco`
 with 30, lock and frozen among them. The project's own checks passed on both (pin comparison,
 floorplan and scan, clock insertion and slew, the ECO's room, hold-buffer area, the four-state
-netlist run, the equivalence proof, the scan shift through all 17 chains, the ECO's targets with
-their ten bad-input runs, and the ECO's correlation with sign-off with its four). The whole run took
-112 minutes. On the release build `make handoff` wrote and checked the views of both revisions (37
-of 37 items each, handed-off SDC within 1 ps of the project's), and `make check-handoff-timing` found
-all 3,120 model arcs within 10 ps of sign-off once the uncertainty is taken out.
+netlist run, the equivalence proof, the scan shift through all 17 chains, the grid current density
+with its bad-input run, the ECO's targets with their ten bad-input runs, and the ECO's correlation
+with sign-off with its four). On the release build `make handoff` wrote and checked the views of both
+revisions (37 of 37 items each, handed-off SDC within 0.32 ps of the project's), and `make check-handoff-timing` found all 3,120 model arcs within 10 ps of sign-off once the uncertainty is taken out.
 
 | target | required | base | ECO |
 |---|---|---|---|
 | decoded throughput (testbench workload, last pass) | at least 129 Mbit/s | 130.01 Mbit/s | same RTL |
-| power (workload, typical corner) | at most 139.5 mW | 120.0 mW (119.2 in release 1.1.1) | 120.0 mW |
-| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +1.201 ns | +1.201 ns |
-| setup, func, typical / fast corner | 0 or better | +2.877 ns / +3.246 ns | +2.877 ns / +3.246 ns |
-| setup, shift, slow / typical / fast | 0 or better | +3.019 / +4.562 / +5.404 ns | +3.013 / +4.559 / +5.402 ns |
-| hold, func and shift, slow / typical / fast | 0 or better at 40 ps (base), 60 ps (ECO) | +0.112 / +0.084 / +0.054 ns at 40 ps | +0.092 / +0.063 / +0.034 ns at 60 ps |
-| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | within 1.5 ns (sign-off) | 0.891 ns worst (sign-off) |
-| clock insertion, slow corner | at most 3.0 ns | registers 2.39 to 2.58 ns, SRAMs 1.61 to 1.83 ns | unchanged (frozen tree) |
-| register skew | no wider than release 1.0 | register arrivals spread 0.187 ns (0.287); sign-off's clock skew 0.179 ns (0.269) | 0.180 ns |
+| power (workload, typical corner) | at most 139.5 mW | 120.13 mW (119.98 in release 1.2), of which decap leakage 0.09 mW | 120.14 mW |
+| setup, func, slow corner, 230 ps uncertainty, 5% OCV | 0 or better at 7.692 ns | +0.862 ns (+1.201 in release 1.2) | +0.862 ns |
+| setup, func, typical / fast corner | 0 or better | +3.178 ns / +3.608 ns | +3.177 ns / +3.608 ns |
+| setup, shift, slow / typical / fast | 0 or better | +5.128 / +5.918 / +6.346 ns | +5.128 / +5.918 / +6.346 ns |
+| hold, func and shift, slow / typical / fast | 0 or better at 40 ps (base), 60 ps (ECO) | +0.092 / +0.071 / +0.046 ns at 40 ps | +0.069 / +0.049 / +0.025 ns at 60 ps |
+| maximum transition | 1.5 ns (base), 1.0 ns (ECO) | within 1.5 ns (sign-off) | 0.887 ns worst (sign-off) |
+| clock insertion, slow corner | at most 3.0 ns | registers 2.38 to 2.57 ns, SRAMs 1.60 to 1.82 ns | unchanged (frozen tree) |
+| register skew | no wider than release 1.0 | register arrivals spread 0.185 ns (0.287) | unchanged (frozen tree) |
 | hold buffers | under 2% of cell area | 0.765% (1314 cells) | the base's (no spare delay cell used) |
-| ECO is metal-only | no cell added, removed, moved or resized; TopVia1, TopMetal1 held |  | none; 27 spare `sg13g2_buf_4` connected, 77 nets changed, 81 rerouted, longest detour 141 um |
-| spare pool | at most 2% of placed instances | 1,699 cells, 1.88% of 90,416 | 1,172 spare gates left |
+| ECO is metal-only | no cell added, removed, moved or resized (fill and decaps included); TopVia1, TopMetal1 held |  | none; 26 spare `sg13g2_buf_4` connected, 78 nets changed, 82 rerouted, longest detour 94 um |
+| spare pool | at most 2% of placed instances, reach as released | 1,699 cells, as released (reach 120 um but one bin at 130) | 1,173 spare gates left |
+| decaps | the plan's need, a stage before detailed routing | 118,065 cells, 3.74 nF (estimate) of 5.94 nF needed; 3.95 nF of free sites | the base's |
+| grid current density | within the technology LEF's average limits | worst 28.4% (Metal1 in cell pins), vias 2.9% | the same |
 | macros and clock tree in the ECO | unchanged |  | unchanged (sign-off frozen) |
 | die area | at most 6,300,000 um2 | 6,206,233 um2 (3044.48 x 2038.52 um) | same outline |
 | outline | as released (3044.48 x 2038.52 um) | as released | as released |
 | die aspect | 1.45 to 1.55 | 1.493 | 1.493 |
-| starting utilization | 58% | 57.84% (64.16% as routed) |  |
-| static IR drop | at most 3% a rail | 0.10% (1.24 mV) | 0.10% (1.24 mV) |
+| starting utilization | 58% | 57.84% (64.16% of cells as routed, 80% with the decaps) |  |
+| static IR drop | at most 3% a rail | 0.12% (1.45 mV) | 0.12% (1.45 mV) |
 | DRC (main and extra rules), LVS, antennas | clean | clean (862 rules, `make drc-full`) | clean (862 rules, `make drc-full`) |
-| cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 90,416 placed with the spares | 90,416 placed |
+| cells | about 100,000 | 73,007 synthesized at 3 passes, the nearer of 2 and 3 (48,924 at 2 in `runs/synthesis_size.rst`), 90,415 placed with the spares | 90,415 placed |
 | SRAMs | 22 | 22 | 22 |
 | pins | symbols west, stream east, APB north | as required, every port but the clocks buffered at its pin | unchanged |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5, grid Metal5 and TopMetal1 | Metal2 to Metal5 changed only |
@@ -74,11 +87,14 @@ all 3,120 model arcs within 10 ps of sign-off once the uncertainty is taken out.
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same RTL |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The port skew of `clk` is 0.064 ns (bar 0.5 ns), and the clock slew at the registers 75 ps at
+The port skew of `clk` is 0.071 ns (bar 0.5 ns), and the clock slew at the registers 75 ps at
 typical (bar 150 ps).
 
 ### Earlier releases
 
+- Release 1.2 (commit 7abe3d4, `runs/release_1_2.rst`): the spare pool, the metal-only ECO (27 spare
+  buffers connected, no cell changed) and the flow's extraction made sign-off's, both revisions
+  SIGNOFF PASS at 120.0 mW.
 - Release 1.1.1 (commit 9ba00ed, `runs/release_1_1_1.rst`): release 1.0's outline held again, the
   clock leaves sized by their registers' arrival, both revisions SIGNOFF PASS at 119.2 mW, with an
   ECO that added 135 cells and resized 24.
@@ -125,17 +141,28 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
   the deinterleavers, of pass 3's Reed-Solomon decoder and of the reinterleaver into pass 3 lies up to
   1.5 mm from its macro. The SRAM taps' relay wire (F8) fell from 23.6 to 11.4 mm in release 1.1.1 and is 11.2 mm now. The die has 1.5%
   headroom under its area goal (F11).
-- ECO transitions. Two nets stay over 1.0 ns in the ECO's own timer (shift and free modes, slow
-  corner, 1.09 and 1.15 ns): outputs of `sg13g2_a221oi_1` gates in the add-compare-select arrays of
-  passes 2 and 3, each next to its only load. The kit has no larger a221oi and a spare buffer would
-  only lengthen the driver's wire, so a metal-only change cannot mend them (seven attempts in
-  `runs/eco_metal_only.rst`). Sign-off reads those pins at 0.891 ns on the same SPEF, and its
-  electrical check passes; the cause of the difference is not found.
+- Decaps. The plan's need (5.94 nF, an estimate) is not met inside the block: the free sites hold
+  3.95 nF, and pooled over 300 um squares the ACS arrays would droop by 111 mV at the median tile and
+  242 mV at worst against the 54 mV budget. The SRAMs' own capacitance is not known and counts as
+  zero, and the burst length, edge shares and quiet-cell capacitance are estimates (specification,
+  Power, Decoupling capacitance). The integration notes give the chip the 2.2 nF still needed.
+  Metal1 density was not checked (sign-off's drc check leaves density out); the decaps' Metal1 covers
+  about half of their area.
+- Timing against release 1.2. The worst setup path at the slow corner moved to a delay line's SRAM
+  address path (+0.862 ns, was +1.201 ns on an ACS path): three of its nets kept their length but ran
+  beside parallel wires once the decaps stood, and gained 14 to 21 fF (`runs/decap_plan.rst`).
+- Current density. The ir check feeds each net over whole TopMetal1 straps, so their own current is
+  not modelled and only a bound is given. The LEF gives no temperature for its limits, and the kit's
+  process specification (a PDF) was not read. The mean current per cut stands for the end cuts of an
+  array (`runs/current_density.rst`).
+- ECO correlation. The check compares func mode only, which is why the stale shift and free scenes of
+  release 1.2 went unseen; shift mode and the slew of the worst pins are not compared with sign-off.
 - Spare pool. Its capacity was tried at a 70 ps hold margin: 42 endpoints at three delay-line macro
   edges found no delay cell within 150 um (`runs/eco_metal_only.rst`). Sites are chosen by cell
   area, not by routing demand, and the kit is 700 um away at worst. The logic kit and the spare
   flops can only serve a functional ECO, whose sign-off would release the frozen logic and clock tree.
-- Power. The base rose by 0.8 mW against release 1.1.1, in the clock tree (`runs/release_1_2.rst`).
+- Power. The base rose by 0.8 mW against release 1.1.1, in the clock tree (`runs/release_1_2.rst`),
+  and by 0.15 mW more in release 1.3, of which 0.09 mW is the decaps' leakage.
 - Hand-off. The timing models leave out path exceptions with `-to` or `-through` and the clock
   uncertainty, and on the APB decode hold arcs the model's timer reads up to 33 ps more pessimistic
   than OpenSTA (`runs/handoff_timing.rst`). The integration notes say what the chip must add. The
@@ -165,8 +192,9 @@ early sign-off. It closes with a line `ci: N passed, N failed`.
 `make signoff` rebuilds both revisions from the sources, base and then ECO, and runs on each the
 project's checks (pins, floorplan, clock tree, layout, four-state netlist, equivalence, scan shift,
 and for the ECO its targets against the base with their bad-input runs) and the sign-off
-command's whole run, and then compares the ECO's own timer with that run on the worst endpoints
-(`check-eco-correlation`, with its bad-input run). It takes about two hours at 8 threads. `make signoff SIGNOFF_FLAGS=--record` renews
+command's whole run, judges each revision's grid current density from that run's current reports
+(`check-current-density`, with a bad-input run on the base), and then compares the ECO's own timer
+with that run on the worst endpoints (`check-eco-correlation`, with its bad-input run). It takes about two hours at 8 threads. `make signoff SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`.
 
 `make drc-full` runs the kit's whole DRC deck, extra rules included, on both revisions' GDS, each in
@@ -180,7 +208,7 @@ handed-off SDC with the project's own on the handed-off netlist and SPEF. `make
 check-handoff-timing` compares the Liberty models with sign-off's port timing. `doc/integration.rst`
 says how to use them.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `eco`,
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `eco`, `decap-plan`, `check-current-density`,
 `eco-gds`, `check-eco`, `check-eco-correlation`, `check-layout`, `layout-signoff`, `picture`, `unit`, `xcheck`,
 `xcheck-netlist`, `pins`, `equivalence`, `scan-sim`, `early`, `check-floorplan`, `function`.
 `python3 -m model.cases` regenerates the cases.
@@ -194,9 +222,9 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gd
 | `model/` | reference model (Python 3, numpy); `tests/model/` its self-tests |
 | `tests/cases/` | testbench cases generated by `model/cases.py` |
 | `constraints/` | SDC of the base by mode; `constraints/eco/` those of the ECO |
-| `flow/` | floorplan, scan, power grid, placement, spare cells, clock tree, routing, extraction, ECO and hand-off scripts |
+| `flow/` | floorplan, scan, power grid, placement, spare cells, clock tree, routing, decap plan and stage, extraction, ECO and hand-off scripts |
 | `tools/` | everything tied to the team's own synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and the open items |
-| `checks/` | the project's own checks (floorplan and scan, layout, ECO targets and correlation, hand-off views, landing checks) and the spare plan's map and picture |
+| `checks/` | the project's own checks (floorplan and scan, layout, ECO targets and correlation, grid current density, hand-off views, landing checks) and the spare plan's map and picture |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | table and records of the layout, ECO and sign-off runs |
