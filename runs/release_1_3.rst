@@ -55,7 +55,7 @@ ECO
     PASS  frozen       10 of 10 items passed          (placement, base_layers, TopVia1, TopMetal1)
     SIGNOFF PASS muscari_fec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     check-eco-correlation: hold at fast worst +0.4 ps, setup at slow worst -1.3 ps (20 endpoints each)
-    check-eco-correlation-bad: fails as it must on each bad copy
+    check-eco-correlation-bad: 4 of 4 failed as they must
     check-current-density: PASS (as the base)
     make drc-full (862 rules): PASS  drc  3 of 3 items passed, 4488 s
 
