@@ -129,5 +129,6 @@ raised input delay of the bad copy found at both corners. ``make check-handoff-t
 The largest arcs left after the uncertainty is taken out are the APB read data's clock-to-output,
 within 4.3 ps of sign-off.
 
-Not run in this record: the landing checks (``make ci``) on the release commit; a run of them was
-stopped halfway (10 of 17 steps passed) to free memory for the ECO's sign-off run.
+A first run of the landing checks (``make ci``) beside the release run was stopped after 10 of 17
+steps to free memory for the ECO's sign-off run. A later run on a clean clone of 5be157a (the release
+commit with this record's documents) passed 17 of 17 steps in about 42 minutes.
