@@ -1,6 +1,6 @@
 # Variables of the root Makefile (DESIGN, BUILD, REPORTS, RTL_FILES, NUM_PASSES) are read only in
 # recipes, because this file may be included before they are set.
-CHECKS := build/checks
+CHECKS ?= build/checks
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_THREADS := 4
 PROOF_THREADS := 8
