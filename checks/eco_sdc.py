@@ -5,8 +5,8 @@ import re
 import sys
 
 ALLOWED = {
-    "hold uncertainty": (re.compile(r"^set_clock_uncertainty -hold (\S+) \[all_clocks\]$"), "0.06"),
-    "transition limit": (re.compile(r"^set_max_transition (\S+) \[current_design\]$"), "1.0"),
+    "hold uncertainty": (re.compile(r"^set hold_uncertainty (\S+)$"), "0.06"),
+    "transition limit": (re.compile(r"^set max_transition (\S+)$"), "1.0"),
 }
 
 

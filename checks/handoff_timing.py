@@ -102,12 +102,23 @@ def read_table(path):
     return facts
 
 
+def sdc_value(text, word):
+    """A figure of the SDC, or the grade setting that it names ($hold_uncertainty and the like): the
+    grade's variable from the environment (MUSCARI_NAME) if set, else the SDC's own 'set' line."""
+    if not word.startswith("$"):
+        return float(word)
+    name = word[1:]
+    if f"MUSCARI_{name.upper()}" in os.environ:
+        return float(os.environ[f"MUSCARI_{name.upper()}"])
+    return float(re.search(rf"^\s*set\s+{re.escape(name)}\s+(\S+)\s*$", text, re.M).group(1))
+
+
 def read_sdc(path):
     with open(path) as sdc:
         text = sdc.read()
-    facts = {"load": float(re.search(r"^\s*set_load\s+(\S+)", text, re.M).group(1))}
+    facts = {"load": sdc_value(text, re.search(r"^\s*set_load\s+(\S+)", text, re.M).group(1))}
     for side in ("setup", "hold"):
-        facts[side] = float(re.search(rf"^\s*set_clock_uncertainty\s+-{side}\s+(\S+)", text, re.M).group(1))
+        facts[side] = sdc_value(text, re.search(rf"^\s*set_clock_uncertainty\s+-{side}\s+(\S+)", text, re.M).group(1))
     return facts
 
 

@@ -1,8 +1,22 @@
+# SPEED GRADE
+# The limits that follow the core period (the shift clocks keep theirs). The 130 MHz grade's values
+# stand here; a faster grade passes its own as variables (MUSCARI_HOLD_UNCERTAINTY and the rest, in
+# its flow's environment and in its sign-off configuration's mode vars), and the rest of this file
+# takes them from here.
+set hold_uncertainty 0.04
+set max_transition 1.5
+set max_delay 7.0
+foreach setting {hold_uncertainty max_transition max_delay} {
+    if {[info exists ::env(MUSCARI_[string toupper $setting])]} {
+        set $setting $::env(MUSCARI_[string toupper $setting])
+    }
+}
+
 # CLOCKS
 create_clock -name clk -period 50.0 [get_ports clk]
 create_clock -name pclk -period 50.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -13,7 +27,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # ELECTRICAL
-set_max_transition 1.5 [current_design]
+set_max_transition $max_transition [current_design]
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -58,12 +72,12 @@ set_output_delay {*}$apb_arrival -min 0.0 $apb_outputs
 # RESETS
 # test_mode takes every flop's reset straight from its pin. No clock launches the pins, so they
 # keep a bound and no hold check.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
 # No chain crosses between clk and pclk. The functional crossings keep the bound of the func mode.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,8 +1,22 @@
+# SPEED GRADE
+# The core period and the limits that follow it. The 130 MHz grade's values stand here; a faster
+# grade passes its own as variables (MUSCARI_CLK_PERIOD and the rest, in its flow's environment and
+# in its sign-off configuration's mode vars), and the rest of this file takes them from here.
+set clk_period 7.692
+set hold_uncertainty 0.06
+set max_transition 1.0
+set max_delay 7.0
+foreach setting {clk_period hold_uncertainty max_transition max_delay} {
+    if {[info exists ::env(MUSCARI_[string toupper $setting])]} {
+        set $setting $::env(MUSCARI_[string toupper $setting])
+    }
+}
+
 # CLOCKS
-create_clock -name clk -period 7.692 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.23 [all_clocks]
-set_clock_uncertainty -hold 0.06 [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -16,7 +30,7 @@ if {![info exists ::scan_free] || !$::scan_free} {
 }
 
 # ELECTRICAL
-set_max_transition 1.0 [current_design]
+set_max_transition $max_transition [current_design]
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -71,7 +85,7 @@ set_output_delay {*}$apb_arrival -min 0.0 [get_ports {scan_out[16]}]
 # Both resets are asserted asynchronously and released through a two-flop synchronizer in their own
 # domain, so the pins carry no clock. The bound keeps the pin-to-synchronizer wire short, and hold has
 # no meaning for a signal that no clock launches.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # 512-WORD SRAM READS
@@ -86,9 +100,10 @@ set_multicycle_path 1 -hold -from $slow_macros
 # clk and pclk are asynchronous. Configuration and status cross as held buses under a four-phase
 # handshake whose request and acknowledge pass two-flop synchronizers. Each bus must settle before
 # its request leaves the synchronizer on the far side, which takes at least one period of the
-# receiving clock (7.692 ns in the core), and the 7.0 ns bound keeps both directions within that.
+# receiving clock (7.692 ns in the core at 130 MHz, 6.667 ns at 150 MHz), and the bound (7.0 and
+# 6.4 ns, one core period less the setup uncertainty or less) keeps both directions within that.
 # Hold between the two clocks has no meaning.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
