@@ -2,18 +2,46 @@ include tools/tools.mk
 
 DESIGN := muscari_fec
 NUM_PASSES ?= 3
-ifeq ($(NUM_PASSES),3)
-BUILD ?= build/$(DESIGN)
+
+# SPEED GRADE
+# GRADE = 130 is the released block (muscari_fec, with its ECO revision muscari_fec_eco); GRADE = 150
+# is the 150 MHz grade (muscari_fec_150), built from the same RTL and SDC in a folder of its own. The
+# SDC takes the period and the limits that follow it as variables from the environment (see the
+# head of constraints/func.sdc); the grade's flow settings are flow/grade_150.tcl. The grade's
+# layout takes half the machine, so that it runs beside the 130 MHz one.
+GRADE ?= 130
+ifeq ($(GRADE),130)
+VARIANT := $(DESIGN)
+GRADE_SETTINGS :=
+else ifeq ($(GRADE),150)
+VARIANT := $(DESIGN)_150
+export MUSCARI_CLK_PERIOD := 6.667
+export MUSCARI_HOLD_UNCERTAINTY := 0.06
+export MUSCARI_MAX_TRANSITION := 1.0
+export MUSCARI_MAX_DELAY := 6.4
+export FLOW_GRADE := 150
+GRADE_SETTINGS := MUSCARI_CLK_PERIOD=6.667 MUSCARI_HOLD_UNCERTAINTY=0.06 MUSCARI_MAX_TRANSITION=1.0 \
+    MUSCARI_MAX_DELAY=6.4 FLOW_GRADE=150
+FLOW_THREADS := 4
 else
-BUILD ?= build/$(DESIGN)_passes$(NUM_PASSES)
+$(error GRADE must be 130 or 150, not $(GRADE))
 endif
+GRADE_FLOW := $(if $(filter 130,$(GRADE)),,flow/grade_$(GRADE).tcl)
+
+ifeq ($(NUM_PASSES),3)
+BUILD ?= build/$(VARIANT)
+else
+BUILD ?= build/$(VARIANT)_passes$(NUM_PASSES)
+endif
+CHECKS := $(if $(filter 130,$(GRADE)),build/checks,$(BUILD)/checks)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
-FLOW_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc
+FLOW_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc \
+    $(GRADE_FLOW)
 
-.PHONY: synth floorplan place early picture check-floorplan clean-flow function signoff ci FORCE
+.PHONY: synth floorplan place early picture check-floorplan clean-flow function signoff signoff-steps ci FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -22,7 +50,7 @@ FORCE:
 # redoes nothing, and any change of content redoes its stage and all after it.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1) $(GRADE_SETTINGS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -38,7 +66,7 @@ endef
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl flow/views.tcl constraints/func.sdc FORCE
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl flow/views.tcl constraints/func.sdc $(GRADE_FLOW) FORCE
 	$(call stamp,NUM_PASSES=$(NUM_PASSES))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -93,11 +121,14 @@ $(BUILD)/3_3_placed.odb $(BUILD)/3_placed.def &: $(STAMPS)/detail_place $(BUILD)
 # The sign-off command's lock, design and bench checks on the RTL.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
-	signoff run signoff/$(DESIGN).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(DESIGN).function -j $(FLOW_THREADS)
+	signoff run signoff/$(VARIANT).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(VARIANT).function -j $(FLOW_THREADS)
 
 # SIGN-OFF
-# Both revisions from their sources, base and then ECO: each layout with the project's own checks
-# and the sign-off command's whole run. A failed step does not stop the later ones.
+# Every revision from its sources: the 130 MHz base and then its ECO, and beside them the 150 MHz
+# grade, each layout with the project's own checks and the sign-off command's whole run. A failed
+# step does not stop the later ones. The whole sign-off runs take most of the machine's memory, so
+# they take a lock and run one at a time; the other steps go on beside them. The pin comparison runs
+# the RTL alone and runs once.
 SIGNOFF_BASE_STEPS = pins gds check-floorplan check-clock-tree check-layout xcheck-netlist \
     "equivalence PLACED_DATABASE=$(BUILD)/6_final.odb" "scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb" signoff-run \
     check-current-density check-current-density-bad
@@ -105,10 +136,30 @@ SIGNOFF_ECO_STEPS = eco-gds check-eco check-eco-bad eco-equivalence \
     "scan-sim PLACED_DATABASE=$(ECO_BUILD)/7_eco.odb CHECKS=$(ECO_BUILD)/checks" eco-signoff-run \
     check-eco-correlation check-eco-correlation-bad \
     "check-current-density CURRENT_RUN=$(ECO_SIGNOFF_OUT) CURRENT_DEF=$(ECO_BUILD)/7_eco.def CURRENT_REPORT=$(ECO_REPORTS)/current_density.rpt"
+SIGNOFF_GRADE_STEPS = $(filter-out pins,$(SIGNOFF_BASE_STEPS))
+SIGNOFF_STEPS = $(if $(filter 130,$(GRADE)),$(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS),$(SIGNOFF_GRADE_STEPS))
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_THREADS ?= 8
 
 signoff:
+	@mkdir -p build
+	@rm -f build/signoff_130.status build/signoff_150.status
+	@( $(MAKE) --no-print-directory GRADE=130 signoff-steps; echo $$? > build/signoff_130.status ) 2>&1 \
+	    | sed -u 's/^/[130] /' & \
+	( $(MAKE) --no-print-directory GRADE=150 signoff-steps; echo $$? > build/signoff_150.status ) 2>&1 \
+	    | sed -u 's/^/[150] /' & \
+	wait; \
+	status=0; \
+	for grade in 130 150; do \
+	    code=$$(cat build/signoff_$$grade.status 2>/dev/null || echo missing); \
+	    echo "signoff: grade $$grade steps exit $$code"; \
+	    [ "$$code" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+signoff-steps:
 	@status=0; \
-	for step in $(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	    echo "signoff: make $$step"; \
 	    $(MAKE) --no-print-directory $$step || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
@@ -121,7 +172,7 @@ ci:
 # EARLY SIGN-OFF
 # Constraints and taps of the placed layout, in every mode and corner.
 early: $(BUILD)/3_placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_placed.def --out build/signoff/$(DESIGN).early -j $(FLOW_THREADS)
+	signoff run signoff/$(VARIANT).toml --early $(BUILD)/3_placed.def --out build/signoff/$(VARIANT).early -j $(FLOW_THREADS)
 
 # PICTURE
 picture: $(BUILD)/placed.png

@@ -31,3 +31,26 @@ drc-full-base: $(BUILD)/6_final.gds
 
 drc-full-eco: $(ECO_BUILD)/7_eco.gds
 	$(call drc_full_run,muscari_fec_eco,-D eco=$(ECO_BUILD) -D base=$(ECO_BASE),$(ECO_BUILD)/7_eco.gds)
+
+# METAL DENSITY
+# The kit's density rules (global densities of Activ, GatPoly, Metal1 to Metal5 and the top metals,
+# and the 800 um windows of metal with fill) on the 150 MHz grade's GDS, before any chip fill. The
+# run is long and is bounded by DENSITY_TIMEOUT; a run that ends by time-out, crash or without its
+# report fails, and the markers are listed by rule.
+.PHONY: density
+DENSITY_DIR = build/density/$(VARIANT)
+DENSITY_THREADS ?= 2
+DENSITY_TIMEOUT ?= 18000
+DENSITY_GDS ?= $(BUILD)/6_final.gds
+DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+density: $(DENSITY_GDS)
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	start=$$(date +%s); status=0; \
+	timeout $(DENSITY_TIMEOUT) python3 $(DRC_DECKS)/run_drc.py --path=$(abspath $(DENSITY_GDS)) \
+	    --topcell=$(DESIGN) --run_dir=$(abspath $(DENSITY_DIR)) --density_only \
+	    --density_thr=$(DENSITY_THREADS) > $(DENSITY_DIR)/run.log 2>&1 || status=$$?; \
+	echo "wall seconds: $$(( $$(date +%s) - start )), exit $$status" | tee -a $(DENSITY_DIR)/run.log; \
+	test $$status -eq 0 || { tail -20 $(DENSITY_DIR)/run.log; exit 1; }
+	python3 checks/density_markers.py $(DENSITY_DIR)

@@ -100,5 +100,6 @@ eco-layout-signoff: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v
 	--out $(ECO_SIGNOFF_OUT).layout -j $(ECO_THREADS)
 
 eco-signoff-run: $(ECO_BUILD)/7_eco.gds
-	signoff run signoff/muscari_fec_eco.toml -D eco=$(ECO_BUILD) -D base=$(ECO_BASE) \
+	@mkdir -p build
+	flock $(SIGNOFF_LOCK) signoff run signoff/muscari_fec_eco.toml -D eco=$(ECO_BUILD) -D base=$(ECO_BASE) \
 	--out $(ECO_SIGNOFF_OUT) -j $(ECO_THREADS) $(SIGNOFF_FLAGS)

@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-grade
 
 include handoff_timing.mk
 
@@ -19,10 +19,15 @@ HANDOFF_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract
 HANDOFF_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-grade
+
+# The 150 MHz grade's views come from a run with the grade's settings, so that its SDC reads them.
+HANDOFF_150 ?= build/$(DESIGN)_150
+handoff-grade:
+	$(MAKE) --no-print-directory GRADE=150 handoff-150
 
 # The machine takes one layout run at a time, so revisions and corners are built in turn.
-.NOTPARALLEL: handoff handoff-base handoff-eco
+.NOTPARALLEL: handoff handoff-base handoff-eco handoff-grade
 
 # SDC FLATTENING
 # An SDC that sources another .sdc gets that file inlined, so that a revision's SDC built on the base's
@@ -157,5 +162,8 @@ endef
 
 $(eval $(call handoff_revision,base,$(HANDOFF_BASE)/$(HANDOFF_BASE_LAYOUT),$(HANDOFF_BASE_SDC)))
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO)/$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_SDC)))
+ifeq ($(GRADE),150)
+$(eval $(call handoff_revision,150,$(HANDOFF_150)/6_final,constraints))
+endif
 
 .NOTPARALLEL: check-handoff-base check-handoff-eco

@@ -1,16 +1,17 @@
 .PHONY: check-handoff-timing check-handoff-timing-bad
 
 # TIMING MODELS AGAINST SIGN-OFF
+# With GRADE=150 the comparison takes the 150 MHz grade's views (revision 150) alone.
 # HANDOFF_TIMING_BUILD is the build folder that holds the views and the sign-off run (a release
 # clone's build/ for instance). Each revision and corner is timed twice in OpenSTA, once with
 # sign-off's extraction and once with the views' own, so that the comparison can tell the two apart.
 HANDOFF_TIMING_BUILD ?= build
 HANDOFF_TIMING_DIR ?= build/handoff/timing
-HANDOFF_TIMING_REVISIONS := base eco
+HANDOFF_TIMING_REVISIONS := $(if $(filter 150,$(GRADE)),150,base eco)
 HANDOFF_TIMING_CORNERS := slow typical fast
 HANDOFF_TIMING_TOOL ?= openroad -no_splash -no_init -threads 1 -exit
 
-handoff_timing_signoff = $(HANDOFF_TIMING_BUILD)/signoff/$(if $(filter eco,$(1)),$(DESIGN)_eco,$(DESIGN))
+handoff_timing_signoff = $(HANDOFF_TIMING_BUILD)/signoff/$(if $(filter eco,$(1)),$(DESIGN)_eco,$(if $(filter 150,$(1)),$(DESIGN)_150,$(DESIGN)))
 handoff_timing_scene = $(word $(1),$(subst _, ,$(2)))
 handoff_timing_corner = $(patsubst slow,slow_1p08V_125C,$(patsubst typical,typ_1p20V_25C,$(patsubst fast,fast_1p32V_m40C,$(1))))
 handoff_timing_spef = $(if $(filter views,$(3)),$(HANDOFF_TIMING_BUILD)/handoff/$(1)/$(DESIGN)_$(2).spef,$(call handoff_timing_signoff,$(1))/parasitics/$(call handoff_timing_corner,$(2)).spef)

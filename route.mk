@@ -100,26 +100,27 @@ check-layout: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_f
 # passes --record on the run whose figures runs/signoff.csv is to keep.
 SIGNOFF_FLAGS ?=
 signoff-run: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --out build/signoff/$(DESIGN) -j $(FLOW_THREADS) \
-	$(SIGNOFF_FLAGS)
+	@mkdir -p build
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(VARIANT).toml -D layout=$(BUILD)/6_final.def --out build/signoff/$(VARIANT) \
+	-j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-timing: $(BUILD)/6_final.def
-	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --only slack,electrical \
-	--out build/signoff/$(DESIGN).timing -j $(FLOW_THREADS)
+	signoff run signoff/$(VARIANT).toml -D layout=$(BUILD)/6_final.def --only slack,electrical \
+	--out build/signoff/$(VARIANT).timing -j $(FLOW_THREADS)
 
 # Placement, grid, routing and timing of the routed layout, judged by the sign-off command; the
 # landing checks run this on every change.
 LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions
 layout-signoff: $(BUILD)/6_final.def
-	signoff run signoff/$(DESIGN).toml -D layout=$(BUILD)/6_final.def --only $(LAYOUT_CHECKS) \
-	--out build/signoff/$(DESIGN).layout -j $(FLOW_THREADS)
+	signoff run signoff/$(VARIANT).toml -D layout=$(BUILD)/6_final.def --only $(LAYOUT_CHECKS) \
+	--out build/signoff/$(VARIANT).layout -j $(FLOW_THREADS)
 
 # DECAP PLAN
 # The plan's demand table is generated from a routed build and its sign-off run, whose power check
 # leaves each instance's power at the workload; the table is committed, so that the flow reads it
 # without a sign-off run of its own.
 DECAP_PLAN_BUILD ?= $(BUILD)
-DECAP_PLAN_SIGNOFF ?= build/signoff/$(DESIGN)
+DECAP_PLAN_SIGNOFF ?= build/signoff/$(VARIANT)
 DECAP_LEFS = $(CELL_LEFS) $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef)
 
 decap-plan:
@@ -138,7 +139,7 @@ $(BUILD)/decaps.png: $(BUILD)/6_final.def flow/decap_picture.py
 # GRID CURRENT DENSITY
 # Every wire segment and via of VDD and VSS in the sign-off run's current reports, at the workload's
 # power, against the technology LEF's average current limits.
-CURRENT_RUN ?= build/signoff/$(DESIGN)
+CURRENT_RUN ?= build/signoff/$(VARIANT)
 CURRENT_DEF ?= $(BUILD)/6_final.def
 CURRENT_REPORT ?= $(REPORTS)/current_density.rpt
 CURRENT_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(DECAP_LEFS)

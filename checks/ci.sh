@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# Every landing check in turn; a failed step does not stop the later ones.
+# Every landing check in turn, in two streams side by side: the 130 MHz block with its ECO revision,
+# and the 150 MHz grade (GRADE=150) through detailed routing with its early sign-off, floorplan and
+# scan check, layout sign-off and equivalence proof. A failed step does not stop the later ones.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-steps=(
+base_steps=(
     "function"
     "unit"
     "xcheck"
@@ -22,19 +24,53 @@ steps=(
     "eco-equivalence"
     "eco-early"
 )
+grade_steps=(
+    "GRADE=150 place"
+    "GRADE=150 early"
+    "GRADE=150 check-floorplan"
+    "GRADE=150 finish"
+    "GRADE=150 layout-signoff"
+    "GRADE=150 equivalence PLACED_DATABASE=build/muscari_fec_150/6_final.odb"
+)
+
+# One stream: each step's log is build/ci/STREAM_STEP.log; the tally is written at the end.
+run_stream() {
+    local stream=$1
+    shift
+    local passed=0 failed=0 step name start result
+    for step in "$@"; do
+        name=${step#GRADE=150 }
+        name=${name%% *}
+        start=$(date +%s)
+        if make --no-print-directory $step > build/ci/${stream}_$name.log 2>&1; then
+            result=PASS
+            passed=$((passed + 1))
+        else
+            result=FAIL
+            failed=$((failed + 1))
+            tail -40 build/ci/${stream}_$name.log | sed "s/^/[$stream] /"
+        fi
+        echo "ci: $stream $name $result in $(( $(date +%s) - start )) s"
+    done
+    echo "$passed $failed" > build/ci/$stream.tally
+}
+
+rm -f build/ci/*.tally
+run_stream 130 "${base_steps[@]}" &
+run_stream 150 "${grade_steps[@]}" &
+wait
 passed=0
 failed=0
-for step in "${steps[@]}"; do
-    start=$(date +%s)
-    if make --no-print-directory $step > build/ci/${step%% *}.log 2>&1; then
-        result=PASS
-        passed=$((passed + 1))
+for stream in 130 150; do
+    if [ -f build/ci/$stream.tally ]; then
+        read p f < build/ci/$stream.tally
     else
-        result=FAIL
-        failed=$((failed + 1))
-        tail -40 build/ci/${step%% *}.log
+        echo "ci: stream $stream left no tally"
+        p=0
+        f=1
     fi
-    echo "ci: ${step%% *} $result in $(( $(date +%s) - start )) s"
+    passed=$((passed + p))
+    failed=$((failed + f))
 done
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]

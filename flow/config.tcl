@@ -70,6 +70,7 @@ set scan_flops {
 set scan_chains_core 16
 set scan_chains_apb 1
 set sync_first_stage {*.stage1$*}     ;# first flop of fec_sync_bit and fec_reset_sync
+set sync_dont_touch 0                 ;# 1: repairs leave the first stage's wire to the second bare
 
 # PLACEMENT
 set port_buffer sg13g2_buf_4
@@ -115,3 +116,10 @@ set decap_spare_margin 4
 # Metal2 gives up the most capacity, because the cells' and the macros' pins land on it.
 set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set congestion_iterations 100
+
+# SPEED GRADE
+# A grade other than 130 MHz (FLOW_GRADE, set by the Makefile's GRADE) changes some of the settings
+# above in a file of its own.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "130"} {
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(FLOW_GRADE).tcl]
+}

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+hold_synchronizers 0
 
 # CLOCK DOMAINS
 # A flop belongs to the clock port that its clock pin traces back to, through buffers, inverters and
@@ -190,5 +191,6 @@ foreach net [lsort -unique $tie_nets] {
     }
 }
 
+hold_synchronizers 1
 connect_supplies
 save_stage

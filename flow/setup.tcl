@@ -72,6 +72,26 @@ proc connect_supplies {} {
     global_connect
 }
 
+# With sync_dont_touch set, the net from each synchronizer's first stage to its second is kept from
+# the repairs, so that no buffer comes between the two flops (scan stitching clears the mark while it
+# joins the chains, and sets it again).
+proc hold_synchronizers {flag} {
+    if {!$::sync_dont_touch} {
+        return
+    }
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[string match $::sync_first_stage [plain_name $inst]]} {
+            set net [[$inst findITerm Q] getNet]
+            if {$net ne "NULL"} {
+                $net setDoNotTouch $flag
+                incr count
+            }
+        }
+    }
+    puts "SYNCHRONIZERS $count first-stage nets [expr {$flag ? {held from repairs} : {released}}]"
+}
+
 proc save_stage {} {
     set output $::env(FLOW_OUTPUT)
     write_db $output.partial
