@@ -13,6 +13,9 @@ GRADE ?= 130
 ifeq ($(GRADE),130)
 VARIANT := $(DESIGN)
 GRADE_SETTINGS :=
+DECAP_DEMAND := flow/decap_demand.csv
+DECAP_FREQUENCY := 130e6
+DECAP_DROOP := 0.054
 else ifeq ($(GRADE),150)
 VARIANT := $(DESIGN)_150
 export MUSCARI_CLK_PERIOD := 6.667
@@ -23,17 +26,23 @@ export FLOW_GRADE := 150
 GRADE_SETTINGS := MUSCARI_CLK_PERIOD=6.667 MUSCARI_HOLD_UNCERTAINTY=0.06 MUSCARI_MAX_TRANSITION=1.0 \
     MUSCARI_MAX_DELAY=6.4 FLOW_GRADE=150
 FLOW_THREADS := 4
+DECAP_DEMAND := flow/decap_demand_150.csv
+DECAP_FREQUENCY := 150e6
+DECAP_DROOP := 0.036
 else
 $(error GRADE must be 130 or 150, not $(GRADE))
 endif
 GRADE_FLOW := $(if $(filter 130,$(GRADE)),,flow/grade_$(GRADE).tcl)
 
+# The sign-off command runs the testbench at the first clock's period of the design file, so the
+# 150 MHz grade reads a copy of design.json with its own period, written into its build folder.
 ifeq ($(NUM_PASSES),3)
 BUILD ?= build/$(VARIANT)
 else
 BUILD ?= build/$(VARIANT)_passes$(NUM_PASSES)
 endif
 CHECKS := $(if $(filter 130,$(GRADE)),build/checks,$(BUILD)/checks)
+SIGNOFF_DESIGN := $(if $(filter 130,$(GRADE)),design.json,$(BUILD)/design.json)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -117,10 +126,17 @@ $(STAMPS)/detail_place: $(FLOW_SETUP) flow/detail_place.tcl $(STAMPS)/scan_stitc
 $(BUILD)/3_3_placed.odb $(BUILD)/3_placed.def &: $(STAMPS)/detail_place $(BUILD)/3_2_stitch.odb
 	$(call layout_stage,detail_place,$(BUILD)/3_2_stitch.odb,$(BUILD)/3_3_placed.odb)
 
+# DESIGN FILE OF THE 150 MHz GRADE
+$(BUILD)/design.json: design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	design["clocks"][0].update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
+	json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(MUSCARI_CLK_PERIOD) $@
+
 # FUNCTION
 # The sign-off command's lock, design and bench checks on the RTL.
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function:
+function: $(SIGNOFF_DESIGN)
 	signoff run signoff/$(VARIANT).toml --only $(FUNCTION_CHECKS) --out build/signoff/$(VARIANT).function -j $(FLOW_THREADS)
 
 # SIGN-OFF
@@ -131,7 +147,7 @@ function:
 # the RTL alone and runs once.
 SIGNOFF_BASE_STEPS = pins gds check-floorplan check-clock-tree check-layout xcheck-netlist \
     "equivalence PLACED_DATABASE=$(BUILD)/6_final.odb" "scan-sim PLACED_DATABASE=$(BUILD)/6_final.odb" signoff-run \
-    check-current-density check-current-density-bad
+    check-register-spread check-current-density check-current-density-bad
 SIGNOFF_ECO_STEPS = eco-gds check-eco check-eco-bad eco-equivalence \
     "scan-sim PLACED_DATABASE=$(ECO_BUILD)/7_eco.odb CHECKS=$(ECO_BUILD)/checks" eco-signoff-run \
     check-eco-correlation check-eco-correlation-bad \
@@ -171,7 +187,7 @@ ci:
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed layout, in every mode and corner.
-early: $(BUILD)/3_placed.def
+early: $(BUILD)/3_placed.def $(SIGNOFF_DESIGN)
 	signoff run signoff/$(VARIANT).toml --early $(BUILD)/3_placed.def --out build/signoff/$(VARIANT).early -j $(FLOW_THREADS)
 
 # PICTURE

@@ -35,8 +35,9 @@ drc-full-eco: $(ECO_BUILD)/7_eco.gds
 # METAL DENSITY
 # The kit's density rules (global densities of Activ, GatPoly, Metal1 to Metal5 and the top metals,
 # and the 800 um windows of metal with fill) on the 150 MHz grade's GDS, before any chip fill. The
-# run is long and is bounded by DENSITY_TIMEOUT; a run that ends by time-out, crash or without its
-# report fails, and the markers are listed by rule.
+# run is long and is bounded by DENSITY_TIMEOUT. The kit's runner exits 1 when it finds markers;
+# any other failure, a time-out or a run that did not complete fails, and the markers are listed by
+# rule (checks/density_markers.py fails on a maximum-density marker).
 .PHONY: density
 DENSITY_DIR = build/density/$(VARIANT)
 DENSITY_THREADS ?= 2
@@ -52,5 +53,8 @@ density: $(DENSITY_GDS)
 	    --topcell=$(DESIGN) --run_dir=$(abspath $(DENSITY_DIR)) --density_only \
 	    --density_thr=$(DENSITY_THREADS) > $(DENSITY_DIR)/run.log 2>&1 || status=$$?; \
 	echo "wall seconds: $$(( $$(date +%s) - start )), exit $$status" | tee -a $(DENSITY_DIR)/run.log; \
-	test $$status -eq 0 || { tail -20 $(DENSITY_DIR)/run.log; exit 1; }
+	if [ $$status -ne 0 ] && ! { [ $$status -eq 1 ] && grep -q 'Completed running Density checks' $(DENSITY_DIR)/run.log; }; then \
+	    tail -20 $(DENSITY_DIR)/run.log; exit 1; \
+	fi
+	grep 'Density %' $(DENSITY_DIR)/run.log | sed 's/.*: //'
 	python3 checks/density_markers.py $(DENSITY_DIR)

@@ -1,4 +1,4 @@
-.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout layout-signoff \
+.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout layout-signoff check-register-spread droop-margin \
     decap-plan check-current-density check-current-density-bad
 
 # CLOCK TREE
@@ -20,7 +20,7 @@ $(STAMPS)/route: $(FLOW_SETUP) flow/route.tcl $(STAMPS)/cts FORCE
 $(BUILD)/5_1_groute.odb: $(STAMPS)/route $(BUILD)/4_cts.odb
 	$(call layout_stage,route,$(BUILD)/4_cts.odb,$@)
 
-$(STAMPS)/decap: $(FLOW_SETUP) flow/decap.tcl flow/decap_demand.csv $(STAMPS)/route FORCE
+$(STAMPS)/decap: $(FLOW_SETUP) flow/decap.tcl $(DECAP_DEMAND) $(STAMPS)/route FORCE
 	$(call stamp)
 $(BUILD)/5_1_decap.odb: $(STAMPS)/decap $(BUILD)/5_1_groute.odb
 	$(call layout_stage,decap,$(BUILD)/5_1_groute.odb,$@)
@@ -99,28 +99,53 @@ check-layout: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef $(BUILD)/6_final_f
 # The whole run takes most of an hour; the timing groups alone serve between layouts. SIGNOFF_FLAGS
 # passes --record on the run whose figures runs/signoff.csv is to keep.
 SIGNOFF_FLAGS ?=
-signoff-run: $(BUILD)/6_final.gds
+signoff-run: $(BUILD)/6_final.gds $(SIGNOFF_DESIGN)
 	@mkdir -p build
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(VARIANT).toml -D layout=$(BUILD)/6_final.def --out build/signoff/$(VARIANT) \
 	-j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
-signoff-timing: $(BUILD)/6_final.def
+signoff-timing: $(BUILD)/6_final.def $(SIGNOFF_DESIGN)
 	signoff run signoff/$(VARIANT).toml -D layout=$(BUILD)/6_final.def --only slack,electrical \
 	--out build/signoff/$(VARIANT).timing -j $(FLOW_THREADS)
 
 # Placement, grid, routing and timing of the routed layout, judged by the sign-off command; the
 # landing checks run this on every change.
 LAYOUT_CHECKS ?= placement,macros,grid,routing,antenna,slack,clocks,electrical,sdc,constrained,exceptions
-layout-signoff: $(BUILD)/6_final.def
+layout-signoff: $(BUILD)/6_final.def $(SIGNOFF_DESIGN)
 	signoff run signoff/$(VARIANT).toml -D layout=$(BUILD)/6_final.def --only $(LAYOUT_CHECKS) \
 	--out build/signoff/$(VARIANT).layout -j $(FLOW_THREADS)
+
+# DROOP MARGIN
+# Worst setup slack at the slow corner with every data cell slowed by each share, for the decap
+# plan's droop budget (specification, Decoupling capacitance).
+DROOP_SHARES ?= 0 0.02 0.04 0.06 0.08 0.10 0.124
+
+droop-margin: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef
+	@mkdir -p $(LOGS) $(REPORTS)
+	CHECK_DATABASE=$(BUILD)/6_final.odb CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(BUILD)/6_final_slow.spef \
+	CHECK_SHARES="$(DROOP_SHARES)" CHECK_REPORT=$(REPORTS)/droop_margin.rpt \
+	$(LAYOUT) checks/droop_derate.tcl > $(LOGS)/droop_margin.log 2>&1 || { tail -20 $(LOGS)/droop_margin.log; exit 1; }
+	@cat $(REPORTS)/droop_margin.rpt
+
+# REGISTER ARRIVAL SPREAD
+# The latest less the earliest clk register clock arrival at the slow corner, in sign-off's own
+# timing tables of both modes, against release 1.0's spread.
+REGISTER_SPREAD_LIMIT := 0.287
+SPREAD_RUN ?= build/signoff/$(VARIANT)
+
+check-register-spread:
+	python3 checks/register_spread.py $(SPREAD_RUN)/timing/func/slow_1p08V_125C/sta.tsv \
+	    $(SPREAD_RUN)/timing/shift/slow_1p08V_125C/sta.tsv --limit $(REGISTER_SPREAD_LIMIT)
 
 # DECAP PLAN
 # The plan's demand table is generated from a routed build and its sign-off run, whose power check
 # leaves each instance's power at the workload; the table is committed, so that the flow reads it
 # without a sign-off run of its own.
+# Each grade has a table of its own, at its clock and with its own droop budget (DECAP_DEMAND and
+# the rest are set with the grade in the Makefile).
 DECAP_PLAN_BUILD ?= $(BUILD)
 DECAP_PLAN_SIGNOFF ?= build/signoff/$(VARIANT)
+DECAP_PLAN_SOURCE ?= release 1.2
 DECAP_LEFS = $(CELL_LEFS) $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*_c2_bm_bist.lef)
 
 decap-plan:
@@ -129,7 +154,8 @@ decap-plan:
 	    > $(LOGS)/regions.log 2>&1 || { tail -20 $(LOGS)/regions.log; exit 1; }
 	python3 flow/decap_plan.py --instances $(DECAP_PLAN_SIGNOFF)/power/instances.tsv \
 	    --def $(DECAP_PLAN_BUILD)/6_final.def $(foreach lef,$(DECAP_LEFS),--lef $(lef)) \
-	    --regions $(LOGS)/regions.txt --output flow/decap_demand.csv
+	    --regions $(LOGS)/regions.txt --frequency $(DECAP_FREQUENCY) --droop $(DECAP_DROOP) \
+	    --source "$(DECAP_PLAN_SOURCE)" --output $(DECAP_DEMAND)
 
 # DECAP PICTURE
 $(BUILD)/decaps.png: $(BUILD)/6_final.def flow/decap_picture.py

@@ -7,3 +7,7 @@
 # to more delay than a synchronizer should have and stops scan stitching, which chains each first
 # stage straight into its second.
 set sync_dont_touch 1
+
+# The decap plan at 150 MHz: the grade's own power run and layout, and a 36 mV droop budget, the
+# most that its slow-corner setup margin absorbs (specification, Decoupling capacitance).
+set decap_plan decap_demand_150.csv

@@ -1,8 +1,9 @@
 include = "signoff/muscari_fec_150.limits.toml"
-design = "design.json"
+design = "build/muscari_fec_150/design.json"
 patience = 4
 
-# The 150 MHz grade of the block, built with GRADE = 150 into its own folder.
+# The 150 MHz grade of the block, built with GRADE = 150 into its own folder; its design file is
+# design.json with the grade's clock period (make writes it).
 # Sign-off reads the routed and filled DEF; -D layout=... points a run at another stage's DEF.
 [vars]
 layout = "build/muscari_fec_150/6_final.def"
