@@ -818,7 +818,8 @@ before routing.
 Every SRAM clock pin is taken early on purpose, by about 0.3 ns at the fast corner (about 0.7 ns at
 the slow one). The SRAM data and mask inputs need about 0.4 ns of hold at the fast corner against a
 flop's 0.15 to 0.2 ns clock-to-output, so without that skew their 1567 logic-driven input pins would
-each need a delay cell. The skew also helps every read path, and SRAM write setup keeps about 5 ns.
+each need a delay cell. The skew also helps every read path, and costs the writes as much; their
+margins are listed under Timing, Budget at 150 MHz.
 
 Each SRAM tap hangs on the nearest tree net whose arrival lies within 40 ps of the SRAM target, and
 a net beyond 300 um is reached through a relay buffer at its driver. The tree builder gives every
@@ -1042,6 +1043,60 @@ their own capacitance is left out. A full answer needs capacitance outside the b
 grid next to the straps or in the package, of about 2.2 nF (e), or a lower array density, which
 the released outline does not allow. The integration notes pass these figures to the chip.
 
+
+At 150 MHz. The 150 MHz grade has its own budget and demand table (``flow/decap_demand_150.csv``),
+since its setup margin is smaller and its charge comes from its own netlist and layout. On the
+grade's first build its worst slow-corner setup path read +0.457 ns; with data cells slowed by 8%
+it read +0.028 ns and by 10% -0.079 ns (``make droop-margin``), so the margin absorbs about 8.5%,
+which is 37 mV on the FO4 chain's scale (54 mV for 12.4%, taken as linear). The budget is 36 mV.
+The grade as released reads +0.530 ns and absorbs 9.8% (about 42 mV), so the budget holds with
+room. The charge comes from the grade's power run at the workload (137.5 mW at 150 MHz, typical
+corner), with the same rules as above at a period of 6.667 ns.
+
+.. list-table:: Decap demand and what the free sites hold at 150 MHz, by region (demand from the
+   grade's first build, free sites and decaps of the grade as released)
+   :header-rows: 1
+
+   * - region
+     - need (pF, e)
+     - free sites hold (pF, e)
+     - placed (pF, e)
+     - tiles short
+   * - ACS arrays
+     - 4,455
+     - 1,581
+     - 1,581
+     - 139 of 155
+   * - survivor write strips
+     - 659
+     - 302
+     - 302
+     - 36 of 42
+   * - other SRAM wrappers
+     - 858
+     - 209
+     - 198
+     - 65 of 71
+   * - logic
+     - 2,242
+     - 1,651
+     - 1,433
+     - 123 of 183
+   * - under macros
+     - 192
+     - 123
+     - 119
+     - 30 of 44
+   * - total
+     - 8,405
+     - 3,866
+     - 3,632
+     - 393 of 495
+
+The grade places 115,081 decaps (99,656 ``sg13g2_decap_8``, 15,425 ``sg13g2_decap_4``), 3.63 nF (e),
+and its free sites hold 3.87 nF, since repair at the shorter period takes more sites. Its need of
+8.4 nF (e) leaves about 4.8 nF (e) to the chip, against 2.2 nF for the 130 MHz base.
+
 Placement. The decap stage runs after global routing and its repairs, which are the last steps that
 place, add or size cells, and before detailed routing, so that the router sees the decaps' Metal1.
 It reads the demand table, cuts each row's free sites into runs per tile, and fills tiles in order
@@ -1080,6 +1135,216 @@ Timing
 - The kit's SRAM fast views are at -55 C and the cells' at -40 C, so the flow pairs them explicitly in
   its fast corner. Hold is repaired in the base with margin toward 60 ps, since hold buffers must stay
   under 2% of cell area in both revisions.
+
+Budget at 150 MHz
+~~~~~~~~~~~~~~~~~
+
+The 150 MHz grade (``muscari_fec_150``) is the same RTL at ``NUM_PASSES`` = 3 with its 22 SRAMs,
+on the released outline and pins, with the core clock at 6.667 ns, 230 ps of setup and 60 ps of
+hold uncertainty, 5% OCV, a 1.0 ns transition limit in every mode, the port budgets in nanoseconds
+as released (symbols 3.1 ns, stream 3.5 ns, APB and ``irq`` 9 ns, scan 10 ns) and crossings and
+asynchronous inputs bounded at 6.4 ns. Its SDC is the 130 MHz SDC with these values as settings.
+
+The figures below start from the 130 MHz base's sign-off timing at the slow corner (release 1.3's
+release run, func mode), sorted by path class by ``checks/path_classes.py`` from sign-off's timing
+table. A path between ``clk`` and ``pclk`` or from an asynchronous input is a crossing, and the rest
+are sorted by the names of their ends. The estimate at 6.667 ns moves each path by what the shorter
+period takes from it: a single-cycle core path loses 1.025 ns, a read of a 512-word macro (captured
+two cycles on) 2.05 ns, a crossing the 0.6 ns by which its bound shrinks, and a path inside the APB
+clock nothing. A port path loses the full 1.025 ns or more, since its budget stays in nanoseconds
+and counts from the registers' mean clock arrival, which moves with the tree. The uncertainty and
+the derates are the same in both grades.
+
+.. list-table:: Setup by path class, slow corner, func mode (ns)
+   :header-rows: 1
+
+   * - path class
+     - endpoints
+     - worst at 7.692 ns (release 1.3)
+     - estimate at 6.667 ns
+     - planned fix
+   * - delay line SRAM address and control
+     - 608
+     - +0.862
+     - -0.163
+     - setup repair at the grade's period: size the position-to-address logic and buffer its three nets, which gained 14 to 21 fF of coupling along the wrapper strip in release 1.3. If still short at global route, clock the delay-line macros later (see SRAM clocks below).
+   * - ACS add-compare-select loop
+     - 6,905
+     - +1.171
+     - +0.146
+     - setup repair (the compare and select cells and the exchange drivers across the array). The arrays keep their regions and density, since a lower density makes them taller and the exchange wires longer. If still short at global route, the loop's cells are upsized by hand ahead of repair.
+   * - node sync, depuncture and lock
+     - 589
+     - +1.285
+     - +0.260
+     - setup repair
+   * - depuncture lag counters
+     - 12
+     - +1.330
+     - +0.305
+     - setup repair
+   * - pass and bit error counters
+     - 887
+     - +1.343
+     - +0.318
+     - setup repair
+   * - survivor bank writes
+     - 450
+     - +1.472
+     - +0.447
+     - setup repair; the banks' early clock is kept (their reads need it)
+   * - deinterleaver control
+     - 971
+     - +1.545
+     - +0.520
+     - setup repair
+   * - Reed-Solomon decoders
+     - 6,155
+     - +1.605
+     - +0.580
+     - setup repair
+   * - pass framing
+     - 619
+     - +1.790
+     - +0.765
+     - setup repair
+   * - reinterleaver SRAM writes
+     - 132
+     - +1.920
+     - +0.895
+     - setup repair
+   * - traceback and survivor registers
+     - 4,387
+     - +2.046
+     - +1.021
+     - none needed
+   * - output
+     - 54
+     - +2.141
+     - +1.116
+     - setup repair (transport-stream output stage from the configuration)
+   * - survivor bank reads
+     - 384
+     - +2.174
+     - +1.149
+     - none needed
+   * - codeword buffer SRAM reads
+     - 48
+     - +2.223
+     - +1.198
+     - none needed
+   * - feedback and pins
+     - 2,043
+     - +2.293
+     - +1.268
+     - none needed
+   * - delay line control
+     - 2,873
+     - +2.417
+     - +1.392
+     - none needed
+   * - stream outputs (3.5 ns)
+     - 11
+     - +2.453
+     - +1.428
+     - none needed
+   * - delay line SRAM write data
+     - 512
+     - +2.608
+     - +1.583
+     - none needed
+   * - Viterbi other
+     - 286
+     - +2.620
+     - +1.595
+     - none needed
+   * - deinterleaver SRAM writes
+     - 198
+     - +3.221
+     - +2.196
+     - none needed
+   * - reset recovery (clk and pclk)
+     - 14,158
+     - +3.334
+     - +2.309
+     - none needed
+   * - codeword buffer SRAM writes
+     - 129
+     - +3.356
+     - +2.331
+     - none needed
+   * - symbol inputs (3.1 ns)
+     - 7
+     - +3.381
+     - +2.356
+     - none needed
+   * - other
+     - 1,116
+     - +3.383
+     - +2.358
+     - none needed
+   * - sym_ready output (3.1 ns)
+     - 1
+     - +3.406
+     - +2.381
+     - none needed
+   * - crossings and asynchronous inputs
+     - 512
+     - +5.128
+     - +4.528
+     - none needed
+   * - APB decode and registers (pclk)
+     - 925
+     - +5.724
+     - +5.724
+     - none needed
+   * - delay line SRAM reads (two cycles)
+     - 512
+     - +8.555
+     - +6.505
+     - none needed
+   * - reinterleaver SRAM reads (two cycles)
+     - 54
+     - +8.568
+     - +6.518
+     - none needed
+   * - deinterleaver SRAM reads (two cycles)
+     - 96
+     - +8.674
+     - +6.624
+     - none needed
+
+Only the delay line's address path starts short, by 0.16 ns; the ACS loop and five more classes
+start within 0.6 ns. A deficit of a few tenths of a nanosecond on paths of 5 to 6 ns is what sizing
+and buffering recover, so the plan rests on setup repair at the grade's period and changes no
+placement region, clock or RTL up front. The flow repairs setup after placement, after the tree and
+on the global route at the grade's period, and a class still short at global route gets the
+fallback named in its row. The 1.0 ns transition limit and 60 ps of hold hold from the first
+database, so repair works to them at every stage.
+
+SRAM clocks. Every SRAM clock pin stays early, as in the 130 MHz base, by about 0.77 ns at the
+slow corner and 0.31 ns at the fast one against the register mean: the data and mask inputs' hold
+at the fast corner needs it. The skew helps each read by what it takes from each write. In release
+1.3 the writes kept +0.86 ns (delay line address, whose macro is clocked 0.91 ns before the
+segment's gated registers that launch it), +1.47 ns (survivor banks), +1.92 ns (reinterleavers),
++2.61 ns (delay line data) and +3.2 ns or more (deinterleavers, codeword buffers). At 6.667 ns the
+256-word reads keep about 1.15 ns and the 512-word reads, captured two cycles on, 6.5 ns. The
+delay-line macros can therefore be clocked up to 0.2 ns later if their address path stays short;
+at the fast corner that costs 35 of their 512 data inputs a hold delay cell (release 1.3's hold
+figures). The survivor banks' and codeword buffers' reads cannot give time back, so their clocks
+stay.
+
+Clock tree. The tree keeps the 130 MHz design (trunk, balanced spread, SRAM taps, leaves sized by
+their registers' arrival) with the same insertion budget by stage (2.7 ns, cap 3.0 ns). The
+register arrival spread, the latest less the earliest ``clk`` register clock pin at the slow corner
+in sign-off's timing, must stay at 0.287 ns or less (release 1.0's); the 130 MHz base reads 0.177
+ns. The tree builder spends skew on data paths where the period is short, unless a bound holds it,
+so the grade's tree is built with a skew bound of 0.15 ns, which leaves room for the growth after
+routing. ``make signoff`` checks the spread on sign-off's own table (``checks/register_spread.py``).
+
+Supply droop. The decap plan takes its droop budget from the slow corner's setup margin
+(Decoupling capacitance). At 150 MHz the margin is smaller, so the grade has its own budget of
+36 mV and its own demand table; the figures are in that section.
 
 Spare cells
 -----------
