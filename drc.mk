@@ -4,7 +4,7 @@
 # make drc-full beside make signoff, on spare cores. Each run reads a copy of the revision's
 # sign-off configuration with the extra rules switched on; the copy is checked to differ in that
 # line alone. A run passes on the sign-off command's own verdict.
-.PHONY: drc-full drc-full-base drc-full-eco
+.PHONY: drc-full drc-full-base drc-full-eco drc-full-grade drc-full-150
 
 DRC_FULL_DIR = build/drc-full
 DRC_FULL_THREADS ?= 4
@@ -31,6 +31,13 @@ drc-full-base: $(BUILD)/6_final.gds
 
 drc-full-eco: $(ECO_BUILD)/7_eco.gds
 	$(call drc_full_run,muscari_fec_eco,-D eco=$(ECO_BUILD) -D base=$(ECO_BASE),$(ECO_BUILD)/7_eco.gds)
+
+# The 150 MHz grade, from a run with its settings.
+drc-full-grade:
+	$(MAKE) --no-print-directory GRADE=150 drc-full-150
+
+drc-full-150: $(BUILD)/6_final.gds $(SIGNOFF_DESIGN)
+	$(call drc_full_run,muscari_fec_150,,$(BUILD)/6_final.gds)
 
 # METAL DENSITY
 # The kit's density rules (global densities of Activ, GatPoly, Metal1 to Metal5 and the top metals,

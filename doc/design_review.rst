@@ -479,3 +479,82 @@ Checked and found sound: the charge per cycle (6.41 pC per mW at 1.20 V and 130 
 sums of the table, the need formula on all 651 tiles, the decap cells' sizes and gate areas, their
 capacitance at the slow corner (33.8 and 17.1 fF, rerun), the quiet-cell density of 0.5 fF/um2
 against fresh AC runs of inv_1, nand2_1 and sdfrbpq_1, and the clock root's buffers being counted.
+
+150 MHz timing budget review
+----------------------------
+
+The specification's timing budget at 150 MHz (Timing, Budget at 150 MHz) was read against the
+requirements and the grade's locked limits by a reading independent of its derivation, which
+recomputed every class from the 130 MHz sign-off run's timing table and checked the grade's first
+sign-off timing run. The cases are T1 to T8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - state
+   * - T1
+     - The budget left out supply droop. By the decap plan's own method the grade's first build
+       (+0.457 ns) absorbs only about 35 mV, the flow already assumed 36 mV without a figure in the
+       specification, and at that budget the need is about 9 nF against 3.95 nF of free sites, so
+       the 2.2 nF passed to the chip is the base's figure, not the grade's.
+     - high
+     - The grade's budget is derived in Decoupling capacitance (``make droop-margin``: +8% leaves
+       +0.028 ns, +10% -0.079 ns, so 36 mV), with its own demand table (8.4 nF) and about 4.8 nF
+       passed to the chip in the integration notes.
+     - fixed; runs/grade_150.rst
+   * - T2
+     - The register arrival spread broke the 0.287 ns cap by the flow's own clock report (0.293
+       ns on the first build) and nothing checked it; the rule to redesign the tree on a spread
+       seen at sign-off cannot act before routing.
+     - medium
+     - The spread is defined on sign-off's register clock arrivals at the slow corner (0.279 ns on
+       the first build), and ``checks/register_spread.py`` holds it to 0.287 ns in ``make signoff``.
+       A skew bound on the tree builder made it worse (0.303 ns) and was dropped.
+     - checked; 8 ps of margin, listed as a weakness
+   * - T3
+     - The ACS fallback, a lower array density, makes the array taller at the same width, so the
+       exchange wires grow by about 12% rather than shrink.
+     - medium
+     - The arrays keep their density; the fallback is hand upsizing of the loop's cells.
+     - fixed in the specification; not needed (the loop closed by repair)
+   * - T4
+     - The class table left out five classes that the script reports, among them the transport
+       stream's output stage, which read +0.756 ns on the first build, tighter than two listed
+       classes.
+     - medium
+     - Every class is listed, the output stage with setup repair.
+     - fixed
+   * - T5
+     - The specification said that SRAM writes keep about 5 ns; release 1.3's writes kept +0.86 to
+       +3.36 ns, and the delay line's address write loses 0.914 ns to the early macro clock, not
+       0.7 ns.
+     - medium
+     - The write margins of each macro kind and the measured advance stand in the budget, and the
+       Clock tree section no longer gives the 5 ns.
+     - fixed
+   * - T6
+     - The path-class script chose crossings by startpoint, so 436 same-clock core paths and 71
+       APB paths took the crossing's 0.6 ns move, and the class's worst on the first build was a
+       scan path.
+     - low
+     - A crossing is a path between clk and pclk by the sink rows of sign-off's table, or from an
+       asynchronous input.
+     - fixed
+   * - T7
+     - Both acknowledge crossings fell into the class "other" and took the core's move.
+     - low
+     - Classified by clock, as in T6.
+     - fixed
+   * - T8
+     - The port rows mixed the scan ports (chain 16 on pclk with 9 ns) into the 3.1 and 3.5 ns
+       rows and hid the functional ports, which lost more than the 1.025 ns assumed (1.43 ns on
+       a symbol input, 1.37 ns on sym_ready).
+     - low
+     - Symbol inputs, sym_ready, stream outputs and scan ports have rows of their own, and the
+       budget says that a port path moves with the registers' mean clock arrival as well.
+     - fixed

@@ -1048,10 +1048,11 @@ At 150 MHz. The 150 MHz grade has its own budget and demand table (``flow/decap_
 since its setup margin is smaller and its charge comes from its own netlist and layout. On the
 grade's first build its worst slow-corner setup path read +0.457 ns; with data cells slowed by 8%
 it read +0.028 ns and by 10% -0.079 ns (``make droop-margin``), so the margin absorbs about 8.5%,
-which is 37 mV on the FO4 chain's scale (54 mV for 12.4%, taken as linear). The budget is 36 mV.
-The grade as released reads +0.530 ns and absorbs 9.8% (about 42 mV), so the budget holds with
-room. The charge comes from the grade's power run at the workload (137.5 mW at 150 MHz, typical
-corner), with the same rules as above at a period of 6.667 ns.
+which is 37 mV on the FO4 chain's scale (54 mV for 12.4%, taken as linear, which overstates the
+slowdown below 54 mV since delay rises faster than linearly with droop). The budget is 36 mV. The
+grade as released reads the same figures. The charge comes from the grade's power run at the
+workload (137.5 mW at 150 MHz, typical corner, on the first build), with the same rules as above at
+a period of 6.667 ns.
 
 .. list-table:: Decap demand and what the free sites hold at 150 MHz, by region (demand from the
    grade's first build, free sites and decaps of the grade as released)
@@ -1064,38 +1065,39 @@ corner), with the same rules as above at a period of 6.667 ns.
      - tiles short
    * - ACS arrays
      - 4,455
-     - 1,581
-     - 1,581
+     - 1,584
+     - 1,584
      - 139 of 155
    * - survivor write strips
      - 659
-     - 302
-     - 302
+     - 304
+     - 304
      - 36 of 42
    * - other SRAM wrappers
      - 858
-     - 209
-     - 198
-     - 65 of 71
+     - 213
+     - 202
+     - 64 of 71
    * - logic
      - 2,242
-     - 1,651
-     - 1,433
+     - 1,653
+     - 1,435
      - 123 of 183
    * - under macros
      - 192
-     - 123
+     - 124
      - 119
      - 30 of 44
    * - total
      - 8,405
-     - 3,866
-     - 3,632
-     - 393 of 495
+     - 3,877
+     - 3,643
+     - 392 of 495
 
-The grade places 115,081 decaps (99,656 ``sg13g2_decap_8``, 15,425 ``sg13g2_decap_4``), 3.63 nF (e),
-and its free sites hold 3.87 nF, since repair at the shorter period takes more sites. Its need of
-8.4 nF (e) leaves about 4.8 nF (e) to the chip, against 2.2 nF for the 130 MHz base.
+The grade places 115,315 decaps (100,083 ``sg13g2_decap_8``, 15,232 ``sg13g2_decap_4``), 3.64 nF
+(e), and its free sites hold 3.88 nF, less than the base's since repair at the shorter period takes
+more sites. Its need of 8.4 nF (e) leaves about 4.8 nF (e) to the chip, against 2.2 nF for the
+130 MHz base.
 
 Placement. The decap stage runs after global routing and its repairs, which are the last steps that
 place, add or size cells, and before detailed routing, so that the router sees the decaps' Metal1.
@@ -1338,9 +1340,10 @@ Clock tree. The tree keeps the 130 MHz design (trunk, balanced spread, SRAM taps
 their registers' arrival) with the same insertion budget by stage (2.7 ns, cap 3.0 ns). The
 register arrival spread, the latest less the earliest ``clk`` register clock pin at the slow corner
 in sign-off's timing, must stay at 0.287 ns or less (release 1.0's); the 130 MHz base reads 0.177
-ns. The tree builder spends skew on data paths where the period is short, unless a bound holds it,
-so the grade's tree is built with a skew bound of 0.15 ns, which leaves room for the growth after
-routing. ``make signoff`` checks the spread on sign-off's own table (``checks/register_spread.py``).
+ns. The grade's tree reads 0.151 ns of skew as built and 0.279 ns at sign-off; the growth comes
+with the repairs and routing after the tree. A skew bound of 0.15 ns on the tree builder gave
+0.303 ns and was dropped. ``make signoff`` checks the spread on sign-off's own table
+(``checks/register_spread.py``).
 
 Supply droop. The decap plan takes its droop budget from the slow corner's setup margin
 (Decoupling capacitance). At 150 MHz the margin is smaller, so the grade has its own budget of
