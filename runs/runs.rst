@@ -586,3 +586,57 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - 0
      -
      - Release 1.3: make signoff from a clean checkout
+   * - 150 MHz grade, first run (1db9e23)
+     - scan stitching stopped (a buffer between a synchronizer's stages)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 150 MHz grade: first build, path classes and closure
+   * - 150 MHz grade, first build (synchronizer nets dont_touch)
+     - layout sign-off (11 checks), PASS
+     - +0.457
+     - 0
+     - +0.054 at 60 ps
+     - 0
+     - 0
+     - 3,928,158
+     - 150 MHz grade: first build, path classes and closure
+   * - 150 MHz grade, power run on the first build
+     - power FAIL (testbench at 7.692 ns), then 137.52 mW with the grade's design file
+     -
+     -
+     -
+     -
+     -
+     -
+     - 150 MHz grade: first build, path classes and closure
+   * - 150 MHz grade, tree with -max_skew 0.15, decap table at 150 MHz
+     - sign-off timing; register spread 0.303 ns, over 0.287
+     - +0.531
+     - 0
+     - +0.057 at 60 ps
+     - 0
+     - 0
+     - 3,928,158
+     - 150 MHz grade: first build, path classes and closure
+   * - 150 MHz grade, tree without options, decap table at 150 MHz
+     - sign-off timing; register spread 0.279 ns
+     - +0.457
+     - 0
+     - +0.054 at 60 ps
+     - 0
+     -
+     - 3,928,158
+     - 150 MHz grade: first build, path classes and closure
+   * - 150 MHz grade, kit's density deck on the first build's GDS
+     - density, no maximum marker; minimums open on Metal2 to TopMetal2
+     -
+     -
+     -
+     -
+     -
+     -
+     - 150 MHz grade: first build, path classes and closure
