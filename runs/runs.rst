@@ -640,3 +640,12 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - 150 MHz grade: first build, path classes and closure
+   * - landing checks on a clean clone of 1527cc0, both streams
+     - make ci, 23 of 23 PASS in 2,595 s (the release run's first steps beside it)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4: make signoff from a clean checkout
