@@ -2,9 +2,10 @@ Muscari-FEC integration notes
 =============================
 
 Muscari-FEC is delivered as one hard block, ``muscari_fec``, in IHP SG13G2. It is flat, holds 22 of
-the kit's single-port SRAMs and runs ``clk`` at 130 MHz and ``pclk`` at 50 MHz. Two revisions ship.
-The base revision is the routed layout as signed off, and the ECO revision is the same layout with
-hold and transition repair for the chip's tighter limits, made on the metal layers alone. Ports and registers are specified in the
+the kit's single-port SRAMs and runs ``clk`` at 130 MHz and ``pclk`` at 50 MHz. Two 130 MHz
+revisions ship: the base revision is the routed layout as signed off, and the ECO revision is the same
+layout with hold and transition repair for the chip's tighter limits, made on the metal layers alone. A
+150 MHz grade of the same design ships beside them (150 MHz grade). Ports and registers are specified in the
 Muscari-FEC interface specification.
 
 Hand-off views
@@ -612,6 +613,66 @@ ECO changed the net behind it, and the netlists, SPEF, Liberty and GDS differ.
 
 The two SDC pairs differ only in the hold uncertainty and the transition limit. A Liberty view of one
 revision must not be mixed with the netlist or SPEF of the other.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade, ``muscari_fec_150``, is a third revision of the same design for a chip that runs
+``clk`` at 150 MHz. It has the released abstract's outline (3044.48 x 2038.52 um), pins, pin order,
+pin layers and supply pins, and the same 22 SRAMs in the same places, so it takes the same slot in
+the chip's floorplan; its cells, decaps, wires and therefore its GDS, netlists, SPEF and Liberty are
+its own. ``make handoff-grade`` writes its views into ``build/handoff/150/`` with the same files as
+a 130 MHz revision (Hand-off views), from ``build/muscari_fec_150/6_final`` and the shared SDC with
+the grade's settings.
+
+.. list-table:: The grade against the 130 MHz revisions
+   :header-rows: 1
+
+   * - item
+     - 130 MHz base and ECO
+     - 150 MHz grade
+   * - ``clk`` period
+     - 7.692 ns
+     - 6.667 ns
+   * - hold uncertainty, maximum transition
+     - 40 ps and 1.5 ns (base), 60 ps and 1.0 ns (ECO)
+     - 60 ps and 1.0 ns
+   * - crossing and reset bounds (``set_max_delay -ignore_clock_latency``)
+     - 7.0 ns
+     - 6.4 ns
+   * - port budgets
+     - symbols 3.1 ns, stream 3.5 ns, APB and ``irq`` 9 ns, scan 10 ns
+     - the same, in ns
+   * - ``pclk`` and scan shift
+     - 50 MHz and 20 MHz
+     - the same
+   * - SDC per mode and corner
+     - ``constraints``, ``constraints/eco``
+     - ``constraints`` with the grade's settings (written out plainly in ``func_slow.sdc`` and the rest)
+   * - Liberty, netlists, SPEF, GDS
+     - per revision
+     - the grade's own
+   * - decap capacitance left to the chip (estimate)
+     - 2.2 nF (54 mV budget)
+     - 4.8 nF (36 mV budget)
+
+A chip that takes the grade uses its Liberty and SDC with its own netlist and SPEF, never a 130 MHz
+revision's. What the chip must add is the same as for the base (What the chip must add), with
+``set_max_delay 6.4 -ignore_clock_latency`` in place of 7.0 ns on the chip's own paths between the
+two clocks and to the reset pins.
+
+The grade's figures from the release 1.4 run: setup +0.457 ns at the slow corner (func), hold +0.054
+ns at the fast corner with 60 ps of uncertainty, every transition within 1.0 ns, the mean register
+clock arrival of ``clk`` 2.226, 1.421 and 0.970 ns at the slow, typical and fast corners (2.357 ns at
+slow in the 130 MHz base), the register arrivals at slow within 2.097 to 2.376 ns, the port skew of
+``clk`` 0.070 ns, power 137.52 mW at the workload (typical corner, 150 MHz) and static IR drop 2.12
+mV. The chip balances the grade's tree against its own with these arrivals, since the port budgets
+count from the mean arrival. The grade holds 115,315 decap cells (about 3.64 nF, an estimate) against
+a need of 8.4 nF for a 36 mV droop, the most that its setup margin absorbs, so about 4.8 nF must come
+from the chip's grid or package next to the TopMetal1 straps over the middle band (Decoupling
+capacitance). The grid's worst current density is 22.4% of the LEF's limit (Metal1 in cell pins).
+The grade's GDS leaves Metal2 to Metal5, TopMetal1 and TopMetal2 under the kit's minimum densities,
+for the chip's fill, and exceeds no maximum.
 
 Spare cells
 -----------

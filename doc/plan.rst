@@ -1332,8 +1332,8 @@ segment's gated registers that launch it), +1.47 ns (survivor banks), +1.92 ns (
 +2.61 ns (delay line data) and +3.2 ns or more (deinterleavers, codeword buffers). At 6.667 ns the
 256-word reads keep about 1.15 ns and the 512-word reads, captured two cycles on, 6.5 ns. The
 delay-line macros can therefore be clocked up to 0.2 ns later if their address path stays short;
-at the fast corner that costs 35 of their 512 data inputs a hold delay cell (release 1.3's hold
-figures). The survivor banks' and codeword buffers' reads cannot give time back, so their clocks
+at the fast corner that costs 35 of their 512 data inputs a hold delay cell (by the hold slacks
+of the grade's sign-off run). The survivor banks' and codeword buffers' reads cannot give time back, so their clocks
 stay.
 
 Clock tree. The tree keeps the 130 MHz design (trunk, balanced spread, SRAM taps, leaves sized by
