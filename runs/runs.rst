@@ -649,3 +649,39 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.4: make signoff from a clean checkout
+   * - release 1.4, 150 MHz grade
+     - sign-off (whole), SIGNOFF PASS
+     - +0.457
+     - 0
+     - +0.054 at 60 ps
+     - 0
+     - 0
+     - 3,928,158
+     - Release 1.4: make signoff from a clean checkout
+   * - release 1.4, 130 MHz base and ECO (layouts as release 1.3)
+     - sign-off (whole), SIGNOFF PASS each
+     - +0.862
+     - 0
+     - +0.046 at 40 ps, +0.025 at 60 ps
+     - 0
+     - 0
+     - 3,909,084
+     - Release 1.4: make signoff from a clean checkout
+   * - release 1.4, whole DRC deck, 150 MHz grade
+     - DRC with extra rules, PASS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.4: make signoff from a clean checkout
+   * - release 1.4, kit's density deck, 150 MHz grade
+     - density, no maximum marker; minimums open on Metal2 to TopMetal2
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4: make signoff from a clean checkout

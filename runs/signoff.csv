@@ -15,6 +15,22 @@ muscari_fec,setup_slack_ns,0.861807
 muscari_fec,synth_cells,73007
 muscari_fec,timed_endpoints,91286
 muscari_fec,wire_length_um,5.48241e+06
+muscari_fec_150,bench_decoded_mbps,149.97
+muscari_fec_150,cell_area_um2,1.68527e+06
+muscari_fec_150,core_area_um2,6.09257e+06
+muscari_fec_150,die_area_um2,6.20623e+06
+muscari_fec_150,die_aspect,1.49348
+muscari_fec_150,excepted_endpoints,31684
+muscari_fec_150,exceptions,18
+muscari_fec_150,hold_slack_ns,0.054468
+muscari_fec_150,max_delays_ns,6.4
+muscari_fec_150,multicycles,3
+muscari_fec_150,period_ns,6.667
+muscari_fec_150,power_mw,137.522
+muscari_fec_150,setup_slack_ns,0.45694
+muscari_fec_150,synth_cells,73588
+muscari_fec_150,timed_endpoints,91286
+muscari_fec_150,wire_length_um,5.64587e+06
 muscari_fec_eco,bench_decoded_mbps,130.01
 muscari_fec_eco,cell_area_um2,1.6662e+06
 muscari_fec_eco,core_area_um2,6.09257e+06

@@ -15,11 +15,78 @@ The routed base layout of release 1.3, 3044 x 2039 um die (Metal2 to Metal5 wire
 edge, a head macro stands over each pass column, and each column holds its Viterbi sandwich
 (survivor banks above and below the add-compare-select array) with the deinterleaver and codeword
 buffer at its foot. The decaps are drawn in `runs/decaps.png` (`flow/decap_picture.py`), the spare
-pool and the spares that the ECO uses in `runs/spares.png` (`checks/spare_picture.py`).
+pool and the spares that the ECO uses in `runs/spares.png` (`checks/spare_picture.py`). The 150 MHz
+grade has the same floorplan (`runs/routed_150.png`).
 
-## Release 1.3
+## Release 1.4
 
-This is release 1.3: release 1.2's RTL, netlist, placement and clock tree, with decoupling capacitance
+Release 1.4 adds a 150 MHz speed grade, `muscari_fec_150`, beside the two 130 MHz revisions of
+release 1.3, which are unchanged (their routed DEFs equal release 1.3's). The grade is the same RTL
+at `NUM_PASSES` = 3 with the same 22 SRAMs, outline, pins, pin order, floorplan, grid and tree
+design, so it drops into the released abstract's slot; it has its own Liberty, SDC, netlists, SPEF
+and GDS. It is built with `make GRADE=150` in `build/muscari_fec_150/` and signed off against
+`signoff/muscari_fec_150.limits.toml`: the core clock at 6.667 ns, 60 ps of hold uncertainty and a
+1.0 ns transition limit from the first database, crossings and asynchronous inputs bounded at 6.4
+ns, 148.5 Mbit/s and 161.0 mW at the workload. The grade ships as one revision, with no ECO
+revision. The SDC is shared: the period and the limits that follow it stand as settings at the head
+of `constraints/func.sdc` and `shift.sdc`, which the grade's flow and sign-off configuration pass as
+variables (`signoff/muscari_fec_150.toml`, the Makefile's `GRADE`).
+
+- Timing budget. The specification's Timing section budgets each path class at 150 MHz from the
+  130 MHz sign-off run (Budget at 150 MHz). Only the delay line's SRAM address path started short
+  (-0.163 ns estimated); setup repair at the grade's period closed every class, and the RTL did not
+  change. The worst class is now the depuncture lag counters (+0.457 ns). The budget was reviewed
+  independently (design review, 150 MHz timing budget review, T1 to T8) and the record of the grade's
+  runs is `runs/grade_150.rst`.
+- Flow. The grade marks each synchronizer's first-stage wire dont_touch, since repair at 6.667 ns
+  put a buffer between the two stages; it has its own decap demand table, at 150 MHz with a 36 mV
+  droop budget; and its testbench and power run at its own period through a design file that make
+  writes. The grade's layout runs at 4 threads so that the landing checks run both grades side by
+  side.
+- Decaps. The grade's need is 8.4 nF (estimate) for 36 mV, its free sites hold 3.88 nF and 3.64 nF is
+  placed, so about 4.8 nF is left to the chip (2.2 nF for the 130 MHz revisions).
+- Metal density. The kit's density deck ran on the grade's GDS (38 minutes at 2 threads): no
+  maximum-density rule fails, and Metal2 to Metal5, TopMetal1 and TopMetal2 are under their minimum
+  densities before the chip's fill (`runs/grade_150.rst`).
+
+Every figure below comes from the release run of `make signoff` on a clean checkout of commit
+3d9ed46 beside the locked limits (`runs/release_1_4.rst`), which built all three revisions and ran
+the project's checks and the sign-off command on each, with the grade's whole DRC deck, density run
+and hand-off beside and after it. Later commits add records and documents only. The 130 MHz
+revisions' layouts equal release 1.3's (the DEFs byte for byte, the GDS but for their dates), and so
+do their sign-off figures.
+
+All three revisions give **SIGNOFF PASS**: `muscari_fec_150` and `muscari_fec` with 29 checks passed
+and `muscari_fec_eco` with 30, lock and frozen among them, and the project's own checks passed on
+each (see Release 1.3 for the list; the grade adds the register arrival spread).
+
+| target | required (150 MHz grade) | 150 MHz grade | 130 MHz base | 130 MHz ECO |
+|---|---|---|---|---|
+| decoded throughput (workload) | at least 148.5 Mbit/s (129 at 130 MHz) | 149.97 Mbit/s | 130.01 Mbit/s | same RTL |
+| power (workload, typical corner) | at most 161.0 mW (139.5 at 130 MHz) | 137.52 mW | 120.13 mW | 120.14 mW |
+| setup, func, slow / typical / fast | 0 or better at 6.667 ns (7.692 ns) | +0.457 / +1.833 / +2.249 ns | +0.862 / +3.178 / +3.608 ns | +0.862 / +3.177 / +3.608 ns |
+| setup, shift, slow / typical / fast | 0 or better | +2.695 / +4.110 / +4.882 ns | +5.128 / +5.918 / +6.346 ns | the same |
+| hold, func and shift, slow / typical / fast | 0 or better at 60 ps (base 40 ps) | +0.187 / +0.111 / +0.054 ns | +0.092 / +0.071 / +0.046 ns at 40 ps | +0.069 / +0.049 / +0.025 ns |
+| maximum transition | 1.0 ns (base 1.5 ns) | within 1.0 ns | within 1.5 ns | 0.887 ns |
+| clock insertion, slow corner (sign-off's clock table) | at most 3.0 ns | registers 2.10 to 2.38 ns (SRAMs 1.53 to 1.67 ns by the flow's clock report) | registers 2.27 to 2.44 ns | frozen tree |
+| register arrival spread (sign-off's clock table, slow corner) | at most 0.287 ns | 0.279 ns | 0.177 ns | frozen tree |
+| hold buffers | under 2% of cell area | 0.816% (1,540 cells) | 0.765% (1,314 cells) | the base's |
+| crossings and asynchronous inputs | bounded at 6.4 ns (7.0 ns) | met (worst crossing +5.06 ns) | met | met |
+| cells placed (synthesized) | about 100,000 | 92,799 (73,588) | 90,415 (73,007) | 90,415 |
+| cell area | | 1,685,275 um2 (+1.1%) | 1,666,200 um2 | the base's |
+| decaps | the plan's need at the grade's droop budget | 115,315 cells, 3.64 nF of 8.4 nF (36 mV) | 118,065 cells, 3.74 nF of 5.94 nF (54 mV) | the base's |
+| static IR drop | at most 3% a rail | 0.18% (2.12 mV) | 0.12% (1.45 mV) | 0.12% |
+| grid current density | within the LEF's limits | worst 22.4% (Metal1 in cell pins), vias 3.1% | worst 28.4%, vias 2.9% | the same |
+| die area, aspect, outline | at most 6,300,000 um2, 1.45 to 1.55, as released | 6,206,233 um2, 1.493, as released | the same | the same |
+| starting utilization | 58% | 57.91% | 57.84% | |
+| DRC with extra rules, LVS, antennas | clean | clean (862 rules, `make drc-full-grade`) | clean (release 1.3's GDS, unchanged) | clean (release 1.3's) |
+| metal density | the kit's rules, once on the grade's GDS | no maximum exceeded; Metal2 to TopMetal2 under their minimums before fill | not run | not run |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | same RTL |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+
+### Release 1.3
+
+Release 1.3 is release 1.2's RTL, netlist, placement and clock tree, with decoupling capacitance
 in the rows of the base and the supply grid's current density judged. Two revisions ship: the base,
 signed off against `signoff/muscari_fec.limits.toml`, and the ECO (`muscari_fec_eco`), signed off
 against `signoff/muscari_fec_eco.limits.toml` for 60 ps of hold uncertainty and a 1.0 ns transition
@@ -115,6 +182,20 @@ typical (bar 150 ps).
 
 Nothing is pending in `signoff/pending`. These are known and listed, and none of them fails a check:
 
+- 150 MHz grade, register arrival spread. Sign-off reads 0.279 ns against the 0.287 ns cap, 8 ps of
+  margin (0.177 ns in the 130 MHz base). The tree stage reads 151 ps of skew; the rest comes with
+  the repairs and routing after it. A skew bound on the tree builder made it worse (0.303 ns), and
+  no tree that pulls in the earliest (`u_counters.bytes`) and latest (`gen_pass[3].u_pass.decisions`)
+  groups was tried (`runs/grade_150.rst`).
+- 150 MHz grade, decaps and droop. The grade's droop budget is 36 mV, from its slow-corner setup
+  margin on an FO4 scale taken as linear, and its need of 8.4 nF (estimate) leaves about 4.8 nF to
+  the chip. The same estimates as the base's stand behind it (SRAM capacitance counted as zero,
+  burst length, edge shares, quiet-cell capacitance).
+- 150 MHz grade, metal density. Metal2 to Metal5, TopMetal1 and TopMetal2 lie under the kit's minimum
+  densities (global and 800 um windows) before the chip's fill; Metal1, Activ and GatPoly meet
+  theirs. The 130 MHz revisions' density was not run.
+- 150 MHz grade, ECO. The grade has no ECO revision; its spare pool is the base's in size and reach
+  but was not exercised by an ECO at 150 MHz.
 - Power work. The clock gates were not moved toward the root of their fanout and the leaves were not
   clustered anew (`runs/clock_tree_power.rst`). Regions for the logic of the design review's F1, F3
   and F4 cut the switching of those nets by 0.1 mW but cost 0.8 mW overall and widened the clock
@@ -181,31 +262,43 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants checks, the unit tests,
-the four-state RTL run, the pin comparison, the flow at full size through routing and the GDS, the
-early sign-off on the placed layout, the floorplan and scan check, the layout checks (clock
-insertion and slew, hold-buffer area, the ECO's room), the sign-off command's layout, timing and
-electrical groups on the routed layout, the equivalence proof and the scan shift through every
-chain, and then the ECO stage on the routed base with its targets, its equivalence proof and its
-early sign-off. It closes with a line `ci: N passed, N failed`.
+It runs two streams side by side. The 130 MHz stream runs the sign-off command's lock, design,
+bench, coverage and mutants checks, the unit tests, the four-state RTL run, the pin comparison, the
+flow at full size through routing and the GDS, the early sign-off on the placed layout, the
+floorplan and scan check, the layout checks (clock insertion and slew, hold-buffer area, the ECO's
+room), the sign-off command's layout, timing and electrical groups on the routed layout, the
+equivalence proof and the scan shift through every chain, and then the ECO stage on the routed base
+with its targets, its equivalence proof and its early sign-off. The 150 MHz stream runs the grade's
+flow through routing, its early sign-off, its floorplan and scan check, the sign-off command's
+layout, timing and electrical groups and the equivalence proof of its routed netlist. It closes with
+a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds both revisions from the sources, base and then ECO, and runs on each the
-project's checks (pins, floorplan, clock tree, layout, four-state netlist, equivalence, scan shift,
-and for the ECO its targets against the base with their bad-input runs) and the sign-off
-command's whole run, judges each revision's grid current density from that run's current reports
-(`check-current-density`, with a bad-input run on the base), and then compares the ECO's own timer
-with that run on the worst endpoints (`check-eco-correlation`, with its bad-input run). It takes about two hours at 8 threads. `make signoff SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`.
+`make GRADE=150 TARGET` builds or checks the 150 MHz grade with any of the targets below, in
+`build/muscari_fec_150/`.
 
-`make drc-full` runs the kit's whole DRC deck, extra rules included, on both revisions' GDS, each in
-a sign-off session of its own; a release runs it beside `make signoff` (about 70 minutes at 3
-threads a revision).
+`make signoff` rebuilds all three revisions from the sources, the 130 MHz base and then its ECO,
+and beside them the 150 MHz grade, and runs on each the project's checks (pins, floorplan, clock
+tree, layout, four-state netlist, equivalence, scan shift, and for the ECO its targets against the
+base with their bad-input runs) and the sign-off command's whole run. The whole runs take a lock
+and go one at a time, since two together would not fit the machine's memory. After each run it
+checks the register arrival spread on sign-off's tables (`check-register-spread`, base and grade),
+judges the grid current density from its current reports (`check-current-density`, with a bad-input
+run), and compares the ECO's own timer with its run on the worst endpoints
+(`check-eco-correlation`, with its bad-input run). It takes about three hours.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
-`make handoff` writes the views for chip integration into `build/handoff/base/` and
-`build/handoff/eco/`: GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlists,
+`make drc-full` runs the kit's whole DRC deck, extra rules included, on both 130 MHz revisions' GDS,
+each in a sign-off session of its own, and `make drc-full-grade` on the grade's; a release runs them
+beside `make signoff` (about 70 minutes at 3 threads a revision). `make GRADE=150 density` runs the
+kit's density deck on the grade's GDS (about 40 minutes at 2 threads), and `make GRADE=150
+droop-margin` the setup margin behind the decap plan's droop budget.
+
+`make handoff` writes the views for chip integration into `build/handoff/base/`,
+`build/handoff/eco/` and, for the 150 MHz grade, `build/handoff/150/` (`make handoff-grade` alone): GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlists,
 SPEF per corner, a plain SDC per mode and corner and the list of SRAM shapes. It compares each
 handed-off SDC with the project's own on the handed-off netlist and SPEF. `make
-check-handoff-timing` compares the Liberty models with sign-off's port timing. `doc/integration.rst`
+check-handoff-timing` compares the Liberty models with sign-off's port timing (`make GRADE=150
+check-handoff-timing` for the grade). `doc/integration.rst`
 says how to use them.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `eco`, `decap-plan`, `check-current-density`,
@@ -221,10 +314,10 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gd
 | `tb/` | top-level testbench and pin monitor; `tb/unit/` unit testbenches; `tb/xcheck/` four-state run; `tb/scan/` scan shift |
 | `model/` | reference model (Python 3, numpy); `tests/model/` its self-tests |
 | `tests/cases/` | testbench cases generated by `model/cases.py` |
-| `constraints/` | SDC of the base by mode; `constraints/eco/` those of the ECO |
+| `constraints/` | SDC by mode, with the grade's settings at its head; `constraints/eco/` those of the ECO |
 | `flow/` | floorplan, scan, power grid, placement, spare cells, clock tree, routing, decap plan and stage, extraction, ECO and hand-off scripts |
 | `tools/` | everything tied to the team's own synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
-| `signoff/` | sign-off configurations of both revisions, the locked limits and the open items |
+| `signoff/` | sign-off configurations of the three revisions, the locked limits and the open items |
 | `checks/` | the project's own checks (floorplan and scan, layout, ECO targets and correlation, grid current density, hand-off views, landing checks) and the spare plan's map and picture |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | table and records of the layout, ECO and sign-off runs |
