@@ -128,6 +128,7 @@ Time and memory
 
 The run took 3 hours 5 minutes from the clone to the ECO's last check (10:56 to 14:01), of which the
 three whole sign-off runs took 44, 41 and 50 minutes one after another (the grade, the base, the
-ECO), after 40 minutes of waiting on the landing-check run. Sampled every 15 s, the memory in use
-never passed 36.4 GB of 47 GB.
+ECO); the first of them had waited about 30 minutes for the landing-check run. Sampled every 15 s,
+the memory in use never passed 36.4 GB of 47 GB.
+
 ``runs/signoff.csv`` holds the figures that the three runs recorded (``--record``).
