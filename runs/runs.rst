@@ -685,3 +685,12 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.4: make signoff from a clean checkout
+   * - landing checks on a clean clone of 9075a03 (release 1.4 records), both streams
+     - make ci, 23 of 23 PASS in 2,166 s, alone on the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4: make signoff from a clean checkout
