@@ -1,8 +1,15 @@
 // Top level of Muscari-FEC, the multi-pass Viterbi and Reed-Solomon decoder for DVB-S and DSS.
+
+// The pass count's default can be set by a define, because a simulation that instantiates the top
+// without parameters (the two-pass derivative's testbench runs) can't override it.
+`ifndef MUSCARI_NUM_PASSES
+`define MUSCARI_NUM_PASSES 3
+`endif
+
 module muscari_fec
   import fec_regs_pkg::*;
 #(
-  parameter int NUM_PASSES = 3
+  parameter int NUM_PASSES = `MUSCARI_NUM_PASSES
 ) (
   input  logic        clk,
   input  logic        rst_n,
