@@ -3,16 +3,37 @@ include tools/tools.mk
 DESIGN := muscari_fec
 NUM_PASSES ?= 3
 
-# SPEED GRADE
+# CONFIGURATIONS
 # GRADE = 130 is the released block (muscari_fec, with its ECO revision muscari_fec_eco); GRADE = 150
-# is the 150 MHz grade (muscari_fec_150), built from the same RTL and SDC in a folder of its own. The
-# SDC takes the period and the limits that follow it as variables from the environment (see the
-# head of constraints/func.sdc); the grade's flow settings are flow/grade_150.tcl. The grade's
-# layout takes half the machine, so that it runs beside the 130 MHz one.
+# is the 150 MHz grade (muscari_fec_150); NUM_PASSES = 2 is the two-pass derivative
+# (muscari_fec_2pass) at 130 MHz on an outline of its own. Each is built from the same RTL and SDC in
+# a folder of its own. The SDC takes the period and the limits that follow it as variables from the
+# environment (see the head of constraints/func.sdc); each configuration's flow settings are a file
+# of their own (CONFIG_FLOW). The grade and the derivative take half the machine each, so that they
+# run beside the 130 MHz block.
 GRADE ?= 130
-ifeq ($(GRADE),130)
+ifeq ($(NUM_PASSES),2)
+ifneq ($(GRADE),130)
+$(error the two-pass derivative is built at GRADE = 130 only)
+endif
+VARIANT := $(DESIGN)_2pass
+export MUSCARI_HOLD_UNCERTAINTY := 0.06
+export MUSCARI_MAX_TRANSITION := 1.0
+export FLOW_PASSES := 2
+GRADE_SETTINGS := MUSCARI_HOLD_UNCERTAINTY=0.06 MUSCARI_MAX_TRANSITION=1.0 FLOW_PASSES=2
+CONFIG_FLOW := flow/passes_2.tcl
+DESIGN_SETTINGS := --define MUSCARI_NUM_PASSES=2 --bench tests/bench_2pass.txt
+DESIGN_INPUTS := tests/bench_2pass.txt
+FLOW_THREADS := 4
+DECAP_DEMAND := flow/decap_demand_2pass.csv
+DECAP_FREQUENCY := 130e6
+DECAP_DROOP := 0.054
+else ifneq ($(NUM_PASSES),3)
+$(error NUM_PASSES must be 3, or 2 for the two-pass derivative, not $(NUM_PASSES))
+else ifeq ($(GRADE),130)
 VARIANT := $(DESIGN)
 GRADE_SETTINGS :=
+CONFIG_FLOW :=
 DECAP_DEMAND := flow/decap_demand.csv
 DECAP_FREQUENCY := 130e6
 DECAP_DROOP := 0.054
@@ -25,6 +46,8 @@ export MUSCARI_MAX_DELAY := 6.4
 export FLOW_GRADE := 150
 GRADE_SETTINGS := MUSCARI_CLK_PERIOD=6.667 MUSCARI_HOLD_UNCERTAINTY=0.06 MUSCARI_MAX_TRANSITION=1.0 \
     MUSCARI_MAX_DELAY=6.4 FLOW_GRADE=150
+CONFIG_FLOW := flow/grade_150.tcl
+DESIGN_SETTINGS := --period 6.667
 FLOW_THREADS := 4
 DECAP_DEMAND := flow/decap_demand_150.csv
 DECAP_FREQUENCY := 150e6
@@ -32,23 +55,21 @@ DECAP_DROOP := 0.036
 else
 $(error GRADE must be 130 or 150, not $(GRADE))
 endif
-GRADE_FLOW := $(if $(filter 130,$(GRADE)),,flow/grade_$(GRADE).tcl)
+BASE_CONFIG := $(if $(CONFIG_FLOW),,base)
 
-# The sign-off command runs the testbench at the first clock's period of the design file, so the
-# 150 MHz grade reads a copy of design.json with its own period, written into its build folder.
-ifeq ($(NUM_PASSES),3)
+# The sign-off command runs the testbench at the first clock's period of the design file, and
+# simulates the RTL with the design file's defines and bench runs. The grade and the derivative
+# therefore read a copy of design.json with their own period, pass count and runs, written into
+# their build folders.
 BUILD ?= build/$(VARIANT)
-else
-BUILD ?= build/$(VARIANT)_passes$(NUM_PASSES)
-endif
-CHECKS := $(if $(filter 130,$(GRADE)),build/checks,$(BUILD)/checks)
-SIGNOFF_DESIGN := $(if $(filter 130,$(GRADE)),design.json,$(BUILD)/design.json)
+CHECKS := $(if $(BASE_CONFIG),build/checks,$(BUILD)/checks)
+SIGNOFF_DESIGN := $(if $(BASE_CONFIG),design.json,$(BUILD)/design.json)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 FLOW_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/setup.tcl constraints/func.sdc \
-    $(GRADE_FLOW)
+    $(CONFIG_FLOW)
 
 .PHONY: synth floorplan place early picture check-floorplan clean-flow function signoff signoff-steps ci FORCE
 FORCE:
@@ -75,7 +96,7 @@ endef
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
 
-$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl flow/views.tcl constraints/func.sdc $(GRADE_FLOW) FORCE
+$(STAMPS)/synth: $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.tcl flow/views.tcl constraints/func.sdc $(CONFIG_FLOW) FORCE
 	$(call stamp,NUM_PASSES=$(NUM_PASSES))
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth
@@ -126,12 +147,11 @@ $(STAMPS)/detail_place: $(FLOW_SETUP) flow/detail_place.tcl $(STAMPS)/scan_stitc
 $(BUILD)/3_3_placed.odb $(BUILD)/3_placed.def &: $(STAMPS)/detail_place $(BUILD)/3_2_stitch.odb
 	$(call layout_stage,detail_place,$(BUILD)/3_2_stitch.odb,$(BUILD)/3_3_placed.odb)
 
-# DESIGN FILE OF THE 150 MHz GRADE
-$(BUILD)/design.json: design.json
+# DESIGN FILE OF THE GRADE AND THE DERIVATIVE
+$(BUILD)/design.json: design.json flow/design_file.py $(DESIGN_INPUTS) FORCE
 	@mkdir -p $(@D)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	design["clocks"][0].update(period_ns=float(sys.argv[2]), target_ns=float(sys.argv[2])); \
-	json.dump(design, open(sys.argv[3], "w"), indent=2)' design.json $(MUSCARI_CLK_PERIOD) $@
+	python3 flow/design_file.py design.json $(DESIGN_SETTINGS) --output $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FUNCTION
 # The sign-off command's lock, design and bench checks on the RTL.
@@ -153,7 +173,7 @@ SIGNOFF_ECO_STEPS = eco-gds check-eco check-eco-bad eco-equivalence \
     check-eco-correlation check-eco-correlation-bad \
     "check-current-density CURRENT_RUN=$(ECO_SIGNOFF_OUT) CURRENT_DEF=$(ECO_BUILD)/7_eco.def CURRENT_REPORT=$(ECO_REPORTS)/current_density.rpt"
 SIGNOFF_GRADE_STEPS = $(filter-out pins,$(SIGNOFF_BASE_STEPS))
-SIGNOFF_STEPS = $(if $(filter 130,$(GRADE)),$(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS),$(SIGNOFF_GRADE_STEPS))
+SIGNOFF_STEPS = $(if $(BASE_CONFIG),$(SIGNOFF_BASE_STEPS) $(SIGNOFF_ECO_STEPS),$(SIGNOFF_GRADE_STEPS))
 SIGNOFF_LOCK = build/signoff.lock
 SIGNOFF_THREADS ?= 8
 

@@ -117,9 +117,13 @@ set decap_spare_margin 4
 set layer_adjustments {Metal2 0.3 Metal3 0.4 Metal4 0.2 Metal5 0.15}
 set congestion_iterations 100
 
-# SPEED GRADE
-# A grade other than 130 MHz (FLOW_GRADE, set by the Makefile's GRADE) changes some of the settings
-# above in a file of its own.
+# CONFIGURATIONS
+# A grade other than 130 MHz (FLOW_GRADE, set by the Makefile's GRADE) and the two-pass derivative
+# (FLOW_PASSES) change some of the settings above in a file of their own.
+set flow_dir [file dirname [file normalize [info script]]]
 if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "130"} {
-    source [file join [file dirname [file normalize [info script]]] grade_$::env(FLOW_GRADE).tcl]
+    source [file join $flow_dir grade_$::env(FLOW_GRADE).tcl]
+}
+if {[info exists ::env(FLOW_PASSES)] && $::env(FLOW_PASSES) ne "3"} {
+    source [file join $flow_dir passes_$::env(FLOW_PASSES).tcl]
 }
