@@ -288,10 +288,12 @@ def check_orientation(design, macros):
             if orient != wanted:
                 fail(f"delay-line macro {name} is {orient}, the target is {wanted} with its pins towards the core")
         if name.startswith("gen_feedback["):
-            if comps[name][3] != "N":
-                fail(f"reinterleaver {name} is {comps[name][3]}, the target is R0 (N)")
+            master, x, y, orient = comps[name]
+            wanted = "N" if y > middle else "FS"
+            if orient != wanted:
+                fail(f"reinterleaver {name} is {orient}, the target is {wanted} with its pins towards the core")
     if len(failures) == count:
-        passed(f"orientation of {len(macros)} macros: bank A R0 above, bank B MX below, edge rows facing the core")
+        passed(f"orientation of {len(macros)} macros: bank A R0 above, bank B MX below, edge-row macros facing the core")
 
 
 def trace_chains(design, settings):

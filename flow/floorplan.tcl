@@ -152,9 +152,8 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
 # OUTLINE
-# The outline is held as released, so that the chip's floorplan keeps its slot. The core inside it
-# must still start near the target utilization. Each edge row holds three 512x64 macros and the
-# narrow ones beside them.
+# Each configuration's outline is a setting, held once released so that the chip's floorplan keeps
+# its slot. The core inside it must still start near the target utilization.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
     if {$site ne "NULL"} break
@@ -196,9 +195,6 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # MACRO SLOTS
 # Every slot is a lower-left corner and an orientation. North and head macros are R0 and south and
 # foot macros MX, so that their pins, which lie on the bottom edge, face the logic between them.
-if {$passes != 3} {
-    error "the floorplan is drawn for three passes, found $passes"
-}
 set reint_master [[lindex [macros_of RM_IHPSG13_1P_512x32* {^gen_feedback\[}] 0] getMaster]
 set reint_width [microns [$reint_master getWidth]]
 set reint_height [microns [$reint_master getHeight]]
@@ -208,84 +204,26 @@ proc place_fixed {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-# The three Viterbi sandwiches stand in columns. The outer ones keep a narrow channel to the core
-# edge, and the two channels between them carry the traffic from one pass to the next.
-set bank_x [list [expr {$core_x0 + $column_edge_gap}] \
-    [expr {($core_x0 + $core_x1 - $bank_width) / 2.0}] \
-    [expr {$core_x1 - $column_edge_gap - $bank_width}]]
-
-# North row, west to east: a delay macro, the APB channel over the channel between the first two
-# columns, the reinterleaver into pass 2 and two delay macros.
-set north_row_y [expr {$core_y1 - $macro_keepout - $row_macro_height}]
-set north_x(1) [expr {$core_x0 + $macro_keepout}]
-set north_x(3) [expr {$core_x1 - $macro_keepout - $row_macro_width}]
-set north_x(2) [expr {$north_x(3) - 2 * $macro_keepout - $row_macro_width}]
-set north_reint_x [expr {$north_x(2) - 2 * $macro_keepout - $reint_width}]
-set apb_channel [list [expr {$north_x(1) + $row_macro_width + $macro_keepout}] [expr {$north_reint_x - $macro_keepout}]]
-if {[lindex $apb_channel 1] - [lindex $apb_channel 0] < $pin_channel_min} {
-    error "the north row leaves [format %.1f [expr {[lindex $apb_channel 1] - [lindex $apb_channel 0]}]] um for the APB pins"
+# The rows along the edges, the heads and the columns' places follow the pass count, each in an
+# arrangement of its own (flow/floorplan_passes_N.tcl). An arrangement places the row macros and
+# sets bank_x (each column's west edge), foot_y, stack_bottom and stack_top (the column's foot and
+# the span left for its Viterbi sandwich), band_top (the top of the west and east pin bands),
+# apb_channel and south_channel (the north and south pin ranges) and clk_x.
+set arrangement [file join [file dirname [info script]] floorplan_passes_$passes.tcl]
+if {![file exists $arrangement]} {
+    error "the floorplan has no arrangement for $passes passes"
 }
-dict set slots north_1 [list $north_x(1) $north_row_y R0]
-dict set slots north_2 [list $north_x(2) $north_row_y R0]
-dict set slots north_3 [list $north_x(3) $north_row_y R0]
-dict set slots north_reint [list $north_reint_x $north_row_y R0]
-
-# South row: a delay macro in the west and two in the east, which leaves one wide channel for the
-# clock, reset and scan pins under the channel between the first two columns.
-set south_row_y [expr {$core_y0 + $macro_keepout}]
-set south_x(1) [expr {$core_x0 + $macro_keepout}]
-set south_x(3) [expr {$core_x1 - $macro_keepout - $row_macro_width}]
-set south_x(2) [expr {$south_x(3) - 2 * $macro_keepout - $row_macro_width}]
-set south_channel [list [expr {$south_x(1) + $row_macro_width + $macro_keepout}] [expr {$south_x(2) - $macro_keepout}]]
-dict set slots south_1 [list $south_x(1) $south_row_y MX]
-dict set slots south_2 [list $south_x(2) $south_row_y MX]
-dict set slots south_3 [list $south_x(3) $south_row_y MX]
-
-# Heads: one macro over each column, below the north row, with the north row's read logic between.
-# The first two columns take delay macros and the last the reinterleaver into pass 3.
-set head_y [expr {$north_row_y - 2 * $macro_keepout - $edge_logic_band - $row_macro_height}]
-dict set slots head_1 [list [lindex $bank_x 0] $head_y R0]
-dict set slots head_2 [list [lindex $bank_x 1] $head_y R0]
-dict set slots head_3 [list [expr {[lindex $bank_x 2] + ($bank_width - $reint_width) / 2.0}] $head_y R0]
-
-# DELAY LINES
-# A segment passes on six bits a step, so the chain may cross the die. Delay line 1 starts beside
-# pass 1 and ends at the head of pass 2, delay line 2 ends beside pass 3.
-set delay_slots {
-    {south_1 north_1 head_1 head_2}
-    {south_2 north_2 north_3 south_3}
-}
-foreach delay $delay_indexes line_slots $delay_slots {
-    set segments [macros_of RM_IHPSG13_1P_512x64* "^gen_delay\\\[$delay\\\]\\."]
-    if {[llength $segments] != 4} {
-        error "delay line $delay has [llength $segments] macros, expected 4"
-    }
-    foreach inst $segments slot $line_slots {
-        place_fixed $inst {*}[dict get $slots $slot]
-    }
-}
-
-# REINTERLEAVERS
-# Feedback path k leads into pass k + 1, whose pinning logic sits below its slot.
-foreach feedback $feedback_indexes slot {north_reint head_3} {
-    set reint [macros_of RM_IHPSG13_1P_512x32* "^gen_feedback\\\[$feedback\\\]\\."]
-    if {[llength $reint] != 1} {
-        error "feedback path $feedback needs one reinterleaver macro"
-    }
-    place_fixed $reint {*}[dict get $slots $slot]
-}
+source $arrangement
 
 # PASS COLUMNS
 # In each column the survivor banks face the add-compare-select array between them: bank A above
 # it (R0, pins down) and bank B below it (MX, pins up). The deinterleaver and codeword buffer sit at
 # the foot of the column with their pins up towards the Reed-Solomon logic. What height the column
 # has beyond its macros goes to the two channels between the banks' read registers and the array.
-set foot_y [expr {$south_row_y + $row_macro_height + 2 * $macro_keepout + $edge_logic_band}]
-set stack_bottom [expr {$foot_y + $row_macro_height + 2 * $macro_keepout + $edge_logic_band}]
-set stack_top [expr {$head_y - 2 * $macro_keepout - $edge_logic_band}]
 
 set stripped {}
-foreach pass $pass_indexes column {0 1 2} {
+set column 0
+foreach pass $pass_indexes {
     set prefix "^gen_pass\\\[$pass\\\]\\."
     set column_x [lindex $bank_x $column]
     set column_centre [expr {$column_x + $bank_width / 2.0}]
@@ -358,6 +296,7 @@ foreach pass $pass_indexes column {0 1 2} {
     set foot_x [expr {$column_centre - ($deint_width + 2 * $macro_keepout + $buffer_width) / 2.0}]
     place_fixed $deint $foot_x $foot_y MX
     place_fixed $buffer [expr {$foot_x + $deint_width + 2 * $macro_keepout}] $foot_y MX
+    incr column
 }
 
 foreach inst $macros {
@@ -381,6 +320,9 @@ foreach inst $macros {
 # deinterleaver and the other decoders already sit beside their foot macros, and holding them there
 # too overflowed the routing at the foot of the middle column. The regions cut the switching power of
 # that logic by about 0.1 mW but cost more in the clock tree, so they are off.
+if {$logic_regions && $passes != 3} {
+    error "the decoder and reinterleaver regions are drawn for three passes"
+}
 if {$logic_regions} {
     set die_middle [expr {($core_y0 + $core_y1) / 2.0}]
     foreach pass $pass_indexes column {0 1 2} {
@@ -448,11 +390,9 @@ proc ports {patterns} {
 }
 
 set band_bottom [expr {$foot_y + $row_macro_height + $macro_keepout}]
-set band_top [expr {$head_y - $macro_keepout}]
 set band_range [format "%.2f-%.2f" $band_bottom $band_top]
 set apb_range [format "%.2f-%.2f" {*}$apb_channel]
 set south_range [format "%.2f-%.2f" {*}$south_channel]
-set clk_x [expr {([lindex $bank_x 0] + $bank_width + [lindex $bank_x 1]) / 2.0}]
 if {$clk_x < [lindex $south_channel 0] || $clk_x > [lindex $south_channel 1]} {
     error "clk at [format %.1f $clk_x] um lies outside the south channel $south_range"
 }

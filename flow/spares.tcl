@@ -40,6 +40,7 @@ foreach blockage [$block getBlockages] {
     incr relief
 }
 set channels 0
+set arrays 0
 set strips_of [dict create]
 foreach region [$block getRegions] {
     if {[string match wrapper_* [$region getName]]} {
@@ -48,6 +49,7 @@ foreach region [$block getRegions] {
 }
 foreach region [$block getRegions] {
     if {![string match array_* [$region getName]]} continue
+    incr arrays
     set array [box_of [lindex [$region getBoundaries] 0]]
     lassign $array ax0 ay0 ax1 ay1
     set above 1e30
@@ -67,8 +69,8 @@ foreach region [$block getRegions] {
         incr channels
     }
 }
-if {$channels != 6} {
-    error "found $channels channels between the ACS arrays and the banks' read strips, expected 6"
+if {$channels != 2 * $arrays} {
+    error "found $channels channels between the $arrays ACS arrays and the banks' read strips, expected [expr {2 * $arrays}]"
 }
 puts "SPARES keep-outs: [llength $macros] macros, $relief relief boxes, $channels array channels"
 
