@@ -100,6 +100,7 @@ set spare_flop sg13g2_sdfrbp_1
 
 # CLOCK TREE
 set leaf_buffer sg13g2_buf_4
+set tree_max_skew ""                    ;# ns, a bound for the tree builder; empty for none
 
 # DECAPS
 # Capacitance of each cell at the slow corner (1.08 V, 125 C), from an AC run of the kit's cell

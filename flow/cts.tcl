@@ -88,8 +88,12 @@ for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
 }
 
 # TREE
+set tree_options {}
+if {$tree_max_skew ne ""} {
+    lappend tree_options -max_skew $tree_max_skew
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_cluster_size
+    -sink_clustering_size $clock_cluster_size {*}$tree_options
 
 # The trunk nets are free again once the tree stands, so that SRAM taps may hang on them.
 for {set stage 1} {$stage < $trunk_stages} {incr stage} {

@@ -19,3 +19,9 @@ set sync_dont_touch 1
 # The decap plan at the derivative's outline, from its own power run and layout (specification,
 # Two-pass derivative).
 set decap_plan decap_demand_2pass.csv
+
+# The first tree spread the register arrivals over 0.300 ns at sign-off (limit 0.287): its builder
+# took the delay-line and deinterleaver groups at the south-east foot about 0.3 ns after the
+# registers near the root. A skew bound of 50 ps gave a different tree, whose registers spread over
+# 0.20 ns on the global routes against 0.27 ns before.
+set tree_max_skew 0.05
