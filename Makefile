@@ -27,7 +27,7 @@ DESIGN_INPUTS := tests/bench_2pass.txt
 FLOW_THREADS := 4
 DECAP_DEMAND := flow/decap_demand_2pass.csv
 DECAP_FREQUENCY := 130e6
-DECAP_DROOP := 0.054
+DECAP_DROOP := 0.095
 else ifneq ($(NUM_PASSES),3)
 $(error NUM_PASSES must be 3, or 2 for the two-pass derivative, not $(NUM_PASSES))
 else ifeq ($(GRADE),130)

@@ -118,7 +118,7 @@ layout-signoff: $(BUILD)/6_final.def $(SIGNOFF_DESIGN)
 # DROOP MARGIN
 # Worst setup slack at the slow corner with every data cell slowed by each share, for the decap
 # plan's droop budget (specification, Decoupling capacitance).
-DROOP_SHARES ?= 0 0.02 0.04 0.06 0.08 0.10 0.124
+DROOP_SHARES ?= 0 0.02 0.04 0.06 0.08 0.10 0.124 0.24
 
 droop-margin: $(BUILD)/6_final.odb $(BUILD)/6_final_slow.spef
 	@mkdir -p $(LOGS) $(REPORTS)
