@@ -4,7 +4,7 @@
 # make drc-full beside make signoff, on spare cores. Each run reads a copy of the revision's
 # sign-off configuration with the extra rules switched on; the copy is checked to differ in that
 # line alone. A run passes on the sign-off command's own verdict.
-.PHONY: drc-full drc-full-base drc-full-eco drc-full-grade drc-full-150
+.PHONY: drc-full drc-full-base drc-full-eco drc-full-grade drc-full-150 drc-full-derivative drc-full-2pass
 
 DRC_FULL_DIR = build/drc-full
 DRC_FULL_THREADS ?= 4
@@ -39,9 +39,16 @@ drc-full-grade:
 drc-full-150: $(BUILD)/6_final.gds $(SIGNOFF_DESIGN)
 	$(call drc_full_run,muscari_fec_150,,$(BUILD)/6_final.gds)
 
+# The two-pass derivative, from a run with its settings.
+drc-full-derivative:
+	$(MAKE) --no-print-directory NUM_PASSES=2 drc-full-2pass
+
+drc-full-2pass: $(BUILD)/6_final.gds $(SIGNOFF_DESIGN)
+	$(call drc_full_run,muscari_fec_2pass,,$(BUILD)/6_final.gds)
+
 # METAL DENSITY
 # The kit's density rules (global densities of Activ, GatPoly, Metal1 to Metal5 and the top metals,
-# and the 800 um windows of metal with fill) on the 150 MHz grade's GDS, before any chip fill. The
+# and the 800 um windows of metal with fill) on a configuration's GDS, before any chip fill. The
 # run is long and is bounded by DENSITY_TIMEOUT. The kit's runner exits 1 when it finds markers;
 # any other failure, a time-out or a run that did not complete fails, and the markers are listed by
 # rule (checks/density_markers.py fails on a maximum-density marker).

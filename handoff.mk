@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-base handoff-eco handoff-grade
+.PHONY: handoff handoff-base handoff-eco handoff-grade handoff-derivative
 
 include handoff_timing.mk
 
@@ -13,21 +13,26 @@ HANDOFF_ECO_LAYOUT ?= 7_eco
 HANDOFF_ECO_SDC ?= constraints/eco
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_SRAMS := 22
+HANDOFF_SRAMS := $(if $(filter 2,$(NUM_PASSES)),13,22)
 HANDOFF_CHECK_JOBS ?= 6
 HANDOFF_SETUP := flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/handoff.tcl
 HANDOFF_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
-handoff: handoff-base handoff-eco handoff-grade
+handoff: handoff-base handoff-eco handoff-grade handoff-derivative
 
-# The 150 MHz grade's views come from a run with the grade's settings, so that its SDC reads them.
+# The 150 MHz grade's and the two-pass derivative's views come from runs with their settings, so that
+# their SDC reads them.
 HANDOFF_150 ?= build/$(DESIGN)_150
 handoff-grade:
 	$(MAKE) --no-print-directory GRADE=150 handoff-150
 
+HANDOFF_2PASS ?= build/$(DESIGN)_2pass
+handoff-derivative:
+	$(MAKE) --no-print-directory NUM_PASSES=2 handoff-2pass
+
 # The machine takes one layout run at a time, so revisions and corners are built in turn.
-.NOTPARALLEL: handoff handoff-base handoff-eco handoff-grade
+.NOTPARALLEL: handoff handoff-base handoff-eco handoff-grade handoff-derivative
 
 # SDC FLATTENING
 # An SDC that sources another .sdc gets that file inlined, so that a revision's SDC built on the base's
@@ -164,6 +169,9 @@ $(eval $(call handoff_revision,base,$(HANDOFF_BASE)/$(HANDOFF_BASE_LAYOUT),$(HAN
 $(eval $(call handoff_revision,eco,$(HANDOFF_ECO)/$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_SDC)))
 ifeq ($(GRADE),150)
 $(eval $(call handoff_revision,150,$(HANDOFF_150)/6_final,constraints))
+endif
+ifeq ($(NUM_PASSES),2)
+$(eval $(call handoff_revision,2pass,$(HANDOFF_2PASS)/6_final,constraints))
 endif
 
 .NOTPARALLEL: check-handoff-base check-handoff-eco

@@ -1,17 +1,19 @@
 .PHONY: check-handoff-timing check-handoff-timing-bad
 
 # TIMING MODELS AGAINST SIGN-OFF
-# With GRADE=150 the comparison takes the 150 MHz grade's views (revision 150) alone.
+# With GRADE=150 the comparison takes the 150 MHz grade's views (revision 150) alone, and with
+# NUM_PASSES=2 the two-pass derivative's (revision 2pass).
 # HANDOFF_TIMING_BUILD is the build folder that holds the views and the sign-off run (a release
 # clone's build/ for instance). Each revision and corner is timed twice in OpenSTA, once with
 # sign-off's extraction and once with the views' own, so that the comparison can tell the two apart.
 HANDOFF_TIMING_BUILD ?= build
 HANDOFF_TIMING_DIR ?= build/handoff/timing
-HANDOFF_TIMING_REVISIONS := $(if $(filter 150,$(GRADE)),150,base eco)
+HANDOFF_TIMING_REVISIONS := $(if $(filter 2,$(NUM_PASSES)),2pass,$(if $(filter 150,$(GRADE)),150,base eco))
+HANDOFF_TIMING_BAD := $(firstword $(HANDOFF_TIMING_REVISIONS))
 HANDOFF_TIMING_CORNERS := slow typical fast
 HANDOFF_TIMING_TOOL ?= openroad -no_splash -no_init -threads 1 -exit
 
-handoff_timing_signoff = $(HANDOFF_TIMING_BUILD)/signoff/$(if $(filter eco,$(1)),$(DESIGN)_eco,$(if $(filter 150,$(1)),$(DESIGN)_150,$(DESIGN)))
+handoff_timing_signoff = $(HANDOFF_TIMING_BUILD)/signoff/$(if $(filter base,$(1)),$(DESIGN),$(DESIGN)_$(1))
 handoff_timing_scene = $(word $(1),$(subst _, ,$(2)))
 handoff_timing_corner = $(patsubst slow,slow_1p08V_125C,$(patsubst typical,typ_1p20V_25C,$(patsubst fast,fast_1p32V_m40C,$(1))))
 handoff_timing_spef = $(if $(filter views,$(3)),$(HANDOFF_TIMING_BUILD)/handoff/$(1)/$(DESIGN)_$(2).spef,$(call handoff_timing_signoff,$(1))/parasitics/$(call handoff_timing_corner,$(2)).spef)
@@ -34,13 +36,15 @@ check-handoff-timing: $(HANDOFF_TIMING_TABLES)
 	--report $(HANDOFF_TIMING_DIR)/compare.rpt
 
 # BAD INPUT
-# The slow base model with the setup arc of sym_valid 50 ps later must fail the comparison.
-check-handoff-timing-bad: $(HANDOFF_TIMING_DIR)/base_slow_signoff.tsv $(HANDOFF_TIMING_DIR)/base_slow_views.tsv
-	@mkdir -p $(HANDOFF_TIMING_DIR)/bad/base
-	python3 checks/handoff_timing.py shift --model $(HANDOFF_TIMING_BUILD)/handoff/base/$(DESIGN)_slow.lib \
-	--port sym_valid --type setup_rising --by 0.050 --out $(HANDOFF_TIMING_DIR)/bad/base/$(DESIGN)_slow.lib
+# The slow model of the first revision compared (the base, or the grade or derivative alone) with the
+# setup arc of sym_valid 50 ps later must fail the comparison.
+check-handoff-timing-bad: $(HANDOFF_TIMING_DIR)/$(HANDOFF_TIMING_BAD)_slow_signoff.tsv \
+		$(HANDOFF_TIMING_DIR)/$(HANDOFF_TIMING_BAD)_slow_views.tsv
+	@mkdir -p $(HANDOFF_TIMING_DIR)/bad/$(HANDOFF_TIMING_BAD)
+	python3 checks/handoff_timing.py shift --model $(HANDOFF_TIMING_BUILD)/handoff/$(HANDOFF_TIMING_BAD)/$(DESIGN)_slow.lib \
+	--port sym_valid --type setup_rising --by 0.050 --out $(HANDOFF_TIMING_DIR)/bad/$(HANDOFF_TIMING_BAD)/$(DESIGN)_slow.lib
 	@if python3 checks/handoff_timing.py compare --build $(HANDOFF_TIMING_BUILD) --tables $(HANDOFF_TIMING_DIR) \
-	    --design $(DESIGN) --revisions base --corners slow --models $(HANDOFF_TIMING_DIR)/bad \
+	    --design $(DESIGN) --revisions $(HANDOFF_TIMING_BAD) --corners slow --models $(HANDOFF_TIMING_DIR)/bad \
 	    --report $(HANDOFF_TIMING_DIR)/bad/compare.rpt > $(HANDOFF_TIMING_DIR)/bad/compare.log 2>&1; then \
 	    echo "FAIL the comparison passed a model with sym_valid setup 50 ps late"; exit 1; \
 	elif grep -q '^FAIL.*sym_valid' $(HANDOFF_TIMING_DIR)/bad/compare.rpt; then \
