@@ -1,5 +1,6 @@
 import argparse
 import concurrent.futures
+import copy
 import os
 import sys
 import time
@@ -454,6 +455,34 @@ def case_list():
     return cases
 
 
+# TWO-PASS CASES
+# The testbench compares a case with its model only where the case's pass count is the one that the
+# build runs, so on the two-pass derivative each three-pass case has a twin with the same stream
+# inputs, errors and registers, decoded by the model with two passes.
+TWO_PASS_SUFFIX = "_2pass"
+TWO_PASS_PURPOSES = {
+    "pinning_gain": "Rate 1/2 with two passes at a noise level where pass 1 leaves codewords "
+                    "uncorrectable and the pinned pass 2 corrects most of them.",
+    "dss_pinning": "DSS 6/7 with two passes near the RS limit of pass 1.",
+}
+
+
+def two_pass_cases(cases):
+    twins = []
+    for case in cases:
+        if case.passes != 3:
+            continue
+        twin = copy.copy(case)
+        twin.name = case.name + TWO_PASS_SUFFIX
+        twin.passes = 2
+        if case.byte_errors is not None:
+            twin.byte_errors = dict(case.byte_errors)
+        purpose = TWO_PASS_PURPOSES.get(case.name, case.purpose.replace("with three passes", "with two passes"))
+        twin.purpose = f"{purpose} Inputs and registers of {case.name}, for the two-pass build."
+        twins.append(twin)
+    return twins
+
+
 # STREAM LENGTH
 
 def boundary_times(result):
@@ -674,7 +703,7 @@ def describe(case, transmission, result, symbols, first_number, packets_in_ts):
         comments.append(f"node test at NODE_THRESHOLD {case.node_threshold}: " + ", ".join(
             f"{trellis.RATE_NAMES[r]} window {decoder.NODE_WINDOW[r]} limit "
             f"{decoder.node_limit(r, case.node_threshold)}" for r in trellis.PUNCTURE))
-    if case.name == "workload":
+    if case.name in ("workload", "workload" + TWO_PASS_SUFFIX):
         bits = STANDARDS[DVBS].codeword * 8
         rate_bits = bits / (bits * CLOCK_NS) * 1e3
         payload = STANDARDS[DVBS].packet * 8 / (bits * CLOCK_NS) * 1e3
@@ -923,17 +952,24 @@ def main(argv=None):
         print(text, flush=True)
         figures.append(text)
 
-    for case in case_list():
+    def show(text):
+        print(text, flush=True)
+
+    # The two-pass twins are left out of figures.txt, which holds the figures of the three-pass block
+    cases = case_list()
+    twins = two_pass_cases(cases)
+    for case in cases + twins:
         if options.only and case.name not in options.only:
             continue
         started = time.time()
-        transmission, stream, result = build(case, log)
+        record = show if case in twins else log
+        transmission, stream, result = build(case, record)
         first_number = check_output(case, transmission, result)
         write_case(case, transmission, stream, result, first_number)
-        if case.passes == 3:
+        if case.passes == 3 or case in twins:
             common, counts = pinning_figure(result)
-            log(f"{case.name}: uncorrectable codewords of {common} seen by every pass: "
-                f"pass 1 {counts[0]}, pass 2 {counts[1]}, pass 3 {counts[2]}")
+            record(f"{case.name}: uncorrectable codewords of {common} seen by every pass: " + ", ".join(
+                f"pass {index + 1} {count}" for index, count in enumerate(counts)))
         print(f"{case.name}: written in {time.time() - started:.1f} s", flush=True)
     if not options.only:
         pinning_runs(log)
