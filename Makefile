@@ -161,7 +161,8 @@ function: $(SIGNOFF_DESIGN)
 
 # SIGN-OFF
 # Every revision from its sources: the 130 MHz base and then its ECO, and beside them the 150 MHz
-# grade, each layout with the project's own checks and the sign-off command's whole run. A failed
+# grade and the two-pass derivative, each layout with the project's own checks and the sign-off
+# command's whole run. A failed
 # step does not stop the later ones. The whole sign-off runs take most of the machine's memory, so
 # they take a lock and run one at a time; the other steps go on beside them. The pin comparison runs
 # the RTL alone and runs once.
@@ -179,16 +180,18 @@ SIGNOFF_THREADS ?= 8
 
 signoff:
 	@mkdir -p build
-	@rm -f build/signoff_130.status build/signoff_150.status
+	@rm -f build/signoff_130.status build/signoff_150.status build/signoff_2pass.status
 	@( $(MAKE) --no-print-directory GRADE=130 signoff-steps; echo $$? > build/signoff_130.status ) 2>&1 \
 	    | sed -u 's/^/[130] /' & \
 	( $(MAKE) --no-print-directory GRADE=150 signoff-steps; echo $$? > build/signoff_150.status ) 2>&1 \
 	    | sed -u 's/^/[150] /' & \
+	( $(MAKE) --no-print-directory NUM_PASSES=2 signoff-steps; echo $$? > build/signoff_2pass.status ) 2>&1 \
+	    | sed -u 's/^/[2pass] /' & \
 	wait; \
 	status=0; \
-	for grade in 130 150; do \
-	    code=$$(cat build/signoff_$$grade.status 2>/dev/null || echo missing); \
-	    echo "signoff: grade $$grade steps exit $$code"; \
+	for configuration in 130 150 2pass; do \
+	    code=$$(cat build/signoff_$$configuration.status 2>/dev/null || echo missing); \
+	    echo "signoff: $$configuration steps exit $$code"; \
 	    [ "$$code" = 0 ] || status=1; \
 	done; \
 	exit $$status

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Every landing check in turn, in two streams side by side: the 130 MHz block with its ECO revision,
-# and the 150 MHz grade (GRADE=150) through detailed routing with its early sign-off, floorplan and
-# scan check, layout sign-off and equivalence proof. A failed step does not stop the later ones.
+# Every landing check in turn, in three streams side by side: the 130 MHz block with its ECO
+# revision, the 150 MHz grade (GRADE=150) and the two-pass derivative (NUM_PASSES=2), the last two
+# through detailed routing with their early sign-off, floorplan and scan check, layout sign-off and
+# equivalence proof. A failed step does not stop the later ones.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -32,6 +33,14 @@ grade_steps=(
     "GRADE=150 layout-signoff"
     "GRADE=150 equivalence PLACED_DATABASE=build/muscari_fec_150/6_final.odb"
 )
+derivative_steps=(
+    "NUM_PASSES=2 place"
+    "NUM_PASSES=2 early"
+    "NUM_PASSES=2 check-floorplan"
+    "NUM_PASSES=2 finish"
+    "NUM_PASSES=2 layout-signoff"
+    "NUM_PASSES=2 equivalence PLACED_DATABASE=build/muscari_fec_2pass/6_final.odb"
+)
 
 # One stream: each step's log is build/ci/STREAM_STEP.log; the tally is written at the end.
 run_stream() {
@@ -40,6 +49,7 @@ run_stream() {
     local passed=0 failed=0 step name start result
     for step in "$@"; do
         name=${step#GRADE=150 }
+        name=${name#NUM_PASSES=2 }
         name=${name%% *}
         start=$(date +%s)
         if make --no-print-directory $step > build/ci/${stream}_$name.log 2>&1; then
@@ -58,10 +68,11 @@ run_stream() {
 rm -f build/ci/*.tally
 run_stream 130 "${base_steps[@]}" &
 run_stream 150 "${grade_steps[@]}" &
+run_stream 2pass "${derivative_steps[@]}" &
 wait
 passed=0
 failed=0
-for stream in 130 150; do
+for stream in 130 150 2pass; do
     if [ -f build/ci/$stream.tally ]; then
         read p f < build/ci/$stream.tally
     else
