@@ -221,8 +221,13 @@ $(BUILD)/placed.png: $(BUILD)/3_placed.def flow/picture.tcl
 	openroad -exit -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 # FLOORPLAN AND SCAN CHECK
+# The base and the derivative keep the released pin order along each edge. The 150 MHz grade was
+# released with the pin placer's own order and keeps it.
+PIN_ORDER_CHECK := $(if $(filter 150,$(GRADE)),,--pin-order flow/released_pin_order.csv)
+
 check-floorplan: $(BUILD)/3_placed.def
-	python3 checks/floorplan.py --def $(BUILD)/3_placed.def --config flow/config.tcl --floorplan-report $(REPORTS)/floorplan.rpt
+	python3 checks/floorplan.py --def $(BUILD)/3_placed.def --config flow/config.tcl --floorplan-report $(REPORTS)/floorplan.rpt \
+	    $(PIN_ORDER_CHECK)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -239,6 +239,36 @@ def check_pins(design):
         passed(f"{len(signals)} signal pins on their sides within Metal1 to Metal5, {len(supplies)} supply pins on {SUPPLY_PIN_LAYER}")
 
 
+def check_pin_order(design, order_file):
+    count = len(failures)
+    wanted = defaultdict(list)
+    with open(order_file) as lines:
+        for line in lines:
+            line = line.strip()
+            if not line or line.startswith("#") or line == "edge,pin":
+                continue
+            edge, name = line.split(",")
+            wanted[edge].append(name)
+    if not wanted:
+        fail(f"{order_file} lists no pin")
+        return
+    found = defaultdict(list)
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["xy"] is None:
+            continue
+        edge = side_of(pin["xy"], design["die"])
+        x, y = pin["xy"]
+        found[edge].append((y if edge in ("west", "east") else x, name))
+    for edge in sorted(set(wanted) | set(found)):
+        names = [name for _, name in sorted(found[edge])]
+        if names != wanted[edge]:
+            first = next((i for i, (a, b) in enumerate(zip(names, wanted[edge])) if a != b), min(len(names), len(wanted[edge])))
+            fail(f"{edge} edge: pin {first + 1} of {len(names)} is {names[first] if first < len(names) else 'missing'}, "
+                 f"the released order has {wanted[edge][first] if first < len(wanted[edge]) else 'none'}")
+    if len(failures) == count:
+        passed(f"pins in the released order on all four edges ({sum(len(v) for v in wanted.values())} pins)")
+
+
 def check_grid(design):
     count = len(failures)
     for net in ("VDD", "VSS"):
@@ -406,6 +436,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan-report", required=True)
+    parser.add_argument("--pin-order", help="the released order of the pins along each edge, where it is to be kept")
     args = parser.parse_args()
 
     try:
@@ -431,6 +462,7 @@ def main():
         lambda: check_utilization(args.floorplan_report),
         lambda: check_keepouts(design, sizes, core),
         lambda: check_pins(design),
+        *([lambda: check_pin_order(design, args.pin_order)] if args.pin_order else []),
         lambda: check_grid(design),
         lambda: check_orientation(design, macros),
         lambda: trace_chains(design, settings),

@@ -44,6 +44,7 @@ set pins_west {sym_valid sym_ready sym_i sym_q}
 set pins_east {ts_data ts_valid ts_start ts_error}
 set pins_north {apb_* irq pclk presetn}
 set pins_south {clk rst_n scan_en test_mode scan_in scan_out}
+set pin_order ""                        ;# a file of the pins' order along each edge; empty: the placer's
 
 # ROUTING LAYERS
 set signal_layer_min Metal2

@@ -398,10 +398,45 @@ if {$clk_x < [lindex $south_channel 0] || $clk_x > [lindex $south_channel 1]} {
 }
 
 place_pin -pin_name clk -layer Metal4 -location [list $clk_x 0.5] -pin_size {0.5 1.0}
-set_io_pin_constraint -pin_names [ports $pins_west] -region left:$band_range
-set_io_pin_constraint -pin_names [ports $pins_east] -region right:$band_range
-set_io_pin_constraint -pin_names [ports $pins_north] -region top:$apb_range
-set_io_pin_constraint -pin_names [lsearch -all -inline -not [ports $pins_south] clk] -region bottom:$south_range
+if {$pin_order eq ""} {
+    set_io_pin_constraint -pin_names [ports $pins_west] -region left:$band_range
+    set_io_pin_constraint -pin_names [ports $pins_east] -region right:$band_range
+    set_io_pin_constraint -pin_names [ports $pins_north] -region top:$apb_range
+    set_io_pin_constraint -pin_names [lsearch -all -inline -not [ports $pins_south] clk] -region bottom:$south_range
+} else {
+    # Each edge takes its pins in the order of the file, as groups in ascending order. clk is
+    # placed already, so it splits the south edge's list and each part keeps to its side of it.
+    set ordered [dict create]
+    set channel [open [file join $flow_dir $pin_order]]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || $line eq "edge,pin"} continue
+        lassign [split $line ,] edge name
+        dict lappend ordered $edge $name
+    }
+    close $channel
+    set sides {west left east right north top south bottom}
+    set spans [dict create west [list $band_bottom $band_top] east [list $band_bottom $band_top] \
+        north $apb_channel south $south_channel]
+    foreach {edge side} $sides {
+        if {![dict exists $ordered $edge]} {
+            error "$pin_order lists no pin on the $edge edge"
+        }
+        lassign [dict get $spans $edge] low high
+        set part {}
+        foreach name [concat [dict get $ordered $edge] {{}}] {
+            if {$name ne "" && $name ne "clk"} {
+                lappend part $name
+                continue
+            }
+            set part_high [expr {$name eq "clk" ? $clk_x - 2.0 : $high}]
+            if {[llength $part]} {
+                set_io_pin_constraint -pin_names $part -region $side:[format "%.2f-%.2f" $low $part_high] -group -order
+            }
+            set part {}
+            set low [expr {$clk_x + 2.0}]
+        }
+    }
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical
 
 # RESULTS
