@@ -558,3 +558,115 @@ sign-off timing run. The cases are T1 to T8.
      - Symbol inputs, sym_ready, stream outputs and scan ports have rows of their own, and the
        budget says that a port path moves with the registers' mean clock arrival as well.
      - fixed
+
+Two-pass derivative review
+--------------------------
+
+The derivative's plan (specification, Two-pass derivative) and its first layouts were read against
+the requirements, the architecture and the derivative's locked limits by a reviewer who had no part
+in the plan. The reviewer recomputed figures from the DEFs, the sign-off timing tables and the
+decap tables, and reran the droop margin and current density checks read-only. The cases are D1 to
+D13. D14 was found afterwards by the pin-order check that D1 asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - state
+   * - D1
+     - The architecture keeps the released pin order and sides. The sides were kept, but the pin
+       placer ordered every edge by wire length, and the floorplan check looked at sides only.
+     - high
+     - Each edge is placed as ordered groups in the released base layout's order
+       (``flow/released_pin_order.csv``), and ``checks/floorplan.py`` compares the order for the
+       base and the derivative (a release 1.4 layout with another order fails it).
+     - fixed; ``make NUM_PASSES=2 check-floorplan``
+   * - D2
+     - The 95 mV budget rested on the first build's margin (+0.121 ns at 24%). The skew bound took
+       0.17 ns of it, and on the bounded tree 24% left -0.091 ns, about 89 mV.
+     - high
+     - The budget is measured again on the layout with the released pin order, on which 24% leaves
+       +0.062 ns, so 95 mV stands. The demand table was written again from that layout's power run.
+     - fixed; ``make NUM_PASSES=2 droop-margin``, runs/derivative_2pass.rst
+   * - D3
+     - Neither signed-off layout held a decap, and the layout with decaps had no finished sign-off
+       run.
+     - medium
+     - The whole sign-off run is made on the final layout with its decaps.
+     - fixed; sign-off run of the derivative (runs/derivative_2pass.rst)
+   * - D4
+     - The reinterleaver was said to stand under pass 2's foot. It lies under the channel between
+       the columns, with 20 um under pass 2's column, and pass 1's decoder lies in the channel too.
+     - low
+     - Text and script comment corrected.
+     - fixed
+   * - D5
+     - The delay line was said to start beside the symbol pins. Its first macro lies 865 um below
+       them.
+     - low
+     - Text corrected: the line starts in the west, where the sync writes it. The links have 2.6 ns
+       of slack, so the order was kept.
+     - fixed (text)
+   * - D6
+     - The 50 ps skew bound is not met as such (the builder keeps 111 ps back and reached 100 ps),
+       and its cost was not stated.
+     - medium
+     - The cost is stated (setup -0.17 ns, hold -17 ps, clock power +1.1 mW, 131 more leaves).
+       Bounds of 80 and 110 ps gave the unbounded tree and its 0.300 ns spread; 150 ps was not tried.
+     - stated; the bound is an observed setting
+   * - D7
+     - The decap left to the chip was the difference of totals (0.27 nF). Tile by tile the
+       shortfall is 0.87 nF, and spread over the die the placed decaps give about 107 mV.
+     - medium
+     - Both figures are given (final build: 0.24 nF by totals, 0.91 nF by tiles, about 105 mV
+       spread), and the integration notes pass 0.91 nF to the chip.
+     - stated; specification, Two-pass derivative
+   * - D8
+     - The integration notes had nothing on the derivative.
+     - medium
+     - A section gives its outline, pin positions, SRAMs, clock arrivals, power, decap and views.
+     - fixed; integration notes, Two-pass derivative
+   * - D9
+     - The arrays hold about 64% of cell area, not the 52% of their region setting, which is why
+       their tiles are short of decap room.
+     - low
+     - Stated in the specification.
+     - stated
+   * - D10
+     - The droop margin run slows data cells only; the tree's leaves in the drooping tiles are not
+       slowed, which could move skew by more than the hold margin.
+     - medium
+     - Stated as the method's assumption (the block's too). Not run.
+     - open, listed as a weakness
+   * - D11
+     - The SRAM taps miss their target by up to 88 ps, against the block's 40 ps rule (the block's
+       own come within 70 ps).
+     - low
+     - The measured SRAM clock lead is stated (0.65 to 0.87 ns slow, 0.24 to 0.36 ns fast). SRAM
+       input hold passes (+0.055 ns worst).
+     - stated
+   * - D12
+     - The reset crossing test is not run on the derivative.
+     - medium
+     - It cannot run on the locked testbench at two passes (it writes three passes and expects them
+       back). Listed in the specification's testbench runs and in the README.
+     - open
+   * - D13
+     - Small mismatches: 785 against 783 um of column height, 31 against 33 supply pin shapes, the
+       demand table's source, a stale floorplan check log.
+     - low
+     - Corrected.
+     - fixed
+   * - D14
+     - The 150 MHz grade of release 1.4 was said to keep the released pin order, but its pins
+       follow the pin placer's order at 6.667 ns on every edge.
+     - medium
+     - The grade is left as released. With the released order its global route left one edge over
+       capacity at a corner of pass 3's bank B (one attempt), and the released configurations stay
+       as they are in this release. The integration notes say that the grade needs its own
+       abstract.
+     - open, listed in the README

@@ -618,10 +618,12 @@ revision must not be mixed with the netlist or SPEF of the other.
 -------------
 
 The 150 MHz grade, ``muscari_fec_150``, is a third revision of the same design for a chip that runs
-``clk`` at 150 MHz. It has the released abstract's outline (3044.48 x 2038.52 um), pins, pin order,
-pin layers and supply pins, and the same 22 SRAMs in the same places, so it takes the same slot in
-the chip's floorplan; its cells, decaps, wires and therefore its GDS, netlists, SPEF and Liberty are
-its own. ``make handoff-grade`` writes its views into ``build/handoff/150/`` with the same files as
+``clk`` at 150 MHz. It has the released abstract's outline (3044.48 x 2038.52 um), pin sides, pin
+layers and supply pins, and the same 22 SRAMs in the same places, so it takes the same slot in the
+chip's floorplan; its cells, decaps, wires and therefore its GDS, netlists, SPEF and Liberty are its
+own. Its signal pins are not in the base's order along each edge: the pin placer ordered them for
+the grade's own timing, and the release 1.4 notes were wrong to say otherwise. Within each edge's
+range the positions differ, so a chip that takes the grade routes to the grade's own LEF abstract. ``make handoff-grade`` writes its views into ``build/handoff/150/`` with the same files as
 a 130 MHz revision (Hand-off views), from ``build/muscari_fec_150/6_final`` and the shared SDC with
 the grade's settings.
 

@@ -727,8 +727,9 @@ north to south. Every macro's pins lie on its bottom edge. The survivor banks fa
 every other macro faces a 40 um band in front of the back of its neighbour, which holds its read
 registers, so logic beyond the band reaches the pins around that neighbour. A 3020 um edge holds
 three 512x64 macros and one 512x32 beside them (2850 um with keep-outs), not four 512x64 as
-before, so the eight delay-line macros no longer fit in the two edge rows. The script is drawn for
-three passes and stops on any other count.
+before, so the eight delay-line macros no longer fit in the two edge rows. This is the three-pass
+arrangement (``flow/floorplan_passes_3.tcl``); the two-pass derivative has its own (Two-pass
+derivative, Floorplan), and the floorplan script stops on any other pass count.
 
 - Edge rows. The north row (R0, pins down) holds, west to east, a delay macro, a 169 um channel
   for the APB pins over the channel between the first two columns, the reinterleaver into pass 2
@@ -1449,3 +1450,613 @@ the DEF, with the technology LEF's cut resistance (20 ohm a via, not the platfor
 mended by a new or larger cell, so the base repairs transitions before routing and the ECO leaves
 such nets as they are.
 
+Two-pass derivative
+-------------------
+
+``muscari_fec_2pass`` is the same RTL with ``NUM_PASSES`` = 2, built with ``make NUM_PASSES=2`` in a
+folder of its own and signed off against ``signoff/muscari_fec_2pass.limits.toml``. It runs the core
+clock at 7.692 ns with the reliability review's 60 ps of hold uncertainty and 1.0 ns transition limit
+from its first database, so it ships as one revision with no ECO revision. The flow, the SDC of both
+modes and the sign-off configuration come from the block's own sources with settings
+(``flow/passes_2.tcl``, the SDC's variables and the Makefile's pass count), so there is no second
+copy of the constraints. The bench runs the RTL at two passes through the define
+``MUSCARI_NUM_PASSES``, which the derivative's design file sets.
+
+Limits that differ from the released block: at most 91.0 mW at the workload, a die of at most
+3,800,000 um2 at an aspect of 1.45 to 1.55, and a ceiling of 130,000 cells. Throughput, port budgets,
+crossing bounds, IR drop and routing layers are the block's.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The ports are those of the three-pass block, with the same names, widths and budgets. The register
+map changes only where ``NUM_PASSES`` enters it:
+
+.. list-table:: Registers that depend on the pass count
+   :header-rows: 1
+
+   * - register
+     - three passes
+     - two passes
+   * - ID (0x000)
+     - 0x4D460303
+     - 0x4D460302
+   * - CONFIG (0x004), reset value
+     - 0x001D3F0E (passes 3)
+     - 0x001D3F0A (passes 2)
+   * - CONFIG passes, written 1 or 2
+     - as written
+     - as written
+   * - CONFIG passes, written 3
+     - 3
+     - stored as 2, reads back 2, and the core runs two passes
+   * - CONFIG passes, written 0
+     - stored as 1
+     - stored as 1
+   * - PASS2_* (0x050 to 0x05C)
+     - read-only counters of pass 2
+     - read-only counters of pass 2
+   * - PASS3_* (0x060 to 0x06C)
+     - read-only counters of pass 3
+     - unmapped
+   * - IRQ_STATUS bit 1 at the reset configuration
+     - follows PASS3_UNCORRECTABLE
+     - follows PASS2_UNCORRECTABLE
+
+An unmapped address behaves as everywhere else in the map. A read of PASS3_* returns 0 with
+``apb_slverr`` high, and a write changes nothing and has ``apb_slverr`` high. Note that a write to
+these addresses has ``apb_slverr`` in both builds (read-only at three passes, unmapped at two), but
+only the two-pass block also flags the read. Addresses 0x070 to 0x0FC are unmapped in both.
+
+The following are the same in both builds:
+
+- HYPOTHESIS, THRESHOLDS, NODE_THRESHOLD, IRQ_ENABLE, STATUS and COUNTER_CLEAR, with their fields,
+  reset values and effects.
+- IRQ_STATUS bit 1 watches the last active pass, so with one active pass it follows
+  PASS1_UNCORRECTABLE. A change of the active passes does not set it by itself, because the value it
+  is compared with is taken from the new last pass at the first snapshot after the write.
+- CHANNEL_BIT_ERRORS counts the pass-1 channel bit errors on the path into pass 2. It counts only
+  while pass 2 is active, so with one active pass it holds its value.
+- The counters of a pass above the active count keep their values. Only a core reset or a counter
+  clear sets them to 0.
+- The reset behaviour of the interface specification, with PASSk_* for k = 1 and 2.
+
+Latency
+~~~~~~~
+
+Every unit between the depuncturer and the output stage moves in steps, so the latency is fixed in
+steps and grows by exactly ``D`` for each active pass. For a decoded byte that was sent on
+interleaver branch ``j`` (``j = x mod 12`` for channel byte ``x``) and ``k`` active passes it is
+
+``L = 320 + 8 + 8 ((11 - j) 204 + 1) + 8 x 408 + (k - 1) D = 3600 + 1632 (11 - j) + 21568 (k - 1)``
+
+steps, from the step that carries the byte's MSB into pass 1 to the step on which the last active
+pass hands the byte to the output stage. In DVB-S every sync byte travels on branch 0 and takes the
+longest latency. At one step per clock (rate 1/2 with a symbol every clock) the ports add 4 clocks, so the
+latency from the clock edge that accepts the symbol carrying the MSB to the edge at which
+``ts_valid`` is high with the byte is ``L + 4`` clocks.
+
+.. list-table:: Latency from symbol to decoded byte at one step per clock (130 MHz)
+   :header-rows: 1
+
+   * - active passes
+     - branch 11, shortest (clocks, us)
+     - branch 0, longest (clocks, us)
+     - mean over branches (clocks, us)
+   * - 1
+     - 3,604 (27.7)
+     - 21,556 (165.8)
+     - 12,580 (96.8)
+   * - 2
+     - 25,172 (193.6)
+     - 43,124 (331.7)
+     - 34,148 (262.7)
+   * - 3, for comparison
+     - 46,740 (359.5)
+     - 64,692 (497.6)
+     - 55,716 (428.6)
+
+At a lower symbol rate the steps come at the information bit rate, so the time is ``L`` divided by
+that rate. At 45 Msym/s and rate 7/8 (78.75 Mbit/s) one pass takes 45.7 to 273.7 us and two passes
+319.6 to 547.6 us, since ``D`` adds 273.9 us. The first packet after a
+restart also leaves ``D`` steps later with two active passes than with one.
+
+Coding gain
+~~~~~~~~~~~
+
+We measured the gain of the second and third pass with ``model/coding_gain.py``, which runs the
+reference model on the symbol streams of the locked multi-pass cases (``tests/cases/NAME.sym`` with
+the register writes of ``NAME.reg``) at 1, 2 and 3 active passes, and on a short Es/N0 sweep. Its
+output is ``model/coding_gain.txt``. Pass ``k`` decodes the same codewords whatever the number of active
+passes above it, so one three-pass decode gives the packet error rate at every pass count. The
+erasure cases are built so that pass 2 meets the limits of the erasure decode, and two of their
+codewords stay uncorrectable by design.
+
+.. list-table:: Uncorrectable codewords per pass in the locked cases
+   :header-rows: 1
+
+   * - case
+     - stream
+     - pass 1
+     - pass 2
+     - pass 3
+     - of the codewords every pass decoded (pass 1, 2, 3)
+   * - pinning_gain
+     - DVB-S 1/2, 1.8 dB
+     - 20 of 44
+     - 3 of 31
+     - 0 of 17
+     - 9, 3, 0 of 17
+   * - dss_pinning
+     - DSS 6/7, 5.8 dB
+     - 24 of 51
+     - 0 of 33
+     - 0 of 14
+     - 9, 0, 0 of 14
+   * - erasure_r4_dvbs
+     - DVB-S 7/8, 9.0 dB
+     - 3 of 38
+     - 2 of 25
+     - 2 of 11
+     - 3, 2, 2 of 11
+   * - erasure_s1_dvbs
+     - DVB-S 1/2, 6.0 dB
+     - 3 of 38
+     - 2 of 25
+     - 2 of 11
+     - 3, 2, 2 of 11
+   * - erasure_r4_dss
+     - DSS 6/7, 8.0 dB
+     - 3 of 52
+     - 2 of 34
+     - 2 of 15
+     - 3, 2, 2 of 15
+   * - erasure_s1_dss
+     - DSS 2/3, 7.0 dB
+     - 3 of 53
+     - 2 of 35
+     - 2 of 16
+     - 3, 2, 2 of 16
+   * - workload
+     - DVB-S 1/2, 4.0 dB
+     - 0 of 40
+     - 0 of 27
+     - 0 of 13
+     - 0, 0, 0 of 13
+
+The output compares the packets that every pass count puts out, which are the first ones after
+lock. Bit errors are those of the output bytes against the case's transport stream, with the
+packets flagged by ``ts_error`` included.
+
+.. list-table:: Output at 1, 2 and 3 active passes over the common packets
+   :header-rows: 1
+
+   * - case
+     - packets
+     - ts_error (1, 2, 3 passes)
+     - bit errors (1, 2, 3 passes)
+     - channel bit errors (2 or 3 passes)
+   * - pinning_gain
+     - 16
+     - 9, 3, 0
+     - 277, 93, 0
+     - 6111
+   * - dss_pinning
+     - 12
+     - 9, 0, 0
+     - 279, 0, 0
+     - 591
+   * - erasure_r4_dvbs
+     - 10
+     - 3, 2, 2
+     - 172, 137, 137
+     - 330
+   * - erasure_s1_dvbs
+     - 10
+     - 3, 2, 2
+     - 159, 128, 128
+     - 2168
+   * - erasure_r4_dss
+     - 13
+     - 3, 2, 2
+     - 152, 127, 127
+     - 527
+   * - erasure_s1_dss
+     - 14
+     - 3, 2, 2
+     - 159, 123, 123
+     - 1021
+   * - workload
+     - 12
+     - 0, 0, 0
+     - 0, 0, 0
+     - 5864
+
+Only pinning_gain separates two passes from three, with 3 of 16 packets flagged at two passes and
+none at three. In dss_pinning the second pass already corrects every codeword.
+
+The sweep takes the stream of pinning_gain (DVB-S, rate 1/2, fixed hypothesis, ``LOCK_COUNT`` 1)
+from 1.60 to 2.20 dB in steps of 0.05 dB, with seeds 130 to 133 and 24000 channel bytes a run, and
+counts the uncorrectable codewords of each pass among the codewords that all three passes decoded.
+No run lost its lock.
+
+.. list-table:: Packet error rate against Es/N0, DVB-S rate 1/2
+   :header-rows: 1
+
+   * - Es/N0 (dB)
+     - codewords
+     - one pass
+     - two passes
+     - three passes
+   * - 1.60
+     - 242
+     - 0.769
+     - 0.467
+     - 0.273
+   * - 1.65
+     - 242
+     - 0.624
+     - 0.285
+     - 0.165
+   * - 1.70
+     - 242
+     - 0.521
+     - 0.198
+     - 0.103
+   * - 1.75
+     - 242
+     - 0.413
+     - 0.087
+     - 0.012
+   * - 1.80
+     - 262
+     - 0.332
+     - 0.053
+     - 0
+   * - 1.85
+     - 242
+     - 0.236
+     - 0.017
+     - 0
+   * - 1.90
+     - 282
+     - 0.163
+     - 0.011
+     - 0
+   * - 1.95
+     - 282
+     - 0.089
+     - 0
+     - 0
+   * - 2.00
+     - 282
+     - 0.050
+     - 0
+     - 0
+   * - 2.05
+     - 282
+     - 0.032
+     - 0
+     - 0
+   * - 2.10
+     - 282
+     - 0.021
+     - 0
+     - 0
+   * - 2.15
+     - 282
+     - 0.007
+     - 0
+     - 0
+   * - 2.20
+     - 282
+     - 0.004
+     - 0
+     - 0
+
+.. list-table:: Es/N0 at a fixed packet error rate, DVB-S rate 1/2
+   :header-rows: 1
+
+   * - packet error rate
+     - one pass (dB)
+     - two passes (dB)
+     - three passes (dB)
+     - gain of two passes over one (dB)
+     - gain of three passes over two (dB)
+   * - 0.1
+     - 1.94
+     - 1.74
+     - 1.70
+     - 0.20
+     - 0.04
+   * - 0.01
+     - 2.13
+     - 1.90 to 1.95
+     - 1.75 to 1.80
+     - 0.18 to 0.23
+     - 0.10 to 0.20
+
+Points are interpolated in the logarithm of the rate between the two levels that bracket it. A
+range means that the higher level had no uncorrectable codeword. The curves fall steeply, so at a
+fixed Es/N0 the third pass still removes most of what the second leaves (at 1.80 dB 14 codewords
+against none), while in Es/N0 it is worth 0.04 dB at a rate of 0.1 and 0.1 to 0.2 dB at 0.01. The
+figures at 0.01 rest on two to four codewords a level. The sweep covers rate 1/2 only.
+
+Memories
+~~~~~~~~
+
+.. list-table:: SRAM instances of the two-pass derivative
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - content
+   * - ``gen_pass[1].u_pass.u_viterbi.u_bank_a.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - pass 1 survivor bank A, even words
+   * - ``gen_pass[1].u_pass.u_viterbi.u_bank_b.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - pass 1 survivor bank B, odd words
+   * - ``gen_pass[1].u_pass.u_deint.u_memory.u_macro``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - pass 1 deinterleaver, 1122 entries of 9 bits
+   * - ``gen_pass[1].u_pass.u_rs.u_buffer.u_macro``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 256 x 16
+     - pass 1 codeword buffer, 409 bytes
+   * - ``gen_pass[2].u_pass.u_viterbi.u_bank_a.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - pass 2 survivor bank A
+   * - ``gen_pass[2].u_pass.u_viterbi.u_bank_b.u_macro``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 256 x 64
+     - pass 2 survivor bank B
+   * - ``gen_pass[2].u_pass.u_deint.u_memory.u_macro``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - pass 2 deinterleaver
+   * - ``gen_pass[2].u_pass.u_rs.u_buffer.u_macro``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 256 x 16
+     - pass 2 codeword buffer
+   * - ``gen_delay[1].u_delay.u_segment_1.u_memory.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - delay line into pass 2, segment 1 (5376 steps)
+   * - ``gen_delay[1].u_delay.u_segment_2.u_memory.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - segment 2 (5376 steps)
+   * - ``gen_delay[1].u_delay.u_segment_3.u_memory.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - segment 3 (5376 steps)
+   * - ``gen_delay[1].u_delay.u_segment_4.u_memory.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 512 x 64
+     - segment 4 (5440 steps)
+   * - ``gen_feedback[1].u_feedback.u_memory.u_macro``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 512 x 32
+     - reinterleaver from pass 1 into pass 2, 1122 entries of 9 bits
+
+The instance names are those of the synthesized netlist. The 13 macros hold 248 kbit in 1.269 mm2
+of macro area, against 444 kbit and 2.243 mm2 at three passes. Dropped are pass 3 (two survivor
+banks, a deinterleaver and a codeword buffer), the second delay line (four 512x64) and the
+reinterleaver into pass 3.
+
+Floorplan
+~~~~~~~~~
+
+Synthesis at two passes gives 48,667 cells (9,572 registers) and 0.848 mm2 of cells, and the 13
+SRAMs take 1.269 mm2. At 58% the core needs 3.65 mm2, which at 1.5:1 is 2340 x 1560 um. The die is
+2360.0 x 1579.5 um (3,727,620 um2, aspect 1.494), and the netlist starts at 58.10% of the core as
+made (2339.52 x 1557.36 um). The outline is a setting (``die_size`` in ``flow/passes_2.tcl``) and
+is held once released.
+
+The data flow is shorter than at three passes. Symbols enter in the west and go to pass 1 and into
+the delay line. Pass 1's Reed-Solomon output is written into the reinterleaver, whose bytes pin the
+trellis of pass 2 while the delay line hands pass 2 the same symbols. Pass 2 drives the stream in
+the east. The arrangement is ``flow/floorplan_passes_2.tcl``, found by query like the three-pass
+one, and the rules of the block's floorplan hold (pin edges facing the logic, 10 um keep-outs, 40 um
+bands, the bank sandwich, the relief boxes at bank B's pin corners).
+
+- Pass columns. Pass 1 stands 50 um from the west edge and pass 2 50 um from the east edge, each
+  a bank sandwich with its deinterleaver and codeword buffer at its foot (MX, pins up). The channel
+  between the columns is 671 um wide and holds the symbol sync, the feedback logic, the registers
+  and the Reed-Solomon logic that spills from the feet.
+- Edge rows. The north row (R0, pins down) holds a delay macro over each column, with the APB pin
+  channel of 731 um between them. The south row (MX, pins up) holds a delay macro under each column
+  and the reinterleaver next to the eastern one, under the east end of the channel between the
+  columns (20 um of it lies under pass 2's column), with a 294 um channel for the clock, reset and
+  scan pins west of it.
+- Delay line. Its four macros run south-west, north-west, north-east and south-east, so the line
+  starts in the west, where the symbol sync writes it, and ends beside pass 2, which reads it. A
+  segment passes on six bits a step, so its long links carry little (delay line control has 2.6 ns
+  of slack).
+- Reinterleaver. It is written once a byte by pass 1's Reed-Solomon logic, which lies in the
+  channel at the foot of the columns, and read into pass 2's pinning logic, whose path into the
+  add-compare-select array is timed every clock. It therefore stands between the two feet, nearer
+  the reader.
+- Arrays. Between the south row, the feet and the north row each column keeps 783 um for its
+  sandwich, 210 um less than at three passes. At the released density of 0.45 the array would leave
+  no channel to the banks, so its region is set to 0.52 (442 um high), which leaves bank channels of
+  30 um. Clock, repair and scan cells also land in the region, so the routed arrays hold about 64%
+  of cell area against 51% in the block, which leaves less room for decaps there.
+- Pins. The block's sides and order: symbols on the west edge, the stream on the east edge, APB,
+  ``pclk`` and ``presetn`` on the north edge and ``clk``, ``rst_n``, scan and ``test_mode`` on the
+  south edge. The order along each edge is that of the released base layout
+  (``flow/released_pin_order.csv``, written by ``flow/pin_order.py`` from release 1.4), placed as
+  ordered groups in each edge's channel, and the floorplan check compares it. The positions differ
+  with the outline; the integration notes give them.
+
+.. list-table:: Heights of a pass column, bottom to top (two passes)
+   :header-rows: 1
+
+   * - item
+     - height (um)
+   * - south row with its keep-out
+     - 201.3
+   * - keep-out, band, foot macros, band
+     - 311.3
+   * - bank B, keep-out, read registers
+     - 140.1
+   * - channel
+     - 30.4
+   * - array
+     - 442.3
+   * - channel
+     - 30.4
+   * - read registers, keep-out, bank A
+     - 140.1
+   * - band, keep-out, north row with its keep-out
+     - 261.3
+
+Clock tree and grid
+~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin lies in the middle of the south pin channel (x = 961.7 um), under the channel
+between the columns. The trunk of three ``sg13g2_buf_16`` rises 790 um to the die's mid-height,
+218 um west of the centre, and the tree spreads from there. The insertion delay is capped at 3.0 ns
+at the slow corner and the register arrival spread at 0.287 ns, as for the block, and the SRAM taps,
+the early SRAM clock and the leaf sizing are the block's.
+
+The first tree spread the register arrivals over 0.300 ns at sign-off: its builder clocked the
+delay-line and deinterleaver groups at the south-east foot about 0.3 ns after the registers near the
+root. With the tree builder's skew bound at 50 ps (``tree_max_skew``) the spread fell to 0.207 ns,
+at 1.90 to 2.10 ns of register arrival. The builder reports that it keeps 111 ps back for routing,
+which takes up the whole bound, and its own skew came to 100 ps; bounds of 80 and 110 ps gave the
+unbounded tree again, and 150 ps was not tried. The bound cost 0.17 ns of slow-corner setup slack
+(+1.463 to +1.296 ns), 17 ps of fast-corner hold slack and 1.1 mW of clock power, and added 131
+leaves (``runs/derivative_2pass.rst``). The SRAM taps come within 88 ps of their target (the block's
+come within 70 ps), so the SRAM clocks lead the registers by 0.65 to 0.87 ns at the slow corner and
+0.24 to 0.36 ns at the fast one.
+
+The grid is the block's design on the new outline: Metal1 rails, TopMetal1 straps at 75.6 um that
+carry the block pins (33 pin shapes a rail, 31 of them whole straps), and Metal5 straps at 40 um
+over each macro. The spare pool keeps
+the block's lattice, density and reach (1,006 cells, 1.82% of the cells before the tree, every bin
+within 120 um of a delay site but one at 130 um).
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes its droop budget from its own slow-corner setup margin, as the block does.
+With every data cell slowed by 24% on top of the 5% OCV, which is what 95 mV of droop does to the
+FO4 chain of the block's budget, the worst setup path of the routed derivative reads +0.062 ns
+(+1.404 ns without, ``make NUM_PASSES=2 droop-margin`` on the build with the released pin order),
+so the budget is 95 mV. As in the block, only data cells are slowed. The clock tree keeps the SDC's
+derate, although its leaves in the arrays droop with them. The demand table
+``flow/decap_demand_2pass.csv`` comes from that build's power run at the workload with the block's
+charge model (Decoupling capacitance above), in 100 um tiles (24 x 16).
+
+.. list-table:: Decap demand of the derivative by region (estimates, 95 mV)
+   :header-rows: 1
+
+   * - region
+     - tiles
+     - need (pF)
+     - free sites hold (pF)
+     - placed (pF)
+     - tiles short
+     - shortfall (pF)
+   * - ACS arrays
+     - 85
+     - 1,195
+     - 643
+     - 643
+     - 71
+     - 603
+   * - survivor write strips
+     - 14
+     - 75
+     - 93
+     - 93
+     - 5
+     - 9
+   * - other SRAM wrappers
+     - 38
+     - 329
+     - 131
+     - 131
+     - 32
+     - 216
+   * - logic
+     - 129
+     - 558
+     - 1,341
+     - 1,056
+     - 26
+     - 64
+   * - tiles under macros
+     - 118
+     - 30
+     - 24
+     - 23
+     - 9
+     - 21
+   * - total
+     - 384
+     - 2,187
+     - 2,232
+     - 1,946
+     - 143
+     - 912
+
+The decap stage places 61,958 cells (53,052 ``sg13g2_decap_8`` and 8,906 ``sg13g2_decap_4``), 1.95
+nF, and fills the tiles beside the short ones. The arrays and SRAM wrappers stay short, as in the
+block. The totals leave 0.24 nF of the need (estimate) to the chip, and the tiles that are short
+miss 0.91 nF between them. Spread over every decap and quiet cell of the die, the burst charge
+(168 pC from registers and clock buffers, 62 pC from the SRAMs) gives about 105 mV against the
+95 mV budget. The integration notes pass the tile figure, 0.91 nF, to the chip.
+
+Testbench runs at two passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs the block's testbench on the RTL built with ``MUSCARI_NUM_PASSES = 2``, with
+the runs of ``tests/bench_2pass.txt``. The testbench compares a case with the model in full only
+where the case's pass count equals the active passes. Each three-pass case therefore has a
+two-pass twin, ``NAME_2pass``, with the same stream, errors and registers, decoded by the model
+with two passes. The one-pass runs are the block's own. The workload run keeps the case
+``workload``, which the test names itself, and gives the throughput figure. The workload's model
+figures at two passes come from ``workload_2pass`` in a run of its own. The reset crossing test
+(``+test=reset_sweep +crossing``) is not run on the derivative. Its set-up loads the three-pass case
+``dss_pinning``, writes three passes to CONFIG and then expects them to read back, where the
+derivative holds two as the register map above states. A run of it at two passes failed in that
+comparison alone (three errors, one for each reset of the lock-restarting group) and passed every
+other group. The crossing logic is the block's, and the three-pass configurations run the test in
+full.
+
+.. list-table:: Testbench runs at two passes
+   :header-rows: 1
+
+   * - run
+     - cases
+     - compared
+   * - ``workload``
+     - ``workload``
+     - throughput (at least one bit a clock), lock, first packet, packets, uncorrectable of both passes
+   * - ``acquisition`` (three runs)
+     - one-pass acquisition and search cases, the shifted search
+     - everything against the model, node test length, search order
+   * - ``multipass`` with 10% idle cycles
+     - ``pinning_gain_2pass``, ``erasure_s1_dvbs_2pass``, ``erasure_s1_dss_2pass``
+     - everything against the model, gain of pass 2, IRQ_STATUS
+   * - ``multipass``
+     - ``workload_2pass``, ``dss_pinning_2pass``, ``erasure_r34``, ``erasure_r4_dvbs_2pass``, ``erasure_r4_dss_2pass``
+     - everything against the model, gain of pass 2, IRQ_STATUS
+   * - ``group_sync``, ``config_change`` (two runs), ``resets``, ``reset_sweep``, ``registers``
+     - as on the block
+     - as on the block, and pass 3's counter block reads as unmapped
+
+All twelve runs pass in 23 s of simulation, and the workload decodes 130.0 Mbit/s at 7.692 ns.
+Coverage is 98.8% of lines and 98.6% of branches, with no point lost against three passes. The
+mutants check catches 29 of 30 mutants over all modules and 19 of 20 in control logic. The
+survivors are the framing restart known from the block and the count of the erasure reference
+in the feedback. That count can only move the reference's valid flag within the first 41 byte
+steps after a restart, before any codeword is decoded.

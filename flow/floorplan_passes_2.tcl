@@ -14,11 +14,11 @@ if {[lindex $apb_channel 1] - [lindex $apb_channel 0] < $pin_channel_min} {
 dict set slots north_1 [list $north_x(1) $north_row_y R0]
 dict set slots north_2 [list $north_x(2) $north_row_y R0]
 
-# South row: a delay macro under each column, and the reinterleaver beside the eastern one, under
-# the foot of pass 2. It is written from pass 1's decoder at the foot of the west column and read
-# into pass 2's pinning logic, so it stands between the two feet, nearer the reader, whose path
-# into the add-compare-select array is timed every clock. The clock, reset and scan pins take the
-# channel west of it.
+# South row: a delay macro under each column, and the reinterleaver next to the eastern one, under
+# the east end of the channel between the columns. It is written from pass 1's decoder and read into
+# pass 2's pinning logic, so it stands between the two feet, nearer the reader, whose path into the
+# add-compare-select array is timed every clock. The clock, reset and scan pins take the channel
+# west of it.
 set south_row_y [expr {$core_y0 + $macro_keepout}]
 set south_x(1) [expr {$core_x0 + $macro_keepout}]
 set south_x(2) [expr {$core_x1 - $macro_keepout - $row_macro_width}]
@@ -32,8 +32,8 @@ dict set slots south_2 [list $south_x(2) $south_row_y MX]
 dict set slots south_reint [list $south_reint_x $south_row_y MX]
 
 # DELAY LINE
-# A segment passes on six bits a step, so the chain may cross the die. The line starts beside the
-# symbol pins, runs round the north row and ends beside pass 2, which reads it.
+# A segment passes on six bits a step, so the chain may cross the die. The line starts in the west,
+# where the symbol sync writes it, runs round the north row and ends beside pass 2, which reads it.
 set delay_slots {{south_1 north_1 north_2 south_2}}
 foreach delay $delay_indexes line_slots $delay_slots {
     set segments [macros_of RM_IHPSG13_1P_512x64* "^gen_delay\\\[$delay\\\]\\."]

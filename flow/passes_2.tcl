@@ -6,7 +6,7 @@
 # derivative).
 set die_size {2360.0 1579.5}
 
-# Between the north row, the feet and the south row each column has 785 um for its sandwich, about
+# Between the north row, the feet and the south row each column has 783 um for its sandwich, about
 # 210 um less than at three passes. The array at the released 0.45 would leave no channel to the
 # banks, so it is packed to 0.52.
 set array_density 0.52
