@@ -676,6 +676,80 @@ capacitance). The grid's worst current density is 22.4% of the LEF's limit (Meta
 The grade's GDS leaves Metal2 to Metal5, TopMetal1 and TopMetal2 under the kit's minimum densities,
 for the chip's fill, and exceeds no maximum.
 
+
+Two-pass derivative
+-------------------
+
+The two-pass derivative, ``muscari_fec_2pass``, is the same design with two passes for a chip that
+accepts less coding gain for less area and power. It is a block of its own, not a revision of the
+base: its outline, SRAM places, grid and views are its own, and it takes a slot of its own in the
+chip's floorplan. ``make handoff-derivative`` writes its views into ``build/handoff/2pass/`` with
+the same files as a 130 MHz revision (Hand-off views), from ``build/muscari_fec_2pass/6_final`` and
+the shared SDC with the derivative's settings, and ``make NUM_PASSES=2 check-handoff-timing``
+compares its models with sign-off.
+
+.. list-table:: The derivative against the 130 MHz base
+   :header-rows: 1
+
+   * - item
+     - 130 MHz base
+     - two-pass derivative
+   * - outline (die)
+     - 3044.48 x 2038.52 um
+     - 2360.0 x 1579.5 um (3,727,620 um2)
+   * - SRAMs
+     - 22
+     - 13 (``muscari_fec_srams.csv`` gives their places)
+   * - ID register
+     - 0x4D460303
+     - 0x4D460302
+   * - CONFIG reset value, passes field
+     - 0x001D3F0E, 3
+     - 0x001D3F0A, 2 (a write of 3 is stored as 2)
+   * - PASS3 registers (0x060 to 0x06C)
+     - pass 3's counters
+     - unmapped: a read returns 0 with ``apb_slverr``
+   * - latency at one step a clock, two active passes
+     - 25,172 to 43,124 clocks (three: 46,740 to 64,692)
+     - 25,172 to 43,124 clocks
+   * - ``clk`` period, hold uncertainty, maximum transition
+     - 7.692 ns, 40 ps and 1.5 ns (base), 60 ps and 1.0 ns (ECO)
+     - 7.692 ns, 60 ps and 1.0 ns
+   * - port budgets, crossing bounds, ``pclk`` and scan shift
+     - as in Clocks and port budgets
+     - the same
+   * - power at the workload (typical corner)
+     - 120.13 mW
+     - 81.10 mW
+   * - decap capacitance left to the chip (estimate)
+     - 2.2 nF (54 mV budget)
+     - 0.91 nF (95 mV budget)
+
+The pins keep the base's sides, layers and order along each edge; their positions follow the
+smaller outline. Symbols (``sym_*``) sit on the west edge at y = 1089.9 to 1095.8 um on Metal3, the
+stream (``ts_*``) on the east edge at y = 522.1 to 530.5 um on Metal3, the APB pins with ``irq``,
+``pclk`` and ``presetn`` on the north edge at x = 1046.9 to 1133.3 um on Metal2, and the south pins
+on Metal2 in two groups on either side of ``clk`` (Metal4, x = 961.5 um): ``scan_en`` and eight scan
+inputs at x = 814.6 to 822.2 um, and ``rst_n``, the scan outputs, the other scan inputs and
+``test_mode`` at x = 1082.4 to 1108.3 um. The LEF abstract gives every pin exactly. The supply pins
+``VDD`` and ``VSS`` are TopMetal1 straps, 31 whole ones and 2 short ones a net, as in the base.
+
+With two passes the block decodes the same 130 Mbit/s, and its output is the second pass's. The
+model gives the second pass about 0.2 dB over one pass at a packet error rate of 0.1 to 0.01 on the
+rate 1/2 stream of the locked cases, and the third pass of the base another 0.04 to 0.2 dB
+(specification, Two-pass derivative, Coding gain).
+
+The derivative's figures from its sign-off run on the final layout: setup +1.405 ns at the slow
+corner (func), hold +0.054 ns at the fast corner with 60 ps of uncertainty, every transition within
+1.0 ns, the mean register clock arrival of ``clk`` 2.086, 1.335 and 0.916 ns at the slow, typical and
+fast corners, register arrivals at slow within 2.006 to 2.193 ns, the port skew of ``clk`` 0.102 ns,
+power 81.10 mW at the workload (typical corner) and static IR drop 2.01 mV (0.17%). The derivative
+holds 61,958 decap cells (about 1.95 nF, an estimate) against a need of 2.19 nF for a 95 mV droop, the
+most that its slow-corner setup margin absorbs. Its short tiles, in the add-compare-select arrays and
+beside the SRAM wrappers, miss 0.91 nF between them, which the chip should add in its grid or
+package next to the TopMetal1 straps over the two pass columns. What the chip must add is otherwise
+the same as for the base (What the chip must add).
+
 Spare cells
 -----------
 

@@ -694,3 +694,48 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.4: make signoff from a clean checkout
+   * - two-pass derivative, first build (b35b4ee)
+     - sign-off groups (17 checks), all PASS; register spread 0.300 ns FAIL
+     - +1.463
+     - 0
+     - +0.072 at 60 ps
+     - 0
+     - 0
+     - 2,368,660
+     - Two-pass derivative: first build, tree and decaps
+   * - two-pass derivative, tree skew bound 80 and 110 ps
+     - clock tree: the unbounded tree again (2.078 to 2.344 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Two-pass derivative: first build, tree and decaps
+   * - two-pass derivative, tree skew bound 50 ps (5e68f20)
+     - sign-off groups, all PASS; register spread 0.207 ns
+     - +1.296
+     - 0
+     - +0.055 at 60 ps
+     - 0
+     - 0
+     - 2,378,306
+     - Two-pass derivative: first build, tree and decaps
+   * - two-pass derivative, released pin order and its decap plan (67471dd)
+     - sign-off (whole), 29 PASS, record FAIL (no row yet); spread 0.188 ns
+     - +1.405
+     - 0
+     - +0.054 at 60 ps
+     - 0
+     - 0
+     - 2,381,637
+     - Two-pass derivative: first build, tree and decaps
+   * - 150 MHz grade with the released pin order (not kept)
+     - global route, 1 edge over capacity
+     - +0.697 (global route)
+     -
+     -
+     - 1
+     -
+     -
+     - Two-pass derivative: first build, tree and decaps
