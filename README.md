@@ -6,7 +6,8 @@ decodes them in three passes of K = 7 Viterbi decoding, Forney deinterleaving an
 RS(146,130) errors-and-erasures decoding, pins the trellis of each later pass with the bytes that
 the pass before corrected, and drives an 8-bit transport stream. Configuration, lock status and
 counters sit behind 32-bit APB4. The block is one flat level, `muscari_fec`, with 22 SRAMs at
-`NUM_PASSES` = 3.
+`NUM_PASSES` = 3. A two-pass derivative of the same RTL, `muscari_fec_2pass`, has 13 SRAMs on an
+outline of its own.
 
 ![Routed layout](runs/routed_small.png)
 
@@ -16,15 +17,78 @@ edge, a head macro stands over each pass column, and each column holds its Viter
 (survivor banks above and below the add-compare-select array) with the deinterleaver and codeword
 buffer at its foot. The decaps are drawn in `runs/decaps.png` (`flow/decap_picture.py`), the spare
 pool and the spares that the ECO uses in `runs/spares.png` (`checks/spare_picture.py`). The 150 MHz
-grade has the same floorplan (`runs/routed_150.png`).
+grade has the same floorplan (`runs/routed_150.png`). The two-pass derivative's layout is
+`runs/routed_2pass.png`: its two columns stand between a north and a south row of delay macros, with
+the reinterleaver in the south row between the two columns' feet.
+
+## Two-pass derivative (release 1.5 in preparation)
+
+The two-pass derivative, `muscari_fec_2pass`, is the block's RTL with `NUM_PASSES` = 2: one Viterbi
+decoder, deinterleaver, Reed-Solomon decoder and feedback path fewer, 13 SRAMs, the same 130 Mbit/s
+and about 0.2 dB less coding gain at the third pass's expense (specification, Two-pass derivative).
+It is built with `make NUM_PASSES=2` in `build/muscari_fec_2pass/` and signed off against
+`signoff/muscari_fec_2pass.limits.toml`: 7.692 ns, 60 ps of hold uncertainty and a 1.0 ns transition
+limit from the first database, 91.0 mW, a die of at most 3.8 mm2 at an aspect of 1.45 to 1.55. It
+ships as one revision. The flow, the SDC and the sign-off configuration come from the block's sources
+with settings (`flow/passes_2.tcl`, the SDC's variables, the Makefile's pass count); the RTL's pass
+count now defaults to a define, which the derivative's design file sets for the bench, and the
+three-pass netlist did not change.
+
+- Floorplan. A die of 2360.0 x 1579.5 um (3,727,620 um2, aspect 1.494), starting at 58.10%; the
+  arrangement (`flow/floorplan_passes_2.tcl`) puts pass 1's column in the west and pass 2's in the
+  east, the delay line's four macros in the corners and the reinterleaver between the feet. The
+  pins keep the block's sides and order along each edge (`flow/released_pin_order.csv`).
+- Closure. The first build met every target but the register arrival spread (0.300 ns against 0.287);
+  a 50 ps skew bound on the tree builder brought it to 0.207 ns. An independent review (design
+  review D1 to D14) found the pins out of the released order and the droop budget measured on the
+  wrong build; both are fixed. Every path class has over 1.2 ns of setup slack at 130 MHz
+  (`runs/derivative_2pass.rst`).
+- Function. The locked testbench compares a case with the model only at the case's own pass count,
+  so each three-pass case has a two-pass twin (`tests/cases/*_2pass.*`), and the derivative's bench
+  runs them (`tests/bench_2pass.txt`); the reset crossing test cannot run at two passes (see What is
+  open).
+
+The figures below come from the derivative's whole sign-off run on commit 67471dd (`make NUM_PASSES=2
+signoff-run`), which passed 29 of 30 checks. The thirtieth, `record`, failed because
+`runs/signoff.csv` had no row for the derivative yet; the release run records one. The derivative is
+therefore not signed off until the release run of `make signoff` gives SIGNOFF PASS on it. The
+project's own checks passed on the same layout.
+
+| target | required | two-pass derivative | 130 MHz base (release 1.4) |
+|---|---|---|---|
+| decoded throughput (workload) | at least 129 Mbit/s | 130.01 Mbit/s | 130.01 Mbit/s |
+| power (workload, typical corner) | at most 91.0 mW | 81.10 mW | 120.13 mW |
+| setup, func, slow / typical / fast | 0 or better at 7.692 ns | +1.405 / +2.920 / +3.297 ns | +0.862 / +3.178 / +3.608 ns |
+| setup, shift, slow / typical / fast | 0 or better | +2.397 / +4.201 / +5.197 ns | +5.128 / +5.918 / +6.346 ns |
+| hold, func and shift, slow / typical / fast | 0 or better at 60 ps | +0.163 / +0.093 / +0.054 ns | +0.092 / +0.071 / +0.046 ns at 40 ps |
+| maximum transition | 1.0 ns | within 1.0 ns | within 1.5 ns |
+| clock insertion, slow corner | at most 3.0 ns | registers 2.01 to 2.19 ns (SRAMs 1.45 to 1.55 ns by the flow's clock report) | registers 2.27 to 2.44 ns |
+| register arrival spread (slow corner) | at most 0.287 ns | 0.188 ns | 0.177 ns |
+| hold buffers | under 2% of cell area | 1.488% (1,679 cells) | 0.765% (1,314 cells) |
+| cells synthesized, placed | ceiling 130,000 | 48,654, 61,139 | 73,007, 90,415 |
+| cell area | | 1,113,091 um2 | 1,666,200 um2 |
+| SRAMs | 13 | 13 | 22 |
+| die area, aspect | at most 3,800,000 um2, 1.45 to 1.55 | 3,727,620 um2, 1.494 | 6,206,233 um2, 1.493 |
+| starting utilization | within half a point of 58% | 58.10% | 57.84% |
+| static IR drop | at most 3% a rail | 0.17% (2.01 mV) | 0.12% (1.45 mV) |
+| grid current density | within the LEF's limits | worst 35.1% (Metal1 in cell pins), vias 2.6% | worst 28.4%, vias 2.9% |
+| decaps | the plan's need at its own droop budget | 61,958 cells, 1.95 nF of 2.19 nF (95 mV); 0.91 nF short in 143 tiles | 3.74 nF of 5.94 nF (54 mV) |
+| spare pool | the released density and reach | 1,006 cells, 1.82% before the tree, reach 120 um (one bin 130 um) | 1,699 cells |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 20 of 20 |
+| coverage | 90% of lines and branches | 98.8% and 98.6% | passed |
+| equivalence, scan shift (17 chains), four-state netlist run | pass | pass | pass |
+| DRC (main deck), LVS, antennas | clean | clean (sign-off); the whole deck with extra rules: see What is open | clean |
+| metal density | the kit's rules, once | no maximum exceeded; Metal2 to TopMetal2 under their minimums before fill | not run |
+| sign-off | SIGNOFF PASS | 29 of 30 (record) | SIGNOFF PASS |
 
 ## Release 1.4
 
 Release 1.4 adds a 150 MHz speed grade, `muscari_fec_150`, beside the two 130 MHz revisions of
 release 1.3, which are unchanged (their routed DEFs equal release 1.3's). The grade is the same RTL
-at `NUM_PASSES` = 3 with the same 22 SRAMs, outline, pins, pin order, floorplan, grid and tree
-design, so it drops into the released abstract's slot; it has its own Liberty, SDC, netlists, SPEF
-and GDS. It is built with `make GRADE=150` in `build/muscari_fec_150/` and signed off against
+at `NUM_PASSES` = 3 with the same 22 SRAMs, outline, pin sides, floorplan, grid and tree design, so
+it takes the released abstract's slot; it has its own Liberty, SDC, netlists, SPEF and GDS. Its pins
+are not in the base's order along each edge (found in release 1.5, design review D14), so the chip
+routes to the grade's own abstract. It is built with `make GRADE=150` in `build/muscari_fec_150/` and signed off against
 `signoff/muscari_fec_150.limits.toml`: the core clock at 6.667 ns, 60 ps of hold uncertainty and a
 1.0 ns transition limit from the first database, crossings and asynchronous inputs bounded at 6.4
 ns, 148.5 Mbit/s and 161.0 mW at the workload. The grade ships as one revision, with no ECO
@@ -182,6 +246,41 @@ typical (bar 150 ps).
 
 Nothing is pending in `signoff/pending`. These are known and listed, and none of them fails a check:
 
+- Two-pass derivative, release. The release run of `make signoff` on the four configurations had
+  not finished when these figures were written; the derivative's own whole run lacked only its
+  first `runs/signoff.csv` row. Its hand-off views and `check-handoff-timing` are part of the
+  release run and are not yet recorded.
+- Two-pass derivative, reset crossing test. The locked testbench's crossing test loads the
+  three-pass case `dss_pinning` and expects CONFIG to read back three passes, which the derivative
+  clamps to two as its register map states. Run at two passes it failed in that comparison alone
+  and passed every other group, so the derivative's bench leaves it out and runs `reset_sweep`
+  without `+crossing`. No run checks the crossing's reset tables at two passes (design review D12).
+  The workload's throughput and its full model comparison at two passes come from two runs, since
+  the workload test always takes the three-pass case.
+- Two-pass derivative, survivors. The mutants check leaves the block's pass-framing restart
+  survivor and one in the feedback's erasure reference count, which can only move the reference's
+  valid flag within the first 41 byte steps after a restart (reasoning, not a proof).
+- Two-pass derivative, decaps and droop. The budget (95 mV) rests on the block's FO4 scale and a run
+  that slows data cells only, not the clock tree's leaves in the drooping tiles (design review D10).
+  The placed decaps (1.95 nF) miss 0.91 nF in the short tiles of the arrays and SRAM wrappers, and
+  spread over the die they give about 105 mV; the integration notes pass 0.91 nF to the chip.
+- Two-pass derivative, tree and hold. The 50 ps skew bound is an observed setting: the builder keeps
+  more than the bound back for routing, and only this bound gave another tree. It cost 0.17 ns of
+  setup and 1.1 mW. Hold buffers rose from 1,097 to 1,679 (1.49%) with the released pin order, for
+  a reason not looked into.
+- Two-pass derivative, metal density. The kit's density deck (13 minutes at 2 threads) finds no
+  maximum exceeded; Metal2 to Metal5 (17.5, 19.9, 20.6 and 7.3%), TopMetal1 (5.7%) and TopMetal2 (0%)
+  lie under their minimums before the chip's fill, and Metal1 (35.6%), Activ (35.2%) and GatPoly
+  (21.5%) meet theirs.
+- Two-pass derivative, whole DRC deck. The kit's deck with its extra rules on the derivative's GDS
+  is recorded with the release run.
+- 150 MHz grade, pin order. Its pins are on the base's sides but not in the base's order along each
+  edge, as release 1.4 said they were; placed in the base's order its global route left one edge
+  over capacity (one attempt), so the grade stays as released and its integration notes now say
+  that the chip routes to its own abstract (design review D14).
+- Builds. The stage stamps are not safe against two make runs on one build folder at once: one such
+  overlap rebuilt the derivative's layout (to the same result) while a sign-off run read it.
+
 - 150 MHz grade, register arrival spread. Sign-off reads 0.279 ns against the 0.287 ns cap, 8 ps of
   margin (0.177 ns in the 130 MHz base). The tree stage reads 151 ps of skew; the rest comes with
   the repairs and routing after it. A skew bound on the tree builder made it worse (0.303 ns), and
@@ -262,7 +361,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs two streams side by side. The 130 MHz stream runs the sign-off command's lock, design,
+It runs three streams side by side. The 130 MHz stream runs the sign-off command's lock, design,
 bench, coverage and mutants checks, the unit tests, the four-state RTL run, the pin comparison, the
 flow at full size through routing and the GDS, the early sign-off on the placed layout, the
 floorplan and scan check, the layout checks (clock insertion and slew, hold-buffer area, the ECO's
@@ -270,35 +369,39 @@ room), the sign-off command's layout, timing and electrical groups on the routed
 equivalence proof and the scan shift through every chain, and then the ECO stage on the routed base
 with its targets, its equivalence proof and its early sign-off. The 150 MHz stream runs the grade's
 flow through routing, its early sign-off, its floorplan and scan check, the sign-off command's
-layout, timing and electrical groups and the equivalence proof of its routed netlist. It closes with
-a line `ci: N passed, N failed`.
+layout, timing and electrical groups and the equivalence proof of its routed netlist, and the
+two-pass stream does the same for the derivative. It closes with a line `ci: N passed, N failed`.
 
 `make GRADE=150 TARGET` builds or checks the 150 MHz grade with any of the targets below, in
-`build/muscari_fec_150/`.
+`build/muscari_fec_150/`, and `make NUM_PASSES=2 TARGET` the two-pass derivative, in
+`build/muscari_fec_2pass/`.
 
-`make signoff` rebuilds all three revisions from the sources, the 130 MHz base and then its ECO,
-and beside them the 150 MHz grade, and runs on each the project's checks (pins, floorplan, clock
+`make signoff` rebuilds all four configurations from the sources, the 130 MHz base and then its
+ECO, and beside them the 150 MHz grade and the two-pass derivative, and runs on each the project's checks (pins, floorplan, clock
 tree, layout, four-state netlist, equivalence, scan shift, and for the ECO its targets against the
 base with their bad-input runs) and the sign-off command's whole run. The whole runs take a lock
 and go one at a time, since two together would not fit the machine's memory. After each run it
-checks the register arrival spread on sign-off's tables (`check-register-spread`, base and grade),
+checks the register arrival spread on sign-off's tables (`check-register-spread`, all but the ECO),
 judges the grid current density from its current reports (`check-current-density`, with a bad-input
 run), and compares the ECO's own timer with its run on the worst endpoints
-(`check-eco-correlation`, with its bad-input run). It takes about three hours.
+(`check-eco-correlation`, with its bad-input run). It takes over three hours.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 `make drc-full` runs the kit's whole DRC deck, extra rules included, on both 130 MHz revisions' GDS,
-each in a sign-off session of its own, and `make drc-full-grade` on the grade's; a release runs them
-beside `make signoff` (about 70 minutes at 3 threads a revision). `make GRADE=150 density` runs the
-kit's density deck on the grade's GDS (about 40 minutes at 2 threads), and `make GRADE=150
-droop-margin` the setup margin behind the decap plan's droop budget.
+each in a sign-off session of its own, `make drc-full-grade` on the grade's and `make
+drc-full-derivative` on the derivative's; a release runs them beside `make signoff` (about 70
+minutes at 3 threads a revision). `make GRADE=150 density` and `make NUM_PASSES=2 density` run the
+kit's density deck on a configuration's GDS (about 40 and 13 minutes at 2 threads), and `make
+droop-margin` with the same settings the setup margin behind the decap plan's droop budget.
 
 `make handoff` writes the views for chip integration into `build/handoff/base/`,
-`build/handoff/eco/` and, for the 150 MHz grade, `build/handoff/150/` (`make handoff-grade` alone): GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlists,
+`build/handoff/eco/`, for the 150 MHz grade `build/handoff/150/` (`make handoff-grade` alone) and for
+the derivative `build/handoff/2pass/` (`make handoff-derivative`): GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlists,
 SPEF per corner, a plain SDC per mode and corner and the list of SRAM shapes. It compares each
 handed-off SDC with the project's own on the handed-off netlist and SPEF. `make
 check-handoff-timing` compares the Liberty models with sign-off's port timing (`make GRADE=150
-check-handoff-timing` for the grade). `doc/integration.rst`
+check-handoff-timing` for the grade, `make NUM_PASSES=2 check-handoff-timing` for the derivative,
+each with `check-handoff-timing-bad`, its bad-input run). `doc/integration.rst`
 says how to use them.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `eco`, `decap-plan`, `check-current-density`,
@@ -313,11 +416,11 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gd
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and pin monitor; `tb/unit/` unit testbenches; `tb/xcheck/` four-state run; `tb/scan/` scan shift |
 | `model/` | reference model (Python 3, numpy); `tests/model/` its self-tests |
-| `tests/cases/` | testbench cases generated by `model/cases.py` |
+| `tests/cases/` | testbench cases generated by `model/cases.py` (the two-pass twins as `*_2pass.*`); `tests/bench_2pass.txt` the derivative's bench runs |
 | `constraints/` | SDC by mode, with the grade's settings at its head; `constraints/eco/` those of the ECO |
 | `flow/` | floorplan, scan, power grid, placement, spare cells, clock tree, routing, decap plan and stage, extraction, ECO and hand-off scripts |
 | `tools/` | everything tied to the team's own synthesis, layout, simulation and equivalence tools, see `tools/README.rst` |
-| `signoff/` | sign-off configurations of the three revisions, the locked limits and the open items |
+| `signoff/` | sign-off configurations of the four configurations, the locked limits and the open items |
 | `checks/` | the project's own checks (floorplan and scan, layout, ECO targets and correlation, grid current density, hand-off views, landing checks) and the spare plan's map and picture |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | table and records of the layout, ECO and sign-off runs |
