@@ -25,7 +25,8 @@ the reinterleaver in the south row between the two columns' feet.
 
 The two-pass derivative, `muscari_fec_2pass`, is the block's RTL with `NUM_PASSES` = 2: one Viterbi
 decoder, deinterleaver, Reed-Solomon decoder and feedback path fewer, 13 SRAMs, the same 130 Mbit/s
-and about 0.2 dB less coding gain at the third pass's expense (specification, Two-pass derivative).
+and the third pass's coding gain given up, 0.04 to 0.2 dB on the model's rate 1/2 stream at packet
+error rates of 0.1 to 0.01 (specification, Two-pass derivative).
 It is built with `make NUM_PASSES=2` in `build/muscari_fec_2pass/` and signed off against
 `signoff/muscari_fec_2pass.limits.toml`: 7.692 ns, 60 ps of hold uncertainty and a 1.0 ns transition
 limit from the first database, 91.0 mW, a die of at most 3.8 mm2 at an aspect of 1.45 to 1.55. It
