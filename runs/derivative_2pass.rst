@@ -269,3 +269,29 @@ finding the stamp newer than the netlist, rebuilt the whole layout from synthesi
 while the sign-off run read it. The flow repeats exactly at a fixed thread count, so the layout came
 out the same (the base and the grade were shown to rebuild byte-equal), but the stamps are not safe
 against two makes at once on one build folder. The DRC deck was started again on its own.
+
+Hand-off
+--------
+
+``make handoff-derivative`` on the same build wrote the derivative's views (37 of 37 items, the
+handed-off SDC within 0.195 ps of the project's in every mode and corner, the raised input delay of
+the bad-input run found at both corners). ``make NUM_PASSES=2 check-handoff-timing`` then compared the
+timing models with OpenSTA on sign-off's parasitics and failed on one arc of 1,560::
+
+    2pass slow    early apb_rdata[17]  pclk rise model   1.459 sign-off   1.469 diff   -10.1 ps, left -10.1 ps  FAIL
+    FAIL 1 of 1560 arcs unexplained beyond 10 ps
+
+Every APB output of the slow model reads 8 to 10 ps earlier than OpenSTA, late and early arcs alike
+(``irq`` -9.8 ps, ``apb_rdata[27]`` -9.2 ps), with no share from extraction or derates. The slow
+model's timer differs from OpenSTA by that much on the ``pclk`` tree or the output stage; we did not
+trace which. An early clock-to-output that is early errs toward the chip's hold checks, a late one
+toward its setup checks by up to 9.6 ps. The bad-input run (``sym_valid`` setup 50 ps late) failed
+as it should. The miss stays listed.
+
+Landing checks
+--------------
+
+``make ci`` on a clean clone of 9f254da passed 29 of 29 in 2,724 s (45 minutes), three streams side
+by side, with the derivative's sign-off run, its DRC deck and density run and the release run's
+first steps on the machine at the same time.
+

@@ -739,3 +739,21 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Two-pass derivative: first build, tree and decaps
+   * - landing checks on a clean clone of 9f254da, three streams
+     - make ci, 29 of 29 PASS in 2,724 s (the derivative's sign-off, DRC deck, density run and the release run's first steps beside it)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Two-pass derivative: first build, tree and decaps
+   * - two-pass derivative, hand-off (main build of 67471dd)
+     - views 37 of 37, SDC within 0.195 ps; timing models 1 of 1,560 arcs beyond 10 ps (apb_rdata[17] early, 10.1 ps); bad input caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - Two-pass derivative: first build, tree and decaps
