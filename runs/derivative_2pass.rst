@@ -284,8 +284,8 @@ timing models with OpenSTA on sign-off's parasitics and failed on one arc of 1,5
 Every APB output of the slow model reads 8 to 10 ps earlier than OpenSTA, late and early arcs alike
 (``irq`` -9.8 ps, ``apb_rdata[27]`` -9.2 ps), with no share from extraction or derates. The slow
 model's timer differs from OpenSTA by that much on the ``pclk`` tree or the output stage; we did not
-trace which. An early clock-to-output that is early errs toward the chip's hold checks, a late one
-toward its setup checks by up to 9.6 ps. The bad-input run (``sym_valid`` setup 50 ps late) failed
+trace which. Reading early is safe for the chip's hold checks on the early arcs and leaves its setup
+checks up to 9.6 ps optimistic on the late ones. The bad-input run (``sym_valid`` setup 50 ps late) failed
 as it should. The miss stays listed.
 
 Landing checks

@@ -249,8 +249,13 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
 
 - Two-pass derivative, release. The release run of `make signoff` on the four configurations had
   not finished when these figures were written; the derivative's own whole run lacked only its
-  first `runs/signoff.csv` row. Its hand-off views and `check-handoff-timing` are part of the
-  release run and are not yet recorded.
+  first `runs/signoff.csv` row. Its hand-off views passed 37 of 37 on the main build, and the
+  release run's hand-off is not yet recorded.
+- Two-pass derivative, timing models. `make NUM_PASSES=2 check-handoff-timing` fails on one arc of
+  1,560: the slow model gives `apb_rdata[17]`'s early clock-to-output 10.1 ps before OpenSTA (bound
+  10 ps). Every APB output of the slow model reads 8 to 10 ps early, late arcs included, with no
+  extraction or derate share; the cause in the model's timer was not traced
+  (`runs/derivative_2pass.rst`). Its bad-input run fails as it should.
 - Two-pass derivative, reset crossing test. The locked testbench's crossing test loads the
   three-pass case `dss_pinning` and expects CONFIG to read back three passes, which the derivative
   clamps to two as its register map states. Run at two passes it failed in that comparison alone
