@@ -1939,7 +1939,8 @@ come within 70 ps), so the SRAM clocks lead the registers by 0.65 to 0.87 ns at 
 
 The grid is the block's design on the new outline: Metal1 rails, TopMetal1 straps at 75.6 um that
 carry the block pins (33 pin shapes a rail, 31 of them whole straps), and Metal5 straps at 40 um
-over each macro. The spare pool keeps
+over each macro. Scan keeps the block's 17 chains, since the ports are the RTL's: 16 on ``clk`` and
+one on ``pclk``, 9,572 flops at 527 to 566 a chain (the block has 655 to 876). The spare pool keeps
 the block's lattice, density and reach (1,006 cells, 1.82% of the cells before the tree, every bin
 within 120 um of a delay site but one at 130 um).
 
