@@ -31,6 +31,22 @@ muscari_fec_150,setup_slack_ns,0.45694
 muscari_fec_150,synth_cells,73588
 muscari_fec_150,timed_endpoints,91286
 muscari_fec_150,wire_length_um,5.64587e+06
+muscari_fec_2pass,bench_decoded_mbps,130.01
+muscari_fec_2pass,cell_area_um2,1.11309e+06
+muscari_fec_2pass,core_area_um2,3.64347e+06
+muscari_fec_2pass,die_area_um2,3.72762e+06
+muscari_fec_2pass,die_aspect,1.49414
+muscari_fec_2pass,excepted_endpoints,20618
+muscari_fec_2pass,exceptions,18
+muscari_fec_2pass,hold_slack_ns,0.054406
+muscari_fec_2pass,max_delays_ns,7
+muscari_fec_2pass,multicycles,3
+muscari_fec_2pass,period_ns,7.692
+muscari_fec_2pass,power_mw,81.0966
+muscari_fec_2pass,setup_slack_ns,1.40462
+muscari_fec_2pass,synth_cells,48654
+muscari_fec_2pass,timed_endpoints,59178
+muscari_fec_2pass,wire_length_um,3.24311e+06
 muscari_fec_eco,bench_decoded_mbps,130.01
 muscari_fec_eco,cell_area_um2,1.6662e+06
 muscari_fec_eco,core_area_um2,6.09257e+06

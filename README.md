@@ -21,9 +21,11 @@ grade has the same floorplan (`runs/routed_150.png`). The two-pass derivative's 
 `runs/routed_2pass.png`: its two columns stand between a north and a south row of delay macros, with
 the reinterleaver in the south row between the two columns' feet.
 
-## Two-pass derivative (release 1.5 in preparation)
+## Release 1.5
 
-The two-pass derivative, `muscari_fec_2pass`, is the block's RTL with `NUM_PASSES` = 2: one Viterbi
+Release 1.5 adds the two-pass derivative beside the three configurations of release 1.4, whose
+routed DEFs equal release 1.4's byte for byte. The two-pass derivative, `muscari_fec_2pass`, is the
+block's RTL with `NUM_PASSES` = 2: one Viterbi
 decoder, deinterleaver, Reed-Solomon decoder and feedback path fewer, 13 SRAMs, the same 130 Mbit/s
 and the third pass's coding gain given up, 0.04 to 0.2 dB on the model's rate 1/2 stream at packet
 error rates of 0.1 to 0.01 (specification, Two-pass derivative).
@@ -49,11 +51,17 @@ three-pass netlist did not change.
   runs them (`tests/bench_2pass.txt`); the reset crossing test cannot run at two passes (see What is
   open).
 
-The figures below come from the derivative's whole sign-off run on commit 67471dd (`make NUM_PASSES=2
-signoff-run`), which passed 29 of 30 checks. The thirtieth, `record`, failed because
-`runs/signoff.csv` had no row for the derivative yet; the release run records one. The derivative is
-therefore not signed off until the release run of `make signoff` gives SIGNOFF PASS on it. The
-project's own checks passed on the same layout.
+Every figure below comes from the release run of `make signoff` on a clean checkout of commit
+9f254da beside the locked limits (`runs/release_1_5.rst`), which built all four configurations and
+ran the project's checks and the sign-off command on each. The derivative's whole DRC deck and
+density deck ran on the main build, whose routed DEF equals the release run's byte for byte. Later
+commits add records and documents only.
+
+All four configurations give **SIGNOFF PASS**: `muscari_fec_2pass`, `muscari_fec_150` and
+`muscari_fec` with 29 checks passed and `muscari_fec_eco` with 30, and the project's own checks
+passed on each (the release 1.3 list, with the register arrival spread for all but the ECO and the
+pin order for the base and the derivative). The hand-off's timing-model comparison of the derivative
+misses on one arc (see What is open).
 
 | target | required | two-pass derivative | 130 MHz base (release 1.4) |
 |---|---|---|---|
@@ -78,11 +86,12 @@ project's own checks passed on the same layout.
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 20 of 20 |
 | coverage | 90% of lines and branches | 98.8% and 98.6% | passed |
 | equivalence, scan shift (17 chains), four-state netlist run | pass | pass | pass |
-| DRC (main deck), LVS, antennas | clean | clean (sign-off); the whole deck with extra rules: see What is open | clean |
+| DRC with extra rules, LVS, antennas | clean | clean (862 rules, `make drc-full-derivative`, 0 markers) | clean (release 1.3's GDS, unchanged) |
 | metal density | the kit's rules, once | no maximum exceeded; Metal2 to TopMetal2 under their minimums before fill | not run |
-| sign-off | SIGNOFF PASS | 29 of 30 (record) | SIGNOFF PASS |
+| hand-off | views and their checks | 37 of 37 views, SDC within 0.195 ps; timing models 1 of 1,560 arcs beyond 10 ps | release 1.4's (layout unchanged) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-## Release 1.4
+### Release 1.4
 
 Release 1.4 adds a 150 MHz speed grade, `muscari_fec_150`, beside the two 130 MHz revisions of
 release 1.3, which are unchanged (their routed DEFs equal release 1.3's). The grade is the same RTL
@@ -247,10 +256,6 @@ typical (bar 150 ps).
 
 Nothing is pending in `signoff/pending`. These are known and listed, and none of them fails a check:
 
-- Two-pass derivative, release. The release run of `make signoff` on the four configurations had
-  not finished when these figures were written; the derivative's own whole run lacked only its
-  first `runs/signoff.csv` row. Its hand-off views passed 37 of 37 on the main build, and the
-  release run's hand-off is not yet recorded.
 - Two-pass derivative, timing models. `make NUM_PASSES=2 check-handoff-timing` fails on one arc of
   1,560: the slow model gives `apb_rdata[17]`'s early clock-to-output 10.1 ps before OpenSTA (bound
   10 ps). Every APB output of the slow model reads 8 to 10 ps early, late arcs included, with no
@@ -278,8 +283,6 @@ Nothing is pending in `signoff/pending`. These are known and listed, and none of
   maximum exceeded; Metal2 to Metal5 (17.5, 19.9, 20.6 and 7.3%), TopMetal1 (5.7%) and TopMetal2 (0%)
   lie under their minimums before the chip's fill, and Metal1 (35.6%), Activ (35.2%) and GatPoly
   (21.5%) meet theirs.
-- Two-pass derivative, whole DRC deck. The kit's deck with its extra rules on the derivative's GDS
-  is recorded with the release run.
 - 150 MHz grade, pin order. Its pins are on the base's sides but not in the base's order along each
   edge, as release 1.4 said they were; placed in the base's order its global route left one edge
   over capacity (one attempt), so the grade stays as released and its integration notes now say
