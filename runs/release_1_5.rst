@@ -129,7 +129,7 @@ Time and memory
 ---------------
 
 ``make signoff`` ran from 17:23 to 20:01 (2 hours 38 minutes) and exited 0, with every stream's
-steps exiting 0. The whole sign-off runs took 29, 45, 45 and 44 minutes one after another (the
+steps exiting 0. The whole sign-off runs took 29, 36, 37 and 45 minutes by their last checks, one after another (the
 derivative, the grade, the base, the ECO). Memory in use, sampled every 15 s from 18:13 on, peaked at
 24.4 GB; a reading at 17:28, with the landing checks, the derivative's DRC deck and the release
 run's first steps together, showed 27 GB of 47.
