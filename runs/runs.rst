@@ -757,3 +757,39 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Two-pass derivative: first build, tree and decaps
+   * - release 1.5, two-pass derivative
+     - sign-off (whole), SIGNOFF PASS
+     - +1.405
+     - 0
+     - +0.054 at 60 ps
+     - 0
+     - 0
+     - 2,381,637
+     - Release 1.5: make signoff from a clean checkout
+   * - release 1.5, 150 MHz grade, 130 MHz base and ECO (layouts as release 1.4)
+     - sign-off (whole), SIGNOFF PASS each
+     - +0.457, +0.862
+     - 0
+     - +0.054, +0.046 at 40 ps, +0.025 at 60 ps
+     - 0
+     - 0
+     -
+     - Release 1.5: make signoff from a clean checkout
+   * - release 1.5, two-pass derivative, whole DRC deck
+     - drc-full, 862 rules, 0 markers, 2,514 s
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Release 1.5: make signoff from a clean checkout
+   * - release 1.5, two-pass derivative, kit's density deck
+     - density, no maximum marker; minimums open on Metal2 to TopMetal2
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5: make signoff from a clean checkout
