@@ -25,11 +25,10 @@ the reinterleaver in the south row between the two columns' feet.
 
 Release 1.5 adds the two-pass derivative beside the three configurations of release 1.4, whose
 routed DEFs equal release 1.4's byte for byte. The two-pass derivative, `muscari_fec_2pass`, is the
-block's RTL with `NUM_PASSES` = 2: one Viterbi
-decoder, deinterleaver, Reed-Solomon decoder and feedback path fewer, 13 SRAMs, the same 130 Mbit/s
-and the third pass's coding gain given up, 0.04 to 0.2 dB on the model's rate 1/2 stream at packet
-error rates of 0.1 to 0.01 (specification, Two-pass derivative).
-It is built with `make NUM_PASSES=2` in `build/muscari_fec_2pass/` and signed off against
+block's RTL with `NUM_PASSES` = 2: one Viterbi decoder, deinterleaver, Reed-Solomon decoder and
+feedback path fewer, 13 SRAMs, the same 130 Mbit/s and the third pass's coding gain given up, 0.04
+to 0.2 dB on the model's rate 1/2 stream at packet error rates of 0.1 to 0.01 (specification,
+Two-pass derivative). It is built with `make NUM_PASSES=2` in `build/muscari_fec_2pass/` and signed off against
 `signoff/muscari_fec_2pass.limits.toml`: 7.692 ns, 60 ps of hold uncertainty and a 1.0 ns transition
 limit from the first database, 91.0 mW, a die of at most 3.8 mm2 at an aspect of 1.45 to 1.55. It
 ships as one revision. The flow, the SDC and the sign-off configuration come from the block's sources
@@ -61,9 +60,10 @@ All four configurations give **SIGNOFF PASS**: `muscari_fec_2pass`, `muscari_fec
 `muscari_fec` with 29 checks passed and `muscari_fec_eco` with 30, and the project's own checks
 passed on each (the release 1.3 list, with the register arrival spread for all but the ECO and the
 pin order for the base and the derivative). The hand-off's timing-model comparison of the derivative
-misses on one arc (see What is open).
+misses on one arc (see What is open). The released configurations gave release 1.4's figures again
+(the table under Release 1.4), and the base's column below repeats them.
 
-| target | required | two-pass derivative | 130 MHz base (release 1.4) |
+| target | required | two-pass derivative | 130 MHz base (release 1.5 run) |
 |---|---|---|---|
 | decoded throughput (workload) | at least 129 Mbit/s | 130.01 Mbit/s | 130.01 Mbit/s |
 | power (workload, typical corner) | at most 91.0 mW | 81.10 mW | 120.13 mW |
