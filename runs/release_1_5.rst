@@ -133,3 +133,11 @@ steps exiting 0. The whole sign-off runs took 29, 36, 37 and 45 minutes by their
 derivative, the grade, the base, the ECO). Memory in use, sampled every 15 s from 18:13 on, peaked at
 24.4 GB; a reading at 17:28, with the landing checks, the derivative's DRC deck and the release
 run's first steps together, showed 27 GB of 47.
+
+Landing checks
+--------------
+
+``make ci`` passed 29 of 29 on a clean clone of 9f254da in 2,724 s, beside the release run's first
+steps, and again on a clean clone of 070fc25 (the records) in 2,036 s (34 minutes), with the base's
+and ECO's hand-off running on the release build beside it.
+

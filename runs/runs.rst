@@ -793,3 +793,12 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.5: make signoff from a clean checkout
+   * - landing checks on a clean clone of 070fc25 (release 1.5 records), three streams
+     - make ci, 29 of 29 PASS in 2,036 s (the release build's base and ECO hand-off beside it)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.5: make signoff from a clean checkout
