@@ -121,9 +121,13 @@ Both routed DEFs (``6_final.def`` and ``7_eco.def``) equal release 1.4's byte fo
     SIGNOFF PASS muscari_fec_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     check-eco, check-eco-bad, check-eco-correlation and its bad-input runs: PASS
 
-The base's and the ECO's hand-off was not needed again for the release, since their layouts equal
-release 1.4's; it was run on the release build after the sign-off (``make handoff-base
-handoff-eco``, ``make check-handoff-timing``) and is recorded below if it ended before the landing.
+The base's and the ECO's hand-off ran again on the release build after the sign-off, although their
+layouts equal release 1.4's: ``make handoff-base handoff-eco`` 37 of 37 items each, with the raised
+input delay found at both corners, and ``make check-handoff-timing``::
+
+    PASS 0 of 3120 arcs unexplained beyond 10 ps
+
+``make check-handoff-timing-bad`` caught the shifted arc.
 
 Time and memory
 ---------------

@@ -88,7 +88,7 @@ misses on one arc (see What is open). The released configurations gave release 1
 | equivalence, scan shift (17 chains), four-state netlist run | pass | pass | pass |
 | DRC with extra rules, LVS, antennas | clean | clean (862 rules, `make drc-full-derivative`, 0 markers) | clean (release 1.3's GDS, unchanged) |
 | metal density | the kit's rules, once | no maximum exceeded; Metal2 to TopMetal2 under their minimums before fill | not run |
-| hand-off | views and their checks | 37 of 37 views, SDC within 0.195 ps; timing models 1 of 1,560 arcs beyond 10 ps | release 1.4's (layout unchanged) |
+| hand-off | views and their checks | 37 of 37 views, SDC within 0.195 ps; timing models 1 of 1,560 arcs beyond 10 ps | 37 of 37 views; 0 of 3,120 arcs (base and ECO) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 ### Release 1.4
