@@ -24,6 +24,7 @@ GRADE_SETTINGS := MUSCARI_HOLD_UNCERTAINTY=0.06 MUSCARI_MAX_TRANSITION=1.0 FLOW_
 CONFIG_FLOW := flow/passes_2.tcl
 DESIGN_SETTINGS := --define MUSCARI_NUM_PASSES=2 --bench tests/bench_2pass.txt
 DESIGN_INPUTS := tests/bench_2pass.txt
+EXTRA_BENCHES = $(BUILD)/muscari_fec_crossing_tb.sv
 FLOW_THREADS := 4
 DECAP_DEMAND := flow/decap_demand_2pass.csv
 DECAP_FREQUENCY := 130e6
@@ -148,9 +149,15 @@ $(BUILD)/3_3_placed.odb $(BUILD)/3_placed.def &: $(STAMPS)/detail_place $(BUILD)
 	$(call layout_stage,detail_place,$(BUILD)/3_2_stitch.odb,$(BUILD)/3_3_placed.odb)
 
 # DESIGN FILE OF THE GRADE AND THE DERIVATIVE
-$(BUILD)/design.json: design.json flow/design_file.py $(DESIGN_INPUTS) FORCE
+$(BUILD)/design.json: design.json flow/design_file.py $(DESIGN_INPUTS) $(EXTRA_BENCHES) FORCE
 	@mkdir -p $(@D)
 	python3 flow/design_file.py design.json $(DESIGN_SETTINGS) --output $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The derivative's reset crossing bench (its sign-off configuration's extra bench)
+$(BUILD)/muscari_fec_crossing_tb.sv: tb/muscari_fec_tb.sv tb/two_pass_crossing.py FORCE
+	@mkdir -p $(@D)
+	python3 tb/two_pass_crossing.py tb/muscari_fec_tb.sv --output $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # FUNCTION

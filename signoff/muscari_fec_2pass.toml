@@ -119,6 +119,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
+# RESET CROSSING AT TWO PASSES
+# The bench's own crossing test sets up on a three-pass case and expects CONFIG to read back three
+# passes, so it is left out of the runs above. This bench is the same testbench set up on the case's
+# two-pass twin (make writes it with tb/two_pass_crossing.py).
+[[extra_bench]]
+top = "muscari_fec_crossing_tb"
+files = ["tb/tb_apb_master.sv", "tb/tb_symbol_source.sv", "tb/tb_ts_scoreboard.sv", "build/muscari_fec_2pass/muscari_fec_crossing_tb.sv"]
+plusargs = ["+test=reset_crossing"]
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
