@@ -1,4 +1,4 @@
-.PHONY: cts route finish gds signoff-run signoff-timing check-clock-tree check-layout layout-signoff check-register-spread droop-margin \
+.PHONY: threshold-power threshold-grid cts route finish gds signoff-run signoff-timing check-clock-tree check-layout layout-signoff check-register-spread droop-margin \
     decap-plan check-current-density check-current-density-bad
 
 # CLOCK TREE
@@ -179,3 +179,41 @@ check-current-density-bad:
 	@mkdir -p $(BUILD)
 	python3 checks/current_density_bad.py --ir-dir $(CURRENT_RUN)/ir --def $(CURRENT_DEF) \
 	    $(addprefix --lef ,$(CURRENT_LEFS)) --nets VDD VSS --work $(BUILD)
+
+# POWER AT THE THRESHOLD STREAMS
+# Sign-off's power and drop checks on a routed layout with the activity of a stream at the
+# acquisition threshold in place of the workload's, its power by class against the workload's
+# sign-off run, and the grid's current density and the decap plan at that activity. The power window
+# starts at ACTIVITY_FROM_STEP, where every active pass decodes. The derivative runs each stream's
+# two-pass twin.
+ACTIVITY_CONFIG ?= $(VARIANT)
+ACTIVITY_STREAM ?= threshold_r12
+ACTIVITY_CASE = $(ACTIVITY_STREAM)$(if $(filter 2,$(NUM_PASSES)),_2pass)
+ACTIVITY_CORNER ?= typ_1p20V_25C
+ACTIVITY_FROM_STEP ?= 0
+ACTIVITY_LAYOUT ?= $(BUILD)/6_final.def
+ACTIVITY_NAME = $(ACTIVITY_CONFIG).$(ACTIVITY_STREAM).$(ACTIVITY_CORNER)
+ACTIVITY_OUT = build/activity/$(ACTIVITY_NAME)
+ACTIVITY_CHECKS ?= power,ir
+ACTIVITY_THREADS ?= 4
+ACTIVITY_REFERENCE ?= build/signoff/$(ACTIVITY_CONFIG)
+ACTIVITY_TILES ?= $(REPORTS)/decap_tiles.tsv
+ACTIVITY_LEFS = $(foreach lef,$(DECAP_LEFS),--lef $(lef))
+
+threshold-power: $(SIGNOFF_DESIGN)
+	@test -f $(ACTIVITY_LAYOUT) || { echo "threshold-power: no layout $(ACTIVITY_LAYOUT)"; exit 1; }
+	python3 checks/activity_config.py signoff/$(ACTIVITY_CONFIG).toml --workload "+test=multipass +cases=$(ACTIVITY_CASE)" \
+	    --corner $(ACTIVITY_CORNER) --from-step $(ACTIVITY_FROM_STEP) --name $(ACTIVITY_NAME) --output $(ACTIVITY_OUT).toml
+	signoff run $(ACTIVITY_OUT).toml -D layout=$(ACTIVITY_LAYOUT) --only $(ACTIVITY_CHECKS) --out $(ACTIVITY_OUT) \
+	    -j $(ACTIVITY_THREADS)
+	python3 checks/power_classes.py $(ACTIVITY_OUT)/power/instances.tsv --blocks \
+	    --reference $(ACTIVITY_REFERENCE)/power/instances.tsv --netlist $(ACTIVITY_OUT)/layout/final.v \
+	    $(ACTIVITY_LEFS) | tee $(ACTIVITY_OUT)/classes.txt
+
+threshold-grid:
+	$(MAKE) --no-print-directory check-current-density CURRENT_RUN=$(ACTIVITY_OUT) CURRENT_DEF=$(ACTIVITY_LAYOUT) \
+	    CURRENT_REPORT=$(ACTIVITY_OUT)/current_density.rpt
+	$(MAKE) --no-print-directory decap-plan DECAP_PLAN_SIGNOFF=$(ACTIVITY_OUT) DECAP_DEMAND=$(ACTIVITY_OUT)/decap_demand.csv \
+	    DECAP_PLAN_SOURCE="$(ACTIVITY_CASE) on $(ACTIVITY_CONFIG)"
+	python3 checks/decap_shortfall.py --demand $(ACTIVITY_OUT)/decap_demand.csv --tiles $(ACTIVITY_TILES) \
+	    | tee $(ACTIVITY_OUT)/decap_shortfall.txt
