@@ -44,7 +44,7 @@ class Case:
     def __init__(self, name, purpose, std, rate, phase, mapping, seed, es_n0, passes, packets,
                  fixed=True, lock_count=1, node_threshold=decoder.NODE_THRESHOLD_DEFAULT,
                  rate_mask=0x3F, start_byte=0, dss_sync=DSS_SYNC_DEFAULT, byte_errors=None,
-                 sync_override=None, loss_count=3, hunt_dwell=64, erasure_decodes=0):
+                 sync_override=None, loss_count=3, hunt_dwell=64, erasure_decodes=0, steady_steps=0):
         self.name = name
         self.purpose = purpose
         self.std = std
@@ -66,6 +66,7 @@ class Case:
         self.byte_errors = byte_errors
         self.sync_override = sync_override
         self.erasure_decodes = erasure_decodes  # at least this many in pass 2, or the case is refused
+        self.steady_steps = steady_steps        # at least this many with every active pass decoding, or refused
 
     def settings(self):
         fixed = (self.rate, self.phase, self.mapping) if self.fixed else None
@@ -455,6 +456,35 @@ def case_list():
     return cases
 
 
+# STREAMS AT THE ACQUISITION THRESHOLD
+# Noisy streams for power runs beside the workload, each at the lowest Es/N0 of its rate in the
+# acquisition table. The packet counts are the fewest that reach THRESHOLD_STEADY_STEPS.
+THRESHOLD_STEADY_STEPS = 110_000
+
+
+def threshold_cases():
+    specs = (
+        ("threshold_r12", DVBS, 0, 501, 3.0, 67, "DVB-S rate 1/2"),
+        ("threshold_r78", DVBS, 4, 502, 7.5, 67, "DVB-S rate 7/8"),
+        ("threshold_dss67", DSS, 5, 503, 7.0, 93, "DSS 6/7"),
+    )
+    cases = []
+    for name, std, rate, seed, es_n0, packets, label in specs:
+        purpose = (f"{label} with three passes at {es_n0} dB, the lowest Es/N0 of the acquisition table, "
+                   f"with at least {THRESHOLD_STEADY_STEPS} steps of sustained decode in every pass.")
+        cases.append(Case(name, purpose, std, rate, 0, 0, seed=seed, es_n0=es_n0, passes=3,
+                          packets=packets, steady_steps=THRESHOLD_STEADY_STEPS))
+    return cases
+
+
+def steady_start(result):
+    """Step from the stream start at which the first codeword of the last active pass has entered its
+    RS, or None if that pass decodes none."""
+    if len(result.passes) < result.settings.passes or not result.passes[-1].codewords:
+        return None
+    return result.steps_before + result.passes[-1].codewords[0].entered
+
+
 # TWO-PASS CASES
 # The testbench compares a case with its model only where the case's pass count is the one that the
 # build runs, so on the two-pass derivative each three-pass case has a twin with the same stream
@@ -547,6 +577,11 @@ def build(case, log):
     if decoded < case.erasure_decodes:
         raise RuntimeError(f"{case.name}: pass 2 accepts fewer than {case.erasure_decodes} codewords by "
                            "the erasure decode")
+    if case.steady_steps:
+        start = steady_start(result)
+        steady = 0 if start is None else result.steps_before + result.total_steps - start
+        if steady < case.steady_steps:
+            raise RuntimeError(f"{case.name}: {steady} steps with every pass decoding, below {case.steady_steps}")
     log(f"{case.name}: {symbols} symbols, {result.total_steps} steps after the last restart, "
         f"lock step {result.lock_step}, {len(result.packets)} packets out")
     return transmission, stream, result
@@ -693,6 +728,12 @@ def describe(case, transmission, result, symbols, first_number, packets_in_ts):
                         f"({one.erasure_decodes} by the erasure decode); counting only codewords that "
                         f"also left the RS: {one.counted_left} codewords, {one.uncorrectable_left} "
                         "uncorrectable")
+    if case.steady_steps:
+        start = steady_start(result)
+        end = result.steps_before + result.total_steps
+        comments.append(f"steady state: every active pass decodes from step {start}, where the first codeword "
+                        f"of pass {case.passes} has entered its RS, to the stream end at step {end}, "
+                        f"{end - start} steps")
     if case.passes >= 2:
         comments.append(f"channel bit errors (pass 1 to 2 path): {result.channel_bit_errors}")
     comments.append(f"output: {len(result.packets)} packets from packet {first_number}, "
@@ -944,6 +985,8 @@ def write_figures(lines):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Writes the testbench cases in tests/cases.")
     parser.add_argument("--only", nargs="*", help="case names to write, without the figures")
+    parser.add_argument("--threshold", action="store_true",
+                        help="write only the streams at the acquisition threshold and their twins, without the figures")
     options = parser.parse_args(argv)
     os.makedirs(CASE_DIR, exist_ok=True)
     figures = []
@@ -955,23 +998,26 @@ def main(argv=None):
     def show(text):
         print(text, flush=True)
 
-    # The two-pass twins are left out of figures.txt, which holds the figures of the three-pass block
+    # The twins and the threshold streams stay out of figures.txt
     cases = case_list()
     twins = two_pass_cases(cases)
-    for case in cases + twins:
+    threshold = threshold_cases()
+    threshold += two_pass_cases(threshold)
+    selected = threshold if options.threshold else cases + twins + threshold
+    for case in selected:
         if options.only and case.name not in options.only:
             continue
         started = time.time()
-        record = show if case in twins else log
+        record = log if case in cases else show
         transmission, stream, result = build(case, record)
         first_number = check_output(case, transmission, result)
         write_case(case, transmission, stream, result, first_number)
-        if case.passes == 3 or case in twins:
+        if case.passes == 3 or case not in cases:
             common, counts = pinning_figure(result)
             record(f"{case.name}: uncorrectable codewords of {common} seen by every pass: " + ", ".join(
                 f"pass {index + 1} {count}" for index, count in enumerate(counts)))
         print(f"{case.name}: written in {time.time() - started:.1f} s", flush=True)
-    if not options.only:
+    if not options.only and not options.threshold:
         pinning_runs(log)
         node_figures(log)
         acquisition_figures(log)
