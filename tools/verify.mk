@@ -5,7 +5,8 @@ TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 CHECK_THREADS := 4
 PROOF_THREADS := 8
 
-.PHONY: unit unit-results xcheck xcheck-netlist pins equivalence scan-sim scan-sim-toy power-probe
+.PHONY: unit unit-results xcheck xcheck-netlist pins equivalence scan-sim scan-sim-toy power-probe \
+    threshold-runs threshold-results threshold-runs-bad
 
 # A run passes only if the simulator exits 0 and its status file says that $finish ended it
 run_ended = sed -n 2p $(1) | grep -q '^finish '
@@ -272,3 +273,103 @@ power-probe:
 	grep -E '^(BENCH|PROBE)' $(CHECKS)/power_probe/run.log; \
 	echo "power-probe: exit $$code, log $(CHECKS)/power_probe/run.log"; \
 	test $$code -eq 0 && grep -q '^BENCH PASS' $(CHECKS)/power_probe/run.log
+
+# DECISION DEADLINE
+# Each line of the bench list runs the top bench with the deadline monitor beside it as a second
+# top, on the RTL at 7.692 ns. A run passes only with BENCH PASS and DEADLINE PASS. The run's name
+# is its +cases value, or its +test value where it has none.
+THRESHOLD_BENCH ?= $(if $(filter 2,$(NUM_PASSES)),tests/bench_threshold_2pass.txt,tests/bench_threshold.txt)
+THRESHOLD_JOBS ?= 3
+THRESHOLD_THREADS ?= 1
+THRESHOLD_TIMEOUT ?= 600
+THRESHOLD_PERIOD ?= 7.692
+THRESHOLD_PLUSARGS ?=
+THRESHOLD_DIR = $(CHECKS)/threshold
+DEADLINE_BENCH = $(PROBE_BENCH) tb/deadline/rs_deadline.sv
+deadline_defines = $(if $(filter 2,$(NUM_PASSES)),+define+MUSCARI_NUM_PASSES=2)
+threshold_names = $(if $(filter threshold-results,$(MAKECMDGOALS)),$(shell cut -f1 $(THRESHOLD_DIR)/runs.txt))
+threshold_report = grep -E '^(PASS|FAIL) (figures|passes) |^DEADLINE|^BENCH' $(1)
+
+# One run of the list, with the log and status in $(2).log and $(2).status, exit code in $$code
+deadline_run = timeout $(THRESHOLD_TIMEOUT) $(SIMULATE) -f tb/xcheck/models.f $(deadline_defines) $(RTL_FILES) \
+    $(DEADLINE_BENCH) --top muscari_fec_tb --top rs_deadline --threads $(THRESHOLD_THREADS) \
+    --build-threads $(THRESHOLD_THREADS) --status $(2).status --status-ended +period_ns=$(THRESHOLD_PERIOD) \
+    $(1) > $(2).log 2>&1; \
+    code=$$?
+
+threshold-runs:
+	@rm -rf $(THRESHOLD_DIR)
+	@mkdir -p $(THRESHOLD_DIR)
+	@test -s $(THRESHOLD_BENCH) || { echo "threshold-runs: no bench list $(THRESHOLD_BENCH)"; echo "0 passed, 1 failed"; exit 1; }
+	@awk 'NF { name = ""; \
+	        for (i = 1; i <= NF; i++) if ($$i ~ /^\+cases=/) name = substr($$i, 8); \
+	        if (name == "") for (i = 1; i <= NF; i++) if ($$i ~ /^\+test=/) name = substr($$i, 7); \
+	        gsub(",", "-", name); \
+	        if (name == "") { print "threshold-runs: line " NR " has neither +cases nor +test" > "/dev/stderr"; exit 1 } \
+	        print name "\t" $$0 }' $(THRESHOLD_BENCH) > $(THRESHOLD_DIR)/runs.txt \
+	    || { echo "0 passed, 1 failed"; exit 1; }
+	@repeated=$$(cut -f1 $(THRESHOLD_DIR)/runs.txt | sort | uniq -d); \
+	test -z "$$repeated" || { echo "threshold-runs: names used twice:" $$repeated; echo "0 passed, 1 failed"; exit 1; }
+	@echo "threshold-runs: $$(wc -l < $(THRESHOLD_DIR)/runs.txt) runs of $(THRESHOLD_BENCH), $(THRESHOLD_JOBS) at a time, passes $(NUM_PASSES)"
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory -k -j$(THRESHOLD_JOBS) threshold-results || true
+	@passed=0; failed=0; \
+	for name in $$(cut -f1 $(THRESHOLD_DIR)/runs.txt); do \
+	    result=$(THRESHOLD_DIR)/$$name.result; \
+	    if [ -f $$result ]; then cat $$result; else echo "FAIL $$name (no result)"; fi; \
+	    if head -1 $$result 2>/dev/null | grep -q '^PASS'; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "smallest margins over the runs (byte periods, run):"; \
+	cat $(THRESHOLD_DIR)/*.result 2>/dev/null | awk ' \
+	    /^(PASS|FAIL) / { run = $$2 } \
+	    /^    DEADLINE pass [0-9]+: [0-9]+ codewords/ { pass = $$3; sub(":", "", pass); margin = $$8; \
+	        if (!(pass in low) || margin < low[pass]) { low[pass] = margin; where[pass] = run } } \
+	    /first word.s fetch/ { pass = $$3; sub(":", "", pass); split($$0, part, "fetch "); split(part[2], value, " "); \
+	        if (!(pass in fetch) || value[1] < fetch[pass]) { fetch[pass] = value[1]; fetch_where[pass] = run } } \
+	    END { for (pass = 1; pass <= 3; pass++) if (pass in low) \
+	        printf "    pass %d: %d to the limit (%s), %d to the first word'"'"'s fetch (%s)\n", pass, low[pass], where[pass], fetch[pass], fetch_where[pass] }'; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+threshold-results: $(patsubst %,$(THRESHOLD_DIR)/%.result,$(threshold_names))
+
+$(THRESHOLD_DIR)/%.result: $(THRESHOLD_DIR)/runs.txt
+	@run=$$(awk -F'\t' -v name=$* '$$1 == name { print $$2 }' $<); \
+	start=$$(date +%s%N); \
+	$(call deadline_run,$(THRESHOLD_PLUSARGS) $$run,$(THRESHOLD_DIR)/$*); \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	seconds=$$((tenths / 10)).$$((tenths % 10)); \
+	log=$(THRESHOLD_DIR)/$*.log; \
+	if [ $$code -eq 0 ] && $(call run_ended,$(THRESHOLD_DIR)/$*.status) && grep -q '^BENCH PASS' $$log \
+	    && ! grep -q '^BENCH FAIL' $$log && grep -q '^DEADLINE PASS' $$log; then \
+	    printf 'PASS %-28s %7s s\n' $* $$seconds > $@; \
+	else \
+	    printf 'FAIL %-28s %7s s, exit %s, see %s\n' $* $$seconds $$code $$log > $@; \
+	    grep -E '^(ERROR|FATAL)' $$log | head -5 | sed 's/^/    /' >> $@; \
+	fi; \
+	$(call threshold_report,$$log) | sed 's/^/    /' >> $@
+
+# The first run of the list with a limit below what it needs. It passes only if the bench passes
+# and the monitor fails on a late decision and on nothing else.
+THRESHOLD_BAD_LIMIT ?= 1
+
+threshold-runs-bad:
+	@rm -rf $(THRESHOLD_DIR)_bad
+	@mkdir -p $(THRESHOLD_DIR)_bad
+	@test -s $(THRESHOLD_BENCH) || { echo "threshold-runs-bad: no bench list $(THRESHOLD_BENCH)"; exit 1; }
+	@run=$$(awk 'NF { print; exit }' $(THRESHOLD_BENCH)); \
+	echo "threshold-runs-bad: $$run +deadline_bytes=$(THRESHOLD_BAD_LIMIT)"; \
+	start=$$(date +%s); \
+	$(call deadline_run,+deadline_bytes=$(THRESHOLD_BAD_LIMIT) $$run,$(THRESHOLD_DIR)_bad/run); \
+	log=$(THRESHOLD_DIR)_bad/run.log; \
+	$(call threshold_report,$$log); \
+	grep -E '^(ERROR|FATAL)' $$log | head -5; \
+	late=$$(grep -cE 'DEADLINE [0-9.]+ ns: pass [0-9]+: codeword [0-9]+ (decided [0-9]+ byte periods after its last byte, limit|has no decision)' $$log); \
+	other=$$(grep -E '^(ERROR|FATAL)' $$log | grep -cvE 'DEADLINE [0-9.]+ ns: pass [0-9]+: codeword [0-9]+ (decided [0-9]+ byte periods after its last byte, limit|has no decision)'); \
+	echo "threshold-runs-bad: exit $$code after $$(( $$(date +%s) - start )) s, $$late late decisions, $$other other faults, log $$log"; \
+	if [ $$code -ne 0 ] && $(call run_ended,$(THRESHOLD_DIR)_bad/run.status) && grep -q '^BENCH PASS' $$log \
+	    && grep -q '^DEADLINE FAIL' $$log && [ $$late -gt 0 ] && [ $$other -eq 0 ]; then \
+	    echo "threshold-runs-bad: PASS, the monitor failed the run on its late decisions alone"; \
+	else \
+	    echo "threshold-runs-bad: FAIL, the run must end with BENCH PASS, DEADLINE FAIL, late decisions and no other fault"; \
+	    exit 1; \
+	fi
