@@ -39,6 +39,7 @@ def read_liberty(path):
     for chunk in re.split(r'\n\s*pin\("', text)[1:]:
         name = chunk.split('"')[0]
         direction = re.search(r"direction\s*:\s*(\w+);", chunk).group(1)
+        capacitance = re.search(r"^\s*capacitance\s*:\s*([-+0-9.eE]+);", chunk, re.M)
         arcs = []
         for group in re.split(r"\n\s*timing\(\)\s*\{", chunk)[1:]:
             related = re.search(r'related_pin\s*:\s*"(\w+)"', group)
@@ -52,7 +53,8 @@ def read_liberty(path):
                 "early": "sdf_cond" in group,
                 "tables": tables,
             })
-        pins[name] = {"direction": direction, "arcs": arcs}
+        pins[name] = {"direction": direction, "arcs": arcs,
+                      "capacitance": float(capacitance.group(1)) if capacitance else 0.0}
     return templates, pins
 
 
@@ -135,7 +137,10 @@ def arcs_of(templates, pins, signoff, load):
                 tables = (("rise_constraint", "rise"), ("fall_constraint", "fall"))
             elif arc["type"] == "rising_edge":
                 kind, side = ("early", "min") if arc["early"] else ("late", "max")
-                point = {"input_net_transition": signoff["clock"].get(clock, 0.0), "total_output_net_capacitance": load}
+                # The model's tables count the block's own output net, which it gives as the pin's
+                # capacitance, so a timer reads them at that capacitance plus the chip's load.
+                point = {"input_net_transition": signoff["clock"].get(clock, 0.0),
+                         "total_output_net_capacitance": load + pin["capacitance"]}
                 tables = (("cell_rise", "rise"), ("cell_fall", "fall"))
             else:
                 continue
