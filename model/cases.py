@@ -477,6 +477,26 @@ def threshold_cases():
     return cases
 
 
+# STREAMS AT THE RS CAPACITY
+# Noisy streams for the power and deadline study where the RS of pass 1 corrects 4 to 6 of its 8
+# bytes a codeword on average and leaves some codewords uncorrectable, so that their flags reach the
+# later passes. Same length rule as the threshold streams.
+def capacity_cases():
+    specs = (
+        ("capacity_r12", DVBS, 0, 504, 1.9, 67, "DVB-S rate 1/2"),
+        ("capacity_r78", DVBS, 4, 505, 6.4, 67, "DVB-S rate 7/8"),
+        ("capacity_dss67", DSS, 5, 506, 5.9, 93, "DSS 6/7"),
+    )
+    cases = []
+    for name, std, rate, seed, es_n0, packets, label in specs:
+        purpose = (f"{label} with three passes at {es_n0} dB, where the RS of pass 1 works near its capacity "
+                   "of 8 bytes a codeword and leaves codewords uncorrectable whose flags reach the later passes, "
+                   f"with at least {THRESHOLD_STEADY_STEPS} steps of sustained decode in every pass.")
+        cases.append(Case(name, purpose, std, rate, 0, 0, seed=seed, es_n0=es_n0, passes=3,
+                          packets=packets, steady_steps=THRESHOLD_STEADY_STEPS))
+    return cases
+
+
 def steady_start(result):
     """Step from the stream start at which the first codeword of the last active pass has entered its
     RS, or None if that pass decodes none."""
@@ -987,6 +1007,8 @@ def main(argv=None):
     parser.add_argument("--only", nargs="*", help="case names to write, without the figures")
     parser.add_argument("--threshold", action="store_true",
                         help="write only the streams at the acquisition threshold and their twins, without the figures")
+    parser.add_argument("--capacity", action="store_true",
+                        help="write only the streams at the RS capacity and their twins, without the figures")
     options = parser.parse_args(argv)
     os.makedirs(CASE_DIR, exist_ok=True)
     figures = []
@@ -998,12 +1020,18 @@ def main(argv=None):
     def show(text):
         print(text, flush=True)
 
-    # The twins and the threshold streams stay out of figures.txt
+    # The twins and the noisy streams stay out of figures.txt
     cases = case_list()
     twins = two_pass_cases(cases)
     threshold = threshold_cases()
     threshold += two_pass_cases(threshold)
-    selected = threshold if options.threshold else cases + twins + threshold
+    capacity = capacity_cases()
+    capacity += two_pass_cases(capacity)
+    streams_only = options.threshold or options.capacity
+    if streams_only:
+        selected = (threshold if options.threshold else []) + (capacity if options.capacity else [])
+    else:
+        selected = cases + twins + threshold + capacity
     for case in selected:
         if options.only and case.name not in options.only:
             continue
@@ -1017,7 +1045,7 @@ def main(argv=None):
             record(f"{case.name}: uncorrectable codewords of {common} seen by every pass: " + ", ".join(
                 f"pass {index + 1} {count}" for index, count in enumerate(counts)))
         print(f"{case.name}: written in {time.time() - started:.1f} s", flush=True)
-    if not options.only and not options.threshold:
+    if not options.only and not streams_only:
         pinning_runs(log)
         node_figures(log)
         acquisition_figures(log)
