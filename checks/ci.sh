@@ -2,7 +2,8 @@
 # Every landing check in turn, in three streams side by side: the 130 MHz block with its ECO
 # revision, the 150 MHz grade (GRADE=150) and the two-pass derivative (NUM_PASSES=2), the last two
 # through detailed routing with their early sign-off, floorplan and scan check, layout sign-off and
-# equivalence proof. A failed step does not stop the later ones.
+# equivalence proof, and the threshold and capacity streams with the deadline monitor at three and
+# two passes. A failed step does not stop the later ones.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -10,6 +11,8 @@ base_steps=(
     "function"
     "unit"
     "xcheck"
+    "threshold-runs"
+    "threshold-runs-bad"
     "pins"
     "place"
     "early"
@@ -34,6 +37,7 @@ grade_steps=(
     "GRADE=150 equivalence PLACED_DATABASE=build/muscari_fec_150/6_final.odb"
 )
 derivative_steps=(
+    "NUM_PASSES=2 threshold-runs"
     "NUM_PASSES=2 place"
     "NUM_PASSES=2 early"
     "NUM_PASSES=2 check-floorplan"
