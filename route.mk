@@ -184,13 +184,14 @@ check-current-density-bad:
 # Sign-off's power and drop checks on a routed layout with the activity of a stream at the
 # acquisition threshold in place of the workload's, its power by class against the workload's
 # sign-off run, and the grid's current density and the decap plan at that activity. The power window
-# starts at ACTIVITY_FROM_STEP, where every active pass decodes. The derivative runs each stream's
-# two-pass twin.
+# runs from ACTIVITY_FROM_STEP, where every active pass decodes, to ACTIVITY_TO_STEP, the stream's
+# end, at one step a clock. The derivative runs each stream's two-pass twin.
 ACTIVITY_CONFIG ?= $(VARIANT)
 ACTIVITY_STREAM ?= threshold_r12
 ACTIVITY_CASE = $(ACTIVITY_STREAM)$(if $(filter 2,$(NUM_PASSES)),_2pass)
 ACTIVITY_CORNER ?= typ_1p20V_25C
 ACTIVITY_FROM_STEP ?= 0
+ACTIVITY_TO_STEP ?= 0
 ACTIVITY_LAYOUT ?= $(BUILD)/6_final.def
 ACTIVITY_NAME = $(ACTIVITY_CONFIG).$(ACTIVITY_STREAM).$(ACTIVITY_CORNER)
 ACTIVITY_OUT = build/activity/$(ACTIVITY_NAME)
@@ -203,7 +204,7 @@ ACTIVITY_LEFS = $(foreach lef,$(DECAP_LEFS),--lef $(lef))
 threshold-power: $(SIGNOFF_DESIGN)
 	@test -f $(ACTIVITY_LAYOUT) || { echo "threshold-power: no layout $(ACTIVITY_LAYOUT)"; exit 1; }
 	python3 checks/activity_config.py signoff/$(ACTIVITY_CONFIG).toml --workload "+test=multipass +cases=$(ACTIVITY_CASE)" \
-	    --corner $(ACTIVITY_CORNER) --from-step $(ACTIVITY_FROM_STEP) --name $(ACTIVITY_NAME) --output $(ACTIVITY_OUT).toml
+	    --corner $(ACTIVITY_CORNER) --from-step $(ACTIVITY_FROM_STEP) --to-step $(ACTIVITY_TO_STEP) --name $(ACTIVITY_NAME) --output $(ACTIVITY_OUT).toml
 	signoff run $(ACTIVITY_OUT).toml -D layout=$(ACTIVITY_LAYOUT) --only $(ACTIVITY_CHECKS) --out $(ACTIVITY_OUT) \
 	    -j $(ACTIVITY_THREADS)
 	python3 checks/power_classes.py $(ACTIVITY_OUT)/power/instances.tsv --blocks \

@@ -13,6 +13,7 @@ parser.add_argument("config", help="the configuration's own sign-off file")
 parser.add_argument("--workload", required=True, help="plusargs of the bench run that gives the activity")
 parser.add_argument("--corner", required=True)
 parser.add_argument("--from-step", type=int, default=0, help="first trellis step of the power window")
+parser.add_argument("--to-step", type=int, default=0, help="last trellis step of the power window")
 parser.add_argument("--name", required=True)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -38,6 +39,10 @@ if re.search(r"^name = ", head, re.M) or re.search(r"^\[power\]", text, re.M):
 power = [f'workload = "{args.workload}"', f'corner = "{args.corner}"']
 if args.from_step:
     power.append(f"from_ns = {args.from_step * period:.1f}")
+if args.to_step:
+    if args.to_step <= args.from_step:
+        sys.exit(f"the window ends at step {args.to_step}, before it starts")
+    power.append(f"to_ns = {args.to_step * period:.1f}")
 first_table = re.search(r"^\[\[", text, re.M)
 if not first_table:
     sys.exit(f"{args.config}: no table to place [power] before")
