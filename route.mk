@@ -189,6 +189,7 @@ check-current-density-bad:
 ACTIVITY_CONFIG ?= $(VARIANT)
 ACTIVITY_STREAM ?= threshold_r12
 ACTIVITY_CASE = $(ACTIVITY_STREAM)$(if $(filter 2,$(NUM_PASSES)),_2pass)
+ACTIVITY_WORKLOAD ?= +test=multipass +cases=$(ACTIVITY_CASE)
 ACTIVITY_CORNER ?= typ_1p20V_25C
 ACTIVITY_FROM_STEP ?= 0
 ACTIVITY_TO_STEP ?= 0
@@ -203,9 +204,9 @@ ACTIVITY_LEFS = $(foreach lef,$(DECAP_LEFS),--lef $(lef))
 
 threshold-power: $(SIGNOFF_DESIGN)
 	@test -f $(ACTIVITY_LAYOUT) || { echo "threshold-power: no layout $(ACTIVITY_LAYOUT)"; exit 1; }
-	python3 checks/activity_config.py signoff/$(ACTIVITY_CONFIG).toml --workload "+test=multipass +cases=$(ACTIVITY_CASE)" \
-	    --corner $(ACTIVITY_CORNER) --from-step $(ACTIVITY_FROM_STEP) --to-step $(ACTIVITY_TO_STEP) --name $(ACTIVITY_NAME) --output $(ACTIVITY_OUT).toml
-	signoff run $(ACTIVITY_OUT).toml -D layout=$(ACTIVITY_LAYOUT) --only $(ACTIVITY_CHECKS) --out $(ACTIVITY_OUT) \
+	python3 checks/activity_config.py signoff/$(ACTIVITY_CONFIG).toml --workload "$(ACTIVITY_WORKLOAD)" \
+	    --corner $(ACTIVITY_CORNER) --from-step $(ACTIVITY_FROM_STEP) --to-step $(ACTIVITY_TO_STEP) --layout $(ACTIVITY_LAYOUT) --name $(ACTIVITY_NAME) --output $(ACTIVITY_OUT).toml
+	signoff run $(ACTIVITY_OUT).toml --only $(ACTIVITY_CHECKS) --out $(ACTIVITY_OUT) \
 	    -j $(ACTIVITY_THREADS)
 	python3 checks/power_classes.py $(ACTIVITY_OUT)/power/instances.tsv --blocks \
 	    --reference $(ACTIVITY_REFERENCE)/power/instances.tsv --netlist $(ACTIVITY_OUT)/layout/final.v \

@@ -14,6 +14,7 @@ parser.add_argument("--workload", required=True, help="plusargs of the bench run
 parser.add_argument("--corner", required=True)
 parser.add_argument("--from-step", type=int, default=0, help="first trellis step of the power window")
 parser.add_argument("--to-step", type=int, default=0, help="last trellis step of the power window")
+parser.add_argument("--layout", help="routed DEF to judge in place of the configuration's own")
 parser.add_argument("--name", required=True)
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
@@ -31,6 +32,11 @@ includes = re.findall(r'^include = "([^"]+)"', text, re.M)
 if len(includes) != 1:
     sys.exit(f"{args.config}: {len(includes)} include lines, expected one")
 text = text.replace(f'include = "{includes[0]}"', f'include = "{os.path.join(root, includes[0])}"')
+if args.layout:
+    text, count = re.subn(r'^def = "[^"]*"$', f'def = "{args.layout}"', text, flags=re.M)
+    if count != 1:
+        sys.exit(f"{args.config}: {count} def lines, expected one")
+
 head = text[:re.search(r"^\[", text, re.M).start()]
 if re.search(r"^name = ", head, re.M) or re.search(r"^\[power\]", text, re.M):
     sys.exit(f"{args.config}: already names itself or sets power")
