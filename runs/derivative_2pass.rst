@@ -288,6 +288,11 @@ trace which. Reading early is safe for the chip's hold checks on the early arcs 
 checks up to 9.6 ps optimistic on the late ones. The bad-input run (``sym_valid`` setup 50 ps late) failed
 as it should. The miss stays listed.
 
+Release 1.6 traced it to the comparison, which read the output arcs at the 20 fF load alone, where
+a timer adds the model pin's own capacitance (the block's output net, 7.8 fF on ``apb_rdata[17]``).
+Read that way the model is within 2.7 ps of sign-off on every arc and is not optimistic (record:
+Timing models: the derivative's early APB outputs).
+
 Landing checks
 --------------
 
