@@ -653,8 +653,10 @@ D13. D14 was found afterwards by the pin-order check that D1 asked for.
      - The reset crossing test is not run on the derivative.
      - medium
      - It cannot run on the locked testbench at two passes (it writes three passes and expects them
-       back). Listed in the specification's testbench runs and in the README.
-     - open
+       back). Release 1.6 runs it as an extra bench of the derivative's sign-off configuration, the
+       same testbench set up on ``dss_pinning_2pass`` (``tb/two_pass_crossing.py``), which passes
+       every crossing group at two passes and counts in coverage and mutants.
+     - fixed
    * - D13
      - Small mismatches: 785 against 783 um of column height, 31 against 33 supply pin shapes, the
        demand table's source, a stale floorplan check log.

@@ -136,7 +136,10 @@ the inputs see no driving cell on either side. For an input, the sign-off figure
 the register plus the library setup or hold and the uncertainty, less the clock path to the register,
 with the 5% derates, counted from the edge at the clock port. For an output it is the latest and the
 earliest arrival after that edge. The model is read at the same point (0 ns at the input and clock
-ports, 20 fF on outputs). ``make check-handoff-timing`` runs the comparison, and
+ports, and on outputs 20 fF plus the output pin's own capacitance, which is the block's net from its
+output buffer to the pin and which the tables' load axis includes). A chip timer must add that pin
+capacitance to its load, as OpenSTA does, or it reads the clock-to-output arcs up to about 11 ps
+early at the slow corner. ``make check-handoff-timing`` runs the comparison, and
 ``HANDOFF_TIMING_BUILD`` names the build folder that holds the views and the sign-off run.
 
 Each revision and corner is also timed with the views' own SPEF, which splits a difference into its
@@ -452,6 +455,74 @@ TopMetal1.
 The chip has 3% per rail for both levels together. Its grid must feed the TopMetal1 pins so that its
 own drop and the block's stay within that.
 
+Power at a channel with errors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off workload averages over a run in which the later passes decode for only part of the
+time. In sustained decode every pass runs, and a receiver near the code's threshold also keeps its
+Reed-Solomon decoders busy. The chip's power budget should take the sustained figures below. They
+come from sign-off's power and drop checks on each revision's routed layout, with the activity of
+the stream ``capacity_r12`` (rate 1/2 at 1.9 dB, pass 1 correcting 5.7 bytes a codeword on average
+and leaving 6% uncorrectable) over its steady state, and of the workload's whole run. The activity
+comes from a simulation without cell delays, so glitch power is left out. The fast corner (1.32 V,
+-40 C) draws the most current. The figures are estimates of the kind that sign-off makes, from the
+release 1.5 layouts, which release 1.6 keeps (record: Power, IR drop and decaps at a channel with
+errors).
+
+.. list-table:: Power, supply current, static drop and decaps left to the chip
+   :header-rows: 1
+
+   * - revision
+     - activity
+     - typical corner
+     - fast corner
+     - worst drop, fast (limit 3%)
+     - decap left to the chip (e)
+   * - base and ECO
+     - workload
+     - 120.1 mW
+     - 152.4 mW, 115.5 mA
+     - 0.120%
+     - 3.1 nF
+   * - base and ECO
+     - ``capacity_r12``
+     - 141.4 mW
+     - 179.3 mW, 135.8 mA
+     - 0.136%
+     - 3.9 nF
+   * - 150 MHz grade
+     - workload
+     - 137.5 mW
+     - 174.5 mW, 132.2 mA
+     - 0.180%
+     - 5.4 nF
+   * - 150 MHz grade
+     - ``capacity_r12``
+     - 162.2 mW
+     - 205.6 mW, 155.8 mA
+     - 0.192%
+     - 6.6 nF
+   * - two-pass derivative
+     - workload
+     - 81.1 mW
+     - 102.6 mW, 77.7 mA
+     - 0.168%
+     - 0.9 nF
+   * - two-pass derivative
+     - ``capacity_r12_2pass``
+     - 91.7 mW
+     - 115.9 mW, 87.8 mA
+     - 0.180%
+     - 1.1 nF
+
+Every revision draws 0.5 to 1.3% more than its power limit (139.5, 161.0 and 91.0 mW) in sustained
+decode with errors. Of the base's 21.3 mW above the workload, 19.1 mW is sustained decode itself (a
+clean stream in steady state draws 139.2 mW) and 2.1 mW the errors, mostly in the Reed-Solomon
+decoders. The limits stay measured on the workload. The drop leaves more than 2.8% of each rail to
+the chip, and the grid's worst current density at the fast corner is 31% (base), 26% (grade) and
+39% (derivative) of the LEF's limits. The decap left to the chip is the need that each tile's own
+decaps do not meet, summed over the tiles, at the droop budget of each revision (54, 36 and 95 mV).
+
 Decoupling capacitance
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -466,8 +537,10 @@ devices from the GDS and finds them in the database's netlist. ``muscari_fec.v``
 the Liberty models carry timing and area only, so neither changes with the decaps.
 
 The plan's need is 5.94 nF for a droop of 54 mV at the slow corner, the most that the block's setup
-margin absorbs, so about 2.2 nF must come from outside the block (an estimate, which counts no
-capacitance inside the SRAM macros). Pooled over 300 um squares, the ACS arrays in the middle band
+margin absorbs, so about 2.2 nF must come from outside the block by the totals, and 3.1 nF counted
+tile by tile, since a tile's surplus does not serve its neighbours (an estimate, which counts no
+capacitance inside the SRAM macros). In sustained decode with errors the tiles leave 3.9 nF (Power
+at a channel with errors). Pooled over 300 um squares, the ACS arrays in the middle band
 of the die would droop by 111 mV at the median and 242 mV at worst on the block's own capacitance.
 The chip's grid or package should hold that capacitance next to the TopMetal1 straps over the
 middle band (y from 650 to 1400 um). A later change that adds cells may remove decaps in its way,

@@ -2026,12 +2026,14 @@ two-pass twin, ``NAME_2pass``, with the same stream, errors and registers, decod
 with two passes. The one-pass runs are the block's own. The workload run keeps the case
 ``workload``, which the test names itself, and gives the throughput figure. The workload's model
 figures at two passes come from ``workload_2pass`` in a run of its own. The reset crossing test
-(``+test=reset_sweep +crossing``) is not run on the derivative. Its set-up loads the three-pass case
-``dss_pinning``, writes three passes to CONFIG and then expects them to read back, where the
-derivative holds two as the register map above states. A run of it at two passes failed in that
-comparison alone (three errors, one for each reset of the lock-restarting group) and passed every
-other group. The crossing logic is the block's, and the three-pass configurations run the test in
-full.
+is not among these runs. Its set-up loads the three-pass case ``dss_pinning``, writes three passes
+to CONFIG and then expects them to read back, where the derivative holds two as the register map
+above states. A run of it at two passes failed in that comparison alone (three errors, one for each
+reset of the lock-restarting group) and passed every other group. The derivative's sign-off
+configuration therefore runs it (``+test=reset_crossing``) as an extra bench: the same testbench,
+written by make with ``tb/two_pass_crossing.py``, which changes only the set-up's case to
+``dss_pinning_2pass``. Sign-off counts an extra bench in its coverage and mutants checks, which run
+it on every mutant, but not in its bench check.
 
 .. list-table:: Testbench runs at two passes
    :header-rows: 1
