@@ -140,10 +140,59 @@ workload, that steady window and ``capacity_r12`` in turn.
   datapath and gated clocks run for 47 to 90 byte periods a codeword in pass 1), and the clock tree
   0.6 mW. The arrays draw 0.4 mW less, which we did not trace.
 
-The grade and the derivative split the same way against their sign-off workloads (arrays +11.9 and
-+4.1 mW, SRAMs +4.2 and +1.9 mW, Reed-Solomon decoders +2.5 and +1.9 mW, clock tree +1.5 and
-+1.1 mW). The derivative's workload run fills only one delay line before pass 2 decodes, so its
-share of steady state is larger and its rise smaller.
+.. list-table:: ``capacity_r12`` by class against each configuration's sign-off workload, typical corner (mW)
+   :header-rows: 1
+
+   * - class
+     - base
+     - ECO
+     - 150 MHz grade
+     - two-pass derivative
+   * - add-compare-select arrays
+     - 38.39 to 48.67
+     - 38.39 to 48.68
+     - 44.34 to 56.20
+     - 27.46 to 31.56
+   * - survivor memory
+     - 8.12 to 9.83
+     - 8.12 to 9.83
+     - 9.42 to 11.39
+     - 6.27 to 6.99
+   * - Reed-Solomon decoders
+     - 3.71 to 5.87
+     - 3.71 to 5.87
+     - 4.32 to 6.82
+     - 2.52 to 4.40
+   * - deinterleavers and delay lines
+     - 9.57 to 10.91
+     - 9.57 to 10.91
+     - 11.13 to 12.73
+     - 5.24 to 5.70
+   * - SRAMs
+     - 30.54 to 34.11
+     - 30.54 to 34.11
+     - 35.18 to 39.35
+     - 19.00 to 20.89
+   * - clock tree
+     - 20.06 to 21.33
+     - 20.06 to 21.34
+     - 21.88 to 23.33
+     - 13.65 to 14.72
+   * - the rest
+     - 9.75 to 10.66
+     - 9.75 to 10.67
+     - 11.25 to 12.36
+     - 6.96 to 7.45
+   * - total
+     - 120.13 to 141.38
+     - 120.14 to 141.39
+     - 137.52 to 162.18
+     - 81.10 to 91.72
+
+The grade and the derivative rise in the same classes. The derivative's workload run has one delay
+line to fill before its last pass decodes, so more of that run is steady state and its rise is
+smaller (13% against 18%). The classes come from the instance names, and a gate without one takes
+the unit of the net that it drives or of most of its loads.
 
 High-current corner
 -------------------
