@@ -802,3 +802,156 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.5: make signoff from a clean checkout
+   * - threshold streams at the acquisition table's lowest Es/N0, model
+     - pass 1 corrects 0.16 to 0.31 bytes a codeword, none uncorrectable; too light for the study
+     -
+     -
+     -
+     -
+     -
+     -
+     - Streams with errors: correction load and the Reed-Solomon deadline
+   * - capacity streams (1.9, 6.4, 5.9 dB), model
+     - pass 1 corrects 5.1 to 5.9 bytes a codeword, 6 to 17% uncorrectable, flags into pass 2
+     -
+     -
+     -
+     -
+     -
+     -
+     - Streams with errors: correction load and the Reed-Solomon deadline
+   * - make threshold-runs, three and two passes (12 streams)
+     - 12 of 12 BENCH PASS and DEADLINE PASS; smallest margins 114, 117, 203 byte periods
+     -
+     -
+     -
+     -
+     -
+     -
+     - Streams with errors: correction load and the Reed-Solomon deadline
+   * - deadline monitor on the locked erasure cases
+     - pass 2 margin 51 byte periods (erasure decode), three and two passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Streams with errors: correction load and the Reed-Solomon deadline
+   * - make threshold-runs-bad (limit 1 byte period)
+     - DEADLINE FAIL on 24 late decisions alone, as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     - Streams with errors: correction load and the Reed-Solomon deadline
+   * - first activity configurations
+     - failed: SRAM Liberty paths edited by mistake; [power] after the last table with a relative include
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - power of six streams, base, typical, window to the run's end
+     - 132.27 to 135.64 mW; capacity_r12 the most
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - power at capacity_r12, four configurations, typical
+     - 141.38, 141.39, 162.18, 91.72 mW, each 0.5 to 1.3% over its limit
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - power at capacity_r12, four configurations, fast
+     - 179.26, 179.28, 205.63, 115.92 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - workload's steady window, base, typical
+     - 139.24 mW (19.1 mW over the whole run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - workload, four configurations, fast
+     - 152.43, 152.45, 174.49, 102.58 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - threshold_r12 at slow, typical and fast, base
+     - 103.0, 111.7, 128.7 mA; fast draws the most
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - drop and current density at capacity_r12
+     - drop at most 0.192%, current density at most 38.7% (derivative, fast)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - decap plan at capacity_r12
+     - left to the chip 3.93, 6.61, 1.11 nF (3.11, 5.36, 0.91 at the workload)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power, IR drop and decaps at a channel with errors
+   * - timing-model comparison with the model pin capacitance
+     - 0 of 1,560 (derivative, was 1), 0 of 3,120, 0 of 1,560; bad inputs caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - Timing models: the derivative's early APB outputs
+   * - kit's density deck, base and ECO (release 1.5 GDS)
+     - no maximum marker; Metal2 to TopMetal2 under their minimums; Metal1 36.31%, 1,789 and 1,797 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.6: make signoff from a clean checkout
+   * - two-pass reset crossing as an extra bench
+     - coverage and mutants PASS with it (29 of 30, 19 of 20); all crossing groups pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.6: make signoff from a clean checkout
