@@ -6,6 +6,41 @@ in release 1.4 and the two-pass derivative in release 1.5. A release's figures c
 run of ``make signoff`` on a clean checkout beside the locked limits, and the release's record in
 the Runs table keeps the run's lines. The newest release comes first.
 
+Release 1.6
+-----------
+
+Release 1.6 changes no RTL, flow, constraint or layout: the four routed DEFs of its release run
+equal release 1.5's byte for byte. It measures the block at a channel with errors and closes
+smaller items of the hand-off.
+
+- Streams with errors. Streams at the lowest Es/N0 of the acquisition table (rate 1/2 at 3.0 dB,
+  7/8 at 7.5 dB, DSS 6/7 at 7.0 dB) load pass 1's Reed-Solomon decoder with under a third of a byte
+  a codeword, so streams near its capacity were added (1.9, 6.4 and 5.9 dB: 5.1 to 5.9 bytes a
+  codeword, 6 to 17% uncorrectable, whose flags reach pass 2). All twelve streams and twins pass the
+  sign-off testbench with the model comparison, and a deadline monitor finds the smallest decision
+  margins at 114, 117 and 203 byte periods in passes 1 to 3, and 51 in pass 2's erasure decode of
+  the locked cases (record: Streams with errors).
+- Power at a channel with errors. In sustained decode of ``capacity_r12`` the base draws 141.38 mW,
+  the ECO 141.39, the grade 162.18 and the derivative 91.72 mW at the typical corner, each 0.5 to
+  1.3% over its limit, which stays measured on the workload. Of the base's 21.3 mW over the
+  workload, 19.1 mW is sustained decode itself and 2.1 mW the errors. At the fast corner, which draws
+  the most current, the base draws 179.26 mW (135.8 mA). Drop stays under 0.2% and current density
+  under 39% of the LEF's limits, so the grid was not changed. The decap plan at that activity leaves
+  3.9, 6.6 and 1.1 nF to the chip (record: Power, IR drop and decaps at a channel with errors).
+- Two-pass reset crossing. The derivative's sign-off configuration runs the crossing test as an
+  extra bench set up on ``dss_pinning_2pass`` (design review D12 fixed).
+- Timing models. The derivative's miss was the comparison's reading, which left out the model pin's
+  capacitance; with it, 0 of 6,240 arcs exceed 10 ps over the four configurations.
+- Density. The kit's density deck on the base's and the ECO's GDS finds no maximum exceeded.
+- Corrections. The base's typical and fast setup slack and its shift-mode setup slack had been
+  carried from release 1.3 in the release notes since; the release 1.5 and 1.6 reports read
+  +2.852 and +3.235 ns, and +3.035, +4.571 and +5.408 ns in shift mode.
+
+The release run on a clean checkout of commit 091d7e7 gives **SIGNOFF PASS** for
+``muscari_fec_2pass``, ``muscari_fec`` and ``muscari_fec_150`` with 29 checks each and for
+``muscari_fec_eco`` with 30, with every project check passing (release 1.6 record). Its
+figures are those of release 1.5 and are given in the README.
+
 Release 1.5
 -----------
 
@@ -67,11 +102,11 @@ misses on one arc, which stays open. The released configurations gave release 1.
    * - setup, func, slow / typical / fast
      - 0 or better at 7.692 ns
      - +1.405 / +2.920 / +3.297 ns
-     - +0.862 / +3.178 / +3.608 ns
+     - +0.862 / +2.852 / +3.235 ns (given as +3.178 / +3.608 until release 1.6)
    * - setup, shift, slow / typical / fast
      - 0 or better
      - +2.397 / +4.201 / +5.197 ns
-     - +5.128 / +5.918 / +6.346 ns
+     - +3.035 / +4.571 / +5.408 ns (given as +5.128 / +5.918 / +6.346 until release 1.6)
    * - hold, func and shift, slow / typical / fast
      - 0 or better at 60 ps
      - +0.163 / +0.093 / +0.054 ns

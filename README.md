@@ -36,10 +36,13 @@ that the ECO uses in [runs/spares.png](runs/spares.png) by `checks/spare_picture
 
 ## Results
 
-The figures come from the release 1.5 run of `make signoff` on a clean checkout of commit 9f254da
-beside the locked limits ([Release 1.5: make signoff from a clean checkout](runs/release_1_5.rst)).
-In that run the three configurations released before, whose routed DEFs equal release 1.4's byte
-for byte, gave release 1.4's figures again. A cell that names another run comes from that run.
+Release 1.6. The figures come from the release 1.6 run of `make signoff` on a clean checkout of
+commit 091d7e7 beside the locked limits ([Release 1.6: make signoff from a clean checkout](runs/release_1_6.rst)).
+All four routed DEFs of that run equal release 1.5's byte for byte. The power at a channel with
+errors comes from sign-off's power and drop checks on those layouts with the activity of the
+stream `capacity_r12` ([Power, IR drop and decaps at a channel with errors](runs/threshold_power.rst)),
+and the deadline margins from the monitor's runs ([Streams with errors](runs/threshold_streams.rst)).
+A cell that names another run comes from that run.
 A limit in the first column holds for every configuration, and a limit in parentheses is the
 configuration's own. The limits come from the locked sign-off limits and the specification.
 
@@ -49,8 +52,10 @@ configuration's own. The limits come from the locked sign-off limits and the spe
 | limits: clock period, hold uncertainty, maximum transition | 7.692 ns, 40 ps, 1.5 ns | 7.692 ns, 60 ps, 1.0 ns | 6.667 ns, 60 ps, 1.0 ns | 7.692 ns, 60 ps, 1.0 ns |
 | decoded throughput at the workload | 130.01 Mbit/s (at least 129) | same RTL | 149.97 Mbit/s (at least 148.5) | 130.01 Mbit/s (at least 129) |
 | power at the workload, typical corner | 120.13 mW (at most 139.5) | 120.14 mW (at most 139.5) | 137.52 mW (at most 161.0) | 81.10 mW (at most 91.0) |
-| setup, func, slow / typical / fast (0 or better) | +0.862 / +3.178 / +3.608 ns | +0.862 / +3.177 / +3.608 ns | +0.457 / +1.833 / +2.249 ns | +1.405 / +2.920 / +3.297 ns |
-| setup, shift, slow / typical / fast (0 or better) | +5.128 / +5.918 / +6.346 ns | the same | +2.695 / +4.110 / +4.882 ns | +2.397 / +4.201 / +5.197 ns |
+| power in sustained decode with errors, typical / fast corner (finding, not a sign-off limit) | 141.38 / 179.26 mW | 141.39 / 179.28 mW | 162.18 / 205.63 mW | 91.72 / 115.92 mW |
+| Reed-Solomon decision, smallest margin to 204 byte periods, passes 1 / 2 / 3 | 114 / 51 / 124 byte periods | same RTL | same RTL | 114 / 51 byte periods |
+| setup, func, slow / typical / fast (0 or better) | +0.862 / +2.852 / +3.235 ns | +0.862 / +2.853 / +3.235 ns | +0.457 / +1.833 / +2.249 ns | +1.405 / +2.920 / +3.297 ns |
+| setup, shift, slow / typical / fast (0 or better) | +3.035 / +4.571 / +5.408 ns | +3.035 / +4.571 / +5.409 ns | +2.695 / +4.110 / +4.882 ns | +2.397 / +4.201 / +5.197 ns |
 | hold, func and shift, slow / typical / fast (0 or better) | +0.092 / +0.071 / +0.046 ns | +0.069 / +0.049 / +0.025 ns | +0.187 / +0.111 / +0.054 ns | +0.163 / +0.093 / +0.054 ns |
 | maximum transition | within 1.5 ns | 0.887 ns | within 1.0 ns | within 1.0 ns |
 | register clock insertion, slow corner (at most 3.0 ns) | 2.27 to 2.44 ns | frozen tree | 2.10 to 2.38 ns | 2.01 to 2.19 ns |
@@ -60,34 +65,41 @@ configuration's own. The limits come from the locked sign-off limits and the spe
 | SRAMs | 22 | 22 | 22 | 13 |
 | die area, aspect (aspect 1.45 to 1.55) | 6,206,233 um2, 1.493 (at most 6,300,000) | same outline | same outline | 3,727,620 um2, 1.494 (at most 3,800,000) |
 | starting utilization (58%, within half a point) | 57.84% | the base's placement | 57.91% | 58.10% |
-| static IR drop (at most 3% a rail) | 0.12% (1.45 mV) | 0.12% | 0.18% (2.12 mV) | 0.17% (2.01 mV) |
-| grid current density, worst segment and via (the LEF's limits) | 28.4%, 2.9% | the same | 22.4%, 3.1% | 35.1%, 2.6% |
-| decaps placed (the plan's need at the droop budget) | 3.74 nF (5.94 nF at 54 mV) | the base's | 3.64 nF (8.4 nF at 36 mV) | 1.95 nF (2.19 nF at 95 mV) |
+| static IR drop (at most 3% a rail), workload / errors at the fast corner | 0.12% (1.45 mV) / 0.14% | 0.12% / 0.14% | 0.18% (2.12 mV) / 0.19% | 0.17% (2.01 mV) / 0.18% |
+| grid current density, worst segment and via (the LEF's limits), workload; errors at the fast corner | 28.4%, 2.9%; 31.1%, 3.3% | the same | 22.4%, 3.1%; 25.8%, 4.1% | 35.1%, 2.6%; 38.7%, 3.0% |
+| decaps placed (the plan's need at the droop budget, workload / errors), left to the chip | 3.74 nF (5.94 / 6.89 nF at 54 mV), 3.1 / 3.9 nF | the base's | 3.64 nF (8.41 / 9.74 nF at 36 mV), 5.4 / 6.6 nF | 1.95 nF (2.19 / 2.47 nF at 95 mV), 0.9 / 1.1 nF |
 | coverage (90% of lines and branches) | passed | same RTL | passed | 98.8% and 98.6% |
 | mutants caught (26 of 30 and 14 of 20) | 29 of 30 and 20 of 20 | same RTL | 29 of 30 and 20 of 20 | 29 of 30 and 19 of 20 |
 | equivalence, scan shift through 17 chains, four-state netlist run | pass | pass | pass | pass |
 | whole DRC deck (862 rules), LVS, antennas (clean) | clean, deck on release 1.3's GDS | clean, deck on release 1.3's GDS | clean, deck in the release 1.4 run | clean, deck on the main build |
-| metal density (the kit's rules) | not run | not run | no maximum exceeded, Metal2 to TopMetal2 under their minimums before fill (release 1.4 run) | the same (main build) |
-| hand-off views, model arcs beyond 10 ps | 37 of 37, 0 of 3,120 arcs (base and ECO) | 37 of 37, arcs counted with the base | 37 of 37, 0 of 1,560 arcs | 37 of 37, 1 of 1,560 arcs |
+| metal density (the kit's rules) | no maximum exceeded, Metal2 to TopMetal2 under their minimums before fill (release 1.6, on release 1.5's GDS) | the same | no maximum exceeded, Metal2 to TopMetal2 under their minimums before fill (release 1.4 run) | the same (main build) |
+| hand-off views (release 1.5, same layouts), model arcs beyond 10 ps | 37 of 37, 0 of 3,120 arcs (base and ECO) | 37 of 37, arcs counted with the base | 37 of 37, 0 of 1,560 arcs | 37 of 37, 0 of 1,560 arcs |
 
 The derivative's whole DRC and density decks ran on the main build, whose routed DEF equals the
-release run's byte for byte. The history of the releases, with each release's commit and figures,
+release run's byte for byte. The deadline margins of pass 2 (51) and pass 3 (124) come from the
+erasure decodes of the locked erasure cases; on the streams with errors they read 117 and 203. The history of the releases, with each release's commit and figures,
 is in [Muscari-FEC releases](doc/releases.rst).
 
 ## What is open
 
-Nothing is pending in `signoff/pending`. No item below fails sign-off, and only the first fails a
-project check.
+Nothing is pending in `signoff/pending`, and no item below fails sign-off or a project check.
 
-- Two-pass derivative, timing models. `make NUM_PASSES=2 check-handoff-timing` fails on 1 of 1,560
-  arcs. The slow model gives `apb_rdata[17]`'s early clock-to-output 10.1 ps before OpenSTA (bound
-  10 ps). Every APB output of the slow model reads 8 to 10 ps early, with no extraction or derate
-  share, and the cause in the model's timer was not traced. Its bad-input run fails as it should.
-- Two-pass derivative, reset crossing test. The locked test loads the three-pass case `dss_pinning`
-  and expects CONFIG to read back three passes, which the derivative clamps to two. Its bench runs
-  `reset_sweep` without `+crossing`, so no run checks the crossing's reset tables at two passes
-  (design review D12). The workload test always takes the three-pass case, so the workload's
-  throughput and full model comparison at two passes come from two runs.
+- Power in sustained decode. With every pass decoding a stream near the Reed-Solomon capacity
+  (`capacity_r12`), every configuration draws 0.5 to 1.3% more than its power limit (base 141.38 mW
+  against 139.5 at the typical corner). Of the base's 21.3 mW above the workload, 19.1 mW is
+  sustained decode itself, because the workload run averages over the time before the later passes
+  decode, and 2.1 mW the errors. The limits stay measured on the workload, the integration notes
+  give the chip the sustained figures, and no power recovery was started.
+- Streams with errors. At the acquisition table's lowest Es/N0 the decoders correct under a third
+  of a byte a codeword, so the capacity streams (1.9, 6.4 and 5.9 dB) stand for a channel near the
+  code's limit. No stream reaches the erasure decode in steady state, so its power is not in the
+  power figures, and its deadline margin (51 byte periods) comes from the locked erasure cases. The
+  deadline monitor runs in the project's simulator only, and the pin monitor does not compile for
+  the two-pass build.
+- Two-pass derivative, workload. The workload test always takes the three-pass case, so the
+  workload's throughput and full model comparison at two passes come from two runs. Its reset
+  crossing test runs as an extra bench, which sign-off counts in coverage and mutants but not in its
+  bench check, nor at a `--release` run.
 - Two-pass derivative, mutants. The pass-framing restart survivor remains, with one in the
   feedback's erasure reference count that can only move the valid flag within the first 41 byte
   steps after a restart (reasoning, not a proof).
@@ -110,11 +122,10 @@ project check.
   taken as linear, and the 8.4 nF need (estimate, on the base's assumptions) leaves about 4.8 nF to
   the chip.
 - 150 MHz grade, ECO. There is no ECO revision, and the spare pool was not exercised at 150 MHz.
-- Metal density. On the grade's and the derivative's GDS no maximum is exceeded, but Metal2 to
-  Metal5, TopMetal1 and TopMetal2 lie under their minimums before the chip's fill (the derivative
-  17.5, 19.9, 20.6, 7.3, 5.7 and 0%), while Metal1, Activ and GatPoly meet theirs. The 130 MHz
-  revisions' density was not run, and sign-off's drc check leaves density out, so their Metal1, half
-  covered by the decaps, was not checked.
+- Metal density. On every configuration's GDS no maximum is exceeded, but Metal2 to Metal5,
+  TopMetal1 and TopMetal2 lie under their minimums before the chip's fill (the base 18.1, 20.5, 22.2,
+  7.8, 5.7 and 0%, the derivative 17.5, 19.9, 20.6, 7.3, 5.7 and 0%), while Metal1, Activ and
+  GatPoly meet theirs (the base's Metal1 36.3%). Sign-off's drc check leaves density out.
 - Decaps, 130 MHz. The plan's 5.94 nF (estimate) is not met. The free sites hold 3.95 nF, and the
   ACS arrays would droop 111 mV at the median 300 um tile and 242 mV at worst against 54 mV. SRAM
   capacitance counts as zero, and burst length, edge shares and quiet-cell capacitance are estimates
@@ -122,8 +133,7 @@ project check.
 - Power work. The clock gates were not moved toward their fanout's root nor the leaves clustered
   anew ([Clock tree sized for power](runs/clock_tree_power.rst)). Regions for the logic of F1, F3
   and F4 saved 0.1 mW on those nets but cost 0.8 mW overall, so they are off ([Regions for the
-  decoders' logic](runs/logic_regions.rst)). The workload is a clean stream, so the Reed-Solomon
-  decoders are idle almost all the time, and a channel with errors draws more.
+  decoders' logic](runs/logic_regions.rst)).
 - Node test. At 5/6 and 6/7 the mapping `m ^ 5` at the right phase fits the code as well as the
   right one, so no node test rejects it and the dwell drops it, one dwell (65,536 steps at reset)
   lost when the mapping is 4 to 7. Acquisition from a mid-stream start with every rate enabled
@@ -154,7 +164,9 @@ project check.
 - Hand-off. The timing models leave out `-to` and `-through` exceptions and the clock uncertainty,
   which the integration notes tell the chip to add. On the APB decode hold arcs they read up to 33
   ps more pessimistic than OpenSTA ([Hand-off models against sign-off](runs/handoff_timing.rst)),
-  and they were not compared with sign-off's own input driver at the ports.
+  and they were not compared with sign-off's own input driver at the ports. Their clock-to-output
+  tables count the block's output net as the pin's capacitance, so a chip timer must add it to its
+  load ([Timing models: the derivative's early APB outputs](runs/handoff_timing_load.rst)).
 - Four-state runs. The RTL run is X-optimistic, and the netlist run in `make signoff` is the strong
   one. From a random start the SRAM wrappers' access assertion can fire on the first clock edge,
   before the reset acts, and no test depends on that start.
@@ -216,6 +228,15 @@ models with sign-off's port timing (`make GRADE=150 check-handoff-timing` for th
 `make NUM_PASSES=2 check-handoff-timing` for the derivative, each with `check-handoff-timing-bad`,
 its bad-input run). The [Muscari-FEC integration notes](doc/integration.rst) say how to use the
 views.
+
+`make threshold-runs` runs the sign-off testbench on the streams with errors with the Reed-Solomon
+deadline monitor beside it (`make NUM_PASSES=2 threshold-runs` on the two-pass twins,
+`threshold-runs-bad` its bad-input run); the landing checks run them. `make threshold-power` runs
+sign-off's power and drop checks on a routed layout at another stream's activity
+(`ACTIVITY_STREAM`, `ACTIVITY_CORNER`, `ACTIVITY_FROM_STEP`, `ACTIVITY_TO_STEP`) and splits the power
+by class, and `make threshold-grid` then gives the current density and the decap need per tile at
+that activity. `make density` runs the kit's density deck on the base's GDS (about 30 minutes at 2
+threads).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `gds`, `eco`,
 `decap-plan`, `check-current-density`, `eco-gds`, `check-eco`, `check-eco-correlation`,
