@@ -955,3 +955,21 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.6: make signoff from a clean checkout
+   * - release 1.6, make signoff on a clean clone of 091d7e7
+     - SIGNOFF PASS for muscari_fec_2pass, muscari_fec, muscari_fec_150 (29 each) and muscari_fec_eco (30); every project check passed; 9,816 s; DEFs equal release 1.5's
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.6: make signoff from a clean checkout
+   * - landing checks on a clean clone of 8f4ee56, three streams
+     - make ci, 32 of 32 PASS in 2,739 s (beside the release run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.6: make signoff from a clean checkout
