@@ -515,7 +515,7 @@ errors).
      - 0.180%
      - 1.1 nF
 
-Every revision draws 0.5 to 1.3% more than its power limit (139.5, 161.0 and 91.0 mW) in sustained
+Every revision draws 0.7 to 1.4% more than its power limit (139.5, 161.0 and 91.0 mW) in sustained
 decode with errors. Of the base's 21.3 mW above the workload, 19.1 mW is sustained decode itself (a
 clean stream in steady state draws 139.2 mW) and 2.1 mW the errors, mostly in the Reed-Solomon
 decoders. The limits stay measured on the workload. The drop leaves more than 2.8% of each rail to

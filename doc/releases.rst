@@ -21,8 +21,8 @@ smaller items of the hand-off.
   margins at 114, 117 and 203 byte periods in passes 1 to 3, and 51 in pass 2's erasure decode of
   the locked cases (record: Streams with errors).
 - Power at a channel with errors. In sustained decode of ``capacity_r12`` the base draws 141.38 mW,
-  the ECO 141.39, the grade 162.18 and the derivative 91.72 mW at the typical corner, each 0.5 to
-  1.3% over its limit, which stays measured on the workload. Of the base's 21.3 mW over the
+  the ECO 141.39, the grade 162.18 and the derivative 91.72 mW at the typical corner, each 0.7 to
+  1.4% over its limit, which stays measured on the workload. Of the base's 21.3 mW over the
   workload, 19.1 mW is sustained decode itself and 2.1 mW the errors. At the fast corner, which draws
   the most current, the base draws 179.26 mW (135.8 mA). Drop stays under 0.2% and current density
   under 39% of the LEF's limits, so the grid was not changed. The decap plan at that activity leaves

@@ -3,8 +3,8 @@ Timing models: the derivative's early APB outputs
 
 Release 1.5's comparison of the hand-off timing models with OpenSTA on the flat routed layout
 failed one arc of the two-pass derivative: at the slow corner the model's early clock-to-output of
-``apb_rdata[17]`` read 10.1 ps before OpenSTA's, against a 10 ps bound, and every APB output read 8
-to 10 ps early.
+``apb_rdata[17]`` read 10.1 ps before OpenSTA's, against a 10 ps bound. The worst arc of each APB
+and ``irq`` output read 3.4 to 10.1 ps early, 9 of the 34 by 8 ps or more.
 
 Cause
 -----

@@ -51,7 +51,8 @@ Two-pass reset crossing
 The derivative's sign-off configuration now runs ``+test=reset_crossing`` as an extra bench, the
 sign-off testbench with its crossing set-up moved to ``dss_pinning_2pass``. In this run its
 coverage check gave 98.819% of lines and 98.577% of branches and its mutants check 29 of 30 and 19
-of 20, the same as release 1.5, and the crossing bench passed in the mutants check's clean run with
+of 20, the same as release 1.5 (the extra bench reached no line or branch that the others miss),
+and the crossing bench passed in the mutants check's clean run with
 every group::
 
     PASS APB reset over a configuration transfer: 13 scenarios, pclk offsets 0 to 12

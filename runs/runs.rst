@@ -866,7 +866,7 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      - Power, IR drop and decaps at a channel with errors
    * - power at capacity_r12, four configurations, typical
-     - 141.38, 141.39, 162.18, 91.72 mW, each 0.5 to 1.3% over its limit
+     - 141.38, 141.39, 162.18, 91.72 mW, each 0.7 to 1.4% over its limit
      -
      -
      -

@@ -15,14 +15,20 @@ release build). The activity comes from a simulation without cell delays, so gli
 out, as in sign-off.
 
 The window runs from 2,000 steps after the last pass's first codeword to the stream's last step,
-taking one step a clock from time zero. The reset and the register writes come before step zero, so
-the window opens a little later and closes a little earlier than those steps, inside steady state.
+taking one step a clock from time zero. The reset and the register writes take about 150 clocks
+before step zero, so the window opens and closes about 150 clocks before those steps' real times,
+inside steady state at both ends. One step a clock holds for the rate 1/2 and 7/8 streams, which
+run with no idle cycles and no back-pressure (186,978 steps in about 191,600 clocks with the tail).
+The DSS runs take about 6,500 clocks more than that, so their steps lag the clock by up to that
+much, which the 2,000-step margin alone would not cover; the DSS runs below opened their window at
+step 78,104, 8,510 steps after their steady state starts, so they stay inside it.
 
 Choice of stream
 ----------------
 
 Each stream was run once on the base at the typical corner, with the window open to the end of the
-run (about 20 us of idle tail after the stream, the same for all six).
+run. That takes in about 35 us of idle tail after the stream (4,000 clocks of waiting and the
+counter reads), the same for all six, so the ranking holds while the figures sit a little low.
 
 .. list-table:: Base, typical corner, steady state with the run's tail (mW)
    :header-rows: 1
@@ -80,7 +86,8 @@ Power by configuration
      - 91.0
      - +0.72
 
-Every configuration exceeds its power limit in sustained decode of this stream, by 0.5 to 1.3%.
+Every configuration exceeds its power limit in sustained decode of this stream, by 0.7 to 1.4%
+(base 1.35%, ECO 1.36%, grade 0.73%, derivative 0.79%).
 The limits stay measured on the locked workload by sign-off, so this is a finding for the chip's
 power budget and not a sign-off miss. No power recovery was started.
 
@@ -88,8 +95,10 @@ Cause by class
 --------------
 
 The excess is mostly not the errors. We also ran the workload itself with a window over its own
-steady state (steps 78,104 to 96,000, 137.7 us, base, typical). The split below takes the sign-off
-workload, that steady window and ``capacity_r12`` in turn.
+steady state (steps 78,104 to 96,000, 137.7 us, base, typical; the stream ends at step 97,218, and
+the window closes before it to stay clear of the tail). A first run of that window left open to the
+end of the run gave 112.71 mW, which shows how much the idle tail weighs in a short window. The
+split below takes the sign-off workload, that steady window and ``capacity_r12`` in turn.
 
 .. list-table:: Base, typical corner, by class (mW)
    :header-rows: 1
@@ -136,9 +145,12 @@ workload, that steady window and ``capacity_r12`` in turn.
   Viterbi decoders are gated off. With every pass decoding, the arrays rise by 10.7 mW, the SRAMs by
   3.3 mW and the survivor memory, delay lines and the rest by 3.9 mW. A clean stream in sustained
   decode already draws 139.24 mW, 0.26 mW under the base's limit.
-- Errors against the clean steady state, +2.1 mW. The Reed-Solomon decoders add 1.6 mW (their
+- Errors against the workload's steady state, +2.1 mW. The Reed-Solomon decoders add 1.6 mW (their
   datapath and gated clocks run for 47 to 90 byte periods a codeword in pass 1), and the clock tree
-  0.6 mW. The arrays draw 0.4 mW less, which we did not trace.
+  0.6 mW. The arrays draw 0.4 mW less, which we did not trace. The two runs also differ in their
+  data (4.0 dB and seed 101 against 1.9 dB and seed 504; the workload has channel bit errors but no
+  byte error at the decoders) and in their windows (17,896 against 108,874 steps), so the 2.1 mW is
+  not the errors alone.
 
 .. list-table:: ``capacity_r12`` by class against each configuration's sign-off workload, typical corner (mW)
    :header-rows: 1
@@ -191,15 +203,21 @@ workload, that steady window and ``capacity_r12`` in turn.
 
 The grade and the derivative rise in the same classes. The derivative's workload run has one delay
 line to fill before its last pass decodes, so more of that run is steady state and its rise is
-smaller (13% against 18%). The classes come from the instance names, and a gate without one takes
-the unit of the net that it drives or of most of its loads.
+smaller (13% against 18%). The classes come from the instance names. Every combinational gate lost
+its name in synthesis, so 23.3 mW of the base's 141.38 (16%, and 27% of what lies outside the SRAMs
+and the clock tree) is placed by a rule: a gate takes the unit of the net that it drives, where that
+net has a hierarchical name, or else the unit of most of its load pins. The rule counts pins, not
+power, and a net that crosses units carries one unit's name, so a class can be off by a share of
+that 23.3 mW. The 0.4 mW fall of the arrays lies within it.
 
 High-current corner
 -------------------
 
 The supply current is power over supply voltage. Dynamic power grows with the square of the supply
-and the fast corner's Liberty gives the most internal energy, while leakage at -40 C is small, so
-the fast corner (1.32 V, -40 C) draws the most current. The base on ``threshold_r12`` shows it:
+and the fast corner's Liberty gives the most internal energy, while leakage is under 0.3% of the
+total at every corner (0.15 mW slow, 0.11 mW typical, 0.38 mW fast), so the fast corner (1.32 V,
+-40 C) draws the most current of the kit's three. The base on ``threshold_r12`` shows it (average
+current over the window):
 
 .. list-table:: Base, ``threshold_r12``, by corner
    :header-rows: 1
@@ -336,6 +354,11 @@ Checks seen to fail
 Not run
 -------
 
-- The workload's steady window was run on the base only, at the typical corner.
+- The workload's steady window was run on the base only, at the typical corner. The slow and
+  typical comparison of corners was run on the base and ``threshold_r12`` only, and a fast corner at
+  high temperature is not among the kit's corners and was not run. The figures are averages over
+  the window; peak current was not estimated.
+- Streams other than ``capacity_r12`` ran on the base only.
+- The runs used 2 or 3 threads each (``ACTIVITY_THREADS``, 4 by default).
 - The erasure decode is not in any of these activities (see the streams record).
 - The decap plan was not rerun at the fast corner; its method uses the typical corner's charge.

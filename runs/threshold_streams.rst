@@ -192,9 +192,13 @@ erasure cases) gave 51 byte periods in pass 2 against 204 and 50 against the fet
 and two passes, the smallest margin seen anywhere.
 
 The bad-input run, ``make threshold-runs-bad``, gives the first stream a limit of 1 byte period. It
-ended with BENCH PASS and DEADLINE FAIL on 24 late decisions and no other fault, as it must. With a
-limit of 81, one under the largest latency of ``threshold_r12``, 4 decisions were late, and with 82
-the monitor passed, so the limit is exact.
+ended with BENCH PASS and DEADLINE FAIL on 24 late decisions and no other fault, as it must. With
+``THRESHOLD_BAD_LIMIT=81``, one under the largest latency of ``threshold_r12``, 4 decisions were
+late and the target passed; with 82 the monitor passed and the target failed, so the limit is exact.
+
+The monitor applies the 204 byte periods to DSS codewords too. The buffer of a DSS pass fetches a
+codeword's first word 261 byte periods after its last byte (260 at an odd start), as the fetch
+margins of the DSS streams show (185 to 260), so 204 is the stricter of the two there.
 
 Not run or not covered
 ----------------------

@@ -85,7 +85,7 @@ is in [Muscari-FEC releases](doc/releases.rst).
 Nothing is pending in `signoff/pending`, and no item below fails sign-off or a project check.
 
 - Power in sustained decode. With every pass decoding a stream near the Reed-Solomon capacity
-  (`capacity_r12`), every configuration draws 0.5 to 1.3% more than its power limit (base 141.38 mW
+  (`capacity_r12`), every configuration draws 0.7 to 1.4% more than its power limit (base 141.38 mW
   against 139.5 at the typical corner). Of the base's 21.3 mW above the workload, 19.1 mW is
   sustained decode itself, because the workload run averages over the time before the later passes
   decode, and 2.1 mW the errors. The limits stay measured on the workload, the integration notes
