@@ -288,7 +288,8 @@ trace which. Reading early is safe for the chip's hold checks on the early arcs 
 checks up to 9.6 ps optimistic on the late ones. The bad-input run (``sym_valid`` setup 50 ps late) failed
 as it should. The miss stays listed.
 
-Release 1.6 traced it to the comparison, which read the output arcs at the 20 fF load alone, where
+Release 1.6 found the worst arc of each APB and ``irq`` output 3.4 to 10.1 ps early (9 of 34 by 8 ps
+or more), not 8 to 10 ps for every output as written above, and traced the miss to the comparison, which read the output arcs at the 20 fF load alone, where
 a timer adds the model pin's own capacitance (the block's output net, 7.8 fF on ``apb_rdata[17]``).
 Read that way the model is within 2.7 ps of sign-off on every arc and is not optimistic (record:
 Timing models: the derivative's early APB outputs).
