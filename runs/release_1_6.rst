@@ -113,7 +113,8 @@ Landing checks
 
 ``make ci`` (``.ci/run`` with an empty HOME) on a clean clone of 8f4ee56, beside the release run:
 ``ci: 32 passed, 0 failed`` in 2,739 s. The three new steps (the streams at three and two passes
-with the deadline monitor, and its bad-limit run) took 31, 13 and 13 s.
+with the deadline monitor, and its bad-limit run) took 31, 13 and 13 s. On a clean clone of e0b12e5
+(the records, after the release run) it passed 32 of 32 in 2,131 s.
 
 Not run
 -------

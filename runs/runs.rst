@@ -973,3 +973,12 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.6: make signoff from a clean checkout
+   * - landing checks on a clean clone of e0b12e5 (release 1.6 records), three streams
+     - make ci, 32 of 32 PASS in 2,131 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.6: make signoff from a clean checkout
