@@ -145,7 +145,7 @@ Symbol input
 A symbol transfers on a rising ``clk`` edge where ``sym_valid`` and ``sym_ready`` are both high.
 ``sym_ready`` is registered. It is low while the core is in reset, after a core reset until the
 configuration has reached the core, and whenever the depuncture buffer could not take another symbol.
-At rate 1/2 the block takes a symbol every clock without a gap. At a higher rate it takes ``2n / P``
+At rate 1/2 the block takes a symbol every clock without a gap. At a higher rate it takes ``P / (2n)``
 symbols per step on average (for example 4 symbols per 7 steps at rate 7/8), one step a clock at most.
 A reset or a decoding write discards the symbols held in the depuncture buffer. A change of
 hypothesis keeps them, and the new hypothesis starts with the first symbol that gave no bit to the
@@ -158,10 +158,11 @@ Transport-stream output
 Bytes leave one a byte period at most, each with a one-cycle ``ts_valid``. Packets are 188 bytes
 (DVB-S) or 130 bytes (DSS) with ``ts_start`` on the first byte and no gaps in the sequence of packets
 while lock holds. ``ts_error`` is high on all bytes of a packet whose codeword was uncorrectable in the
-last active pass. ``ts_valid`` stays low from a restart until the first codeword that entered after
-lock leaves the last active pass. A loss of lock, a decoding write or a reset ends the stream at a
-packet boundary or cuts the packet in flight; a cut packet never has a byte leave with ``ts_error``
-low after its last good byte, since the stream simply stops.
+last active pass. ``ts_valid`` stays low from a restart until the first codeword whose every byte
+entered pass 1's deinterleaver after the step that declared lock leaves the last active pass. A loss
+of lock, a decoding write or a reset ends the stream at a packet boundary or cuts the packet in
+flight; a cut packet never has a byte leave with ``ts_error`` low after its last good byte, since the
+stream simply stops. The cut may fall after any byte of the packet in flight, its first included.
 
 APB
 ---
@@ -269,7 +270,8 @@ unmapped. Fields not listed below read 0 and ignore writes.
    * - 13:8
      - rate_mask
      - 0x3F
-     - bit n enables rate code n in the search
+     - bit n enables rate code n in the search. With no rate of the standard enabled the search takes
+       its first code (DVB-S 1/2, DSS 6/7)
    * - 23:16
      - dss_sync
      - 0x1D
@@ -317,7 +319,8 @@ unmapped. Fields not listed below read 0 and ignore writes.
    * - 15:8
      - hunt_dwell
      - 64
-     - units of 1024 steps before a hypothesis is dropped; 0 acts as 1
+     - units of 1024 steps before a hypothesis is dropped; 0 acts as 1. A value below the dwell
+       already run ends it at the next whole 1024 steps of the dwell
 
 .. list-table:: NODE_THRESHOLD (0x010), IRQ_ENABLE (0x014), IRQ_STATUS (0x018)
    :header-rows: 1
@@ -375,18 +378,20 @@ pipeline and the search, keeping the configuration. In the same cycle STATUS bit
 0, and they stay 0 until a status snapshot taken after that restart arrives. THRESHOLDS,
 NODE_THRESHOLD and IRQ_ENABLE take effect without a restart. A configuration in flight is not
 interrupted: a second write while the first is crossing is sent once the first is acknowledged, and the
-core runs the last one written. STATUS bit 1 is high from a write until the core has acknowledged the
-last configuration.
+core runs the last one written. STATUS bit 1 is high from a write to CONFIG, HYPOTHESIS, THRESHOLDS
+or NODE_THRESHOLD, or a counter clear, until the core has acknowledged it.
 
 Counters and interrupts
 -----------------------
 
 The counters are 32 bits wide and wrap. They count in the core domain and reach the registers as
 snapshots, a new one every few ``pclk`` cycles, so a read returns a value at most one snapshot old. A
-core reset and a write of 1 to COUNTER_CLEAR bit 0 clear them. When an increment and a clear meet in
-one cycle the clear wins, and the increment is lost. After a clear the counter registers keep their
-last values until a snapshot taken after the clear arrives, a few ``pclk`` cycles later. Two snapshots read back to back never show a
-counter going down, except across a clear or a core reset.
+codeword is counted when its decode ends, at most 1168 clocks after its last byte. A restart drops a
+decode still running, uncounted. A core reset and a write of 1 to COUNTER_CLEAR bit 0 clear the
+counters. When an increment and a clear meet in one cycle the clear wins, and the increment is lost.
+After a clear the counter registers keep their last values until a snapshot taken after the clear
+arrives, a few ``pclk`` cycles later. Two snapshots read back to back never show a counter going down,
+except across a clear or a core reset.
 
 - IRQ_STATUS bit 0 sets when the locked bit of a snapshot differs from the one of the snapshot before.
   The first snapshot after an APB reset is compared with nothing and sets no bit.
@@ -405,8 +410,9 @@ or together with the other, and once the reset and the transfers that follow it 
 runs on the register values.
 
 In the table, edge n is the n-th rising ``pclk`` edge after the pin rises, or after the later of the
-two pins when both were low. A transfer belongs to the edge that samples its setup phase. Times are
-counted from the same rise, and the table holds while no register is written after the reset.
+two pins when both were low. In the both column, ``apb_ready`` and the first transfers count from the
+rise of ``presetn``. A transfer belongs to the edge that samples its setup phase. Times are counted
+from the same rise, and the table holds while no register is written after the reset.
 
 .. list-table:: Ports and registers after a reset
    :header-rows: 1
@@ -444,8 +450,9 @@ counted from the same rise, and the table holds while no register is written aft
        every counter 0
    * - STATUS bit 1
      - either value until edge 17, and 0 from edge 18
-     - 1 from the fall of ``presetn``, 0 from edge 17
-     - 1, and 0 from edge 24
+     - 1 from the fall of ``presetn`` until the core has acknowledged the reset values, and 0 from
+       edge 17
+     - 1 until the core has acknowledged the reset values, and 0 from edge 24
    * - IRQ_STATUS, ``irq``
      - unchanged until the first snapshot taken after the reset. That snapshot is compared with the
        last one accepted before it, so bit 0 sets if STATUS showed lock and bit 1 if

@@ -141,9 +141,9 @@ is, counted from the first symbol accepted after a configuration restart (a core
 write). The count goes on across changes of hypothesis, so a move to the 180 degree partner keeps the
 alignment it has just found, and each hypothesis of the search is tried against the same reference.
 A configuration restart empties the depuncture buffer, and a change of hypothesis keeps it, as
-Node sync and lock says. When the phase puts a Y bit first, the step whose X was never
-received is dropped. Depuncture gives each step a soft value for X and Y and an erase flag for each.
-An erased bit contributes nothing to a branch metric.
+Node sync and lock says. When the first received bit is a Y whose X is sent, that step is dropped. A
+Y whose X is punctured begins its step. Depuncture gives each step a soft value for X and Y and an
+erase flag for each. An erased bit contributes nothing to a branch metric.
 
 The delay lines carry only the two soft values of a step (6 bits). Each pass regenerates its own erase
 flags from a puncture position counter that runs ``(k-1) * D`` steps behind the one of pass 1.
@@ -305,8 +305,8 @@ Restarts
 Scoring whole superframes matters. In DSS the sync pattern shifted by 554 bytes still matches five of
 six sync bytes (only offset 696 misses), and in DVB-S a group phase one packet off matches six of
 eight. A count of consecutive hits or misses would lock to such a phase and keep it. With a fixed
-hypothesis the search and the node test are off, and hunt, verify and lock work as above. A loss of
-lock then restarts on the same hypothesis, keeping a move to ``m ^ 2``.
+hypothesis the search, the node test and the dwell are off, and hunt, verify and lock work as above.
+A loss of lock then restarts on the same hypothesis, keeping a move to ``m ^ 2``.
 
 Acquisition takes the node tests of the hypotheses ahead of the right one, the hunt for a sync byte,
 ``LOCK_COUNT`` good superframes, and the same again after a move to ``m ^ 2``. At 5/6 and 6/7 an
@@ -495,10 +495,12 @@ Feedback and pins
 -----------------
 
 Bytes of accepted codewords are pinned, and every sync byte is pinned to its expected value (0xB8 for
-packet 0 of a group, 0x47 otherwise, or the programmed DSS byte), never to the decoded one. Bytes of
-uncorrectable codewords stay unpinned and carry the pass's decision. The reinterleaver (one 512x32
-macro, branch ``j`` delayed ``j x 204`` byte periods) puts the 9-bit entries back into channel order,
-and the pin serializer hands them to the next Viterbi one bit a step.
+packet 0 of a group, 0x47 otherwise, or the programmed DSS byte), never to the decoded one. Sync
+bytes are pinned as they leave the pass's Reed-Solomon stage, from the second step after the lock's
+strobe. Bytes of uncorrectable codewords stay unpinned and carry the pass's decision. The
+reinterleaver (one 512x32 macro, branch ``j`` delayed ``j x 204`` byte periods) puts the 9-bit
+entries back into channel order, and the pin serializer hands them to the next Viterbi one bit
+a step.
 
 The pins are also shifted into a copy of the encoder state with a known-bit mask. Where all seven bits
 are known, the re-encoded code bits are compared with the hard decisions of the next pass's input. The
@@ -550,8 +552,8 @@ The DVB-S descrambler uses the PRBS 1 + x^14 + x^15 with its register loaded wit
 is reloaded before the first byte after packet 0's sync byte, by a packet counter modulo 8 that starts
 at lock, not by the received 0xB8, and it runs through the seven plain sync bytes with its output
 disabled. A corrupted group sync byte therefore cannot leave the next seven packets wrongly
-descrambled. Every sync byte leaves as 0x47. With the descrambler disabled, and always in DSS, bytes
-leave as decoded.
+descrambled. Every sync byte leaves as 0x47, in uncorrectable codewords too. With the descrambler
+disabled, and always in DSS, bytes leave as decoded.
 
 Restart and fill
 ----------------
@@ -561,9 +563,9 @@ passes, descrambler enable) restarts the core pipeline as a core reset does and 
 configuration. Thresholds and interrupt enables take effect at once. After every restart the path
 metrics are cleared, and each memory tracks how far it has been written since the restart. A read of
 a word not yet written gives a neutral value (an erased step, an unpinned byte, no erasure flag, a
-segment of zeros). A codeword is decoded and counted only once every byte of it came through a filled
-deinterleaver after lock, and ``ts_valid`` stays low until the first codeword that entered after lock
-leaves the last active pass.
+segment of zeros). Decoding and counting start with the first codeword whose every byte entered
+pass 1's deinterleaver after the step that declared lock, and ``ts_valid`` stays low until that
+codeword leaves the last active pass.
 
 A run-time register selects 1 to ``NUM_PASSES`` active passes. The passes above it are clock-gated and
 the output is taken from the last active pass. This serves low-latency use and keeps short testbench
