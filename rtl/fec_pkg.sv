@@ -26,6 +26,7 @@ package fec_pkg;
   localparam int DSS_CODEWORD    = 146;
   localparam int DVBS_SUPERFRAME = 1632;
   localparam int DSS_SUPERFRAME  = 876;
+  localparam int LOSS_SUPERFRAMES = 6;     // of uncorrectable pass 1 codewords that drop a lock
 
   // NODE TEST
   localparam int NODE_WAIT       = 64;     // steps

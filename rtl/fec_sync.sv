@@ -28,6 +28,8 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
   input  logic        dec_bit,
   input  logic        dec_valid,
   input  logic [9:0]  metric0,
+  input  logic        codeword_valid,
+  input  logic        codeword_accepted,
   output logic        fr_locked,
   output logic [10:0] fr_byte,
   output logic [2:0]  fr_bit,
@@ -146,6 +148,9 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
   );
 
   // HUNT AND LOCK
+  // A lock or a move to m ^ 2 on the dwell's last step loses to the dwell
+  logic dwell_step_last;
+
   fec_sync_lock u_lock (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -158,6 +163,9 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
     .step             (step),
     .dec_bit          (dec_bit),
     .dec_valid        (dec_valid),
+    .dwell_last       (dwell_step_last),
+    .codeword_valid   (codeword_valid),
+    .codeword_accepted(codeword_accepted),
     .locked           (locked),
     .frame_byte       (fr_byte),
     .frame_bit        (fr_bit),
@@ -181,6 +189,7 @@ module fec_sync #(parameter int NUM_PASSES = 3) (
   assign dwell_limit   = (hunt_dwell == 8'd0) ? 8'd1 : hunt_dwell;
   assign dwell_running = hunt_enable && !locked && !fixed_enable && !dwell_done;
   assign dwell_last    = (dwell_steps == 10'd1023) && (dwell_blocks >= dwell_limit - 8'd1);
+  assign dwell_step_last = dwell_running && step && dwell_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,7 +22,8 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   output logic [NUM_PASSES-1:0] erase_y
 );
 
-  localparam int BUFFER_DEPTH = 8;
+  localparam int BUFFER_DEPTH = 16;
+  localparam int BUFFER_ROOM  = 7;      // bits before a grant, see the grant below
 
   // PUNCTURE PATTERNS
   // Bit j of a row belongs to info bit j of the period.
@@ -207,8 +208,8 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   // Slot 2k holds the i value and slot 2k + 1 the q value of a symbol, and the mapping of the
   // current hypothesis turns them into code bits a and b as they are read.
   logic [2:0] buffer [BUFFER_DEPTH];
-  logic [2:0] read_pointer;
-  logic [2:0] write_pointer;
+  logic [3:0] read_pointer;
+  logic [3:0] write_pointer;
   logic [3:0] buffer_count_next;
   logic [2:0] position;
   logic       discard;
@@ -220,9 +221,9 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   logic       drop;
   logic [1:0] removed;
   logic [1:0] removed_last;
-  logic [2:0] rewound_pointer;
+  logic [3:0] rewound_pointer;
   logic [3:0] rewound_count;
-  logic [2:0] second_pointer;
+  logic [3:0] second_pointer;
   logic [2:0] first_bit;
   logic [2:0] second_bit;
   logic [7:0] x_pattern;
@@ -237,18 +238,18 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   assign fire           = running && !discard && (buffer_count >= {2'b00, need});
   assign drop           = running && discard && (buffer_count != 4'd0);
   assign removed        = fire ? need : (drop ? 2'd1 : 2'd0);
-  assign second_pointer = read_pointer + 3'd1;
-  assign first_bit      = mapped(buffer[{read_pointer[2:1], 1'b0}], buffer[{read_pointer[2:1], 1'b1}], mapping, read_pointer[0]);
-  assign second_bit     = mapped(buffer[{second_pointer[2:1], 1'b0}], buffer[{second_pointer[2:1], 1'b1}], mapping, second_pointer[0]);
+  assign second_pointer = read_pointer + 4'd1;
+  assign first_bit      = mapped(buffer[{read_pointer[3:1], 1'b0}], buffer[{read_pointer[3:1], 1'b1}], mapping, read_pointer[0]);
+  assign second_bit     = mapped(buffer[{second_pointer[3:1], 1'b0}], buffer[{second_pointer[3:1], 1'b1}], mapping, second_pointer[0]);
 
   // A change of hypothesis is raised by the strobe of the old one's last step, and the step after it
   // may already have been taken. Its bits go back to the buffer, and the rest of a symbol that the
   // last step took a bit from is dropped.
   always_comb begin
-    rewound_pointer = read_pointer - {1'b0, removed_last};
+    rewound_pointer = read_pointer - {2'b00, removed_last};
     rewound_count   = buffer_count + {2'b00, removed_last};
     if (rewound_pointer[0]) begin
-      rewound_pointer = rewound_pointer + 3'd1;
+      rewound_pointer = rewound_pointer + 4'd1;
       rewound_count   = rewound_count - 4'd1;
     end
   end
@@ -264,13 +265,13 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer  <= 3'd0;
-      write_pointer <= 3'd0;
+      read_pointer  <= 4'd0;
+      write_pointer <= 4'd0;
       buffer_count  <= 4'd0;
       removed_last  <= 2'd0;
     end else if (restart && restart_clear) begin
-      read_pointer  <= 3'd0;
-      write_pointer <= 3'd0;
+      read_pointer  <= 4'd0;
+      write_pointer <= 4'd0;
       buffer_count  <= 4'd0;
       removed_last  <= 2'd0;
     end else begin
@@ -279,9 +280,9 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
       if (rewind)
         read_pointer <= rewound_pointer;
       else
-        read_pointer <= read_pointer + {1'b0, removed};
+        read_pointer <= read_pointer + {2'b00, removed};
       if (accepted)
-        write_pointer <= write_pointer + 3'd2;
+        write_pointer <= write_pointer + 4'd2;
     end
   end
 
@@ -291,18 +292,19 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
         buffer[index] <= 3'd0;
     end else if (accepted && !(restart && restart_clear)) begin
       buffer[write_pointer]        <= input_i;
-      buffer[write_pointer + 3'd1] <= input_q;
+      buffer[write_pointer + 4'd1] <= input_q;
     end
   end
 
   // Two bits in flight ahead of the buffer, so the next symbol is granted only if the buffer keeps
   // room for the symbol now granted as well. Bits taken in this cycle stay counted for one more
-  // cycle, because a rewind may put them back.
+  // cycle, because a rewind may put them back. The bound is odd because a step that starts on a Y
+  // leaves one bit behind for good, and the buffer then holds at most 9 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sym_ready <= 1'b0;
     else
-      sym_ready <= config_valid && (buffer_count_next + {2'b00, removed} + (sym_ready ? 4'd2 : 4'd0) <= 4'(BUFFER_DEPTH - 2));
+      sym_ready <= config_valid && (buffer_count_next + {2'b00, removed} + (sym_ready ? 4'd2 : 4'd0) <= 4'(BUFFER_ROOM));
   end
 
   // PUNCTURE POSITION
@@ -374,6 +376,6 @@ module fec_sync_depuncture #(parameter int NUM_PASSES = 3) (
   end
 
   // CHECKS
-  buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 4'(BUFFER_DEPTH));
+  buffer_bound: assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 4'(BUFFER_ROOM + 2));
 
 endmodule

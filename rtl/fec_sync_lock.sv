@@ -11,6 +11,9 @@ module fec_sync_lock (
   input  logic        step,
   input  logic        dec_bit,
   input  logic        dec_valid,
+  input  logic        dwell_last,         // this step is the dwell's last
+  input  logic        codeword_valid,     // first byte of a decoded pass 1 codeword, on a step
+  input  logic        codeword_accepted,
   output logic        locked,
   output logic [10:0] frame_byte,
   output logic [2:0]  frame_bit,
@@ -24,6 +27,7 @@ module fec_sync_lock (
     HUNT,
     VERIFY,
     LOCK,
+    SKIP,
     HOLD
   } state_t;
 
@@ -122,6 +126,50 @@ module fec_sync_lock (
     end
   end
 
+  // LOCKED TABLE
+  // While locked in DSS the table follows the locked framing. Framing j (bit j + 5) predicts
+  // 554 * (k + j) mod 876 for k = 0..5, so bit 5 is the locked framing and the other ten share at
+  // least one sync position with it. A framing shifted by whole codewords is scored this way even
+  // when the candidate that started the lock was not its sync byte.
+  logic        lock_slot_valid;
+  logic [10:0] lock_slot_mask;
+  logic        lock_slot_valid_next;
+  logic [10:0] lock_mask_next;
+
+  always_comb begin
+    lock_slot_valid_next = 1'b1;
+    lock_mask_next       = 11'd0;
+    case (frame_byte)
+      11'd0:   lock_mask_next = 11'b00000111111;
+      11'd52:  lock_mask_next = 11'b11100000000;
+      11'd90:  lock_mask_next = 11'b00000000111;
+      11'd142: lock_mask_next = 11'b11111100000;
+      11'd232: lock_mask_next = 11'b00011111100;
+      11'd284: lock_mask_next = 11'b10000000000;
+      11'd322: lock_mask_next = 11'b00000011111;
+      11'd374: lock_mask_next = 11'b11110000000;
+      11'd412: lock_mask_next = 11'b00000000011;
+      11'd464: lock_mask_next = 11'b01111110000;
+      11'd554: lock_mask_next = 11'b00001111110;
+      11'd606: lock_mask_next = 11'b11000000000;
+      11'd644: lock_mask_next = 11'b00000001111;
+      11'd696: lock_mask_next = 11'b11111000000;
+      11'd734: lock_mask_next = 11'b00000000001;
+      11'd786: lock_mask_next = 11'b00111111000;
+      default: lock_slot_valid_next = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_slot_valid <= 1'b0;
+      lock_slot_mask  <= 11'd0;
+    end else begin
+      lock_slot_valid <= lock_slot_valid_next;
+      lock_slot_mask  <= lock_mask_next;
+    end
+  end
+
   // PAIR MATCH
   // DVB-S phase phi expects 0xB8 at its group slot and 0x47 at the other seven, and ~0x47 is 0xB8.
   logic       hunting;
@@ -187,16 +235,27 @@ module fec_sync_lock (
   end
 
   // LOCKED SCORE
-  logic [3:0] hits [8];
-  logic [3:0] locked_hits;
-  logic       superframe_bad;
-  logic       superframe_bad_next;
+  // DVB-S counts the eight group phases of the candidate's alignment, DSS the eleven framings of
+  // the locked table. Entry 5 is the locked framing in DSS.
+  logic [3:0]  hits [11];
+  logic [10:0] score_hit;
+  logic        score_valid;
+  logic [10:0] score_entries;
+  logic [3:0]  own_index;
+  logic [3:0]  locked_hits;
+  logic        superframe_bad;
+  logic        superframe_bad_next;
+
+  assign score_hit     = std ? (lock_slot_mask & {11{is_sync}}) : {3'b000, normal_hit};
+  assign score_valid   = std ? lock_slot_valid : slot_valid;
+  assign score_entries = std ? 11'h7FF : 11'h0FF;
+  assign own_index     = std ? 4'd5 : {1'b0, superframe_phase};
 
   always_comb begin
-    locked_hits         = hits[superframe_phase];
+    locked_hits         = hits[own_index];
     superframe_bad_next = locked_hits < (std ? 4'd3 : 4'd4);
-    for (int phi = 0; phi < 8; phi++) begin
-      if (phase_valid[phi] && 3'(phi) != superframe_phase && hits[phi] > locked_hits)
+    for (int entry = 0; entry < 11; entry++) begin
+      if (score_entries[entry] && 4'(entry) != own_index && hits[entry] > locked_hits)
         superframe_bad_next = 1'b1;
     end
   end
@@ -207,6 +266,17 @@ module fec_sync_lock (
     else
       superframe_bad <= superframe_bad_next;
   end
+
+  // CODEWORD RUN
+  // A framing that copies the sync pattern exactly (a payload byte equal to the sync byte in every
+  // packet) scores like the real one, but its codewords fail. A run of six superframes of
+  // uncorrectable pass 1 codewords drops the lock.
+  logic [5:0] failed_run;
+  logic [5:0] failed_limit;
+  logic       codeword_loss;
+
+  assign failed_limit  = std ? 6'(6 * fec_pkg::LOSS_SUPERFRAMES) : 6'(8 * fec_pkg::LOSS_SUPERFRAMES);
+  assign codeword_loss = codeword_valid && !codeword_accepted && (failed_run == failed_limit - 6'd1);
 
   // LOCK START
   // Frame byte of the first byte of the candidate's next superframe.
@@ -257,8 +327,9 @@ module fec_sync_lock (
       superframe_phase <= 3'd0;
       polarity_request <= 1'b0;
       loss_request     <= 1'b0;
-      for (int phi = 0; phi < 8; phi++)
-        hits[phi] <= 4'd0;
+      failed_run       <= 6'd0;
+      for (int entry = 0; entry < 11; entry++)
+        hits[entry] <= 4'd0;
     end else if (restart) begin
       state            <= IDLE;
       locked           <= 1'b0;
@@ -272,8 +343,9 @@ module fec_sync_lock (
       superframe_phase <= 3'd0;
       polarity_request <= 1'b0;
       loss_request     <= 1'b0;
-      for (int phi = 0; phi < 8; phi++)
-        hits[phi] <= 4'd0;
+      failed_run       <= 6'd0;
+      for (int entry = 0; entry < 11; entry++)
+        hits[entry] <= 4'd0;
     end else begin
       polarity_request <= 1'b0;
       loss_request     <= 1'b0;
@@ -310,6 +382,10 @@ module fec_sync_lock (
           end else if (byte_end && slot_last) begin
             alive <= {phase_valid, phase_valid};
             if (!single) begin
+              // Two framings that match every sync byte cannot be told apart here. The hunt skips
+              // the candidate's next byte, which would only start the same tie again.
+              state <= SKIP;
+            end else if (dwell_last) begin
               good_count <= 4'd0;
             end else if (good_next >= lock_target) begin
               if (single_pair[3]) begin
@@ -321,8 +397,9 @@ module fec_sync_lock (
                 superframe_phase <= single_pair[2:0];
                 frame_byte       <= lock_start(std, single_pair[2:0]);
                 bad_count        <= 4'd0;
-                for (int phi = 0; phi < 8; phi++)
-                  hits[phi] <= 4'd0;
+                failed_run       <= 6'd0;
+                for (int entry = 0; entry < 11; entry++)
+                  hits[entry] <= 4'd0;
               end
             end else begin
               good_count <= good_next;
@@ -332,22 +409,32 @@ module fec_sync_lock (
         end
 
         LOCK: begin
-          if (byte_end && slot_valid) begin
-            for (int phi = 0; phi < 8; phi++)
-              hits[phi] <= hits[phi] + {3'd0, normal_hit[phi]};
+          if (codeword_valid)
+            failed_run <= codeword_accepted ? 6'd0 : failed_run + 6'd1;
+
+          if (byte_end && score_valid) begin
+            for (int entry = 0; entry < 11; entry++)
+              hits[entry] <= hits[entry] + {3'd0, score_hit[entry]};
           end else if (byte_end && slot_last) begin
-            for (int phi = 0; phi < 8; phi++)
-              hits[phi] <= 4'd0;
-            if (!superframe_bad) begin
+            for (int entry = 0; entry < 11; entry++)
+              hits[entry] <= 4'd0;
+            if (!superframe_bad)
               bad_count <= 4'd0;
-            end else if (bad_next >= loss_target) begin
-              state        <= HOLD;
-              locked       <= 1'b0;
-              loss_request <= 1'b1;
-            end else begin
+            else if (bad_next < loss_target)
               bad_count <= bad_next;
-            end
           end
+
+          if (codeword_loss || (byte_end && slot_last && superframe_bad && bad_next >= loss_target)) begin
+            state            <= HOLD;
+            locked           <= 1'b0;
+            superframe_phase <= 3'd0;
+            loss_request     <= 1'b1;
+          end
+        end
+
+        SKIP: begin
+          if (byte_end)
+            state <= HUNT;
         end
 
         default: begin

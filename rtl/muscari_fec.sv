@@ -226,6 +226,8 @@ module muscari_fec
     .dec_bit          (dec_bit[1]),
     .dec_valid        (dec_valid[1]),
     .metric0          (metric0[1]),
+    .codeword_valid   (out_byte_step[1] && out_index[1] == 8'd0 && out_decoded[1]),
+    .codeword_accepted(out_accepted[1]),
     .fr_locked        (fr_locked),
     .fr_byte          (fr_byte),
     .fr_bit           (fr_bit),

@@ -76,6 +76,8 @@ module fec_sync_tb;
     .dec_bit          (dec_bit),
     .dec_valid        (dec_valid),
     .metric0          (metric0),
+    .codeword_valid   (1'b0),
+    .codeword_accepted(1'b0),
     .fr_locked        (fr_locked),
     .fr_byte          (fr_byte),
     .fr_bit           (fr_bit),
