@@ -315,7 +315,8 @@ unmapped. Fields not listed below read 0 and ignore writes.
    * - 7:4
      - loss_count
      - 3
-     - bad superframes to lose lock; 0 acts and reads as 1
+     - bad superframes to lose lock; 0 acts and reads as 1. Six superframes of uncorrectable pass 1
+       codewords also lose it
    * - 15:8
      - hunt_dwell
      - 64

@@ -274,21 +274,35 @@ Verify
    branches a codeword, and phase ``phi`` says the candidate is the sync of codeword ``phi``. Each phase
    is taken with normal and with inverted polarity. Every pair starts alive at the superframe start and
    dies at the first predicted position whose byte does not match. If all die, the hunt resumes after
-   that byte. A superframe that ends with exactly one pair alive is good. One that ends with two or more
-   alive is not good, and the count of good superframes starts again without a new hunt. ``LOCK_COUNT`` consecutive
-   good superframes with the same pair declare lock, or, for inverted polarity, move to mapping
-   ``m ^ 2``, restart and hunt again.
+   that byte. A superframe that ends with exactly one pair alive is good. One that ends with two or
+   more alive ends the candidate, because the sync bytes alone cannot tell those framings apart, and
+   the hunt resumes after the candidate's byte of the next superframe. ``LOCK_COUNT`` consecutive good superframes with the same
+   pair declare lock, or, for inverted polarity, move to mapping ``m ^ 2``, restart and hunt again.
 
 Locked
-   In every superframe the hits of every normal-polarity phase are counted. The superframe is bad if
-   the locked phase hits fewer than half of its sync positions, or another phase hits more. After
-   ``LOSS_COUNT`` consecutive bad superframes the lock is dropped and the next hypothesis taken.
+   In every superframe the hits of a set of normal-polarity framings are counted. In DVB-S these are
+   the eight group phases of the locked alignment. In DSS they are the locked framing and the ten
+   framings shifted from it by one to five codewords either way, framing ``j`` (-5 to 5) predicting
+   ``554 (n + j) mod 876`` from the locked superframe start for n = 0 to 5. These are all the framings
+   that share a sync position with the locked one, whether or not the candidate was one of their sync
+   bytes. The superframe is bad if the locked framing hits fewer than half of its sync positions, or
+   another hits more. After ``LOSS_COUNT`` consecutive bad superframes the lock is dropped and the next
+   hypothesis taken.
+
+   A payload byte that equals the sync byte in every packet gives a framing whose sync positions all
+   hit, so no count of sync bytes can reject it. Its codewords fail, and 48 consecutive uncorrectable
+   codewords of pass 1 in DVB-S, or 36 in DSS (six superframes), drop the lock in the same way. A
+   codeword is seen with the step at which its first byte leaves pass 1's Reed-Solomon stage, and the
+   run counts only codewords decoded under this lock. Pass 1 alone sets the run, so later passes that
+   correct its codewords do not hold a false lock, and six superframes keep a pass 1 that fails on
+   half its codewords (the pinning case) far from a loss.
 
 Dwell
    A hypothesis that has not locked within ``HUNT_DWELL * 1024`` steps after the step that passed its
    node test is dropped with the strobe of the last of them. The dwell counter starts again at every
    restart, and the restart after a move to ``m ^ 2`` skips the node test, so its dwell counts from the
-   first step. A lock or a move to ``m ^ 2`` on that last step loses to the dwell.
+   first step. A lock or a move to ``m ^ 2`` on that last step loses to the dwell, and neither shows
+   in STATUS.
 
 Restarts
    Every restart of the search (a rejection, a dwell time-out, a move to ``m ^ 2``, a loss of lock) is
@@ -304,7 +318,9 @@ Restarts
 
 Scoring whole superframes matters. In DSS the sync pattern shifted by 554 bytes still matches five of
 six sync bytes (only offset 696 misses), and in DVB-S a group phase one packet off matches six of
-eight. A count of consecutive hits or misses would lock to such a phase and keep it. With a fixed
+eight. A count of consecutive hits or misses would lock to such a phase and keep it. A DSS candidate
+on a payload byte at offset 322 or 696 gives such a shifted framing, which the locked score then
+meets with the stream's own framing, six hits against five. With a fixed
 hypothesis the search, the node test and the dwell are off, and hunt, verify and lock work as above.
 A loss of lock then restarts on the same hypothesis, keeping a move to ``m ^ 2``.
 

@@ -17,6 +17,7 @@ RS_INPUT_OFFSET = trellis.VITERBI_LATENCY + ASSEMBLY_LATENCY + 8 * (2244 + 1)  #
 RS_OUTPUT_OFFSET = RS_INPUT_OFFSET + 8 * RS_LATENCY
 NODE_THRESHOLD_DEFAULT = 560
 MAPPING_ORDER = (0, 1, 4, 5)
+LOSS_SUPERFRAMES = 6     # of uncorrectable pass 1 codewords that drop a lock
 
 
 class Settings:
@@ -181,6 +182,7 @@ def run_sync(bits, settings, dwell_end=None, hunt_from=0):
         good = 0
         window = 0
         dead_at = None
+        tie_end = None
         while good < settings.lock_count:
             base = first_msb + 8 * frame * window
             deaths = {}
@@ -203,13 +205,17 @@ def run_sync(bits, settings, dwell_end=None, hunt_from=0):
             if late(end_time):
                 return finish("dwell", dwell_end)
             alive = [pair for pair in pairs if pair not in deaths]
-            if len(alive) == 1:
-                good = good + 1 if alive[0] == previous else 1
-                previous = alive[0]
-            else:
-                good = 0
-                previous = None
+            if len(alive) != 1:
+                # The hunt skips the candidate's byte of the next superframe
+                tie_end = base + 8 * frame + 8
+                break
+            good = good + 1 if alive[0] == previous else 1
+            previous = alive[0]
             window += 1
+        if tie_end is not None:
+            search_from = tie_end
+            result.false_candidates += 1
+            continue
         if dead_at is not None:
             if late(dead_at + 7 + latency):
                 return finish("dwell", dwell_end)
@@ -227,8 +233,15 @@ def run_sync(bits, settings, dwell_end=None, hunt_from=0):
             return finish("inverted", result.lock_time)
 
         # Locked
-        normal = {p: expect for (p, inv), expect in pairs.items() if inv == 0}
-        need = (len(normal[phase]) + 1) // 2
+        # DSS scores every framing shifted by up to five codewords from the locked one (key 0)
+        if std == DSS:
+            normal = {shift: [((DSS_SPACING * (k + shift - phase)) % frame, settings.dss_sync)
+                              for k in range(6)] for shift in range(-5, 6)}
+            phase_key = 0
+        else:
+            normal = {p: expect for (p, inv), expect in pairs.items() if inv == 0}
+            phase_key = phase
+        need = (len(normal[phase_key]) + 1) // 2
         bad = 0
         while True:
             base = first_msb + 8 * frame * window
@@ -236,14 +249,53 @@ def run_sync(bits, settings, dwell_end=None, hunt_from=0):
                 return finish("locked", result.lock_time)
             hits = {p: sum(byte(base + 8 * position) == value for position, value in expect)
                     for p, expect in normal.items()}
-            own = hits[phase]
-            if own < need or any(h > own for p, h in hits.items() if p != phase):
+            own = hits[phase_key]
+            if own < need or any(h > own for p, h in hits.items() if p != phase_key):
                 bad += 1
             else:
                 bad = 0
             window += 1
             if bad >= settings.loss_count:
                 return finish("lost", base + 8 * frame - 1 + latency)
+
+
+def codeword_loss(bits, framing, settings):
+    """Steps consumed when a run of uncorrectable pass 1 codewords drops the lock, or None.
+
+    A codeword is seen with the step at which its first byte leaves pass 1's RS stage, and the run
+    that drops the lock is LOSS_SUPERFRAMES superframes of codewords long.
+    """
+    std = settings.std
+    standard = STANDARDS[std]
+    n = standard.codeword
+    frame = standard.superframe
+    limit = LOSS_SUPERFRAMES * standard.codewords_per_superframe
+    bit_phase = framing.first_msb % 8
+    candidate = framing.first_msb // 8
+    if std == DVBS:
+        superframe = candidate + 204 * framing.phase
+    else:
+        superframe = candidate - DSS_SPACING * framing.phase
+    valid_from = candidate + settings.lock_count * frame
+    start = valid_from + ((superframe - valid_from) % n)
+    count = (len(bits) - bit_phase) // 8
+    if count <= 0:
+        return None
+    packed = np.asarray(bits[bit_phase:bit_phase + 8 * count], dtype=np.int64).reshape(count, 8)
+    values = (packed << np.arange(7, -1, -1)).sum(axis=1)
+    run = 0
+    while True:
+        ys = np.arange(start, start + n)
+        xs = ys + CELL * BRANCHES * ((ys - superframe) % BRANCHES)
+        if xs.max() >= count:
+            return None
+        if rs.decode(values[xs], []).accepted:
+            run = 0
+        else:
+            run += 1
+            if run == limit:
+                return bit_phase + 8 * start + RS_OUTPUT_OFFSET + 1
+        start += n
 
 
 class Attempt:
@@ -303,6 +355,11 @@ def acquire(symbols, settings, max_attempts=2000):
             bits, _ = trellis.decode_pass(steps)
             bits = bits[:max(0, len(steps) - trellis.VITERBI_LATENCY)]
             framing = run_sync(bits, settings, dwell_end, hunt_from)
+        if framing.kind in ("locked", "lost"):
+            loss = codeword_loss(bits, framing, settings)
+            if loss is not None and loss <= len(steps) and (framing.kind == "locked" or loss < framing.time):
+                framing.kind = "lost"
+                framing.time = loss
         attempt = Attempt(hypothesis, start, node, framing.kind, framing.time)
         attempt.steps = steps
         attempt.bits = bits
