@@ -244,3 +244,4 @@ include eco.mk
 include handoff.mk
 include drc.mk
 include tools/verify.mk
+include tools/lock.mk
