@@ -44,7 +44,8 @@ class Case:
     def __init__(self, name, purpose, std, rate, phase, mapping, seed, es_n0, passes, packets,
                  fixed=True, lock_count=1, node_threshold=decoder.NODE_THRESHOLD_DEFAULT,
                  rate_mask=0x3F, start_byte=0, dss_sync=DSS_SYNC_DEFAULT, byte_errors=None,
-                 sync_override=None, loss_count=3, hunt_dwell=64, erasure_decodes=0, steady_steps=0):
+                 sync_override=None, loss_count=3, hunt_dwell=64, erasure_decodes=0, steady_steps=0,
+                 payload_override=None, payload_column=None, channel_bytes=None, first_candidate=None):
         self.name = name
         self.purpose = purpose
         self.std = std
@@ -67,6 +68,10 @@ class Case:
         self.sync_override = sync_override
         self.erasure_decodes = erasure_decodes  # at least this many in pass 2, or the case is refused
         self.steady_steps = steady_steps        # at least this many with every active pass decoding, or refused
+        self.payload_override = payload_override
+        self.payload_column = payload_column
+        self.channel_bytes = channel_bytes      # fixed stream length, no search
+        self.first_candidate = first_candidate  # superframe offset of the hunt's first candidate, or refused
 
     def settings(self):
         fixed = (self.rate, self.phase, self.mapping) if self.fixed else None
@@ -88,7 +93,9 @@ class Case:
         return transmitter.transmit(self.std, self.rate, self.phase, self.mapping, self.seed,
                                     channel_bytes, self.es_n0, start_byte=self.start_byte,
                                     dss_sync=self.dss_sync, byte_errors=self.byte_errors,
-                                    sync_override=self.sync_override)
+                                    sync_override=self.sync_override,
+                                    payload_override=self.payload_override,
+                                    payload_column=self.payload_column)
 
 
 def burst(packet, first, count, mask=0x5A):
@@ -497,6 +504,65 @@ def capacity_cases():
     return cases
 
 
+# FALSE SYNC CANDIDATES
+# DSS streams at rate 1/2 whose hunt meets a byte with the sync value first, because each stream
+# starts on the MSB of that channel byte. In DSS the sync bytes lie at 554 m mod 876 for m = 0 to 5,
+# and byte 34 of the six codewords at m = -6 to -1. The lengths are fixed and do not follow from
+# the model's lock, because a lock built on a data byte may take the interleaver, 36 codewords and
+# six superframes to drop before the stream's own framing locks.
+LOCK_SUPERFRAMES = 28
+FIELD_SUPERFRAMES = 64
+FIELD_INDEX = 34
+
+
+def lock_cases():
+    frame = STANDARDS[DSS].superframe
+    sync = DSS_SYNC_DEFAULT
+    data = (
+        ("lock_data322", 322, 0, 1, 601),
+        ("lock_data696", 696, 5, 1, 602),
+        ("lock_data322_3pass", 322, 0, 3, 603),
+    )
+    cases = []
+    for name, offset, phase, passes, seed in data:
+        start = offset - frame
+        packet, index = codeword_of(DSS, start)
+        count = "with one pass" if passes == 1 else "with three passes"
+        purpose = (f"DSS rate 1/2 {count}, fixed hypothesis, LOCK_COUNT 1, a clean stream at 8 dB. Byte "
+                   f"{index} of packet {packet} is sent as the sync byte 0x{sync:02X} and reaches channel byte "
+                   f"{offset} of a superframe, where the stream starts, so it is the hunt's first candidate. "
+                   f"Superframe phase {phase} from it predicts this byte and five true sync positions. The lock "
+                   "must end on the stream's own framing, and its packets leave without ts_error.")
+        cases.append(Case(name, purpose, DSS, 0, 0, 0, seed=seed, es_n0=8.0, passes=passes, packets=6,
+                          lock_count=1, loss_count=3, start_byte=start, dss_sync=sync,
+                          payload_override={(packet, index): sync},
+                          channel_bytes=LOCK_SUPERFRAMES * frame + (passes - 1) * decoder.DELAY_STEPS // 8,
+                          first_candidate=offset))
+    fields = (
+        ("lock_field322", 322, 611, "Every phase from it matches six of six, as does every phase from a true "
+                                    "sync byte of codewords 0 to 4."),
+        ("lock_field0", 0, 612, "Every phase from it matches six of six."),
+        ("lock_field142", 142, 613, "Only superframe phase 5 from it matches six of six, which is the "
+                                    "stream's own framing."),
+        ("lock_field180", 180, 614, "Only superframe phase 0 from it matches six of six, a framing 180 bytes "
+                                    "off the stream's own."),
+    )
+    for name, offset, seed, note in fields:
+        start = offset - frame
+        packet, index = codeword_of(DSS, start)
+        place = f"the sync byte of codeword {packet % 6}" if index == 0 else f"byte {index} of codeword {packet % 6}"
+        purpose = (f"DSS rate 1/2 with one pass, fixed hypothesis, LOCK_COUNT 2, a clean stream at 8 dB with byte "
+                   f"{FIELD_INDEX} of every packet equal to the sync byte 0x{sync:02X}. With the sync bytes this "
+                   "puts the sync value at twelve positions 554 bytes apart in every superframe. The stream starts "
+                   f"on channel byte {offset} of a superframe, {place}, so it is the hunt's first candidate. "
+                   f"{note} The lock must end on the stream's own framing, and its packets leave without ts_error.")
+        cases.append(Case(name, purpose, DSS, 0, 0, 0, seed=seed, es_n0=8.0, passes=1, packets=6,
+                          lock_count=2, loss_count=3, start_byte=start, dss_sync=sync,
+                          payload_column={FIELD_INDEX: sync}, channel_bytes=FIELD_SUPERFRAMES * frame,
+                          first_candidate=offset))
+    return cases
+
+
 def steady_start(result):
     """Step from the stream start at which the first codeword of the last active pass has entered its
     RS, or None if that pass decodes none."""
@@ -571,7 +637,55 @@ def choose_length(case, transmission, result):
             return None
 
 
+def clear_end(transmission, result):
+    """Longest stream that ends clear of every codeword and packet boundary."""
+    final = result.attempts[-1]
+    events = boundary_times(result)
+    symbols = len(transmission.symbols)
+    while symbols > final.start_symbol:
+        total = int(np.searchsorted(final.steps.symbol_of_step, symbols - final.start_symbol))
+        if not np.any(np.abs(events - (total - 1)) <= MARGIN):
+            return symbols
+        symbols -= 1
+    return None
+
+
+def build_fixed(case, log):
+    """A case of case.channel_bytes channel bytes, cut back to an end clear of the boundaries. The
+    model's summary is logged ahead of the checks, so that a refused case still shows what it did."""
+    settings = case.settings()
+    transmission = case.transmit(case.channel_bytes)
+    result = decoder.decode(transmission.symbols, settings)
+    symbols = len(transmission.symbols)
+    if result.locked:
+        symbols = clear_end(transmission, result)
+        if symbols is None:
+            raise RuntimeError(f"{case.name}: no stream end clear of the boundaries")
+        result = decoder.decode(transmission.symbols[:symbols], settings)
+    stream = transmission.symbols[:symbols]
+    for line in model_summary(case, transmission, result):
+        log(f"{case.name}: {line}")
+
+    if case.first_candidate is not None:
+        found = first_candidate(transmission, result)
+        if found is None:
+            raise RuntimeError(f"{case.name}: the first candidate is not a whole channel byte")
+        offset = found % STANDARDS[case.std].superframe
+        if offset != case.first_candidate:
+            raise RuntimeError(f"{case.name}: the first candidate lies at channel byte {offset} of a superframe, "
+                               f"not at {case.first_candidate}")
+    if not result.locked:
+        raise RuntimeError(f"{case.name}: no lock at the end of {symbols} symbols")
+    if len(result.packets) < case.packets:
+        raise RuntimeError(f"{case.name}: {len(result.packets)} packets out, fewer than {case.packets}")
+    log(f"{case.name}: {symbols} symbols, {result.total_steps} steps after the last restart, "
+        f"lock step {result.lock_step}, {len(result.packets)} packets out")
+    return transmission, stream, result
+
+
 def build(case, log):
+    if case.channel_bytes:
+        return build_fixed(case, log)
     settings = case.settings()
     standard = STANDARDS[case.std]
     estimate = (standard.superframe * (case.lock_count + 4) + 2245 + 408
@@ -605,6 +719,70 @@ def build(case, log):
     log(f"{case.name}: {symbols} symbols, {result.total_steps} steps after the last restart, "
         f"lock step {result.lock_step}, {len(result.packets)} packets out")
     return transmission, stream, result
+
+
+# WHERE THE MODEL FRAMES
+
+def channel_bit(transmission, symbol, step_bit=0):
+    """Channel bit, from channel byte 0, of the step_bit-th step of an attempt that starts at symbol."""
+    pattern = trellis.PATTERNS[transmission.rate]
+    code = transmission.begin_code + 2 * symbol
+    info = (code // pattern.period) * pattern.bits + pattern.order[code % pattern.period][0]
+    return 8 * transmission.first_channel + info + step_bit
+
+
+def first_candidate(transmission, result):
+    """Channel byte of the first hunt candidate of the first attempt, or None."""
+    attempt = result.attempts[0]
+    if attempt.bits is None:
+        return None
+    if transmission.std == DVBS:
+        patterns = [transmitter.SYNC_BYTE, transmitter.GROUP_SYNC_BYTE]
+    else:
+        patterns = [transmission.dss_sync, transmission.dss_sync ^ 0xFF]
+    found = np.flatnonzero(np.isin(decoder.byte_windows(attempt.bits), patterns))
+    found = found[found >= max(0, attempt.hunt_from - trellis.VITERBI_LATENCY)]
+    if not len(found):
+        return None
+    bit = channel_bit(transmission, attempt.start_symbol, int(found[0]) - 7)
+    return bit // 8 if bit % 8 == 0 else None
+
+
+def byte_role(std, x):
+    packet, index = codeword_of(std, x)
+    place = packet % STANDARDS[std].codewords_per_superframe
+    if index == 0:
+        return f"sync byte of codeword {place}"
+    if index < STANDARDS[std].packet:
+        return f"byte {index} of packet {packet}"
+    return f"parity byte {index - STANDARDS[std].packet} of packet {packet}"
+
+
+def model_summary(case, transmission, result):
+    frame = STANDARDS[case.std].superframe
+    lines = []
+    found = first_candidate(transmission, result)
+    if found is None:
+        lines.append("no first candidate on a whole channel byte")
+    else:
+        lines.append(f"first candidate at channel byte {found % frame} of a superframe, "
+                     f"{byte_role(case.std, found)}")
+    for number, attempt in enumerate(result.attempts):
+        text = (f"attempt {number}: hypothesis {attempt.hypothesis} from symbol {attempt.start_symbol}, "
+                f"{attempt.outcome} after {attempt.used} steps")
+        framing = attempt.framing
+        if framing is not None and hasattr(framing, "first_msb"):
+            bit = channel_bit(transmission, attempt.start_symbol, framing.first_msb)
+            text += (f", candidate at channel byte {(bit // 8) % frame} ({byte_role(case.std, bit // 8)}), "
+                     f"superframe phase {framing.phase}, lock at step {framing.lock_time}, "
+                     f"{framing.false_candidates} false candidate(s)")
+        lines.append(text)
+    if result.locked:
+        bit = channel_bit(transmission, result.start_symbol, result.bit_phase + 8 * result.superframe_byte)
+        lines.append(f"framing: superframe starts at channel byte {(bit // 8) % frame} of the stream's superframe, "
+                     f"phase {result.framing.phase}, {len(result.packets)} packets out, {sum(result.errors)} "
+                     "with ts_error")
+    return lines
 
 
 # CHECKS OF THE MODEL OUTPUT
@@ -742,6 +920,10 @@ def describe(case, transmission, result, symbols, first_number, packets_in_ts):
         comments.append("attempts: " + "; ".join(trail))
     comments.append(f"lock after {result.lock_step} steps ({result.steps_before} before the last restart), "
                     f"{result.framing.false_candidates} false sync candidate(s) on the way")
+    if case.first_candidate is not None:
+        found = first_candidate(transmission, result)
+        comments.append(f"first hunt candidate: channel byte {found % STANDARDS[case.std].superframe} of a "
+                        f"superframe, {byte_role(case.std, found)}")
     for one in result.passes:
         comments.append(f"pass {one.index}: {one.counted} codewords counted, {one.corrected} corrected, "
                         f"{one.uncorrectable} uncorrectable, {one.corrected_bytes} bytes corrected "
@@ -802,6 +984,18 @@ def write_case(case, transmission, stream, result, first_number):
                     [f"{int(b):02X}" for b in data])
     elif os.path.exists(name + ".out"):
         os.remove(name + ".out")
+
+
+def write_attempts(case, result):
+    """The model's attempts in order, for a bench that follows every restart of the core."""
+    lines = []
+    for number, attempt in enumerate(result.attempts):
+        rate, phase, mapping = attempt.hypothesis
+        lines.append(f"{number} {rate} {phase} {mapping} {attempt.outcome} {attempt.used}")
+    lines.append(f"superframe {result.framing.phase}")
+    write_lines(os.path.join(CASE_DIR, case.name) + ".att",
+                ["attempts in order (number, rate code, phase, mapping, outcome, steps consumed) and the "
+                 "superframe phase of the final lock"], lines)
 
 
 # FIGURES
@@ -1009,6 +1203,8 @@ def main(argv=None):
                         help="write only the streams at the acquisition threshold and their twins, without the figures")
     parser.add_argument("--capacity", action="store_true",
                         help="write only the streams at the RS capacity and their twins, without the figures")
+    parser.add_argument("--lock", action="store_true",
+                        help="write only the streams whose hunt meets a false sync candidate first, and their twins")
     options = parser.parse_args(argv)
     os.makedirs(CASE_DIR, exist_ok=True)
     figures = []
@@ -1027,19 +1223,34 @@ def main(argv=None):
     threshold += two_pass_cases(threshold)
     capacity = capacity_cases()
     capacity += two_pass_cases(capacity)
-    streams_only = options.threshold or options.capacity
+    lock = lock_cases()
+    lock += two_pass_cases(lock)
+    streams_only = options.threshold or options.capacity or options.lock
     if streams_only:
-        selected = (threshold if options.threshold else []) + (capacity if options.capacity else [])
+        selected = ((threshold if options.threshold else []) + (capacity if options.capacity else [])
+                    + (lock if options.lock else []))
     else:
-        selected = cases + twins + threshold + capacity
+        selected = cases + twins + threshold + capacity + lock
+    refused = []
     for case in selected:
         if options.only and case.name not in options.only:
             continue
         started = time.time()
         record = log if case in cases else show
-        transmission, stream, result = build(case, record)
-        first_number = check_output(case, transmission, result)
+
+        # A model that keeps a false lock refuses a lock case, and the others still run
+        try:
+            transmission, stream, result = build(case, record)
+            first_number = check_output(case, transmission, result)
+        except RuntimeError as error:
+            if case not in lock:
+                raise
+            print(f"{error}, so the case is refused", flush=True)
+            refused.append(case.name)
+            continue
         write_case(case, transmission, stream, result, first_number)
+        if case in lock:
+            write_attempts(case, result)
         if case.passes == 3 or case not in cases:
             common, counts = pinning_figure(result)
             record(f"{case.name}: uncorrectable codewords of {common} seen by every pass: " + ", ".join(
@@ -1050,6 +1261,9 @@ def main(argv=None):
         node_figures(log)
         acquisition_figures(log)
         write_figures(figures)
+    if refused:
+        print(f"{len(refused)} case(s) refused: " + ", ".join(refused), flush=True)
+        return 1
     return 0
 
 

@@ -123,13 +123,16 @@ def quantize(amplitude):
 
 def transmit(std, rate, phase, mapping, seed, channel_bytes, es_n0_db=None,
              start_byte=0, dss_sync=DSS_SYNC_DEFAULT, byte_errors=None, sync_override=None,
-             noise_seed=None):
+             noise_seed=None, payload_override=None, payload_column=None):
     """Builds a channel stream of about channel_bytes bytes from channel byte start_byte.
 
     Channel byte 0 is the start of the superframe of packet 0. Packets before packet 0 fill
     the interleaver, so the stream is steady from its first symbol. byte_errors maps a channel
     byte index to an XOR mask applied in the channel; sync_override maps a packet number to a
-    sync byte that replaces the transmitted one before the RS encoder.
+    sync byte that replaces the transmitted one before the RS encoder. payload_column maps a byte
+    index to the value that every packet carries there, and payload_override maps (packet number,
+    byte index) to the value of one packet. Both change the transport stream ahead of the
+    dispersal, so the expected output carries them too.
     """
     standard = STANDARDS[std]
     pattern = trellis.PATTERNS[rate]
@@ -146,6 +149,13 @@ def transmit(std, rate, phase, mapping, seed, channel_bytes, es_n0_db=None,
 
     # Packets, dispersal and RS
     plain = make_packets(std, first_packet, count, seed, dss_sync)
+    if payload_column:
+        for index, value in payload_column.items():
+            plain[:, index] = value
+    if payload_override:
+        for (number, index), value in payload_override.items():
+            if first_packet <= number < last_packet:
+                plain[number - first_packet, index] = value
     sent = disperse(plain, first_packet) if std == DVBS else plain.copy()
     if sync_override:
         for number, value in sync_override.items():
