@@ -245,3 +245,4 @@ include handoff.mk
 include drc.mk
 include tools/verify.mk
 include tools/lock.mk
+include tools/lock_cases.mk
