@@ -2,8 +2,9 @@
 # Every landing check in turn, in three streams side by side: the 130 MHz block with its ECO
 # revision, the 150 MHz grade (GRADE=150) and the two-pass derivative (NUM_PASSES=2), the last two
 # through detailed routing with their early sign-off, floorplan and scan check, layout sign-off and
-# equivalence proof, and the threshold and capacity streams with the deadline monitor at three and
-# two passes. A failed step does not stop the later ones.
+# equivalence proof, and the threshold and capacity streams with the deadline monitor, the lock,
+# status and depuncture tests and the lock cases at three and two passes. A failed step does not
+# stop the later ones.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -13,6 +14,8 @@ base_steps=(
     "xcheck"
     "threshold-runs"
     "threshold-runs-bad"
+    "lock-status"
+    "lock-runs"
     "pins"
     "place"
     "early"
@@ -38,6 +41,8 @@ grade_steps=(
 )
 derivative_steps=(
     "NUM_PASSES=2 threshold-runs"
+    "NUM_PASSES=2 lock-status"
+    "NUM_PASSES=2 lock-runs"
     "NUM_PASSES=2 place"
     "NUM_PASSES=2 early"
     "NUM_PASSES=2 check-floorplan"
