@@ -165,12 +165,16 @@ module lock_cases_tb;
     if (faults == 0 && u_board.errors != 0) begin
       fail($sformatf("%0d faults in the transport stream, see the scoreboard lines above", u_board.errors));
     end
+    // Some simulators go on after $finish within the time step. Sign-off reads the last line.
     if (faults == 0) begin
       $display("LOCKCASE PASS %s", case_name);
+      $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("LOCKCASE FAIL %s: %s", case_name, failure);
+      $display("BENCH FAIL");
+      $fatal(1);
     end
-    $display("LOCKCASE FAIL %s: %s", case_name, failure);
-    $fatal(1);
   endtask
 
   always @(posedge clk) begin

@@ -139,10 +139,13 @@ module lock_status_tb;
     if (faults == 0 && u_source.errors != 0) begin
       fail("the symbol source could not load its stream");
     end
+    // Sign-off reads the last line
     if (faults == 0) begin
       $display("LOCKTEST PASS %s", test_name);
+      $display("BENCH PASS");
     end else begin
       $display("LOCKTEST FAIL %s: %s", test_name, failure);
+      $display("BENCH FAIL");
     end
     $finish;
   endtask
