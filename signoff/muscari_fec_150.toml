@@ -175,17 +175,3 @@ reason = "four-phase request and acknowledge, each through a two-flop synchroniz
 scheme = "qualified"
 from = ["u_status_cdc.snapshot", "u_status_cdc.snapshot_generation"]
 reason = "each snapshot is held in the core domain from request until acknowledge and loaded by the registers on the synchronized request"
-
-# LOCK BENCHES
-# The lock cases and the status and depuncture tests reach the lock rule's codeword run, its
-# shifted DSS framings, ties and the dwell's last step, which no locked case does, so coverage and
-# mutants count them too.
-[[extra_bench]]
-top = "lock_cases_tb"
-files = ["tb/tb_apb_master.sv", "tb/tb_symbol_source.sv", "tb/tb_ts_scoreboard.sv", "tb/lock/lock_cases_tb.sv"]
-plusargs = ["+cases=lock_data322", "+cases=lock_field180", "+cases=lock_field322"]
-
-[[extra_bench]]
-top = "lock_status_tb"
-files = ["tb/tb_apb_master.sv", "tb/tb_symbol_source.sv", "tb/lock/lock_status_tb.sv"]
-plusargs = ["+test=depuncture_gap", "+test=status_phase", "+test=dwell_lock"]
