@@ -44,7 +44,9 @@ set pins_west {sym_valid sym_ready sym_i sym_q}
 set pins_east {ts_data ts_valid ts_start ts_error}
 set pins_north {apb_* irq pclk presetn}
 set pins_south {clk rst_n scan_en test_mode scan_in scan_out}
-set pin_order ""                        ;# a file of the pins' order along each edge; empty: the placer's
+# The pins keep the released block's order along each edge, so that the chip's routing to the block
+# keeps its order. The placer's own order follows the netlist.
+set pin_order released_pin_order.csv   ;# a file of the pins' order along each edge; empty: the placer's
 
 # ROUTING LAYERS
 set signal_layer_min Metal2

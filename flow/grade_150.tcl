@@ -11,3 +11,7 @@ set sync_dont_touch 1
 # The decap plan at 150 MHz: the grade's own power run and layout, and a 36 mV droop budget, the
 # most that its slow-corner setup margin absorbs (specification, Decoupling capacitance).
 set decap_plan decap_demand_150.csv
+
+# The grade's pins are placed by the placer within their sides. In the base's order its global
+# route left one edge over capacity, so the chip routes to the grade's own abstract.
+set pin_order ""

@@ -26,6 +26,3 @@ set decap_plan decap_demand_2pass.csv
 # 0.20 ns on the global routes against 0.27 ns before.
 set tree_max_skew 0.05
 
-# The pins keep the released block's sides and order along each edge, so that the chip's routing
-# to the block keeps its order.
-set pin_order released_pin_order.csv
