@@ -423,6 +423,19 @@ proc fix_transitions {round} {
             }
             if {$taken ne ""} break
         }
+        # A net over the limit itself whose loads lie too close together for a spare between them
+        # takes the passed spare nearest its driver, with every load behind it, so that the spare
+        # drives the loads in place of the weak driver.
+        if {$taken eq "" && [llength $passed] > 0 && $slew > $::slew_limit} {
+            set nearest [lindex [lsort -real -index 1 [lmap entry $passed {
+                lassign $entry inst sx sy
+                list $entry [expr {abs($sx - $dx) + abs($sy - $dy)}]
+            }]] 0]
+            lassign $nearest entry distance
+            set passed [lsearch -all -inline -not -exact $passed $entry]
+            set taken [list [lindex $entry 0] $distance]
+            set far $ranked
+        }
         foreach entry $passed {
             dict lappend ::free_spares $::buffer_cell $entry
         }
