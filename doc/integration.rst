@@ -8,6 +8,16 @@ layout with hold and transition repair for the chip's tighter limits, made on th
 150 MHz grade of the same design ships beside them (150 MHz grade). Ports and registers are specified in the
 Muscari-FEC interface specification.
 
+Release 1.7 changes node sync and the depuncture buffer and lays every configuration out again with
+the same outlines, pin sides and layers. The base and the derivative keep their pins' order along
+each edge, but the pins' positions moved against release 1.6 (the base's by 6.7 um in the median and
+up to 145 um), and the grade's order changed, so the chip routes to release 1.7's abstracts. Software
+sees three changes. A lock is also lost after six superframes of uncorrectable pass 1 codewords, as
+after ``LOSS_COUNT`` bad superframes. At rate 1/2 and puncture phase 1 ``sym_ready`` no longer
+drops on one clock of four. STATUS no longer shows a lock that the dwell overrides, nor a superframe
+phase without lock. The figures in the sections below name the run they come from; release 1.7's
+own sign-off figures are in the README.
+
 Hand-off views
 --------------
 

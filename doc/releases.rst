@@ -6,6 +6,40 @@ in release 1.4 and the two-pass derivative in release 1.5. A release's figures c
 run of ``make signoff`` on a clean checkout beside the locked limits, and the release's record in
 the Runs table keeps the run's lines. The newest release comes first.
 
+Release 1.7
+-----------
+
+Release 1.7 mends four faults at the block's ports, in RTL that every configuration shares, and
+lays every configuration out again (record: Node sync, depuncture and status: four faults at the
+ports).
+
+- Lock on a payload byte. In DSS a lock built on a payload byte at offset 322 or 696 was never
+  lost, since the locked score did not count the stream's own framing, and a payload byte equal to
+  the sync byte in every packet could tie the framings in verify for good or hold a false lock.
+  While locked, DSS now scores every framing that shares a sync position with the locked one, six
+  superframes of uncorrectable pass 1 codewords drop a lock, and a verify superframe that ties ends
+  the candidate. The specification's Verify and Locked entries and the model say the same.
+- Rate 1/2 at puncture phase 1 took a symbol on three clocks of four; the depuncture buffer now
+  holds 16 entries and grants while at most 7 bits are held, so it takes one a clock.
+- STATUS showed the old superframe phase for two clocks after a loss, and a lock on the dwell's last
+  step for about 20 clocks (setting IRQ_STATUS bit 0). Neither shows now.
+- Tests. Lock cases beside the locked ones (``make lock-runs``, every restart compared with the
+  model's attempts) and three port-level tests (``make lock-status``) fail on the earlier RTL and
+  pass on the mend. The locked testbench and cases are unchanged and pass.
+- Layout. The base now takes the released pin order from its file, as the derivative does, since
+  the pin placer's order follows the netlist. The pins' positions moved against release 1.6 in
+  every configuration, and the grade's order changed, so the chip routes to release 1.7's
+  abstracts. The ECO's transition repair now also takes a net whose loads lie too close for a spare
+  between them (one net at 1.101 ns against 1.0).
+
+The release run on a clean checkout of commit ce7a1e3 gives **SIGNOFF PASS** for
+``muscari_fec_2pass``, ``muscari_fec`` and ``muscari_fec_150`` with 29 checks each, with every
+project check of these three passing. The ECO revision was made again with the changed ECO script
+and signed off from a clean checkout of commit 1c2485e, whose routed base equals the release run's
+byte for byte: **SIGNOFF PASS** for ``muscari_fec_eco`` with 30 checks. Its project checks passed but for the correlation of its own timer with sign-off, which fails by 70 ps at two depuncture endpoints (listed in the README). The figures are in the README and the release 1.7 record. The
+timing at the slow corner: base +1.176 ns setup and +0.103 ns hold, grade +0.544 and +0.165 ns,
+derivative +1.186 and +0.154 ns; power at the workload 120.74, 138.81 and 81.41 mW.
+
 Release 1.6
 -----------
 

@@ -982,3 +982,39 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Release 1.6: make signoff from a clean checkout
+   * - lock cases and status tests, RTL before and after the node sync change
+     - before: 7 of 8 lock cases and 3 of 3 status tests FAIL on the fault; after: all PASS (7 of 7 and 3 of 3 at two passes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Node sync, depuncture and status: four faults at the ports
+   * - release 1.7, make signoff on a clean clone of ce7a1e3
+     - SIGNOFF PASS for muscari_fec_2pass, muscari_fec, muscari_fec_150 (29 each); their project checks passed; its own ECO stopped; 10,194 s
+     - +1.176 (base, slow)
+     -
+     - +0.037 (base, fast)
+     -
+     - 0
+     -
+     - Release 1.7: make signoff from a clean checkout
+   * - release 1.7 ECO, the ECO steps on a clean clone of 1c2485e
+     - SIGNOFF PASS for muscari_fec_eco (30); targets, equivalence, scan shift and current density pass; the correlation with sign-off fails (70 ps at two depuncture endpoints)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.7: make signoff from a clean checkout
+   * - landing checks on clean clones of ce7a1e3 and 1c2485e, three streams
+     - make ci, 36 of 36 PASS in 4,157 s and 3,888 s (beside the release run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.7: make signoff from a clean checkout

@@ -23,8 +23,8 @@ out in the [Muscari-FEC specification](doc/plan.rst) and the
 ![Routed layout](runs/routed_small.png)
 
 The routed base on its 3044 x 2039 um die, with Metal2 to Metal5 wires, drawn by
-`flow/route_picture.tcl` from release 1.3's layout, whose routed DEF releases 1.4 and 1.5
-reproduced byte for byte. Three delay-line macros line each long edge, a head macro stands over each
+`flow/route_picture.tcl` from release 1.7's layout (the main build, whose routed DEF equals the
+release run's byte for byte). Three delay-line macros line each long edge, a head macro stands over each
 pass column, and each column holds its Viterbi sandwich (survivor banks above and below the
 add-compare-select array) with the deinterleaver and codeword buffer at its foot. The larger picture
 is [runs/routed.png](runs/routed.png). The 150 MHz grade has the same floorplan
@@ -36,57 +36,86 @@ that the ECO uses in [runs/spares.png](runs/spares.png) by `checks/spare_picture
 
 ## Results
 
-Release 1.6. The figures come from the release 1.6 run of `make signoff` on a clean checkout of
-commit 091d7e7 beside the locked limits ([Release 1.6: make signoff from a clean checkout](runs/release_1_6.rst)).
-All four routed DEFs of that run equal release 1.5's byte for byte. The power at a channel with
-errors comes from sign-off's power and drop checks on those layouts with the activity of the
-stream `capacity_r12` ([Power, IR drop and decaps at a channel with errors](runs/threshold_power.rst)),
-and the deadline margins from the monitor's runs ([Streams with errors](runs/threshold_streams.rst)).
-A cell that names another run comes from that run.
-A limit in the first column holds for every configuration, and a limit in parentheses is the
-configuration's own. The limits come from the locked sign-off limits and the specification.
+Release 1.7. The figures come from the release 1.7 run of `make signoff` on a clean checkout of
+commit ce7a1e3 beside the locked limits, and for the ECO revision from the same steps on a clean
+checkout of commit 1c2485e, whose routed base equals the release run's byte for byte
+([Release 1.7: make signoff from a clean checkout](runs/release_1_7.rst)). Every configuration was
+laid out again from the changed RTL ([Node sync, depuncture and status: four faults at the
+ports](runs/lock_faults.rst)). The power in sustained decode with errors comes from release 1.6's
+layouts and was not measured again ([Power, IR drop and decaps at a channel with
+errors](runs/threshold_power.rst)), and the deadline margins from the monitor's runs on the
+release's RTL ([Streams with errors](runs/threshold_streams.rst)). A cell that names another run
+comes from that run. A limit in the first column holds for every configuration, and a limit in
+parentheses is the configuration's own. The limits come from the locked sign-off limits and the
+specification.
 
 | figure (limit) | `muscari_fec` | `muscari_fec_eco` | `muscari_fec_150` | `muscari_fec_2pass` |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
 | limits: clock period, hold uncertainty, maximum transition | 7.692 ns, 40 ps, 1.5 ns | 7.692 ns, 60 ps, 1.0 ns | 6.667 ns, 60 ps, 1.0 ns | 7.692 ns, 60 ps, 1.0 ns |
 | decoded throughput at the workload | 130.01 Mbit/s (at least 129) | same RTL | 149.97 Mbit/s (at least 148.5) | 130.01 Mbit/s (at least 129) |
-| power at the workload, typical corner | 120.13 mW (at most 139.5) | 120.14 mW (at most 139.5) | 137.52 mW (at most 161.0) | 81.10 mW (at most 91.0) |
-| power in sustained decode with errors, typical / fast corner (finding, not a sign-off limit) | 141.38 / 179.26 mW | 141.39 / 179.28 mW | 162.18 / 205.63 mW | 91.72 / 115.92 mW |
+| power at the workload, typical corner | 120.74 mW (at most 139.5) | 120.75 mW (at most 139.5) | 138.81 mW (at most 161.0) | 81.41 mW (at most 91.0) |
+| power in sustained decode with errors, typical / fast corner, release 1.6 layouts (finding, not a sign-off limit) | 141.38 / 179.26 mW | 141.39 / 179.28 mW | 162.18 / 205.63 mW | 91.72 / 115.92 mW |
 | Reed-Solomon decision, smallest margin to 204 byte periods, passes 1 / 2 / 3 | 114 / 51 / 124 byte periods | same RTL | same RTL | 114 / 51 byte periods |
-| setup, func, slow / typical / fast (0 or better) | +0.862 / +2.852 / +3.235 ns | +0.862 / +2.853 / +3.235 ns | +0.457 / +1.833 / +2.249 ns | +1.405 / +2.920 / +3.297 ns |
-| setup, shift, slow / typical / fast (0 or better) | +3.035 / +4.571 / +5.408 ns | +3.035 / +4.571 / +5.409 ns | +2.695 / +4.110 / +4.882 ns | +2.397 / +4.201 / +5.197 ns |
-| hold, func and shift, slow / typical / fast (0 or better) | +0.092 / +0.071 / +0.046 ns | +0.069 / +0.049 / +0.025 ns | +0.187 / +0.111 / +0.054 ns | +0.163 / +0.093 / +0.054 ns |
-| maximum transition | within 1.5 ns | 0.887 ns | within 1.0 ns | within 1.0 ns |
-| register clock insertion, slow corner (at most 3.0 ns) | 2.27 to 2.44 ns | frozen tree | 2.10 to 2.38 ns | 2.01 to 2.19 ns |
-| register arrival spread, slow corner (at most 0.287 ns) | 0.177 ns | frozen tree | 0.279 ns | 0.188 ns |
-| hold buffers (under 2% of cell area) | 0.765% (1,314 cells) | the base's | 0.816% (1,540 cells) | 1.488% (1,679 cells) |
-| cells synthesized, placed | 73,007, 90,415 (at most 200,000) | 90,415 placed | 73,588, 92,799 (at most 200,000) | 48,654, 61,139 (at most 130,000) |
+| setup, func, slow / typical / fast (0 or better) | +1.176 / +2.900 / +3.286 ns | +1.184 / +2.901 / +3.286 ns | +0.544 / +1.945 / +2.286 ns | +1.186 / +2.896 / +3.281 ns |
+| setup, shift, slow / typical / fast (0 or better) | +2.604 / +4.302 / +5.251 ns | +2.604 / +4.302 / +5.251 ns | +2.350 / +3.913 / +4.738 ns | +3.190 / +4.679 / +5.497 ns |
+| hold, func and shift, slow / typical / fast (0 or better) | +0.103 / +0.063 / +0.037 ns | +0.090 / +0.059 / +0.027 ns | +0.165 / +0.100 / +0.045 ns | +0.154 / +0.091 / +0.039 ns |
+| maximum transition | within 1.5 ns | 0.872 ns | within 1.0 ns | within 1.0 ns |
+| register clock insertion, slow corner (at most 3.0 ns) | 2.42 to 2.68 ns | frozen tree | 2.27 to 2.55 ns | 2.12 to 2.33 ns |
+| register arrival spread, slow corner (at most 0.287 ns) | 0.238 ns | frozen tree | 0.266 ns | 0.198 ns |
+| hold buffers (under 2% of cell area) | 0.580% (1,123 cells) | the base's | 0.940% (1,553 cells) | 0.642% (728 cells) |
+| cells synthesized, placed | 73,021, 90,709 (at most 200,000) | 90,709 placed | 74,833, 94,123 (at most 200,000) | 49,169, 60,967 (at most 130,000) |
 | SRAMs | 22 | 22 | 22 | 13 |
 | die area, aspect (aspect 1.45 to 1.55) | 6,206,233 um2, 1.493 (at most 6,300,000) | same outline | same outline | 3,727,620 um2, 1.494 (at most 3,800,000) |
-| starting utilization (58%, within half a point) | 57.84% | the base's placement | 57.91% | 58.10% |
-| static IR drop (at most 3% a rail), workload / errors at the fast corner | 0.12% (1.45 mV) / 0.14% | 0.12% / 0.14% | 0.18% (2.12 mV) / 0.19% | 0.17% (2.01 mV) / 0.18% |
-| grid current density, worst segment and via (the LEF's limits), workload; errors at the fast corner | 28.4%, 2.9%; 31.1%, 3.3% | the same | 22.4%, 3.1%; 25.8%, 4.1% | 35.1%, 2.6%; 38.7%, 3.0% |
-| decaps placed (the plan's need at the droop budget, workload / errors), left to the chip | 3.74 nF (5.94 / 6.89 nF at 54 mV), 3.1 / 3.9 nF | the base's | 3.64 nF (8.41 / 9.74 nF at 36 mV), 5.4 / 6.6 nF | 1.95 nF (2.19 / 2.47 nF at 95 mV), 0.9 / 1.1 nF |
-| coverage (90% of lines and branches) | passed | same RTL | passed | 98.8% and 98.6% |
-| mutants caught (26 of 30 and 14 of 20) | 29 of 30 and 20 of 20 | same RTL | 29 of 30 and 20 of 20 | 29 of 30 and 19 of 20 |
+| starting utilization (58%, within half a point) | 57.88% | the base's placement | 58.07% | 58.23% |
+| static IR drop at the workload (at most 3% a rail) | 0.18% (2.16 mV) | 0.18% | 0.19% (2.23 mV) | 0.10% (1.25 mV) |
+| grid current density at the workload, worst segment and via (the LEF's limits) | 25.5%, 2.7% | 25.5%, 2.7% | 39.2%, 2.8% | 24.2%, 3.0% |
+| decaps placed (the plan's need at the droop budget), left to the chip tile by tile | 3.68 nF (5.94 nF at 54 mV), 3.0 nF | the base's | 3.63 nF (8.41 nF at 36 mV), 5.3 nF | 1.91 nF (2.19 nF at 95 mV), 0.9 nF |
+| coverage (90% of lines and branches) | 98.5% and 98.1% | same RTL | 98.5% and 98.1% | 98.6% and 98.2% |
+| mutants caught (26 of 30 and 14 of 20) | 29 of 30 and 19 of 20 | same RTL | 29 of 30 and 19 of 20 | 29 of 30 and 18 of 20 |
 | equivalence, scan shift through 17 chains, four-state netlist run | pass | pass | pass | pass |
-| whole DRC deck (862 rules), LVS, antennas (clean) | clean, deck on release 1.3's GDS | clean, deck on release 1.3's GDS | clean, deck in the release 1.4 run | clean, deck on the main build |
-| metal density (the kit's rules) | no maximum exceeded, Metal2 to TopMetal2 under their minimums before fill (release 1.6, on release 1.5's GDS) | the same | no maximum exceeded, Metal2 to TopMetal2 under their minimums before fill (release 1.4 run) | the same (main build) |
-| hand-off views (release 1.5, same layouts), model arcs beyond 10 ps | 37 of 37, 0 of 3,120 arcs (base and ECO) | 37 of 37, arcs counted with the base | 37 of 37, 0 of 1,560 arcs | 37 of 37, 0 of 1,560 arcs |
+| DRC (sign-off's deck), LVS, antennas (clean) | clean | clean | clean | clean |
+| whole DRC deck with extra rules, metal density | not run on release 1.7's GDS | not run | not run | not run |
+| hand-off views, model arcs beyond 10 ps | 37 of 37, model arcs not compared | 37 of 37, model arcs not compared | 37 of 37, model arcs not compared | 37 of 37, 0 of 1,560 arcs |
 
-The derivative's whole DRC and density decks ran on the main build, whose routed DEF equals the
-release run's byte for byte. The deadline margins of pass 2 (51) and pass 3 (124) come from the
-erasure decodes of the locked erasure cases; on the streams with errors they read 117 and 203. The history of the releases, with each release's commit and figures,
-is in [Muscari-FEC releases](doc/releases.rst).
+The deadline margins of pass 2 (51) and pass 3 (124) come from the erasure decodes of the locked
+erasure cases; on the streams with errors they read 117 and 203, the same as release 1.6. The
+history of the releases, with each release's commit and figures, is in
+[Muscari-FEC releases](doc/releases.rst).
 
 ## What is open
 
 Nothing is pending in `signoff/pending`, and no item below fails sign-off or a project check.
 
+- Lock on a payload byte. A DSS payload byte equal to the sync byte in every packet gives a framing
+  that matches every sync position, which only its codewords reject: such a false lock holds for
+  about 62,000 steps (35 packets with `ts_error`) before six superframes of uncorrectable pass 1
+  codewords drop it, and a relock in such a stream took up to 133,807 steps in the lock cases. The
+  codeword run also drops a true lock where pass 1 fails 36 (DSS) or 48 (DVB-S) codewords in a row,
+  a channel where later passes might still correct some, which no run has reached. The lock cases
+  are DSS only ([Node sync, depuncture and status: four faults at the ports](runs/lock_faults.rst)).
+- Pin positions. The base and the derivative keep the released pin order along each edge (the
+  base now takes it from `flow/released_pin_order.csv`, as the derivative did), but the pin placer
+  spaces the pins by the netlist, so against release 1.6's layouts (rebuilt from its commit) 141 of
+  the base's 150 pins moved (median 6.7 um, up to 145 um) and 110 of the derivative's (median 30.7
+  um, up to 80 um). The grade's pins keep the placer's order, which changed (123 moved, median 9.6
+  um). The chip must route to release 1.7's abstracts. Pins fixed at the released positions were
+  not tried.
+- ECO correlation miss. On release 1.7's ECO the project's comparison of the ECO's own timer with
+  sign-off fails: two setup endpoints in the depuncture unit (`sym_ready` and `soft_y[1]`, fed from
+  the symbol input ports and now among the 20 worst at the slow corner) differ by 70 ps against a
+  20 ps tolerance, and its bad-input run fails with it. The cause was not traced; sign-off's port
+  drivers, which the ECO's timer does not take, are the likely one. The ECO's sign-off passes.
+- Lock benches and sign-off. The lock, status and depuncture benches probe the core's hierarchy, so
+  sign-off's mutants check cannot build them on its flattened netlist. They run in the landing
+  checks, and mutants in the new lock logic are judged by the locked testbench alone.
+- Lock mutant. The release draw's control survivor (`state <= HUNT` in verify with bit 0 inverted,
+  which gives `IDLE`) cannot change an output: `IDLE` hunts as `HUNT` does while the node test's
+  pass holds, and that pass holds from the hunt's start to the next restart (reasoning, not a proof).
 - Power in sustained decode. With every pass decoding a stream near the Reed-Solomon capacity
-  (`capacity_r12`), every configuration draws 0.7 to 1.4% more than its power limit (base 141.38 mW
-  against 139.5 at the typical corner). Of the base's 21.3 mW above the workload, 19.1 mW is
+  (`capacity_r12`), every configuration drew 0.7 to 1.4% more than its power limit on release 1.6's
+  layouts (base 141.38 mW against 139.5 at the typical corner), which were not measured again on
+  release 1.7's (the base's workload power rose from 120.13 to 120.74 mW). Of the base's 21.3 mW above the workload, 19.1 mW is
   sustained decode itself, because the workload run averages over the time before the later passes
   decode, and 2.1 mW the errors. The limits stay measured on the workload, the integration notes
   give the chip the sustained figures, and no power recovery was started.
@@ -100,33 +129,37 @@ Nothing is pending in `signoff/pending`, and no item below fails sign-off or a p
   workload's throughput and full model comparison at two passes come from two runs. Its reset
   crossing test runs as an extra bench, which sign-off counts in coverage and mutants but not in its
   bench check, nor at a `--release` run.
-- Two-pass derivative, mutants. The pass-framing restart survivor remains, with one in the
-  feedback's erasure reference count that can only move the valid flag within the first 41 byte
+- Two-pass derivative, mutants. The pass-framing restart survivor and the lock mutant above
+  remain, with one in the feedback's erasure reference count that can only move the valid flag within the first 41 byte
   steps after a restart (reasoning, not a proof).
 - Two-pass derivative, decaps. The 95 mV budget rests on the block's FO4 scale and a run that slows
-  data cells only, not the clock leaves in the drooping tiles (design review D10). The 1.95 nF
-  placed miss 0.91 nF in the arrays' and SRAM wrappers' tiles (about 105 mV over the die), which the
-  integration notes pass to the chip.
+  data cells only, not the clock leaves in the drooping tiles (design review D10). The 1.91 nF
+  placed miss 0.92 nF in the arrays' and SRAM wrappers' tiles, which the integration notes pass to
+  the chip (release 1.6: 0.91 nF).
 - Two-pass derivative, tree and hold. The 50 ps skew bound is an observed setting (the builder keeps
   more than the bound back for routing, and only this bound gave another tree) and cost 0.17 ns of
-  setup and 1.1 mW. Hold buffers rose from 1,097 to 1,679 with the released pin order, for a reason
-  not looked into.
+  setup and 1.1 mW. Its hold buffers went from 1,679 in release 1.6 to 728 on the new layout, for
+  a reason not looked into.
 - 150 MHz grade, pin order. The pins are on the base's sides but not in its order along each edge.
   In the base's order the global route left one edge over capacity (one attempt), so the chip routes
   to the grade's own abstract (design review D14).
-- 150 MHz grade, register arrival spread. 0.279 ns against the 0.287 ns cap. The tree stage reads
-  151 ps, a skew bound made it worse (0.303 ns), and no tree that pulls in the earliest
+- 150 MHz grade, register arrival spread. 0.266 ns against the 0.287 ns cap (release 1.6: 0.279
+  ns). On release 1.4's layout the tree stage read 151 ps, a skew bound made it worse (0.303 ns), and
+  no tree that pulls in the earliest
   (`u_counters.bytes`) and latest (`gen_pass[3].u_pass.decisions`) groups was tried ([150 MHz grade
   record](runs/grade_150.rst)).
 - 150 MHz grade, decaps. The 36 mV budget comes from the slow-corner setup margin on an FO4 scale
-  taken as linear, and the 8.4 nF need (estimate, on the base's assumptions) leaves about 4.8 nF to
-  the chip.
+  taken as linear, and of the 8.4 nF need (estimate, on the base's assumptions) 3.63 nF are placed,
+  5.3 nF short tile by tile on release 1.7's layout.
 - 150 MHz grade, ECO. There is no ECO revision, and the spare pool was not exercised at 150 MHz.
-- Metal density. On every configuration's GDS no maximum is exceeded, but Metal2 to Metal5,
+- Metal density. On release 1.6's GDS of every configuration no maximum is exceeded, but Metal2 to Metal5,
   TopMetal1 and TopMetal2 lie under their minimums before the chip's fill (the base 18.1, 20.5, 22.2,
   7.8, 5.7 and 0%, the derivative 17.5, 19.9, 20.6, 7.3, 5.7 and 0%), while Metal1, Activ and
-  GatPoly meet theirs (the base's Metal1 36.3%). Sign-off's drc check leaves density out.
-- Decaps, 130 MHz. The plan's 5.94 nF (estimate) is not met. The free sites hold 3.95 nF, and the
+  GatPoly meet theirs (the base's Metal1 36.3%). The density deck and the whole DRC deck with the
+  kit's extra rules were not run on release 1.7's GDS.
+  Sign-off's drc check leaves density out.
+- Decaps, 130 MHz. The plan's 5.94 nF (estimate) is not met: 3.68 nF are placed on release 1.7's
+  base, 3.0 nF short tile by tile. On release 1.3's base the free sites held 3.95 nF, and the
   ACS arrays would droop 111 mV at the median 300 um tile and 242 mV at worst against 54 mV. SRAM
   capacitance counts as zero, and burst length, edge shares and quiet-cell capacitance are estimates
   (specification, Power, Decoupling capacitance). The integration notes give the chip 2.2 nF.
@@ -139,8 +172,8 @@ Nothing is pending in `signoff/pending`, and no item below fails sign-off or a p
   lost when the mapping is 4 to 7. Acquisition from a mid-stream start with every rate enabled
   reaches 307,386 steps in the model (DSS 6/7), mostly hunting false sync candidates (specification,
   Node sync and lock).
-- Mutants, 130 MHz. The release draw caught 29 of 30 and 20 of 20, and the survivor, a restart
-  condition in pass 1's framing, was shown unreachable.
+- Mutants, 130 MHz. The release draw caught 29 of 30 and 19 of 20. The survivors are a restart
+  condition in pass 1's framing, shown unreachable, and the lock mutant above.
 - Pin comparison. It runs in `make pins`, since the monitor reaches inside the passes, which the
   sign-off bench may not. Sync bytes of codewords before the model's first decoded one are pinned by
   the RTL as specified but only printed, not compared.
@@ -187,14 +220,16 @@ The test command, which CI runs on every landing (`.ci/run` calls it):
 
 It runs three streams side by side and closes with a line `ci: N passed, N failed`. The 130 MHz
 stream runs the sign-off command's lock, design, bench, coverage and mutants checks, the unit
-tests, the four-state RTL run, the pin comparison, the flow at full size through routing and the
+tests, the four-state RTL run, the streams with errors, the lock, status and depuncture tests, the
+lock cases, the pin comparison, the flow at full size through routing and the
 GDS, the early sign-off on the placed layout, the floorplan and scan check, the layout checks
 (clock insertion and slew, hold-buffer area, the ECO's room), the sign-off command's layout, timing
 and electrical groups on the routed layout, the equivalence proof and the scan shift through every
 chain. It then runs the ECO stage on the routed base with its targets, its equivalence proof and its
 early sign-off. The 150 MHz stream runs the grade's flow through routing, its early sign-off, its
 floorplan and scan check, the sign-off command's layout, timing and electrical groups and the
-equivalence proof of its routed netlist, and the two-pass stream does the same for the derivative.
+equivalence proof of its routed netlist, and the two-pass stream does the same for the derivative,
+after its streams with errors, lock tests and lock cases.
 
 `make GRADE=150 TARGET` builds or checks the 150 MHz grade with any of the targets below, and
 `make NUM_PASSES=2 TARGET` the two-pass derivative.
@@ -228,6 +263,12 @@ models with sign-off's port timing (`make GRADE=150 check-handoff-timing` for th
 `make NUM_PASSES=2 check-handoff-timing` for the derivative, each with `check-handoff-timing-bad`,
 its bad-input run). The [Muscari-FEC integration notes](doc/integration.rst) say how to use the
 views.
+
+`make lock-status` runs the lock, status and depuncture tests (`tb/lock/lock_status_tb.sv`, on
+stimulus that `tests/lock/make_stimulus.py` writes from the model), and `make lock-runs` the lock
+cases (`tb/lock/lock_cases_tb.sv` on `tests/bench_lock.txt`, `python3 -m model.cases --lock` writes
+them), whose every hypothesis restart is compared with the model's attempts. Both take
+`NUM_PASSES=2`.
 
 `make threshold-runs` runs the sign-off testbench on the streams with errors with the Reed-Solomon
 deadline monitor beside it (`make NUM_PASSES=2 threshold-runs` on the two-pass twins,
