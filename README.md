@@ -85,7 +85,7 @@ history of the releases, with each release's commit and figures, is in
 
 ## What is open
 
-Nothing is pending in `signoff/pending`, and no item below fails sign-off or a project check.
+Nothing is pending in `signoff/pending`, and no item below fails sign-off. One project check fails, the ECO's correlation with sign-off (below).
 
 - Lock on a payload byte. A DSS payload byte equal to the sync byte in every packet gives a framing
   that matches every sync position, which only its codewords reject: such a false lock holds for
