@@ -7,6 +7,8 @@ SYNTHESIS_SUMMARY = grep -h FLOW-040
 
 # PLACE AND ROUTE
 LAYOUT = laypnr -exit
+# Timer setting of the ECO stage and its target check (read as sign-off's timer reads gates).
+ECO_TIMER_HOOK = tools/eco_timer.tcl
 
 # SIMULATION
 SIMULATE = poppy sim
