@@ -645,7 +645,7 @@ module lock_status_tb;
       test_name = "none";
     end
     if (!$value$plusargs("stimulus=%s", stimulus)) begin
-      stimulus = "tests/lock";
+      stimulus = "tests/cases";
     end
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) begin
       watchdog_cycles = 1_000_000;

@@ -265,10 +265,10 @@ its bad-input run). The [Muscari-FEC integration notes](doc/integration.rst) say
 views.
 
 `make lock-status` runs the lock, status and depuncture tests (`tb/lock/lock_status_tb.sv`, on
-stimulus that `tests/lock/make_stimulus.py` writes from the model), and `make lock-runs` the lock
-cases (`tb/lock/lock_cases_tb.sv` on `tests/bench_lock.txt`, `python3 -m model.cases --lock` writes
-them), whose every hypothesis restart is compared with the model's attempts. Both take
-`NUM_PASSES=2`.
+stimulus in `tests/cases/` that `python3 -m model.lock_stimulus` writes from the model), and
+`make lock-runs` the lock cases (`tb/lock/lock_cases_tb.sv` on `tests/bench_lock.txt`,
+`python3 -m model.cases --lock` writes them), whose every hypothesis restart is compared with the
+model's attempts. Both take `NUM_PASSES=2`.
 
 `make threshold-runs` runs the sign-off testbench on the streams with errors with the Reed-Solomon
 deadline monitor beside it (`make NUM_PASSES=2 threshold-runs` on the two-pass twins,
