@@ -21,14 +21,14 @@ ECO_OUTPUTS := $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.
 eco: $(ECO_BUILD)/7_eco.def
 
 $(ECO_STAMPS)/eco: flow/config.tcl flow/views.tcl flow/parasitics.tcl flow/extract.tcl flow/setup.tcl flow/eco.tcl $(ECO_SDC) \
-    $(ECO_BASE)/6_final.odb FORCE
+    $(ECO_TIMER_HOOK) $(ECO_BASE)/6_final.odb FORCE
 	$(call stamp,threads=$(ECO_THREADS))
 
 $(ECO_OUTPUTS) &: $(ECO_STAMPS)/eco
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	FLOW_THREADS=$(ECO_THREADS) FLOW_INPUT=$(ECO_BASE)/6_final.odb FLOW_OUTPUT=$(ECO_BUILD)/7_eco.odb \
 	FLOW_SDC=constraints/eco/func.sdc FLOW_SHIFT_SDC=constraints/eco/shift.sdc FLOW_REPORTS=$(ECO_REPORTS) \
-	$(LAYOUT) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
+	FLOW_TIMER_HOOK=$(ECO_TIMER_HOOK) $(LAYOUT) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
 	@sed -n '3,$$p' $(ECO_REPORTS)/eco.rpt
 
 # GDS
@@ -50,11 +50,11 @@ ECO_LEFS = $(call FLOW_QUERY,layout_lefs)
 ECO_SETUP_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_CHECKS)/targets/setup_$(mode)_$(corner).rpt))
 eco_scene = $(word $(1),$(subst _, ,$*))
 
-$(ECO_CHECKS)/targets/setup_%.rpt: $(ECO_BUILD)/7_eco.odb checks/eco_setup.tcl $(ECO_SDC)
+$(ECO_CHECKS)/targets/setup_%.rpt: $(ECO_BUILD)/7_eco.odb checks/eco_setup.tcl $(ECO_SDC) $(ECO_TIMER_HOOK)
 	@mkdir -p $(@D)
 	@rm -f $@
 	-@CHECK_DATABASE=$< CHECK_SDC=constraints/eco/$(call eco_scene,1).sdc CHECK_CORNER=$(call eco_scene,2) \
-	CHECK_SPEF=$(ECO_BUILD)/7_eco_$(call eco_scene,2).spef CHECK_REPORT=$@ \
+	CHECK_SPEF=$(ECO_BUILD)/7_eco_$(call eco_scene,2).spef CHECK_REPORT=$@ CHECK_TIMER_HOOK=$(ECO_TIMER_HOOK) \
 	$(LAYOUT) checks/eco_setup.tcl > $(@:.rpt=.log) 2>&1
 
 check-eco: $(ECO_OUTPUTS) $(ECO_SETUP_REPORTS)

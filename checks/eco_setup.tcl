@@ -17,6 +17,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 read_spef $spef
+# The ECO stage's timer setting (each input of a gate on its own, as sign-off reads them).
+source $::env(CHECK_TIMER_HOOK)
 
 # WORST SETUP
 set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]

@@ -75,6 +75,12 @@ foreach mode $modes {
     read_sdc -mode $mode $mode_sdc($mode)
 }
 set scan_free 0
+
+# TIMER
+# The ECO times gates as sign-off's timer does, each input on its own, so that its repairs and its
+# endpoint tables read as sign-off will. The setting is the tool's own and comes from the file that
+# FLOW_TIMER_HOOK names; without it the stage stops.
+source $::env(FLOW_TIMER_HOOK)
 foreach mode $modes {
     foreach corner $corners {
         set scene($mode,$corner) [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
