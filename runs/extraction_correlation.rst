@@ -56,9 +56,48 @@ before its first round, after every round and at the end (about 45 s each). On t
    * - OpenROAD from the DEF, as sign-off
      - +0.3 ps
      - -1.3 ps
+   * - release 1.7, the router's default for inputs that turn together
+     - +0.5 ps
+     - -69.9 ps
+   * - release 1.7, inputs timed one by one, as sign-off
+     - +0.5 ps
+     - -0.8 ps
 
 The check's bad-input run (``make check-eco-correlation-bad``) shifts one endpoint by 30 ps, drops
 one and cuts a line, and each copy fails.
+
+Step 3: gates whose inputs switch together (release 1.7)
+--------------------------------------------------------
+
+On release 1.7's ECO (sign-off run of the ECO from a clean checkout of 1c2485e) the check failed on
+two setup endpoints of the depuncture unit, which the changed lock and depuncture logic had brought
+among the 20 worst at the slow corner::
+
+    u_sync.u_depuncture.sym_ready$_DFF_PP0_/D     sign-off 1.229274  ECO 1.159382  -69.9 ps
+    u_sync.u_depuncture.soft_y[1]$_DFFE_PP0P_/D   sign-off 1.453683  ECO 1.383987  -69.7 ps
+    FAIL
+
+Both paths start at the search's rate register (``u_sync.u_search.rate[0]``), not at a port. Timing
+the same ECO database in the router's timer and sign-off's routed database in OpenROAD, each with
+the ECO's SPEF and with sign-off's, gave 1.1594 and 1.2293 ns whichever SPEF was read, so the
+parasitics were not the cause. The paths part at one gate: ``_106288_`` (``sg13g2_nor2_1``), whose
+input A falls with a 0.549 ns slew behind ``_106286_`` while its input B falls behind the same rate
+register. On the same input slew and load (6.2 fF) the router's timer read 0.321 ns from A to Y
+rising and sign-off's 0.250 ns: by default the router's timer adds delay where the inputs of a gate
+turn together (68 ps on this arc), and sign-off's timer does not. Sign-off's worst path to these
+endpoints therefore runs through the gate beside it (``_106287_``) and reads 70 ps more slack.
+
+The ECO stage and its target check now source the ECO timer hook of the tools' make include, which
+turns that penalty off, so that the ECO repairs and reports by sign-off's reading. On the same
+routed base the ECO's DEF is unchanged byte for byte, and against the same sign-off timing::
+
+    setup at slow_1p08V_125C: largest difference -0.8 ps at u_sync.u_depuncture.sym_ready$_DFF_PP0_/D,
+        mean difference -0.38 ps, mean size 0.43 ps over 20 endpoints
+    hold at fast_1p32V_m40C: largest difference +0.5 ps, mean difference +0.15 ps over 20 endpoints
+    PASS
+
+The hold endpoints read the same with and without the penalty. The base's stages keep the
+router's default, which reads such gates later than sign-off does (on the safe side for setup).
 
 What is still apart
 -------------------
