@@ -31,12 +31,15 @@ ports).
   every configuration, and the grade's order changed, so the chip routes to release 1.7's
   abstracts. The ECO's transition repair now also takes a net whose loads lie too close for a spare
   between them (one net at 1.101 ns against 1.0).
+- ECO timing. The ECO stage and its target check time the inputs of a gate one by one, as
+  sign-off's timer does. The router's default, which times inputs that turn together later, had
+  put two setup endpoints of the depuncture unit 70 ps below sign-off's reading, and the ECO's
+  correlation check failed on them. The ECO's layout did not change.
 
-The release run on a clean checkout of commit ce7a1e3 gives **SIGNOFF PASS** for
-``muscari_fec_2pass``, ``muscari_fec`` and ``muscari_fec_150`` with 29 checks each, with every
-project check of these three passing. The ECO revision was made again with the changed ECO script
-and signed off from a clean checkout of commit 1c2485e, whose routed base equals the release run's
-byte for byte: **SIGNOFF PASS** for ``muscari_fec_eco`` with 30 checks. Its project checks passed but for the correlation of its own timer with sign-off, which fails by 70 ps at two depuncture endpoints (listed in the README). The figures are in the README and the release 1.7 record. The
+The release run on a clean checkout of commit 14aa447 made all four configurations, the ECO on the
+run's own routed base included, and gives **SIGNOFF PASS** for ``muscari_fec_2pass``,
+``muscari_fec`` and ``muscari_fec_150`` with 29 checks each and for ``muscari_fec_eco`` with 30,
+with every project check passing. The figures are in the README and the release 1.7 record. The
 timing at the slow corner: base +1.176 ns setup and +0.103 ns hold, grade +0.544 and +0.165 ns,
 derivative +1.186 and +0.154 ns; power at the workload 120.74, 138.81 and 81.41 mW.
 

@@ -991,8 +991,8 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      -
      - Node sync, depuncture and status: four faults at the ports
-   * - release 1.7, make signoff on a clean clone of ce7a1e3
-     - SIGNOFF PASS for muscari_fec_2pass, muscari_fec, muscari_fec_150 (29 each); their project checks passed; its own ECO stopped; 10,194 s
+   * - release 1.7, first make signoff on a clean clone of ce7a1e3
+     - SIGNOFF PASS for muscari_fec_2pass, muscari_fec, muscari_fec_150 (29 each); their project checks passed; its own ECO's whole run stopped, so its later ECO steps failed; make signoff exit 2 after 10,194 s
      - +1.176 (base, slow)
      -
      - +0.037 (base, fast)
@@ -1001,7 +1001,7 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      -
      - Release 1.7: make signoff from a clean checkout
    * - release 1.7 ECO, the ECO steps on a clean clone of 1c2485e
-     - SIGNOFF PASS for muscari_fec_eco (30); targets, equivalence, scan shift and current density pass; the correlation with sign-off fails (70 ps at two depuncture endpoints)
+     - SIGNOFF PASS for muscari_fec_eco (30); targets, equivalence, scan shift and current density pass; the correlation with sign-off and its bad-input run fail (69.9 and 69.7 ps at two depuncture endpoints)
      -
      -
      -
@@ -1011,6 +1011,33 @@ extracted with the flow's nominal rules after routing. Sign-off rows give the co
      - Release 1.7: make signoff from a clean checkout
    * - landing checks on clean clones of ce7a1e3 and 1c2485e, three streams
      - make ci, 36 of 36 PASS in 4,157 s and 3,888 s (beside the release run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.7: make signoff from a clean checkout
+   * - release 1.7 ECO timer, gates' inputs timed one by one, against the ECO sign-off run of 1c2485e
+     - check-eco-correlation PASS, largest difference -0.8 ps over 40 endpoints (before: FAIL, -69.9 ps); ECO DEF unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - Extraction and the ECO's timer against sign-off
+   * - release 1.7, make signoff on a clean clone of 14aa447 (the release run)
+     - SIGNOFF PASS for muscari_fec_2pass, muscari_fec, muscari_fec_150 (29 each) and muscari_fec_eco (30); every project check passed; make signoff exit 0 after 12,130 s
+     - +1.176 (base, slow)
+     -
+     - +0.037 (base, fast)
+     -
+     - 0
+     -
+     - Release 1.7: make signoff from a clean checkout
+   * - landing checks on a clean clone of 14aa447, three streams
+     - make ci, 36 of 36 PASS in 4,005 s (beside the release run)
      -
      -
      -

@@ -36,13 +36,13 @@ that the ECO uses in [runs/spares.png](runs/spares.png) by `checks/spare_picture
 
 ## Results
 
-Release 1.7. The figures come from the release 1.7 run of `make signoff` on a clean checkout of
-commit ce7a1e3 beside the locked limits, and for the ECO revision from the same steps on a clean
-checkout of commit 1c2485e, whose routed base equals the release run's byte for byte
-([Release 1.7: make signoff from a clean checkout](runs/release_1_7.rst)). Every configuration was
-laid out again from the changed RTL ([Node sync, depuncture and status: four faults at the
-ports](runs/lock_faults.rst)). The power in sustained decode with errors comes from release 1.6's
-layouts and was not measured again ([Power, IR drop and decaps at a channel with
+Release 1.7. The figures come from the release run of `make signoff` on a clean checkout of
+commit 14aa447 beside the locked limits, which made all four configurations from the sources, the
+ECO on the run's own routed base included, and gave SIGNOFF PASS for each with every project check
+passing ([Release 1.7: make signoff from a clean checkout](runs/release_1_7.rst)). Every
+configuration was laid out again from the changed RTL ([Node sync, depuncture and status: four
+faults at the ports](runs/lock_faults.rst)). The power in sustained decode with errors comes from
+release 1.6's layouts and was not measured again ([Power, IR drop and decaps at a channel with
 errors](runs/threshold_power.rst)), and the deadline margins from the monitor's runs on the
 release's RTL ([Streams with errors](runs/threshold_streams.rst)). A cell that names another run
 comes from that run. A limit in the first column holds for every configuration, and a limit in
@@ -85,7 +85,8 @@ history of the releases, with each release's commit and figures, is in
 
 ## What is open
 
-Nothing is pending in `signoff/pending`, and no item below fails sign-off. One project check fails, the ECO's correlation with sign-off (below).
+Nothing is pending in `signoff/pending`, no item below fails sign-off, and every project check of
+the release run passed.
 
 - Lock on a payload byte. A DSS payload byte equal to the sync byte in every packet gives a framing
   that matches every sync position, which only its codewords reject: such a false lock holds for
@@ -101,11 +102,6 @@ Nothing is pending in `signoff/pending`, and no item below fails sign-off. One p
   um, up to 80 um). The grade's pins keep the placer's order, which changed (123 moved, median 9.6
   um). The chip must route to release 1.7's abstracts. Pins fixed at the released positions were
   not tried.
-- ECO correlation miss. On release 1.7's ECO the project's comparison of the ECO's own timer with
-  sign-off fails: two setup endpoints in the depuncture unit (`sym_ready` and `soft_y[1]`, fed from
-  the symbol input ports and now among the 20 worst at the slow corner) differ by 70 ps against a
-  20 ps tolerance, and its bad-input run fails with it. The cause was not traced; sign-off's port
-  drivers, which the ECO's timer does not take, are the likely one. The ECO's sign-off passes.
 - Lock benches and sign-off. The lock, status and depuncture benches probe the core's hierarchy, so
   sign-off's mutants check cannot build them on its flattened netlist. They run in the landing
   checks, and mutants in the new lock logic are judged by the locked testbench alone.
@@ -189,7 +185,10 @@ Nothing is pending in `signoff/pending`, and no item below fails sign-off. One p
   process specification was not read, and the mean current per cut stands for an array's end cuts
   ([Grid current density](runs/current_density.rst)).
 - ECO correlation. Only func mode is compared with sign-off, not shift mode or the slew of the worst
-  pins.
+  pins. The ECO times the inputs of a gate one by one, as sign-off does; the base's stages keep the
+  router's default, which times inputs that turn together later (68 ps on the one gate looked at),
+  so the flow's own reports can read a setup path worse than sign-off
+  ([Extraction and the ECO's timer against sign-off](runs/extraction_correlation.rst)).
 - Spare pool. At a 70 ps hold margin, 42 endpoints at three delay-line macro edges found no delay
   cell within 150 um ([Metal-only ECO: attempts](runs/eco_metal_only.rst)). Sites follow cell area,
   not routing demand, a kit is up to 700 um away, and the kits and spare flops only serve a
@@ -242,8 +241,8 @@ run. The whole runs take a lock and go one at a time, since two together would n
 machine's memory. After each run it checks the register arrival spread on sign-off's tables
 (`check-register-spread`, all but the ECO), judges the grid current density from its current
 reports (`check-current-density`, with a bad-input run), and compares the ECO's own timer with its
-run on the worst endpoints (`check-eco-correlation`, with its bad-input run). It takes over three
-hours. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+run on the worst endpoints (`check-eco-correlation`, with its bad-input run). The release run took
+12,130 s at `SIGNOFF_THREADS=10`. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 `make drc-full` runs the kit's whole DRC deck, extra rules included, on both 130 MHz revisions' GDS,
 each in a sign-off run of its own, `make drc-full-grade` on the grade's and
