@@ -28,13 +28,14 @@ run on each.
     signoff: 2pass steps exit 0
     make signoff exit 0 after 12130 s
 
-No step failed. The project checks of the base, the grade and the derivative: the floorplan and scan
-checks (pins in the released order for the base and the derivative), clock insertion, the layout
-checks, the four-state netlist runs, the equivalence proofs, the scan shift through 17 chains, the
-register arrival spread (0.238, 0.266 and 0.198 ns against 0.287) and the grid current density with
-its bad-input run. Of the ECO: its targets against the base with their bad-input runs, its
-equivalence proof, its scan shift, its correlation with sign-off with its bad-input run, and its
-current density. The correlation::
+No step failed, so every project check passed. For the base, the grade and the derivative these
+are the floorplan and scan checks (pins in the released order for the base and the derivative),
+clock insertion, the layout checks, the four-state netlist runs, the equivalence proofs, the scan
+shift through 17 chains, the register arrival spread (0.238, 0.266 and 0.198 ns against 0.287) and
+the grid current density with its bad-input run, and for the base also the pin comparison. For the
+ECO they are its targets against the base with their bad-input runs, its equivalence proof, its
+scan shift, its correlation with sign-off with its bad-input run, and its current density. The
+correlation::
 
     hold at fast_1p32V_m40C: largest difference +0.5 ps at gen_delay[1].u_delay.u_segment_3.u_memory.u_macro/A_DIN[20],
         mean difference +0.15 ps, mean size 0.15 ps over 20 endpoints
