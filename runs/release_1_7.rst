@@ -142,6 +142,7 @@ Landing checks
 - ce7a1e3: ``ci: 36 passed, 0 failed`` in 4,157 s.
 - 1c2485e: ``ci: 36 passed, 0 failed`` in 3,888 s.
 - 14aa447, the release run's commit: ``ci: 36 passed, 0 failed`` in 4,005 s.
+- 6b86483, with the release records: ``ci: 36 passed, 0 failed`` in 3,338 s.
 
 Not run
 -------
